@@ -1,0 +1,442 @@
+Bejar-CVK specification
+=======================
+
+Bejar-CVK is one color-volume chroma keyer of the mix-effects ASIC. It takes a
+36-bit RGB stream at one pixel per clock, converts each pixel to luma, hue and
+saturation, and keys it twice: by its weighted distance from the sampled
+backing color, and by a 16x16x16 lattice that the host loads. The product of
+the two alphas, a spill-suppressed foreground and a shadow level leave the
+block after a fixed latency. A 32-bit AHB-Lite slave on the fabric clock holds
+the parameters, the lattice write queue and the backing sampler.
+
+The block is hardened flat as ``bejar_cvk`` on ASAP7. The ports and registers
+are specified in the Bejar-CVK interface specification. This document gives the
+arithmetic, the pipeline, the clocking and the floorplan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Setup / hold uncertainty
+   * - vclk
+     - ``vclk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - 27 / 8 ps
+   * - hclk
+     - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 / 8 ps
+
+The two clocks are asynchronous. Setup is met at SS (0.63 V, 100 C) with 5%
+on-chip variation, and hold at FF. In ``shift`` both clocks run at 10 ns and
+``test_mode`` and ``scan_en`` are held at 1. In ``func`` both are held at 0.
+
+The duty cycle of vclk at the port must lie between 48% and 52%. The lattice
+read uses both edges of vclk, so each path between opposite edges carries an
+extra 18 ps of setup uncertainty (2% of the period), 45 ps in all.
+
+Datapath
+--------
+
+The pipeline accepts a pixel in every cycle. Its latency from the pixel ports
+to the key ports is exactly 28 vclk cycles: a pixel sampled on the pixel ports
+at rising edge *n* is sampled by the mixer on the key ports at edge *n* + 28.
+The specification's bound is 38.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Stages
+     - Leaves at stage
+   * - input register
+     - ``cvk_pixel_in``
+     - 1
+     - 1
+   * - matrix
+     - ``cvk_matrix``
+     - 4
+     - 5
+   * - CORDIC
+     - ``cvk_cordic``
+     - 9
+     - 14
+   * - lattice index and address register
+     - ``cvk_lattice_index``
+     - 2
+     - 16
+   * - lattice read
+     - ``cvk_lattice``
+     - 1
+     - 17
+   * - interpolation
+     - ``cvk_interp``
+     - 6
+     - 23
+   * - combine, spill and output register
+     - ``cvk_output``
+     - 5
+     - 28
+   * - cluster distance
+     - ``cvk_cluster``
+     - parallel, from stage 14
+     - 23
+   * - foreground delay
+     - ``cvk_fg_delay``
+     - parallel, from stage 1
+     - 23
+
+A unit may move logic between its own stages, and between neighbours, where
+timing needs it, as long as the total stays 28.
+
+Below, ``>>`` is an arithmetic shift right (a floor for signed values), and
+``clamp(v, lo, hi)`` limits v to the range. Every intermediate is wide enough
+that nothing overflows.
+
+Matrix
+~~~~~~
+
+The pixel's channels R, G and B (12 bits each) enter as 13-bit signed values
+with a zero sign bit. Each row *i* has three coefficients ``M[i][j]`` (14 bits
+signed, 4096 is 1.0) and an offset ``OFF[i]`` (14 bits signed, in output
+steps)::
+
+   s[i] = M[i][0]*R + M[i][1]*G + M[i][2]*B + OFF[i]*4096 + 2048
+   v[i] = s[i] >> 12
+   Y  = clamp(v[0],     0, 4095)      12 bits unsigned
+   Cb = clamp(v[1], -4096, 4095)      13 bits signed
+   Cr = clamp(v[2], -4096, 4095)      13 bits signed
+
+The sums need 29 bits. The reset values are the BT.709 full-range matrix
+(871, 2929, 296 / -469, -1579, 2048 / 2048, -1860, -188) with zero offsets.
+
+CORDIC
+~~~~~~
+
+Hue and saturation come from the vector (Cb, Cr) by vectoring CORDIC with
+three guard bits and angles in units of 1/65536 of a turn. The quadrant fold
+puts the vector into the right half-plane::
+
+   if Cb < 0:  x = -Cb*8, y = -Cr*8, z = 32768
+   else:       x =  Cb*8, y =  Cr*8, z = 0
+
+Twelve iterations, *i* = 0 to 11, follow, with x and y 19 bits signed and z
+taken modulo 65536::
+
+   if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+   else:       x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+
+   A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+
+``A[i]`` is atan(2^-i) in these units, rounded. The results are::
+
+   H = ((z + 8) mod 65536) >> 4                 12 bits, 4096 a full turn
+   S = min(4095, (x*19898 + 131072) >> 18)      12 bits
+
+19898 is 2^15 divided by the CORDIC gain of 1.6467602, rounded. The magnitude
+of a 13-bit vector reaches 5,793, so S saturates for vectors beyond 4,095.
+Luma passes the CORDIC unchanged. The iterations run two to a stage, after one
+fold stage, and the gain product takes two stages.
+
+Lattice index
+~~~~~~~~~~~~~
+
+``WEIGHT_BITS`` (*W*, 5 to 8) sets the width of every interpolation fraction.
+Luma and saturation map their full range onto 15 intervals, so their upper
+corner is never past node 15. Hue maps onto 16 intervals and its upper corner
+wraps::
+
+   tl = Y*15     li = tl >> 12     fl = (tl >> (12-W)) mod 2^W
+   ts = S*15     si = ts >> 12     fs = (ts >> (12-W)) mod 2^W
+                 hi = H >> 8       fh = (H >> (8-W)) mod 2^W
+
+The eight corners of a lookup are the nodes (li + dl, (hi + dh) mod 16,
+si + ds) for dl, dh and ds of 0 and 1.
+
+Lattice layout
+~~~~~~~~~~~~~~
+
+Each node holds three fields in 32 bits: alpha in bits 11 to 0, spill in bits
+21 to 12 and shadow in bits 31 to 22. Node (l, h, s) lives in bank
+``{l[0], h[0], s[0]}`` (bank number 4*l[0] + 2*h[0] + s[0]), at word
+``{l[3:1], h[3:1], s[3:2]}`` (8 bits), in the high half of the 64-bit word when
+``s[1]`` is 1. The eight corners of a lookup always fall in eight different
+banks, and each bank's word address is built from the coordinate halves of the
+corner that falls in it. The host addresses a word by an 11-bit index
+``{bank, word}``, and one word holds the two nodes that differ only in s[1].
+
+The lattice has no reset value. The host loads all 2,048 words before it first
+enables the keyer.
+
+Interpolation
+~~~~~~~~~~~~~
+
+One blend of field values a and b (unsigned) with a fraction f of W bits is::
+
+   blend(a, b, f) = a + (((b - a)*f + 2^(W-1)) >> W)
+
+Its result lies between a and b, so it keeps the field's width. For each of
+the three fields, with ``c[dl][dh][ds]`` the corner values::
+
+   p[dl][dh] = blend(c[dl][dh][0], c[dl][dh][1], fs)     four blends along saturation
+   q[dl]     = blend(p[dl][0], p[dl][1], fh)             two along hue
+   r         = blend(q[0], q[1], fl)                     one along luma
+
+This gives the lattice alpha ``LA`` (12 bits), the spill ``SP`` (10 bits) and
+the shadow ``SH`` (10 bits), 21 blends in all.
+
+Cluster distance
+~~~~~~~~~~~~~~~~
+
+The distance is taken from the backing centroid (``CY``, ``CH``, ``CS``, 12
+bits each) with one 8-bit weight per axis (``WY``, ``WH``, ``WS``, 16 is
+1.0)::
+
+   dY = |Y - CY|
+   e  = (H - CH) mod 4096
+   dH = e if e <= 2048 else 4096 - e
+   dS = |S - CS|
+   d  = (WY*dY + WH*dH + WS*dS) >> 4                    18 bits
+
+The soft alpha ``SA`` maps d between the inner and outer boundaries ``INNER``
+and ``OUTER`` (18 bits each) with the host's slope ``GAIN`` (16 bits, 4096 is
+one alpha step for each distance step)::
+
+   SA = 0                                               if d <= INNER
+   SA = 4095                                            if d >= OUTER
+   SA = min(4095, ((d - INNER)*GAIN + 2048) >> 12)      otherwise
+
+Pixels near the backing therefore get a low soft alpha.
+
+Combine and spill
+~~~~~~~~~~~~~~~~~
+
+Code 4095 is 1.0 in both alphas, so the product divides by 4095 with
+rounding::
+
+   t     = LA*SA + 2048
+   ALPHA = (t + (t >> 12)) >> 12
+
+This gives 4095 for 4095 x 4095 and 0 when either alpha is 0. The spill scales
+the backing color (``BR``, ``BG``, ``BB``, 12 bits each) and divides by 1023,
+and the result is taken from each foreground channel F of the delayed pixel::
+
+   u     = SP*B + 512
+   K     = (u + (u >> 10)) >> 10
+   F'    = max(0, F - K)
+
+Full spill with a full backing channel gives K = 4095. The key leaves as
+``key_alpha`` = ALPHA, ``key_fg`` = {R', G', B'} and ``key_shadow`` = SH,
+with ``key_valid``, ``key_sof`` and ``key_eol`` of the same pixel.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The package ``cvk_model_pkg`` in model/ implements every formula above,
+bit for bit. The testbench calls it directly.
+
+Lattice memories and the read cycle
+-----------------------------------
+
+Each bank is one ``fakeram_256x64`` (16.72 x 42 um, every pin on the west edge
+on M4) inside the wrapper ``cvk_sram_256x64``, which is the only module that
+names the macro. The macros have no write mask, so a write always replaces a
+whole word.
+
+The read takes one cycle: address register on the rising edge of the lattice
+clock, macro on the falling edge, half-word select and read register on the
+next rising edge. The macros are clocked by the inverted lattice clock for
+this. The half period of 454.5 ps, less 45 ps of setup uncertainty between
+opposite edges, is split as follows at SS.
+
+.. list-table:: Read cycle budget at SS
+   :header-rows: 1
+
+   * - Half
+     - Path
+     - Planned
+   * - first
+     - address register, wire and fan-out to the macro's address pins, macro setup
+     - 190 ps
+   * - second
+     - macro clock to output (218 ps plus the 10% derate of a typical-only
+       view), half-word select, wire, read register setup
+     - 350 ps
+
+The same half period covers the macros' 50 ps hold time, so their 592 input
+pins need no hold buffers. The macro figures come from the kit's abstract
+typical-only view and are estimates.
+
+Lattice writes are applied only where they cannot split a line: from the cycle
+after a pixel with ``eol`` has entered the lookup stage until the next valid
+pixel enters it, or at any time while the keyer is stopped. A write uses the
+address register in a cycle in which no valid pixel enters it, so reads and
+writes never meet on a bank. Valid gaps inside a line are not blanking.
+
+Control and crossings
+---------------------
+
+Parameters are written in the hclk register file and committed. Each unit
+keeps its own vclk copy of the parameters it uses (matrix: coefficients and
+offsets; cluster: centroid, weights, boundaries and gain; output: backing
+color; clock control: idle time). A commit tags the next start-of-frame pixel
+accepted by the keyer, and each unit loads its copy from the held hclk words
+when the tagged pixel reaches it, so the pixels of the previous frame still in
+the pipeline keep the old set. While the keyer is stopped, or when the idle
+time has run out with no pixel in the pipeline, every unit loads at once, with
+the clock gates opened for the copy.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - enable, commit request, sample arm, hclk link reset request
+     - hclk
+     - vclk
+     - two-flop synchronizer ``cvk_sync``
+   * - commit acknowledge, sample done, vclk link reset request, link reset
+       acknowledges
+     - vclk
+     - hclk
+     - two-flop synchronizer ``cvk_sync``
+   * - parameter words, sample rectangle
+     - hclk
+     - vclk
+     - held while the synchronized request or arm enables the copy
+   * - sample results
+     - vclk
+     - hclk
+     - held while done; read only behind the synchronized done
+   * - queue pointers
+     - both
+     - both
+     - Gray code, two-flop synchronizer
+   * - queue words
+     - hclk
+     - vclk
+     - held behind the write pointer
+
+Resets
+~~~~~~
+
+``hrst_n`` is released by the fabric on an hclk edge and resets every hclk
+register synchronously, with no further stages. ``vrst_n`` is asserted
+asynchronously at a three-flop synchronizer on the always-on branch and
+released after three vclk edges. The synchronizer output then passes two
+plain vclk flops, and only their output drives the synchronous resets and the
+clock gate overrides. An assertion of ``vrst_n`` just before a vclk edge can
+therefore never reach a write enable or a gate latch within the same cycle.
+In ``test_mode`` the two plain flops and the synchronizer are bypassed from the
+port, so scan capture controls the reset.
+
+A reset of one domain clears both ends of every crossing by a link reset
+handshake. Each domain has a request flop that is set while its own reset is
+active, and that falls only after its own reset has ended and the other domain
+has acknowledged it. The other domain acknowledges once it has cleared its
+ends of the queue, the commit handshake and the sample handshake, and, for an
+hclk reset, once any parameter load that has already started has reached the
+last unit. Until the handshake completes in both directions, both domains hold
+their crossing ends clear, and queue and parameter writes end with an AHB
+ERROR. The handshake does not depend on the length of either reset, and it
+waits for a stopped clock.
+
+During an hclk reset the parameter words, and a commit request that the
+vclk side has taken, are kept until the vclk side has acknowledged the link
+reset. The register file then takes its reset values. A frame is therefore
+never keyed with a mixed parameter set.
+
+Clock structure and idle power
+------------------------------
+
+The vclk tree starts at the west-edge port. The always-on branch clocks the
+reset synchronizer, the synchronizers into vclk, the clock control
+(``cvk_clock_ctrl``) and the queue's read side. Three clock gates
+(``cvk_clock_gate``, an ICG wrapper) sit within 20 um of the root.
+
+.. list-table:: Gated branches
+   :header-rows: 1
+
+   * - Gate
+     - Units
+     - Open while
+   * - conversion
+     - ``cvk_pixel_in``, ``cvk_matrix``, ``cvk_cordic``, ``cvk_sampler``
+     - keyer starting, running or draining; sample armed; parameter copy
+   * - lattice
+     - ``cvk_lattice_index``, ``cvk_lattice``, ``cvk_interp``, the macros
+     - keyer starting, running or draining; queue entry pending
+   * - output
+     - ``cvk_cluster``, ``cvk_output``, ``cvk_fg_delay``
+     - keyer starting, running or draining; parameter copy
+
+Every gate stays open for 32 cycles after its last reason ends, with the
+inputs behind it masked, so that every valid bit behind it is 0 when it
+closes. Every gate is open while the vclk reset is active, so that the
+synchronous resets behind it act, and while ``scan_en`` is 1. The gate
+enables come from registers on the always-on branch, placed beside the gates,
+so that the gating check closes within one period.
+
+The lattice branch ends in an inverter ahead of the macros' clock pins. The
+tree builder balances the macro sinks among themselves and the register sinks
+among themselves.
+
+A stopped keyer with hclk traffic keeps only the always-on branch, the clock
+root and the hclk domain switching. The bound is 15% of the full-load
+standard-cell power.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - west third
+     - pixel inputs, matrix, CORDIC, vclk root and its gates
+   * - north and south edges, middle
+     - four macros in a row against each edge, orientation N (R0), pins west, a 6 um pin
+       channel west of each
+   * - middle band between the rows
+     - lattice index, half-word selects, interpolation, cluster distance
+   * - east strip
+     - combine, spill, output registers against the east pins
+   * - south-west
+     - AHB slave, register file, queue, sampler, near the south pins
+
+Banks with ``l[0] = 0`` stand in the north row and banks with ``l[0] = 1`` in
+the south row, so only the luma level of the interpolation crosses between the
+rows. Within a row, banks that differ only in ``s[0]`` are neighbours.
+
+Pixels enter on the west edge, keys leave on the east edge, and AHB, scan,
+``hclk``, ``hrst_n``, ``test_mode`` and ``scan_en`` are on the south edge.
+The outline is a rectangle of 1.25:1, width over height, sized for 53%
+starting utilization.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+whose M9 straps are the block's supply pins. Signals use M2 to M7. Each macro
+is taken as 3 mW, and its M4 rails are joined by M5 straps.
+
+Sequential cells and clock buffers are LVT. SLVT is used only on critical
+logic paths, and stays within 32% of the cells. Synthesis and repair keep the
+kit platform's exclusion of sub-unit-drive cells.
+
+Scan
+----
+
+Eight chains are stitched by location after global placement. Chains 0 to 6
+hold the vclk registers and chain 7 the hclk registers, balanced within 10%.
+The three reset synchronizer flops stay out of the chains. ASAP7's scan flop
+has only an inverted output, so a chain inverts at each stage.
