@@ -204,10 +204,13 @@ A transfer ends with ERROR when:
 - it writes a read-only register;
 - it writes a parameter register or ``COMMIT`` while a commit is pending;
 - it writes ``LAT_DATA_HI`` while the queue is full;
-- it writes a parameter register, ``COMMIT``, ``SAMPLE_CTRL`` with ARM set, or
+- it writes a parameter register, ``COMMIT``, ``SAMPLE_CTRL`` or
   ``LAT_DATA_HI`` while the link is in reset (``STATUS.LINK_RESET``);
-- it writes ``SAMPLE_CTRL`` with ARM set, ``SAMPLE_X`` or ``SAMPLE_Y`` while a
-  sample is armed and not done.
+- it writes ``SAMPLE_CTRL``, ``SAMPLE_X`` or ``SAMPLE_Y`` while a sample is
+  armed and not done.
+
+The response is decided in the address phase, before the write data is
+known, so a refused ``SAMPLE_CTRL`` write ends with ERROR whatever its data.
 
 Refused writes to ``LAT_DATA_HI`` set ``STATUS.QUEUE_ERROR``. Refused writes
 to parameter registers, ``COMMIT`` and the sampler registers set
@@ -478,7 +481,8 @@ Where requests meet
    * - sample arm and a frame in progress
      - the sample starts at the next start of frame; the frame in progress is
        not sampled
-   * - arm, ``SAMPLE_X`` or ``SAMPLE_Y`` while armed and not done
+   * - ``SAMPLE_CTRL``, ``SAMPLE_X`` or ``SAMPLE_Y`` write while armed and not
+       done
      - ERROR, nothing changes, PARAM_ERROR is set
    * - ``LAT_DATA_HI`` write with the queue full
      - ERROR, nothing queued, ``LAT_INDEX`` unchanged, QUEUE_ERROR set
@@ -486,7 +490,7 @@ Where requests meet
      - no transfer is accepted; ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0
    * - AHB transfer during a vclk reset or a link reset handshake
      - register reads and writes act, except that queue, parameter, commit and
-       arm writes end with ERROR until LINK_RESET is 0
+       ``SAMPLE_CTRL`` writes end with ERROR until LINK_RESET is 0
    * - AHB transfer in the first cycle after ``hrst_n`` ends
      - accepted; it acts as any transfer during a link reset handshake
 
