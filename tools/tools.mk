@@ -1,0 +1,46 @@
+SYNTH_CMD ?= gatesyn
+PNR_CMD ?= laypnr -no_init -no_splash -exit -threads 8
+SIM_CMD ?= poppy sim
+EQUIV_CMD ?= eqcheck
+
+SYNTH_VERSION := $(shell $(SYNTH_CMD) --version)
+EQUIV_VERSION := $(shell $(EQUIV_CMD) --version)
+
+SYNTH_FILES := tools/synth.tcl
+EQUIV_FILES := tools/eqcheck.yaml tools/remove_ports.py
+EQUIV_DIR = $(BUILD)/equiv
+
+# every threshold voltage at the slow corner, since repair may bring in any
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+EQUIV_LIBS += $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+# synthesis
+# The SDC reader of gatesyn is confined and can't resolve the signoff command,
+# so the recipe names its folder for the helper that the SDC sources.
+define synth_recipe
+rm -rf $(@D)/1_synth.stages
+DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) \
+	RESULTS_DIR=$(@D) SIGNOFF_HOME=$(SIGNOFF_HOME) \
+	$(SYNTH_CMD) --run-record $(@D)/1_synth.run.json tools/synth.tcl > $(@D)/1_synth.log 2>&1 \
+	|| { tail -n 40 $(@D)/1_synth.log; exit 1; }
+@cat $(@D)/1_synth.cells.txt
+endef
+
+# equivalence
+# eqcheck refuses links and inputs in its working folder, so it runs in the
+# real folder with its inputs one level below. Scan is compared in functional
+# mode: scan_en is held at 0 and the chains' outputs are left out on both sides.
+define equiv_recipe
+rm -rf $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/in
+$(SYNTH_CMD) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	|| { tail -n 40 $(EQUIV_DIR)/ref.log; exit 1; }
+python3 tools/remove_ports.py $(DESIGN) scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+cp -r $(SYNTH_NETLIST:.v=.stages) $(EQUIV_DIR)/in/stages
+sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBS) | tr ' ' ,)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+cd -P $(EQUIV_DIR) && SECONDS=0 && { $(EQUIV_CMD) --config job.yaml > eqcheck.log 2>&1 || { tail -n 20 eqcheck.log; exit 1; }; } \
+	&& { echo '$(EQUIV_NETLIST)'; grep -o 'Verdict: .*' eqcheck.log; echo "wall $$SECONDS s"; } > result.txt
+cp $(EQUIV_DIR)/result.txt $@
+endef
