@@ -1,0 +1,70 @@
+DESIGN := bejar_cvk
+BUILD ?= build/$(DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILE := constraints/$(DESIGN).sdc
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv early place clean FORCE
+
+all: synth
+
+# A stage reruns only when the content of its inputs changes. The stamp
+# beside its output holds their sha256 sums and the tool's version, and is
+# rewritten only when these differ, so make sees a new date on it exactly then.
+define update_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# the sign-off command's own folder, which holds its SDC helper
+SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
+
+include tools/tools.mk
+include flow/layout.mk
+
+# synthesis
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST).sha256: $(SYNTH_INPUTS) FORCE
+	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD))
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
+	$(synth_recipe)
+
+# equivalence of the latest netlist of the flow with the RTL
+# The placed netlist is taken as it stands once it exists, so that this
+# target never starts the layout.
+EQUIV_NETLIST := $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIV_RESULT := $(BUILD)/equiv.txt
+EQUIV_INPUTS := $(RTL_FILES) $(SYNTH_NETLIST) $(EQUIV_FILES)
+
+equiv: $(EQUIV_RESULT)
+	@cat $<
+
+$(EQUIV_RESULT).sha256: $(EQUIV_INPUTS) FORCE
+	$(call update_stamp,$(sort $(EQUIV_INPUTS) $(EQUIV_NETLIST)),$(EQUIV_VERSION))
+
+$(EQUIV_RESULT): $(EQUIV_RESULT).sha256
+	$(equiv_recipe)
+
+# placement is the layout flow's, which names the placed DEF and netlist
+place: $(PLACED_DEF)
+
+# constraints and taps on the placed design
+EARLY_INPUT ?= $(PLACED_DEF)
+
+early: $(EARLY_INPUT)
+	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
