@@ -1,0 +1,44 @@
+source flow/platform.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# the M8 pitch is three M6 pitches and its offset matches, so every M8
+# strap lies over an M6 strap of its own net and joins it by stacked vias
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 16.2 -offset 0.544
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 16.2 -offset 5.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen puts the V6 and V8 cuts closer than the deck allows
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# lattice macros
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# the platform gives M8 and M9 no resistance
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $results/3_pdn.odb

@@ -1,0 +1,299 @@
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+  read_lef $lef_dir/$lef
+}
+
+set failed 0
+proc rule {name passed detail} {
+  global failed
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+  if {!$passed} {
+    incr failed
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc area {box} {
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# floorplan utilization
+read_def $::env(FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set used 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    set used [expr {$used + [area [$inst getBBox]]}]
+  }
+}
+set utilization [expr {100 * $used / [area [$block getCoreArea]]}]
+rule "floorplan utilization" [expr {abs($utilization - 53.0) <= 1.0}] \
+  [format "%.1f%% of the core, target 53%%" $utilization]
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# lattice macros
+set banks {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend macros $inst
+  set name [$inst getName]
+  set index {}
+  foreach number [lsort -unique -integer [regexp -all -inline {[0-9]+} [string range $name 9 end]]] {
+    if {$number <= 7} {
+      lappend index $number
+    }
+  }
+  if {[regexp {^u_lattice[./]} $name] && [llength $index] == 1} {
+    dict set banks $index $inst
+  }
+}
+rule "lattice banks" [expr {[dict size $banks] == 8 && [llength $macros] == 8}] \
+  "[dict size $banks] banks ([lsort -integer [dict keys $banks]]) among [llength $macros] macros"
+
+set wrong {}
+foreach inst $macros {
+  if {[$inst getOrient] ne "R0"} {
+    lappend wrong "[$inst getName] [$inst getOrient]"
+  }
+}
+rule "macro orientation" [expr {[llength $macros] && ![llength $wrong]}] \
+  [expr {[llength $wrong] ? "not R0: $wrong" : "all [llength $macros] macros R0 (N)"}]
+
+# macro rows, each against its edge and in bank order from west to east
+set wrong {}
+set edge_gap 1.0
+foreach index [dict keys $banks] {
+  set box [[dict get $banks $index] getBBox]
+  if {$index < 4} {
+    set against [expr {[um [expr {[$core yMax] - [$box yMax]}]] <= $edge_gap}]
+  } else {
+    set against [expr {[um [expr {[$box yMin] - [$core yMin]}]] <= $edge_gap}]
+  }
+  if {!$against} {
+    lappend wrong "bank $index off its edge"
+  }
+  if {$index % 4 && [dict exists $banks [expr {$index - 1}]]} {
+    set west [[dict get $banks [expr {$index - 1}]] getBBox]
+    if {[$west xMax] >= [$box xMin] || [$west yMin] != [$box yMin]} {
+      lappend wrong "bank $index not east of bank [expr {$index - 1}]"
+    }
+  }
+}
+rule "macro rows" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-3 on the north edge, 4-7 on the south edge"}]
+
+# a soft keep-out over the 6 um channel west of each macro
+set channel [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+set tolerance 10
+set open {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+    if {[$blockage isSoft]
+        && [$keepout xMin] <= [$box xMin] - $channel + $tolerance && [$keepout xMax] >= [$box xMin] - $tolerance
+        && [$keepout yMin] <= [$box yMin] + $tolerance && [$keepout yMax] >= [$box yMax] - $tolerance} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend open [$inst getName]
+  }
+}
+rule "channel keep-outs" [expr {[llength $macros] && ![llength $open]}] \
+  [expr {[llength $open] ? "no soft keep-out west of $open" : "soft keep-outs west of all [llength $macros] macros"}]
+
+# pins
+set wrong {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob $name {
+    pix_* - vclk - vrst_n { set side west }
+    key_* { set side east }
+    default { set side south }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr pins
+      switch $side {
+        west  { set on [expr {[$box xMin] == [$die xMin]}] }
+        east  { set on [expr {[$box xMax] == [$die xMax]}] }
+        south { set on [expr {[$box yMin] == [$die yMin]}] }
+      }
+      if {!$on} {
+        lappend wrong "$name off the $side edge"
+      }
+    }
+  }
+}
+rule "pin sides" [expr {$pins && ![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "$pins pins on their edges"}]
+
+# signal layers in the flow's setting, on pins and on any wires
+set lowest 2
+set highest 7
+set wrong {}
+set settings 0
+foreach script [glob flow/*.tcl] {
+  set text [read [set file [open $script]]]
+  close $file
+  foreach {line layers} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
+    if {$layers ne "M$lowest-M$highest"} {
+      lappend wrong "$script sets $layers"
+    }
+    incr settings
+  }
+}
+if {!$settings} {
+  lappend wrong "no set_routing_layers -signal in the flow"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {[$bterm getSigType] ni {POWER GROUND} && ($level < $lowest || $level > $highest)} {
+        lappend wrong "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set level [[$shape getTechLayer] getRoutingLevel]
+    if {![$shape isVia] && ($level < $lowest || $level > $highest)} {
+      lappend wrong "net [$net getName] on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+rule "signal layers" [expr {![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "M$lowest to M$highest in the flow, on pins and wires"}]
+
+# scan chains
+# each chain is followed from scan_in through SI pins and buffers to
+# scan_out, and each register's clock back to its port
+proc buffer_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  if {[regexp {^(BUF|HB|INV)} $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
+}
+
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [set input [buffer_input [$driver getInst]]] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc next_stage {net chain} {
+  set queue [list $net]
+  set found {}
+  set out 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$chain\]"} {
+        set out 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[buffer_input $inst] eq $iterm && ![string match ICG* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $out $found]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set on_chains 0
+set lengths {}
+set wrong {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [expr {$chain < 7 ? "vclk" : "hclk"}]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    lassign [next_stage $net $chain] ended found
+    if {$ended || [llength $found] != 1} {
+      break
+    }
+    set flop [lindex $found 0]
+    incr length
+    if {[set port [clock_port $flop]] ne $clock} {
+      lappend wrong "chain $chain holds [$flop getName] of '$port'"
+    }
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {!$ended || $length == 0} {
+    lappend wrong "chain $chain is broken after $length flops"
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+rule "scan chains" [expr {![llength $wrong] && $on_chains == $scan_flops}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "8 chains of one clock each, $on_chains of $scan_flops scan flops, lengths $lengths"}]
+
+set vclk_lengths [lrange $lengths 0 6]
+set shortest [tcl::mathfunc::min {*}$vclk_lengths]
+set longest [tcl::mathfunc::max {*}$vclk_lengths]
+rule "vclk chain balance" [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
+  "$shortest to $longest flops, at most 10% apart"
+
+if {$failed} {
+  puts "$failed layout rules failed"
+  exit 1
+}
+puts "all layout rules passed"

@@ -1,0 +1,24 @@
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+  read_lef $lef_dir/$lef
+}
+read_def $::env(LAYOUT_DEF)
+set picture [file normalize $::env(PICTURE)]
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {double([$die xMax] - [$die xMin]) / [[ord::get_db_block] getDbUnitsPerMicron] / 480}]
+
+# cells, macros, keep-outs and pins, without the supply grid
+gui::show "
+  gui::set_display_controls * visible false
+  gui::set_display_controls Layers/* visible true
+  gui::set_display_controls Instances/* visible true
+  gui::set_display_controls Instances/Physical/* visible false
+  gui::set_display_controls {Shape Types/*} visible true
+  gui::set_display_controls {Shape Types/Routing/*} visible false
+  gui::set_display_controls Misc/Instances/Blockages visible true
+  gui::set_display_controls {Misc/Scale bar} visible true
+  gui::set_display_controls {Misc/Detailed view} visible true
+  gui::fit
+  save_image -resolution $resolution $picture
+" false
