@@ -1,7 +1,7 @@
 package cvk_pkg;
 
   // interpolation fraction width, 5 to 8
-  localparam int WEIGHT_BITS = 6;
+  localparam int WEIGHT_BITS = 8;
 
   // pixel ports to key ports, in vclk cycles
   localparam int LATENCY = 28;
