@@ -433,6 +433,44 @@ Sequential cells and clock buffers are LVT. SLVT is used only on critical
 logic paths, and stays within 32% of the cells. Synthesis and repair keep the
 kit platform's exclusion of sub-unit-drive cells.
 
+Main sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from the first synthesis at ``WEIGHT_BITS`` 8: 3,861 um2 of
+standard cells and 5,618 um2 of macros, at 53% utilization, give a core of
+17,885 um2, or 149.5 x 119.6 um at 1.25:1. The die adds a margin of 1.08 um on
+each side, 151.7 x 121.8 um. Each row of macros is 4 x 16.72 um wide with a
+6 um pin channel west of each macro, 90.9 um in all, from x = 30.4 um to
+121.3 um. The two rows take 84 um of the core's height and leave a middle band
+of 35.6 um for the lookup and interpolation. The west region is about 30 um
+wide and the east strip about 29 um.
+
+.. list-table:: Budgets at SS
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - register to register, vclk
+     - about 730 ps of logic
+     - 909 ps less 27 ps of uncertainty, about 40 ps of setup, 70 ps of clock
+       to output and the 5% late derate
+   * - pixel input to input register
+     - 544 ps
+     - 909 ps less the 365 ps input delay, against the mean clock arrival
+   * - output register to key output
+     - 499 ps
+     - 909 ps less the 410 ps output delay
+   * - AHB input to register, register to AHB output
+     - 1,250 ps
+     - 2,500 ps less the 1,250 ps port delay
+   * - each half of the lattice read
+     - 409.5 ps
+     - half of 909 ps less 45 ps of setup uncertainty between opposite edges
+
+The block is one flat level, so its own timing is its flat timing, and no
+budget is shared out between levels.
+
 Scan
 ----
 

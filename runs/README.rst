@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS
+with 5% on-chip variation and the SDC's uncertainty. WNS and TNS are for vclk
+unless the record says otherwise, and hold is the worst hold slack. The
+record of each run gives the reports' lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 370ee52
+     - synthesis, ``WEIGHT_BITS`` 5 to 8
+     - -29.8 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r02 <r02_trial_placement.rst>`_
+     - 041a951
+     - detailed placement
+     - +22.3
+     - 0
+     - -8.1 (before the clock tree)
+     - n/a
+     - n/a
+     - 17,884.8
