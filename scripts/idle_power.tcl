@@ -1,0 +1,102 @@
+source scripts/own_check.tcl
+set check idle-power
+
+# the first and last time stamps of a dump, in its own unit
+proc dump_span {path} {
+  set file [open $path]
+  set first ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^#(\d+)} $line -> time]} {
+      set first $time
+    } elseif {[string match {$dumpvars*} $line]} {
+      break
+    }
+  }
+  seek $file [expr {max(0, [file size $path] - 65536)}]
+  set last ""
+  foreach {match time} [regexp -all -inline -line {^#(\d+)} [read $file]] {
+    set last $time
+  }
+  close $file
+  if {$first eq "" || $last eq "" || $last <= $first} {
+    error "no time span in $path"
+  }
+  return [list $first $last]
+}
+
+if {[catch {
+  set def [input_file OWN_DEF]
+  set sdc [input_file OWN_SDC]
+  set work [setting OWN_WORK]
+  file mkdir $work
+  set dumps [dict create idle [input_file IDLE_VCD] workload [input_file WORKLOAD_VCD]]
+
+  # the windows must be equally long
+  dict for {test path} $dumps {
+    lassign [dump_span $path] first last
+    dict set spans $test [expr {$last - $first}]
+    puts "$test: $path, $first to $last"
+  }
+  if {[dict get $spans idle] != [dict get $spans workload]} {
+    result $check 0 "windows of [dict get $spans idle] and [dict get $spans workload] time units differ"
+  }
+
+  # typical corner
+  read_kit_lefs
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_def $def
+  set SIGNOFF_MODE func
+  read_sdc $sdc
+
+  # Until the router's extraction exists, parasitics are estimated from
+  # the placement with the platform's layer values.
+  if {[info exists ::env(OWN_SPEF)] && $::env(OWN_SPEF) ne ""} {
+    read_spef [input_file OWN_SPEF]
+    set parasitics "extracted parasitics"
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "parasitics estimated from placement"
+  }
+
+  # standard-cell power, macros and pads aside
+  package require json
+  dict for {test path} $dumps {
+    read_vcd -scope power_dump/bench/dut $path
+    report_activity_annotation > $work/${test}_annotation.txt
+    set annotation [read_text $work/${test}_annotation.txt]
+    if {![regexp -line {^vcd\s+(\d+)$} $annotation -> annotated]
+        || ![regexp -line {^unannotated\s+(\d+)$} $annotation -> missing]} {
+      error "no activity annotation from $path"
+    }
+    puts "$test: $annotated pins annotated, $missing not"
+    if {$missing > 0.01 * ($annotated + $missing)} {
+      error "$missing of [expr {$annotated + $missing}] pins have no activity from $path"
+    }
+    report_power -digits 6 > $work/${test}_power.rpt
+    report_power -format json -digits 6 > $work/${test}_power.json
+    set groups [json::json2dict [read_text $work/${test}_power.json]]
+    set total [dict get $groups Total total]
+    set standard [expr {$total - [dict get $groups Macro total] - [dict get $groups Pad total]}]
+    if {$standard <= 0} {
+      error "no standard-cell power in $work/${test}_power.json"
+    }
+    dict set power $test $standard
+    puts [format "%s: %.4f mW of standard cells, %.4f mW in all" $test [expr {1e3 * $standard}] [expr {1e3 * $total}]]
+  }
+
+  set ratio [expr {100.0 * [dict get $power idle] / [dict get $power workload]}]
+  result $check [expr {$ratio <= 15.0}] [format \
+    "idle %.3f mW, full load %.3f mW of standard cells, %.1f%% (limit 15%%), typical corner, %s" \
+    [expr {1e3 * [dict get $power idle]}] [expr {1e3 * [dict get $power workload]}] $ratio $parasitics]
+} message]} {
+  result $check 0 "can't run: $message"
+}

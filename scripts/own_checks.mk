@@ -1,0 +1,155 @@
+include tools/own_checks.mk
+
+DESIGN ?= bejar_cvk
+BUILD ?= build/$(DESIGN)
+SDC_FILE ?= constraints/$(DESIGN).sdc
+NUM_CORES ?= 8
+OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: own-checks own-checks-selftest
+
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban
+OWN_DIR := $(BUILD)/own
+OWN_SELFTEST_DIR := $(OWN_DIR)/selftest
+
+# The final database is taken once it exists, the placed one before. Power
+# reads the final extraction, and estimates parasitics from the placement
+# before it.
+OWN_STAGE ?= $(if $(wildcard $(BUILD)/final.def),final,7_place)
+OWN_NETLIST ?= $(BUILD)/$(OWN_STAGE).v
+OWN_DEF ?= $(BUILD)/$(OWN_STAGE).def
+OWN_FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
+OWN_SPEF ?= $(if $(filter final,$(OWN_STAGE)),$(BUILD)/final.spef)
+
+# The testbench reads constants of the RTL packages, so they are compiled
+# beside the netlist.
+OWN_BENCH_FILES ?= $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+  print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]))')
+
+OWN_CELL_MODELS := $(OWN_DIR)/cells.v
+OWN_MODELS = $(OWN_CELL_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+OWN_SIM_ENV = OWN_SIM_RUN='$(OWN_SIM_RUN)' OWN_MODELS='$(OWN_MODELS)'
+
+$(OWN_CELL_MODELS): $(OWN_CELL_LIBS) tools/own_checks.mk
+	$(own_cell_models_recipe)
+
+# a check's run
+# The log keeps everything, and only the result line is printed. A script
+# that ends without that line fails the check.
+define own_run
+@mkdir -p $(OWN_DIR)
+@{ $(2); } > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
+	result=$$(grep '^OWN $(1) ' $(OWN_DIR)/$(1).log | tail -n 1); \
+	if [ -z "$$result" ]; then \
+	  tail -n 20 $(OWN_DIR)/$(1).log; status=1; \
+	  result="OWN $(1) FAIL no result line, see $(OWN_DIR)/$(1).log"; \
+	fi; \
+	echo "$$result" | tee $(OWN_DIR)/$(1).txt; \
+	[ $$status -eq 0 ] && [[ "$$result" == "OWN $(1) PASS "* ]]
+endef
+
+# a check's run on its bad input, which must fail for the expected reason
+define own_selftest
+@mkdir -p $(OWN_SELFTEST_DIR)
+@if { $(2); } > $(OWN_SELFTEST_DIR)/$(1).log 2>&1; then \
+	  tail -n 5 $(OWN_SELFTEST_DIR)/$(1).log; echo "selftest: $(1) passed its bad input"; exit 1; \
+	fi; \
+	result=$$(grep '^OWN $(1) FAIL ' $(OWN_SELFTEST_DIR)/$(1).log | tail -n 1); \
+	if [[ -z "$$result" || "$$result" == *"can't run"* || "$$result" != *"$(3)"* ]]; then \
+	  tail -n 20 $(OWN_SELFTEST_DIR)/$(1).log; \
+	  echo "selftest: $(1) did not fail with '$(3)'"; exit 1; \
+	fi; \
+	echo "selftest $(1): $$result"
+endef
+
+# every check runs, and the target fails if any of them does
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory own-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+own-checks-selftest:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(OWN_MAKEFILE) --no-print-directory own-selftest-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own check selftests failed:$$failed"; exit 1; fi
+
+# scan shift through every chain
+.PHONY: own-scan-shift own-selftest-scan-shift
+OWN_SCAN_SHIFT = $(OWN_SIM_ENV) OWN_NETLIST=$(1) OWN_WORK=$(2) $(OPENROAD) scripts/scan_shift.tcl
+OWN_SCAN_SHIFT_BAD = tclsh tests/cases/scan_enable_cut.tcl $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/scan_enable_cut.v \
+  && $(call OWN_SCAN_SHIFT,$(OWN_SELFTEST_DIR)/scan_enable_cut.v,$(OWN_SELFTEST_DIR)/scan-shift)
+
+own-scan-shift: $(OWN_CELL_MODELS)
+	$(call own_run,scan-shift,$(call OWN_SCAN_SHIFT,$(OWN_NETLIST),$(OWN_DIR)/scan-shift))
+
+own-selftest-scan-shift: $(OWN_CELL_MODELS)
+	$(call own_selftest,scan-shift,$(OWN_SCAN_SHIFT_BAD),mismatches at scan_out)
+
+# control outputs known after minimum-length resets
+.PHONY: own-x-after-reset own-selftest-x-after-reset
+OWN_X_AFTER_RESET = $(OWN_SIM_ENV) OWN_NETLIST=$(1) OWN_WORK=$(2) tclsh scripts/x_after_reset.tcl
+OWN_X_AFTER_RESET_BAD = tclsh tests/cases/reset_cut.tcl vrst_n $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/vrst_n_cut.v \
+  && $(call OWN_X_AFTER_RESET,$(OWN_SELFTEST_DIR)/vrst_n_cut.v,$(OWN_SELFTEST_DIR)/x-after-reset)
+
+own-x-after-reset: $(OWN_CELL_MODELS)
+	$(call own_run,x-after-reset,$(call OWN_X_AFTER_RESET,$(OWN_NETLIST),$(OWN_DIR)/x-after-reset))
+
+own-selftest-x-after-reset: $(OWN_CELL_MODELS)
+	$(call own_selftest,x-after-reset,$(OWN_X_AFTER_RESET_BAD),unknown after reset: key_valid)
+
+# SLVT share of the standard cells
+.PHONY: own-slvt-share own-selftest-slvt-share
+OWN_SLVT_SHARE = OWN_NETLIST=$(1) $(OPENROAD) scripts/slvt_share.tcl
+OWN_SLVT_SHARE_BAD = tclsh tests/cases/slvt_netlist.tcl $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/slvt.v \
+  && $(call OWN_SLVT_SHARE,$(OWN_SELFTEST_DIR)/slvt.v)
+
+own-slvt-share:
+	$(call own_run,slvt-share,$(call OWN_SLVT_SHARE,$(OWN_NETLIST)))
+
+own-selftest-slvt-share:
+	$(call own_selftest,slvt-share,$(OWN_SLVT_SHARE_BAD),limit 32%)
+
+# idle power against full load
+# The selftest gives the workload's activity as the idle one.
+.PHONY: own-idle-power own-selftest-idle-power
+OWN_ACTIVITY = $(OWN_SIM_ENV) OWN_NETLIST=$(OWN_NETLIST) OWN_BENCH_FILES='$(OWN_BENCH_FILES)' OWN_WORK=$(1) \
+  tclsh scripts/power_activity.tcl
+OWN_POWER = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(SDC_FILE) OWN_WORK=$(1) \
+  IDLE_VCD=$(1)/$(2).vcd WORKLOAD_VCD=$(1)/workload.vcd $(OPENROAD) scripts/idle_power.tcl
+OWN_IDLE_POWER = $(call OWN_ACTIVITY,$(OWN_DIR)/idle-power) && $(call OWN_POWER,$(OWN_DIR)/idle-power,idle)
+OWN_IDLE_POWER_BAD = $(call OWN_ACTIVITY,$(OWN_SELFTEST_DIR)/idle-power) \
+  && $(call OWN_POWER,$(OWN_SELFTEST_DIR)/idle-power,workload)
+
+own-idle-power: $(OWN_CELL_MODELS)
+	$(call own_run,idle-power,$(OWN_IDLE_POWER))
+
+own-selftest-idle-power: $(OWN_CELL_MODELS)
+	$(call own_selftest,idle-power,$(OWN_IDLE_POWER_BAD),100.0%)
+
+# aspect ratio and starting utilization
+.PHONY: own-outline own-selftest-outline
+OWN_OUTLINE = OWN_FLOORPLAN_DEF=$(OWN_FLOORPLAN_DEF) OWN_DEF=$(1) $(OPENROAD) scripts/outline.tcl
+OWN_OUTLINE_BAD = tclsh tests/cases/wide_die.tcl $(OWN_DEF) $(OWN_SELFTEST_DIR)/wide_die.def \
+  && $(call OWN_OUTLINE,$(OWN_SELFTEST_DIR)/wide_die.def)
+
+own-outline:
+	$(call own_run,outline,$(call OWN_OUTLINE,$(OWN_DEF)))
+
+own-selftest-outline:
+	$(call own_selftest,outline,$(OWN_OUTLINE_BAD),aspect ratio off)
+
+# instances that the kit update would ban
+.PHONY: own-kit-ban own-selftest-kit-ban
+OWN_KIT_BAN = OWN_NETLIST=$(1) $(OPENROAD) scripts/kit_ban.tcl
+OWN_KIT_BAN_BAD = tclsh tests/cases/banned_cells.tcl $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/banned.v \
+  && $(call OWN_KIT_BAN,$(OWN_SELFTEST_DIR)/banned.v)
+
+own-kit-ban:
+	$(call own_run,kit-ban,$(call OWN_KIT_BAN,$(OWN_NETLIST)))
+
+own-selftest-kit-ban:
+	$(call own_selftest,kit-ban,$(OWN_KIT_BAN_BAD),FAIL 2 instances banned)
