@@ -25,6 +25,7 @@ SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/own_checks.mk
 
 # synthesis
 SYNTH_NETLIST := $(BUILD)/1_synth.v
@@ -63,6 +64,16 @@ EARLY_INPUT ?= $(PLACED_DEF)
 early: $(EARLY_INPUT)
 	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# the whole sign-off, on the routed layout and its GDS
+.PHONY: signoff
+# The project's own checks run even when the command finds a miss, so that
+# one run reports every miss.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

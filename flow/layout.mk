@@ -75,3 +75,72 @@ layout-picture: $(BUILD)/7_place.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/7_place.def PICTURE=doc/images/placement.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
+
+# clock tree, routing and the final files
+LAYOUT_TIMING = flow/corners.tcl flow/timing.tcl $(SDC_FILE)
+
+$(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.odb,\
+  8_cts.odb,flow/cts.tcl))
+$(eval $(call layout_stage,9_route,flow/route.tcl $(LAYOUT_TIMING) $(BUILD)/8_cts.odb,\
+  9_route.odb,flow/route.tcl))
+$(eval $(call layout_stage,final,flow/final.tcl $(LAYOUT_TIMING) $(BUILD)/9_route.odb,\
+  final.odb final.def final.v final_physical.v final.spef,flow/final.tcl))
+
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+STREAM_CMD ?= klayout -zz -r
+
+# the GDS merges the DEF with the cells' GDS of the kit
+$(FINAL_GDS).sum: flow/stream.py $(FINAL_DEF) FORCE
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STREAM_CMD)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FINAL_GDS): $(FINAL_GDS).sum
+	@echo "layout: final.gds"
+	@start=$$(date +%s); \
+	DESIGN_NAME=$(DESIGN) STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ $(STREAM_CMD) flow/stream.py \
+	  > $(LAYOUT_LOGS)/final_gds.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/final_gds.log; exit 1; }; \
+	echo "final_gds: $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/runtime.txt
+
+# hand-off views
+# Each corner's timing view and SPEF come from a session that loads that
+# corner alone, since a second corner's libraries leak into the arcs.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss tt ff
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_model.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call layout_stage,abstract,flow/abstract.tcl $(BUILD)/final.odb,\
+  handoff/$(DESIGN).lef,flow/abstract.tcl))
+
+define view_corner
+$(HANDOFF)/view_$(1).sum: flow/views.tcl flow/corners.tcl $(HANDOFF)/$(DESIGN)_model.sdc $(BUILD)/final.odb FORCE
+	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR_CMD) $(LAYOUT_ENV) $(1)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HANDOFF)/$(DESIGN)_$(1).lib $(HANDOFF)/$(DESIGN)_$(1).spef &: $(HANDOFF)/view_$(1).sum
+	@echo "layout: view_$(1)"
+	@start=$$$$(date +%s); \
+	VIEW_CORNER=$(1) $(LAYOUT_ENV) $(PNR_CMD) flow/views.tcl > $(LAYOUT_LOGS)/view_$(1).log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_LOGS)/view_$(1).log; exit 1; }; \
+	echo "view_$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/runtime.txt
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+.PHONY: cts route final handoff
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+final: $(FINAL_GDS)
+handoff: $(HANDOFF_FILES)

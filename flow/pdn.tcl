@@ -9,21 +9,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# the M8 pitch is three M6 pitches and its offset matches, so every M8
-# strap lies over an M6 strap of its own net and joins it by stacked vias
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 16.2 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 16.2 -offset 0.544
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 16.2 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen puts the V6 and V8 cuts closer than the deck allows
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# M8 reaches M6 through M7 straps. A via stack from an M6 strap to the
+# M8 strap above it leaves an M7 bar along the whole strap, far wider than
+# the deck allows on M7. pdngen puts the V6 to V8 cuts closer than the
+# deck allows, hence the pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lattice macros

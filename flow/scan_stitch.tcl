@@ -168,10 +168,12 @@ set chain_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set scan_enable [port_net scan_en]
 set leaf_size 24
 
+# a net named as its buffer would stop netlist readers that keep one
+# name space for cells and wires
 proc add_buffer {master name input loads} {
   global block
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   if {$input ne "NULL"} {
     [$buffer findITerm A] connect $input
   }
