@@ -33,8 +33,9 @@ read_rtl -top $design $::env(RTL_FILES)
 set SIGNOFF_MODE func
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SDC_FILE)
 
-# clock gates of the RTL, kept as instantiated
+# clock gates and the reset bypass of the RTL, kept as instantiated
 set_dont_touch [get_cells -hierarchical -filter {liberty_cell != "" && ref_name =~ ICG*}]
+set_dont_touch [get_cells -hierarchical -filter {liberty_cell != "" && ref_name =~ AO22x1_*}]
 
 synthesize -stages $results/1_synth.stages
 write_netlist $results/1_synth.v
