@@ -394,7 +394,7 @@ Status bits
      - set by the arming write, cleared when SAMPLE_DONE is set
    * - 11:8
      - QUEUE_FREE
-     - free queue entries, 0 to 8
+     - free queue entries, 0 to 8; reads 0 while LINK_RESET is 1
 
 Commit
 ------

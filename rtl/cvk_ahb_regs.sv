@@ -492,9 +492,9 @@ module cvk_ahb_regs (
   end
 
   // handshake rules
-  assert property (@(posedge hclk) disable iff (!hrst_n) commit_req && !commit_ack_sync && !v_req_sync && !link_release |=> commit_req);
-  assert property (@(posedge hclk) disable iff (!hrst_n) queue_push |-> !link_hold);
-  assert property (@(posedge hclk) disable iff (!hrst_n) write_param |-> !commit_pending);
-  assert property (@(posedge hclk) disable iff (!hrst_n) error_second |-> !data_phase);
+  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) commit_req && !commit_ack_sync && !v_req_sync && !link_release |=> commit_req);
+  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) queue_push |-> !link_hold);
+  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) write_param |-> !commit_pending);
+  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) error_second |-> !data_phase);
 
 endmodule

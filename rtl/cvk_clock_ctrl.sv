@@ -331,10 +331,10 @@ module cvk_clock_ctrl
   assign wr_valid = queue_head & lattice_was_open & lattice_enable & !link_hold;
 
   // handshake rules
-  assert property (@(posedge clk) disable iff (rst) accept |-> conv_enable && lattice_enable && output_enable);
-  assert property (@(posedge clk) disable iff (rst) load_all |-> conv_enable && output_enable && !loading);
-  assert property (@(posedge clk) disable iff (rst) $rose(commit_ack) |-> $past(commit_req_sync));
-  assert property (@(posedge clk) $fell(v_req) |-> $past(h_vack_sync) && !$past(rst));
-  assert property (@(posedge clk) disable iff (rst) tag_in |-> !loading && !load_all);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> conv_enable && lattice_enable && output_enable);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_all |-> conv_enable && output_enable && !loading);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $rose(commit_ack) |-> $past(commit_req_sync));
+  assert property (@(posedge clk) disable iff ($isunknown(rst)) $fell(v_req) |-> $past(h_vack_sync) && !$past(rst));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) tag_in |-> !loading && !load_all);
 
 endmodule

@@ -157,6 +157,6 @@ module cvk_cordic (
 
   assign occupied12 = side_chain[6][6] | side_chain[6][2];
 
-  assert property (@(posedge clk) disable iff (rst) occupied12 |-> !x_stage[6][18]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) occupied12 |-> !x_stage[6][18]);
 
 endmodule

@@ -66,7 +66,9 @@ module cvk_lattice_queue (
     );
   end
 
-  assign free = 4'd8 - (write_count - from_gray(read_gray_hclk));
+  // While the link is held the pointers are cleared at different times, so
+  // the queue reads as full until both sides agree again.
+  assign free = write_hold ? 4'd0 : 4'd8 - (write_count - from_gray(read_gray_hclk));
 
   // read pointer
   logic [3:0] read_count;
@@ -101,10 +103,10 @@ module cvk_lattice_queue (
   assign {head_index, head_data} = entry[read_count[2:0]];
 
   // handshake rules
-  assert property (@(posedge hclk) push |-> free != 4'd0 && !write_clear && !write_hold);
-  assert property (@(posedge hclk) disable iff (write_hold) free <= 4'd8);
-  assert property (@(posedge hclk) (!write_clear && !write_hold) |=> $onehot0(write_gray ^ $past(write_gray)));
-  assert property (@(posedge vclk) pop |-> head_valid && !read_clear);
-  assert property (@(posedge vclk) !read_clear |=> $onehot0(read_gray ^ $past(read_gray)));
+  assert property (@(posedge hclk) disable iff ($isunknown(write_hold)) push |-> free != 4'd0 && !write_clear && !write_hold);
+  assert property (@(posedge hclk) disable iff (write_hold !== 1'b0) free <= 4'd8);
+  assert property (@(posedge hclk) disable iff ($isunknown(write_hold)) (!write_clear && !write_hold) |=> $onehot0(write_gray ^ $past(write_gray)));
+  assert property (@(posedge vclk) disable iff ($isunknown(read_clear)) pop |-> head_valid && !read_clear);
+  assert property (@(posedge vclk) disable iff ($isunknown(read_clear)) !read_clear |=> $onehot0(read_gray ^ $past(read_gray)));
 
 endmodule

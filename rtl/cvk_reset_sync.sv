@@ -34,6 +34,21 @@ module cvk_reset_sync (
   end
 
   // scan capture drives the reset from the port
-  assign rst = test_mode ? !rst_n_async : plain_q1;
+  // The bypass is one kit cell, so that synthesis can't fold the port into
+  // the logic behind it, where functional mode would still see a path from
+  // the raw reset to ordinary flops.
+  logic port_reset;
+  logic functional;
+
+  assign port_reset = !rst_n_async;
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (port_reset),
+    .B1 (functional),
+    .B2 (plain_q1),
+    .Y  (rst)
+  );
 
 endmodule

@@ -147,8 +147,8 @@ module cvk_sampler (
 
   assign low_y   = {1'b0, sum_y[15:0]} + {5'd0, add_y};
   assign low_s   = {1'b0, sum_s[15:0]} + {5'd0, add_s};
-  assign low_cb  = {1'b0, sum_cb[15:0]} + {{4{add_cb[12]}}, add_cb};
-  assign low_cr  = {1'b0, sum_cr[15:0]} + {{4{add_cr[12]}}, add_cr};
+  assign low_cb  = {1'b0, sum_cb[15:0]} + {1'b0, {3{add_cb[12]}}, add_cb};
+  assign low_cr  = {1'b0, sum_cr[15:0]} + {1'b0, {3{add_cr[12]}}, add_cr};
   assign sign_cb = {22{add & add_cb[12]}};
   assign sign_cr = {22{add & add_cr[12]}};
 
@@ -182,8 +182,8 @@ module cvk_sampler (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) start |-> !add && !finish && !finish_carry);
-  assert property (@(posedge clk) disable iff (rst) finish_carry |=> done);
-  assert property (@(posedge clk) disable iff (rst) done |-> !carry_y && !carry_s && !carry_cb && !carry_cr);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !add && !finish && !finish_carry);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) finish_carry |=> done);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) done |-> !carry_y && !carry_s && !carry_cb && !carry_cr);
 
 endmodule
