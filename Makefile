@@ -79,3 +79,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# the landing checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -414,7 +414,12 @@ Floorplan
    * - east strip
      - combine, spill, output registers against the east pins
    * - south-west
-     - AHB slave, register file, queue, sampler, near the south pins
+     - AHB, scan and test pins
+
+The AHB slave, register file, queue and sampler are not fenced in the
+south-west. Their parameter words fan out to every unit, and a fence there
+doubled the global-routing congestion, so the placer puts them near the middle
+of the die.
 
 Banks with ``l[0] = 0`` stand in the north row and banks with ``l[0] = 1`` in
 the south row, so only the luma level of the interpolation crosses between the
@@ -425,8 +430,10 @@ Pixels enter on the west edge, keys leave on the east edge, and AHB, scan,
 The outline is a rectangle of 1.25:1, width over height, sized for 53%
 starting utilization.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
-whose M9 straps are the block's supply pins. Signals use M2 to M7. Each macro
+The power grid has M1 and M2 rails, M5 and M6 straps, pairs of M7 straps
+that join M6 to M8, and an M8 and M9 mesh whose M9 straps are the block's
+supply pins. Without the M7 straps the stacked vias from M6 to M8 left short
+M7 pieces that broke the M7 width and V6 spacing rules. Signals use M2 to M7. Each macro
 is taken as 3 mW, and its M4 rails are joined by M5 straps.
 
 Sequential cells and clock buffers are LVT. SLVT is used only on critical

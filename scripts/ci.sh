@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# the landing checks, in the order that their inputs are built
+set -u
+cd "$(dirname "$0")/.."
+
+config=signoff/bejar_cvk.toml
+out=build/signoff
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# A partial run passes when nothing that it ran has failed; an open item
+# listed in a pending file counts as run and not failed.
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p "$out"
+step function signoff_step "$out/ci-function.log" "$config" --only lock,design,bench,mutants -j 8 --out "$out/ci-function"
+step place make place
+step equivalence make equiv
+step early signoff_step "$out/ci-early.log" "$config" --early build/bejar_cvk/7_place.def -j 8 --out "$out/ci-early"
+step layout-check make layout-check
+step layout-check-bad make layout-check-bad
+
+echo "CI failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
