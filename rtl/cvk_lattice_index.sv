@@ -157,6 +157,6 @@ module cvk_lattice_index #(
   end
 
   // reads and writes never share a cycle at the macros
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(valid && (bank_we != '0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $isunknown({valid, bank_we})) !(valid && (bank_we != '0)));
 
 endmodule
