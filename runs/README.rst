@@ -36,3 +36,21 @@ record of each run gives the reports' lines, the cause and the fix.
      - n/a
      - n/a
      - 17,884.8
+   * - `r03 <r03_first_route.rst>`_
+     - 70868eb
+     - GDS, whole sign-off
+     - +30.3 (sign-off)
+     - 0
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8
+   * - `r04 <r04_crossings.rst>`_
+     - a6f8d95
+     - crossings and structure on the routed netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,884.8
