@@ -35,7 +35,7 @@ signoff_step() {
 }
 
 mkdir -p "$out"
-step function signoff_step "$out/ci-function.log" "$config" --only lock,design,bench,mutants -j 8 --out "$out/ci-function"
+step function signoff_step "$out/ci-function.log" "$config" --only lock,design,bench,coverage,mutants -j 8 --out "$out/ci-function"
 step place make place
 step equivalence make equiv
 step early signoff_step "$out/ci-early.log" "$config" --early build/bejar_cvk/7_place.def -j 8 --out "$out/ci-early"
