@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, and a
 second time later. Each finding gives its failing case, its severity, the fix
 taken into the specification and the testbench run or flow run that covers
 it. Runs named ``bench:NAME`` are runs of the top-level testbench
-(``+test=NAME``). The result column gives the state at the commit that the
-README names.
+(``+test=NAME``). The result column names the run record in runs/ that
+shows it.
 
 First review
 ------------
@@ -32,7 +32,7 @@ First review
        a parameter copy, for an armed sample and for a pending queue entry,
        which is popped only after the lattice gate has been open a full cycle.
      - bench:enable, bench:idle, bench:sampler
-     - see README
+     - pass, r05
    * - 2
      - Lattice writes applied in any cycle without a valid pixel keyed one
        line with two lattices when the source has gaps inside lines, and a
@@ -41,7 +41,7 @@ First review
      - Writes are applied only from the end of a line to the next valid pixel
        at the lookup stage, or while stopped. ``QUEUE_FREE`` paces the host.
      - bench:blanking
-     - see README
+     - pass, r05
    * - 3
      - 4095 x 4095 shifted by 12 bits gave 4094, so no key was opaque, and
        full spill removed only 4091 of 4095.
@@ -49,7 +49,7 @@ First review
      - Both products divide by 4095 or 1023 with rounding, as the
        specification's Combine and spill section gives.
      - bench:fullscale, model self-test
-     - see README
+     - pass, r05
    * - 4
      - A reset of one domain cleared only its own end of the queue or the
        commit handshake, so words were lost with OKAY, unwritten slots were
@@ -59,7 +59,7 @@ First review
        parameter writes get ERROR meanwhile, and after a vclk reset the keyer
        waits for a commit and enable.
      - bench:resets
-     - see README
+     - pass, r05
    * - 5
      - The slave's own reset synchronizer held it in reset two cycles after
        the master, so a write in the first cycle was dropped with OKAY.
@@ -67,7 +67,7 @@ First review
      - ``hrst_n`` resets the slave synchronously with no extra stage. Its
        release is timed as an hclk input.
      - bench:resets (access in the first cycle after each reset)
-     - see README
+     - pass, r05
    * - 6
      - Macros clocked about 50 ps early on the rising edge needed two cycles
        for a read, against the requirement of one, and left 5 ps of hold at
@@ -76,7 +76,7 @@ First review
      - The macros take the inverted lattice clock, so the read fits in one
        period with half a period of hold margin at the macro inputs.
      - bench:workload (fixed latency), placed timing at SS and FF
-     - see README
+     - pass, r05: latency 28, setup +28.2 ps at SS, hold +7.3 ps at FF
    * - 7
      - With the source removed no start of frame came, so a disable left the
        gates open at full clock power and a commit stayed pending.
@@ -84,7 +84,7 @@ First review
      - Disable and commit also complete after ``IDLE_CYCLES`` without a valid
        pixel and with an empty pipeline.
      - bench:enable, bench:commit, idle power run
-     - see README
+     - pass, r05: idle power 13.1% of full load
    * - 8
      - A copy at the start of frame changed the cluster and output
        parameters under the last pixels of the previous frame.
@@ -92,7 +92,7 @@ First review
      - The commit tags the start-of-frame pixel and each unit loads its copy
        when that pixel reaches it.
      - bench:commit (back-to-back frames)
-     - see README
+     - pass, r05
    * - 9
      - The kit update bans fourteen AOI and OAI cells that have no
        same-width replacement, and about 800 such instances would spend the
@@ -102,7 +102,7 @@ First review
        cells, flops stay out of SLVT, and the flow counts the instances that
        the update would ban from the first synthesis on.
      - synthesis cell report, ECO change count
-     - see README
+     - 0 banned instances at synthesis and in the final netlist, r05; the ECO is not run yet
 
 Minor points of the first review
 --------------------------------
@@ -152,7 +152,7 @@ the plan and was settled in the specification before the RTL was written.
      - The synchronizer output passes two plain vclk flops, and only their
        output drives synchronous resets and gate overrides.
      - structure of ``cvk_reset_sync``; bench:resets
-     - see README
+     - pass, r04 and r05: the raw reset reaches only the synchronizer
    * - R2
      - An hclk reset while vclk was stopped cleared the write pointer only,
        so after vclk restarted the read side popped 13 stale entries into the
@@ -162,7 +162,7 @@ the plan and was settled in the specification before the RTL was written.
        vclk side has cleared its ends and acknowledged it. Queue and parameter
        writes get ERROR until then.
      - bench:link
-     - see README
+     - pass, r05
    * - R3
      - An hclk reset during a parameter load returned the held words to their
        reset values under units that had not loaded yet, so a frame was keyed
@@ -172,7 +172,7 @@ the plan and was settled in the specification before the RTL was written.
        until the vclk side acknowledges it, which it does only after a load
        in progress has reached the last unit.
      - bench:link
-     - see README
+     - pass, r05
    * - R4
      - After re-arming the sampler, the status still showed the previous
        done flag for several hclk cycles, so the host could read old or
@@ -181,7 +181,7 @@ the plan and was settled in the specification before the RTL was written.
      - ``SAMPLE_DONE`` is cleared in hclk by the arming write and set again
        only after the synchronized done has been seen low and then high.
      - bench:sampler (status read in the transfer after arming)
-     - see README
+     - pass, r05
    * - R5
      - The half-cycle lattice paths were timed for an exact 50% vclk duty
        cycle, so a clock high for 55% of the period would break reads that
@@ -190,4 +190,4 @@ the plan and was settled in the specification before the RTL was written.
      - The duty cycle at the port is specified as 48% to 52%, and paths
        between opposite vclk edges carry 18 ps of extra setup uncertainty.
      - SDC (inter-edge uncertainty), sign-off timing
-     - see README
+     - pass, r05: setup +28.2 ps at SS with 45 ps between opposite edges

@@ -54,3 +54,12 @@ record of each run gives the reports' lines, the cause and the fix.
      - n/a
      - n/a
      - 17,884.8
+   * - `r05 <r05_whole_signoff.rst>`_
+     - 5a87fb3
+     - GDS, whole sign-off and own checks
+     - +28.2 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

@@ -13,7 +13,28 @@ hardened flat as `bejar_cvk` on ASAP7.
 
 ## Targets and results
 
-@@TABLE@@
+Measured by `make signoff` at commit 5a87fb3 (record r05 in runs/). Figures
+marked (est.) rest on the macros' abstract, typical-only timing view or on
+their assumed power of 3 mW each, and are estimates.
+
+| Target | Specification | Measured |
+|---|---|---|
+| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +7.3 ps, func and shift |
+| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS |
+| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns | sign-off sdc check passes; port skew 6.6 ps |
+| pixel-to-key latency | constant, at most 38 cycles | 28 cycles |
+| throughput | one key a cycle | 1000 keys per 1000 cycles |
+| SLVT share | at most 32% of cells | 19.3% |
+| idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) |
+| static IR drop | at most 3% per rail | 1.32% (est.) |
+| outline | 1.25:1, 53% starting utilization | 1.2457:1 die, 53.0% at floorplan, 57.3% final |
+| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes |
+| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass |
+| size | about 50,000 placed cells | 29,558 placed, 26,870 synthesized (see r01) |
+| coverage | 90% of lines and branches | 99.5% lines, 98.2% branches |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95.0% |
+| instances the kit update would ban | none in the frozen design | 0 |
 
 ## Documents
 
@@ -49,4 +70,22 @@ the layout check with its bad input. It ends with a line `N passed, N failed`.
 
 ## Status
 
-@@STATUS@@
+The frozen database has not been signed off yet. The whole sign-off of
+r05 passed every check but `record`, which needs the run's figures in
+runs/signoff.csv, and the project's own checks all passed.
+
+Closed:
+- the specification, reference model, RTL and testbench at full size;
+- constraints by mode, the flow from synthesis to GDS and the hand-off views;
+- every sign-off check of r05 apart from `record`, in both modes at SS, TT
+  and FF, and the six own checks.
+
+Open:
+- `record`: runs/signoff.csv is written by a recorded run and committed.
+- The design has about 30,000 placed cells against the plan's estimate of
+  50,000 (r01). Nothing was added to reach the estimate.
+- Hold at FF has 7.3 ps of margin.
+- Five mutants survive the bench (r05). Each gets a better test or a stated
+  reason.
+- DRC was judged on 42 of the die's 208 windows, as sign-off draws them.
+- The kit update and its ECO have not been started.
