@@ -63,3 +63,21 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r06 <r06_mutants_and_freeze.rst>`_
+     - ae59df4
+     - mutation check, RTL freeze at 50bf8be
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r07 <r07_signed_off.rst>`_
+     - ae59df4
+     - whole sign-off, recorded: SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

@@ -1,0 +1,20 @@
+name,figure,value
+bejar_cvk,bench_idle_end_ns,14805
+bejar_cvk,bench_idle_start_ns,11848
+bejar_cvk,bench_keys_per_kcycle,1000
+bejar_cvk,bench_latency_cycles,28
+bejar_cvk,bench_workload_end_ns,16554
+bejar_cvk,bench_workload_start_ns,11857
+bejar_cvk,cell_area_um2,4503.34
+bejar_cvk,core_area_um2,17884.8
+bejar_cvk,die_area_um2,18470.8
+bejar_cvk,excepted_endpoints,3338
+bejar_cvk,exceptions,20
+bejar_cvk,hold_slack_ns,0.00731
+bejar_cvk,max_delays_ns,13.409
+bejar_cvk,period_ns,0.909
+bejar_cvk,power_mw,55.3621
+bejar_cvk,setup_slack_ns,0.028164
+bejar_cvk,synth_cells,26870
+bejar_cvk,timed_endpoints,21653
+bejar_cvk,wire_length_um,182047

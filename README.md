@@ -13,7 +13,8 @@ hardened flat as `bejar_cvk` on ASAP7.
 
 ## Targets and results
 
-Measured by `make signoff` at commit 5a87fb3 (record r05 in runs/). Figures
+Measured by `make signoff` at commit 5a87fb3 (record r05 in runs/) and
+confirmed by the recorded sign-off at commit ae59df4 (r07). Figures
 marked (est.) rest on the macros' abstract, typical-only timing view or on
 their assumed power of 3 mW each, and are estimates.
 
@@ -33,7 +34,7 @@ their assumed power of 3 mW each, and are estimates.
 | DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass |
 | size | about 50,000 placed cells | 29,558 placed, 26,870 synthesized (see r01) |
 | coverage | 90% of lines and branches | 99.5% lines, 98.2% branches |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 95.0% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (default draw, r06) |
 | instances the kit update would ban | none in the frozen design | 0 |
 
 ## Documents
@@ -70,22 +71,25 @@ the layout check with its bad input. It ends with a line `N passed, N failed`.
 
 ## Status
 
-The frozen database has not been signed off yet. The whole sign-off of
-r05 passed every check but `record`, which needs the run's figures in
-runs/signoff.csv, and the project's own checks all passed.
+The frozen database is signed off: the recorded run of r07 gave SIGNOFF
+PASS with 28 checks passed and none failed, and the project's own checks all
+passed on the same layout (r05). The RTL is frozen at commit 50bf8be; a later
+change of rtl/ needs a reason from a report, a review or a failing test.
 
 Closed:
 - the specification, reference model, RTL and testbench at full size;
 - constraints by mode, the flow from synthesis to GDS and the hand-off views;
-- every sign-off check of r05 apart from `record`, in both modes at SS, TT
-  and FF, and the six own checks.
+- the whole sign-off in both modes at SS, TT and FF, and the six own checks;
+- coverage and mutants in CI.
 
 Open:
-- `record`: runs/signoff.csv is written by a recorded run and committed.
 - The design has about 30,000 placed cells against the plan's estimate of
   50,000 (r01). Nothing was added to reach the estimate.
-- Hold at FF has 7.3 ps of margin.
-- Five mutants survive the bench (r05). Each gets a better test or a stated
-  reason.
+- Hold at FF has 7.3 ps of margin, and setup at SS 28.2 ps, against the 10
+  to 25 ps a path that the kit update's capacitance is expected to cost.
+- Two mutants of the default draw have no effect at the ports (r06), and
+  seven of the draw with seed 2 had no answer when r06 was written.
 - DRC was judged on 42 of the die's 208 windows, as sign-off draws them.
+- Timing, power and IR drop that involve the macros rest on their abstract,
+  typical-only views and are estimates.
 - The kit update and its ECO have not been started.
