@@ -76,6 +76,11 @@ layout-picture: $(BUILD)/7_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/7_place.def PICTURE=doc/images/placement.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
 
+layout-picture-final: $(FINAL_DEF)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=doc/images/layout.png \
+	  $(OPENROAD) scripts/layout_picture.tcl
+
 # clock tree, routing and the final files
 LAYOUT_TIMING = flow/corners.tcl flow/timing.tcl $(SDC_FILE)
 

@@ -49,3 +49,6 @@ queue and sampler, and left out: the parameter words fan out to every unit,
 so fencing them raised global-routing congestion from 0.89 to 1.82 of the
 target and cost 16 ps of slack. The placer puts them near the middle of the
 die. The other regions come out as the plan lays them.
+
+The placement picture of this run is doc/images/placement.png, made by
+``make layout-picture``.

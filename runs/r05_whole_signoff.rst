@@ -72,3 +72,13 @@ The rtl check noted that 395 of 15,903 compare points, in the cluster
 distance, rest on 20,000 random cycles rather than a proof. The lattice
 read's slack uses the macro's typical-only view with a 10% derate, so it is an
 estimate.
+
+``make own-checks-selftest`` ran each own check on its bad input from
+tests/cases/ on the same layout, and each failed as it should::
+
+   OWN scan-shift FAIL mismatches at scan_out on chain 7 (587 of 1150 bits)
+   OWN x-after-reset FAIL unknown after reset: key_valid from 5.001 ns
+   OWN slvt-share FAIL SLVT 61.4% of 29558 standard cells, limit 32%
+   OWN idle-power FAIL idle 14.221 mW, full load 14.221 mW of standard cells, 100.0% (limit 15%)
+   OWN outline FAIL aspect ratio off: die 159.270 x 121.770 um, 1.3080:1
+   OWN kit-ban FAIL 2 instances banned by the kit update

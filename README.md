@@ -9,7 +9,7 @@ cycles later. A 32-bit AHB-Lite slave on a 400 MHz fabric clock holds the
 parameters, the lattice write queue and the backing sampler. The block is
 hardened flat as `bejar_cvk` on ASAP7.
 
-![placement](doc/images/placement.png)
+![layout of the signed-off block: eight macros in two rows, logic around them](doc/images/layout.png)
 
 ## Targets and results
 
