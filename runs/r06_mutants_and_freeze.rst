@@ -54,13 +54,53 @@ sharpened for each, with the RTL unchanged, and the check was run again
      - 28 of 30
      - 20 of 20
      - 0, 30
-   * - seed 2, after
+   * - seed 2, before
      - 27 of 30
      - 16 of 20
      - 8, 9, 15, 91, 100, 101, 104
+   * - seed 2, after
+     - 28 of 30
+     - 18 of 20
+     - 8, 9, 91, 101
 
-The survivors of the second draw are listed here and were not yet answered
-when this record was written.
+The second draw was answered in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor (seed 2)
+     - Change
+     - Answer
+   * - 15
+     - the test-mode reset bypass is lost
+     - caught by ``resets``: in scan capture a fall of ``vrst_n`` must clear
+       ``key_valid`` at the first vclk edge
+   * - 100
+     - the sampler misses a re-arm that follows the cleared arm by one edge
+     - caught by ``sampler``: vclk is stepped edge by edge around the
+       re-arm, and the new sample must complete with the model's sums
+   * - 104
+     - the hclk side releases the queue before its read-pointer copy is clear
+     - caught by ``link``: hclk is stopped one to three edges after a long
+       ``hrst_n`` while vclk runs, and no older word may come back into the
+       lattice
+   * - 8
+     - one read-pointer synchronizer flop is not cleared during the hold
+     - not seen at the ports: the vclk side clears its read pointer before it
+       acknowledges, so that flop is already 0 whenever the hold ends
+   * - 9
+     - the raw valid bit of the input register resets to 1
+     - not seen at the ports: the false pixel has no sof and always reaches
+       the sampler before the sof that starts a sample, which resets the
+       column count
+   * - 91
+     - the eol bit of the first lookup stage resets to 1
+     - not seen at the ports: it reaches ``key_eol`` only while
+       ``key_valid`` is 0, when the key outputs hold no defined value
+   * - 101
+     - the sampler's gate reason is inverted
+     - not seen within the specification: its one effect is on a start of
+       frame within 4 vclk cycles of the arm, where the order is free
 
 RTL freeze
 ----------

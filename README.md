@@ -34,7 +34,7 @@ their assumed power of 3 mW each, and are estimates.
 | DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass |
 | size | about 50,000 placed cells | 29,558 placed, 26,870 synthesized (see r01) |
 | coverage | 90% of lines and branches | 99.5% lines, 98.2% branches |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (default draw, r06) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 |
 | instances the kit update would ban | none in the frozen design | 0 |
 
 ## Documents
@@ -87,8 +87,8 @@ Open:
   50,000 (r01). Nothing was added to reach the estimate.
 - Hold at FF has 7.3 ps of margin, and setup at SS 28.2 ps, against the 10
   to 25 ps a path that the kit update's capacitance is expected to cost.
-- Two mutants of the default draw have no effect at the ports (r06), and
-  seven of the draw with seed 2 had no answer when r06 was written.
+- Two mutants of the default draw and four of the draw with seed 2 survive;
+  r06 gives for each why it has no effect at the ports.
 - DRC was judged on 42 of the die's 208 windows, as sign-off draws them.
 - Timing, power and IR drop that involve the macros rest on their abstract,
   typical-only views and are estimates.
