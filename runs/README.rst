@@ -81,3 +81,12 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r08 <r08_clean_rebuild.rst>`_
+     - 58b1c61
+     - clean checkout to sign-off: SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

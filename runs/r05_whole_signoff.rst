@@ -58,7 +58,10 @@ The project's own checks::
 At the placed stage, before the clock tree, the idle-power check read 16.9%.
 The clock tree adds more power to the gated branches at full load than to the
 always-on branch and hclk at idle, so the ratio fell to 13.1% on the routed
-layout, and the RTL was not changed for it.
+layout, and the RTL was not changed for it. Clock gating of the hclk register
+file by synthesis was tried on the way: it gated only 121 register bits,
+because the enables of the parameter words and queue entries lie on paths
+that the crossing bounds constrain, and was not kept.
 
 Five mutants survived, within the bars::
 
