@@ -90,3 +90,12 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r09 <r09_final_bench.rst>`_
+     - e54c346
+     - whole sign-off and own checks: SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

@@ -13,8 +13,9 @@ hardened flat as `bejar_cvk` on ASAP7.
 
 ## Targets and results
 
-Measured by `make signoff` at commit 5a87fb3 (record r05 in runs/) and
-confirmed by the recorded sign-off at commit ae59df4 (r07). Figures
+Measured by `make signoff` at commit e54c346 (record r09 in runs/), with
+the same figures as the recorded sign-off of r07 and the clean-checkout run
+of r08. Figures
 marked (est.) rest on the macros' abstract, typical-only timing view or on
 their assumed power of 3 mW each, and are estimates.
 
@@ -71,9 +72,9 @@ the layout check with its bad input. It ends with a line `N passed, N failed`.
 
 ## Status
 
-The frozen database is signed off: the recorded run of r07 gave SIGNOFF
-PASS with 28 checks passed and none failed, and the project's own checks all
-passed on the same layout (r05). The RTL is frozen at commit 50bf8be; a later
+The frozen database is signed off: `make signoff` at commit e54c346 gave
+SIGNOFF PASS with 29 checks passed and none failed, and the project's own
+checks all passed (r09). The RTL is frozen at commit 50bf8be; a later
 change of rtl/ needs a reason from a report, a review or a failing test.
 
 Closed:
