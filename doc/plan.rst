@@ -443,12 +443,22 @@ kit platform's exclusion of sub-unit-drive cells.
 Main sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The planned size is about 30,000 placed cells. The first estimate of 50,000
+was corrected by the first synthesis, which gave 26,870 cells and 29,558 after
+placement (run r01), and nothing was added to reach the estimate. The limits
+allow twice the planned size.
+
 The outline follows from the first synthesis at ``WEIGHT_BITS`` 8: 3,861 um2 of
 standard cells and 5,618 um2 of macros, at 53% utilization, give a core of
-17,885 um2, or 149.5 x 119.6 um at 1.25:1. The die adds a margin of 1.08 um on
-each side, 151.7 x 121.8 um. Each row of macros is 4 x 16.72 um wide with a
-6 um pin channel west of each macro, 90.9 um in all, from x = 30.4 um to
-121.3 um. The two rows take 84 um of the core's height and leave a middle band
+17,885 um2, or 149.5 x 119.6 um at 1.25:1. The core is rounded to whole sites
+and rows, 149.526 x 119.610 um (2,769 sites by 443 rows), and the die adds a
+margin of 20 sites and 4 rows (1.08 um) on each side, 151.686 x 121.770 um or
+18,471 um2. The outline was frozen at RTL freeze, so the floorplan stage takes
+these numbers as they stand. The outline check still computes the aspect ratio
+and the starting utilization, and fails when either drifts from 1.25:1 or 53%.
+
+Each row of macros is 4 x 16.72 um wide with a 6 um pin channel west of each
+macro, 90.9 um in all, from x = 30.4 um to 121.3 um. The two rows take 84 um of the core's height and leave a middle band
 of 35.6 um for the lookup and interpolation. The west region is about 30 um
 wide and the east strip about 29 um.
 

@@ -26,8 +26,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.53
-set aspect 1.25
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} {
     break
@@ -35,11 +33,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set core_sites [expr {round($core_rows * $row_height * $aspect / $site_width)}]
-set core_width [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
+
+# The outline is frozen, derived in the plan from 53% utilization at 1.25:1.
+set core_width 149.526
+set core_height 119.610
+set core_rows [expr {round($core_height / $row_height)}]
 
 # a margin of whole sites and rows keeps the rows and tracks on the grid
 set margin_x [expr {20 * $site_width}]
