@@ -32,7 +32,7 @@ problem below was found in a run of this pass and fixed before the next.
      - the via stacks from M6 to M8 left M7 pieces along whole straps and
        V6 cuts 34 nm apart
      - M7 straps join M6 to M8 at their crossings, with V6 and V7 cut
-       pitches; 0 and 0
+       pitches; 0 and 0 in the windows that sign-off judged
 
 The sign-off verdict was SIGNOFF FAIL with 19 checks passed. Every layout,
 deck and timing check passed::
@@ -47,6 +47,7 @@ coverage, mutants, gatesim, power, ir and goals had nothing to judge.
 2,082 crossings without an entry and a path from ``vrst_n`` to ordinary
 flops (r04).
 
-DRC ran on 42 of 208 windows, as sign-off draws them. The grid's M7 and via
-rules were counted over the whole GDS by a script outside the project, and
-none was broken.
+DRC ran on 42 of 208 windows, as sign-off draws them, and the figures of 0
+above are for those windows only. A count of the grid's M7 and via rules over
+the whole GDS was made by a script that is not in the project, so it can't be
+repeated from here and is not claimed.
