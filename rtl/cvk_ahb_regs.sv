@@ -491,10 +491,21 @@ module cvk_ahb_regs (
     endcase
   end
 
+`ifndef SYNTHESIS
+  // The rules judge no state before the first reset has set it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hrst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // handshake rules
-  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) commit_req && !commit_ack_sync && !v_req_sync && !link_release |=> commit_req);
-  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) queue_push |-> !link_hold);
-  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) write_param |-> !commit_pending);
-  assert property (@(posedge hclk) disable iff (hrst_n !== 1'b1) error_second |-> !data_phase);
+  assert property (@(posedge hclk) disable iff (!reset_seen || hrst_n !== 1'b1) commit_req && !commit_ack_sync && !v_req_sync && !link_release |=> commit_req);
+  assert property (@(posedge hclk) disable iff (!reset_seen || hrst_n !== 1'b1) queue_push |-> !link_hold);
+  assert property (@(posedge hclk) disable iff (!reset_seen || hrst_n !== 1'b1) write_param |-> !commit_pending);
+  assert property (@(posedge hclk) disable iff (!reset_seen || hrst_n !== 1'b1) error_second |-> !data_phase);
+`endif
 
 endmodule

@@ -330,11 +330,22 @@ module cvk_clock_ctrl
 
   assign wr_valid = queue_head & lattice_was_open & lattice_enable & !link_hold;
 
+`ifndef SYNTHESIS
+  // The rules judge no state before the first reset has set it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // handshake rules
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> conv_enable && lattice_enable && output_enable);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) load_all |-> conv_enable && output_enable && !loading);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) $rose(commit_ack) |-> $past(commit_req_sync));
-  assert property (@(posedge clk) disable iff ($isunknown(rst)) $fell(v_req) |-> $past(h_vack_sync) && !$past(rst));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) tag_in |-> !loading && !load_all);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) accept |-> conv_enable && lattice_enable && output_enable);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) load_all |-> conv_enable && output_enable && !loading);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) $rose(commit_ack) |-> $past(commit_req_sync));
+  assert property (@(posedge clk) disable iff (!reset_seen || $isunknown(rst)) $fell(v_req) |-> $past(h_vack_sync) && !$past(rst));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) tag_in |-> !loading && !load_all);
+`endif
 
 endmodule

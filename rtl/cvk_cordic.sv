@@ -157,6 +157,17 @@ module cvk_cordic (
 
   assign occupied12 = side_chain[6][6] | side_chain[6][2];
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) occupied12 |-> !x_stage[6][18]);
+`ifndef SYNTHESIS
+  // The rules judge no state before the first reset has set it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) occupied12 |-> !x_stage[6][18]);
+`endif
 
 endmodule

@@ -156,7 +156,18 @@ module cvk_lattice_index #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The rules judge no state before the first reset has set it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // reads and writes never share a cycle at the macros
-  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $isunknown({valid, bank_we})) !(valid && (bank_we != '0)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0 || $isunknown({valid, bank_we})) !(valid && (bank_we != '0)));
+`endif
 
 endmodule

@@ -102,11 +102,30 @@ module cvk_lattice_queue (
   assign head_valid = read_gray != write_gray_vclk;
   assign {head_index, head_data} = entry[read_count[2:0]];
 
+`ifndef SYNTHESIS
+  // The rules judge no state before the first clear of each side has set it.
+  logic write_reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (write_clear === 1'b1) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  logic read_reset_seen = 1'b0;
+
+  always @(posedge vclk) begin
+    if (read_clear === 1'b1) begin
+      read_reset_seen <= 1'b1;
+    end
+  end
+
   // handshake rules
-  assert property (@(posedge hclk) disable iff ($isunknown(write_hold)) push |-> free != 4'd0 && !write_clear && !write_hold);
-  assert property (@(posedge hclk) disable iff (write_hold !== 1'b0) free <= 4'd8);
-  assert property (@(posedge hclk) disable iff ($isunknown(write_hold)) (!write_clear && !write_hold) |=> $onehot0(write_gray ^ $past(write_gray)));
-  assert property (@(posedge vclk) disable iff ($isunknown(read_clear)) pop |-> head_valid && !read_clear);
-  assert property (@(posedge vclk) disable iff ($isunknown(read_clear)) !read_clear |=> $onehot0(read_gray ^ $past(read_gray)));
+  assert property (@(posedge hclk) disable iff (!write_reset_seen || $isunknown(write_hold)) push |-> free != 4'd0 && !write_clear && !write_hold);
+  assert property (@(posedge hclk) disable iff (!write_reset_seen || write_hold !== 1'b0) free <= 4'd8);
+  assert property (@(posedge hclk) disable iff (!write_reset_seen || $isunknown(write_hold)) (!write_clear && !write_hold) |=> $onehot0(write_gray ^ $past(write_gray)));
+  assert property (@(posedge vclk) disable iff (!read_reset_seen || $isunknown(read_clear)) pop |-> head_valid && !read_clear);
+  assert property (@(posedge vclk) disable iff (!read_reset_seen || $isunknown(read_clear)) !read_clear |=> $onehot0(read_gray ^ $past(read_gray)));
+`endif
 
 endmodule

@@ -182,8 +182,19 @@ module cvk_sampler (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> !add && !finish && !finish_carry);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) finish_carry |=> done);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) done |-> !carry_y && !carry_s && !carry_cb && !carry_cr);
+`ifndef SYNTHESIS
+  // The rules judge no state before the first reset has set it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) start |-> !add && !finish && !finish_carry);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) finish_carry |=> done);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) done |-> !carry_y && !carry_s && !carry_cb && !carry_cr);
+`endif
 
 endmodule
