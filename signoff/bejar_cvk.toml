@@ -18,6 +18,17 @@ sdc = ["constraints/bejar_cvk.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the resets run from random register values, each reset at its minimum length
+[[extra_bench]]
+top = "bejar_cvk_tb"
+files = ["model/cvk_model_pkg.sv", "tb/cvk_tb_pkg.sv", "tb/bejar_cvk_tb.sv"]
+plusargs = [
+  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+1 +seed=1",
+  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+2 +seed=2",
+  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
+  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+4 +seed=4",
+]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
