@@ -69,9 +69,11 @@ early: $(EARLY_INPUT)
 .PHONY: signoff
 # The project's own checks run even when the command finds a miss, so that
 # one run reports every miss.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
