@@ -99,3 +99,12 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r10 <r10_new_lock.rst>`_
+     - 818d46c
+     - new lock, random-start resets, clean checkout to sign-off: SIGNOFF PASS
+     - +28.2 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

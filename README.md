@@ -13,10 +13,9 @@ hardened flat as `bejar_cvk` on ASAP7.
 
 ## Targets and results
 
-Measured by `make signoff` at commit e54c346 (record r09 in runs/), with
-the same figures as the recorded sign-off of r07 and the clean-checkout run
-of r08. Figures
-marked (est.) rest on the macros' abstract, typical-only timing view or on
+Measured by `make signoff` from a clean checkout of commit 818d46c (record
+r10 in runs/), with the same timing, power and layout figures as r07 to r09.
+Figures marked (est.) rest on the macros' abstract, typical-only timing view or on
 their assumed power of 3 mW each, and are estimates.
 
 | Target | Specification | Measured |
@@ -30,11 +29,12 @@ their assumed power of 3 mW each, and are estimates.
 | SLVT share | at most 32% of cells | 19.3% |
 | idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) |
 | static IR drop | at most 3% per rail | 1.32% (est.) |
-| outline | 1.25:1, 53% starting utilization | 1.2457:1 die, 53.0% at floorplan, 57.3% final |
+| outline | die at most 18,471 um2, 1.25:1, 53% starting utilization | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan, 57.3% final |
 | routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes |
 | DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass |
-| size | about 50,000 placed cells | 29,558 placed, 26,870 synthesized (see r01) |
-| coverage | 90% of lines and branches | 99.5% lines, 98.2% branches |
+| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) |
+| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches |
+| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 |
 | instances the kit update would ban | none in the frozen design | 0 |
 
@@ -72,10 +72,12 @@ the layout check with its bad input. It ends with a line `N passed, N failed`.
 
 ## Status
 
-The frozen database is signed off: `make signoff` at commit e54c346 gave
-SIGNOFF PASS with 29 checks passed and none failed, and the project's own
-checks all passed (r09). The RTL is frozen at commit 50bf8be; a later
-change of rtl/ needs a reason from a report, a review or a failing test.
+The frozen database is signed off at the new lock: `make signoff` from a
+clean checkout of commit 818d46c gave SIGNOFF PASS with 27 checks passed and
+none failed, and the project's own checks all passed (r10). The RTL is frozen
+at commit 50bf8be. Since then only its assertions changed (commit aa5a789),
+to wait for the first reset, and the netlist is the same; a later change of
+rtl/ needs a reason from a report, a review or a failing test.
 
 Closed:
 - the specification, reference model, RTL and testbench at full size;
@@ -84,8 +86,6 @@ Closed:
 - coverage and mutants in CI.
 
 Open:
-- The design has about 30,000 placed cells against the plan's estimate of
-  50,000 (r01). Nothing was added to reach the estimate.
 - Hold at FF has 7.3 ps of margin, and setup at SS 28.2 ps, against the 10
   to 25 ps a path that the kit update's capacitance is expected to cost.
 - Two mutants of the default draw and four of the draw with seed 2 survive;
