@@ -25,6 +25,7 @@ SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/kit.mk
 include scripts/own_checks.mk
 
 # synthesis

@@ -5,6 +5,7 @@ BUILD ?= build/$(DESIGN)
 SDC_FILE ?= constraints/$(DESIGN).sdc
 NUM_CORES ?= 8
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+KIT_BANNED ?= build/kit/banned.txt
 
 .PHONY: own-checks own-checks-selftest
 
@@ -144,12 +145,12 @@ own-selftest-outline:
 
 # instances that the kit update would ban
 .PHONY: own-kit-ban own-selftest-kit-ban
-OWN_KIT_BAN = OWN_NETLIST=$(1) $(OPENROAD) scripts/kit_ban.tcl
+OWN_KIT_BAN = KIT_BANNED=$(KIT_BANNED) OWN_NETLIST=$(1) $(OPENROAD) scripts/kit_ban.tcl
 OWN_KIT_BAN_BAD = tclsh tests/cases/banned_cells.tcl $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/banned.v \
   && $(call OWN_KIT_BAN,$(OWN_SELFTEST_DIR)/banned.v)
 
-own-kit-ban:
+own-kit-ban: $(KIT_BANNED)
 	$(call own_run,kit-ban,$(call OWN_KIT_BAN,$(OWN_NETLIST)))
 
-own-selftest-kit-ban:
+own-selftest-kit-ban: $(KIT_BANNED)
 	$(call own_selftest,kit-ban,$(OWN_KIT_BAN_BAD),FAIL 2 instances banned)
