@@ -108,18 +108,15 @@ $(FINAL_GDS): $(FINAL_GDS).sum
 	echo "final_gds: $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/runtime.txt
 
 # hand-off views
-# Each corner's timing view and SPEF come from a session that loads that
-# corner alone, since a second corner's libraries leak into the arcs.
+# Each corner's timing view comes from a session that loads that corner
+# alone, since a second corner's libraries leak into the arcs.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).sdc \
+HANDOFF_FILES := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
 $(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN).sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -130,12 +127,27 @@ $(HANDOFF)/$(DESIGN)_model.sdc: $(SDC_FILE)
 $(eval $(call layout_stage,abstract,flow/abstract.tcl $(BUILD)/final.odb,\
   handoff/$(DESIGN).lef,flow/abstract.tcl))
 
+# parasitics
+# The kit has one set of extraction rules, so the three corners' SPEF files
+# are the same. VIEW_KIT names an updated kit copy, else the kit's own
+# files are read.
+VIEW_KIT ?=
+$(HANDOFF)/$(DESIGN)_ss.spef: flow/view_spef.tcl $(BUILD)/final.def
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	@echo "layout: hand-off parasitics"
+	@VIEW_DEF=$(BUILD)/final.def VIEW_SPEF=$@ KIT_DIR=$(VIEW_KIT) $(OPENROAD) flow/view_spef.tcl \
+	  > $(LAYOUT_LOGS)/view_spef.log 2>&1 || { tail -n 30 $(LAYOUT_LOGS)/view_spef.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_tt.spef $(HANDOFF)/$(DESIGN)_ff.spef: $(HANDOFF)/$(DESIGN)_ss.spef
+	cp $< $@
+
 define view_corner
-$(HANDOFF)/view_$(1).sum: flow/views.tcl flow/corners.tcl $(HANDOFF)/$(DESIGN)_model.sdc $(BUILD)/final.odb FORCE
+$(HANDOFF)/view_$(1).sum: flow/views.tcl flow/corners.tcl $(HANDOFF)/$(DESIGN)_model.sdc $(BUILD)/final.odb \
+  $(HANDOFF)/$(DESIGN)_$(1).spef FORCE
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR_CMD) $(LAYOUT_ENV) $(1)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(HANDOFF)/$(DESIGN)_$(1).lib $(HANDOFF)/$(DESIGN)_$(1).spef &: $(HANDOFF)/view_$(1).sum
+$(HANDOFF)/$(DESIGN)_$(1).lib: $(HANDOFF)/view_$(1).sum
 	@echo "layout: view_$(1)"
 	@start=$$$$(date +%s); \
 	VIEW_CORNER=$(1) $(LAYOUT_ENV) $(PNR_CMD) flow/views.tcl > $(LAYOUT_LOGS)/view_$(1).log 2>&1 \

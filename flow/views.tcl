@@ -13,10 +13,7 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# parasitics
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics
-write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+# parasitics, extracted for the hand-off as sign-off extracts them
 read_spef -corner $corner $views/$::env(DESIGN_NAME)_$corner.spef
 
 # timing view

@@ -1,0 +1,88 @@
+DESIGN ?= bejar_cvk
+BUILD ?= build/$(DESIGN)
+SDC_FILE ?= constraints/$(DESIGN).sdc
+NUM_CORES ?= 8
+OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_sdc
+HANDOFF_LOGS ?= $(BUILD)/logs
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+
+# routed layout and its hand-off parasitics
+# OpenROAD can't open the router's database, so its DEF is read with the
+# kit's LEFs. An OpenROAD database (.odb) is read as it is.
+HANDOFF_DB ?= $(BUILD)/final.def
+HANDOFF_SS_SPEF ?= $(HANDOFF)/$(DESIGN)_ss.spef
+HANDOFF_FF_SPEF ?= $(HANDOFF)/$(DESIGN)_ff.spef
+HANDOFF_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_LEFS ?= $(addprefix $(HANDOFF_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+# the kit's Liberty of one corner, as the layout reads it
+# A library is taken as .lib where that exists, else as .lib.gz, since the
+# installed kit compresses some and the updated copy none.
+HANDOFF_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+handoff_lib = $(or $(wildcard $(HANDOFF_LIB_DIR)/$(1).lib),$(HANDOFF_LIB_DIR)/$(1).lib.gz)
+handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach name,AO_$(vt)_$(1)_nldm_211120 OA_$(vt)_$(1)_nldm_211120 \
+  SIMPLE_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 SEQ_$(vt)_$(1)_nldm_220123,\
+  $(call handoff_lib,asap7sc7p5t_$(name)))) $(call handoff_lib,fakeram_256x64)
+HANDOFF_SS_LIBS ?= $(call handoff_libs,SS)
+HANDOFF_FF_LIBS ?= $(call handoff_libs,FF)
+
+# stand-alone SDC of each mode
+# The budgets are moved to the clock port by the mean clock arrival at the
+# registers. The fast corner's arrival comes from a session of its own,
+# since a second corner's libraries leak into the arcs.
+HANDOFF_SDC_INPUTS = scripts/clock_arrival.tcl scripts/handoff_sdc.tcl $(SDC_FILE) $(wildcard $(SIGNOFF_HOME)/sdc.tcl) \
+  $(HANDOFF_DB) $(if $(filter %.def,$(HANDOFF_DB)),$(HANDOFF_LEFS)) \
+  $(HANDOFF_SS_SPEF) $(HANDOFF_FF_SPEF) $(HANDOFF_SS_LIBS) $(HANDOFF_FF_LIBS)
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEFS="$(HANDOFF_LEFS)" SDC_FILE=$(SDC_FILE)
+
+define handoff_sdc
+$(HANDOFF_WORK)/$(1).sum: $(HANDOFF_SDC_INPUTS) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(OPENROAD) $(1)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(HANDOFF)/$(DESIGN)_$(1).sdc: $(HANDOFF_WORK)/$(1).sum
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "hand-off SDC: $(1)"
+	@$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_LIBS="$(HANDOFF_FF_LIBS)" HANDOFF_SPEF=$(HANDOFF_FF_SPEF) \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$(1)_ff.txt \
+	  $(OPENROAD) scripts/clock_arrival.tcl > $(HANDOFF_LOGS)/handoff_$(1)_ff.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_LOGS)/handoff_$(1)_ff.log; exit 1; }
+	@$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_LIBS="$(HANDOFF_SS_LIBS)" HANDOFF_SPEF=$(HANDOFF_SS_SPEF) \
+	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$(1)_ss.txt HANDOFF_FAST_ARRIVAL=$(HANDOFF_WORK)/$(1)_ff.txt HANDOFF_OUTPUT=$$@ \
+	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_$(1)_ss.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_LOGS)/handoff_$(1)_ss.log; exit 1; }
+	@tail -n 1 $(HANDOFF_LOGS)/handoff_$(1)_ss.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+.PHONY: handoff-sdc FORCE
+handoff-sdc: $(HANDOFF_SDCS)
+FORCE:
+
+# hand-off timing against sign-off
+# The views are timed by OpenSTA alone, with no sign-off command in reach.
+# The selftest lowers the AHB address inputs' hold budget by 100 ps.
+.PHONY: own-handoff-timing own-selftest-handoff-timing
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+HANDOFF_THREADS ?= 4
+OWN_HANDOFF_TIMING = HANDOFF_DESIGN=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v \
+  HANDOFF_FUNC_SDC=$(1) HANDOFF_SHIFT_SDC=$(HANDOFF)/$(DESIGN)_shift.sdc \
+  HANDOFF_SS_SPEF=$(HANDOFF_SS_SPEF) HANDOFF_FF_SPEF=$(HANDOFF_FF_SPEF) \
+  HANDOFF_SS_LIBS="$(HANDOFF_SS_LIBS)" HANDOFF_FF_LIBS="$(HANDOFF_FF_LIBS)" \
+  SIGNOFF_REPORT=$(SIGNOFF_REPORT) HANDOFF_THREADS=$(HANDOFF_THREADS) OWN_WORK=$(2) \
+  bash scripts/handoff_timing.sh
+OWN_HANDOFF_TIMING_BAD = tclsh tests/cases/handoff_budget.tcl $(HANDOFF)/$(DESIGN)_func.sdc \
+  $(OWN_SELFTEST_DIR)/handoff_budget.sdc \
+  && $(call OWN_HANDOFF_TIMING,$(OWN_SELFTEST_DIR)/handoff_budget.sdc,$(OWN_SELFTEST_DIR)/handoff-timing)
+
+own-handoff-timing: $(HANDOFF_SDCS)
+	$(call own_run,handoff-timing,$(call OWN_HANDOFF_TIMING,$(HANDOFF)/$(DESIGN)_func.sdc,$(OWN_DIR)/handoff-timing))
+
+own-selftest-handoff-timing: $(HANDOFF_SDCS)
+	$(call own_selftest,handoff-timing,$(OWN_HANDOFF_TIMING_BAD),hold func FF off by)
