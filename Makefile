@@ -26,6 +26,8 @@ SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff
 include tools/tools.mk
 include flow/layout.mk
 include flow/kit.mk
+include flow/eco.mk
+include flow/handoff.mk
 include scripts/own_checks.mk
 
 # synthesis
@@ -66,20 +68,29 @@ early: $(EARLY_INPUT)
 	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole sign-off, on the routed layout and its GDS
-.PHONY: signoff
+# the whole sign-off of both levels, the frozen layout and the ECO
 # The project's own checks run even when the command finds a miss, so that
 # one run reports every miss.
+.PHONY: signoff own-checks-eco
 SIGNOFF_FLAGS ?=
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
+ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
+  OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco eco-handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
+own-checks-eco:
+	$(MAKE) own-checks $(ECO_OWN_SETTINGS)
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_DIR)
 
 FORCE:
 

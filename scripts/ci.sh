@@ -41,6 +41,8 @@ step equivalence make equiv
 step early signoff_step "$out/ci-early.log" "$config" --early build/bejar_cvk/7_place.def -j 8 --out "$out/ci-early"
 step layout-check make layout-check
 step layout-check-bad make layout-check-bad
+step kit-check make kit-check
+step kit-check-bad make kit-check-bad
 
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -43,13 +43,21 @@ if {[catch {
 
   # typical corner
   read_kit_lefs
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  # the kit's libraries, or the updated copy for the ECO database
+  if {[info exists ::env(OWN_LIB_DIR)] && $::env(OWN_LIB_DIR) ne ""} {
+    set lib_dir $::env(OWN_LIB_DIR)
+  } else {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  }
   foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+    foreach library [list AO_${vt}_TT_nldm_211120 OA_${vt}_TT_nldm_211120 SIMPLE_${vt}_TT_nldm_211120 \
+                       INVBUF_${vt}_TT_nldm_220122 SEQ_${vt}_TT_nldm_220123] {
+      set files [glob -nocomplain $lib_dir/asap7sc7p5t_$library.lib*]
+      if {[llength $files] != 1} {
+        error "expected one library asap7sc7p5t_$library in $lib_dir, found [llength $files]"
+      }
+      read_liberty [lindex $files 0]
+    }
   }
   read_liberty $lib_dir/fakeram_256x64.lib
   read_def $def

@@ -9,7 +9,7 @@ KIT_BANNED ?= build/kit/banned.txt
 
 .PHONY: own-checks own-checks-selftest
 
-OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban
+OWN_CHECKS ?= scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing
 OWN_DIR := $(BUILD)/own
 OWN_SELFTEST_DIR := $(OWN_DIR)/selftest
 
@@ -119,7 +119,7 @@ own-selftest-slvt-share:
 .PHONY: own-idle-power own-selftest-idle-power
 OWN_ACTIVITY = $(OWN_SIM_ENV) OWN_NETLIST=$(OWN_NETLIST) OWN_BENCH_FILES='$(OWN_BENCH_FILES)' OWN_WORK=$(1) \
   tclsh scripts/power_activity.tcl
-OWN_POWER = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(SDC_FILE) OWN_WORK=$(1) \
+OWN_POWER = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_LIB_DIR=$(OWN_LIB_DIR) OWN_SDC=$(SDC_FILE) OWN_WORK=$(1) \
   IDLE_VCD=$(1)/$(2).vcd WORKLOAD_VCD=$(1)/workload.vcd $(OPENROAD) scripts/idle_power.tcl
 OWN_IDLE_POWER = $(call OWN_ACTIVITY,$(OWN_DIR)/idle-power) && $(call OWN_POWER,$(OWN_DIR)/idle-power,idle)
 OWN_IDLE_POWER_BAD = $(call OWN_ACTIVITY,$(OWN_SELFTEST_DIR)/idle-power) \
@@ -154,3 +154,16 @@ own-kit-ban: $(KIT_BANNED)
 
 own-selftest-kit-ban: $(KIT_BANNED)
 	$(call own_selftest,kit-ban,$(OWN_KIT_BAN_BAD),FAIL 2 instances banned)
+
+# frozen instances kept on their master and place by the ECO
+.PHONY: own-unchanged-share own-selftest-unchanged-share
+OWN_FROZEN_DEF ?= build/$(DESIGN)/final.def
+OWN_UNCHANGED_SHARE = OWN_FROZEN_DEF=$(OWN_FROZEN_DEF) OWN_DEF=$(1) $(OPENROAD) scripts/unchanged_share.tcl
+OWN_UNCHANGED_SHARE_BAD = tclsh tests/cases/moved_cells.tcl $(OWN_DEF) $(OWN_SELFTEST_DIR)/moved_cells.def \
+  && $(call OWN_UNCHANGED_SHARE,$(OWN_SELFTEST_DIR)/moved_cells.def)
+
+own-unchanged-share:
+	$(call own_run,unchanged-share,$(call OWN_UNCHANGED_SHARE,$(OWN_DEF)))
+
+own-selftest-unchanged-share:
+	$(call own_selftest,unchanged-share,$(OWN_UNCHANGED_SHARE_BAD),(limit 95%))

@@ -1,79 +1,7 @@
-include = "signoff/bejar_cvk.limits.toml"
+include = ["signoff/bejar_cvk.limits.toml", "signoff/bejar_cvk_design.toml"]
 design = "design.json"
 
 [files]
 synth = "build/bejar_cvk/1_synth.v"
 def = "build/bejar_cvk/final.def"
 gds = "build/bejar_cvk/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bejar_cvk.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bejar_cvk.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
-
-# the resets run from random register values, each reset at its minimum length
-[[extra_bench]]
-top = "bejar_cvk_tb"
-files = ["model/cvk_model_pkg.sv", "tb/cvk_tb_pkg.sv", "tb/bejar_cvk_tb.sv"]
-plusargs = [
-  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+1 +seed=1",
-  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+2 +seed=2",
-  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+3 +seed=3",
-  "+test=resets +power_on=minimum +verilator+rand+reset+2 +verilator+seed+4 +seed=4",
-]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after floorplan and global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["vrst_n"]
-modes = ["func"]
-reason = "asynchronous video reset, asserted at the synchronizer and released after three edges"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.enable", "u_ahb_regs.commit_req", "u_ahb_regs.sample_arm", "u_ahb_regs.h_req", "u_ahb_regs.h_vack", "u_clock_ctrl.commit_ack", "u_clock_ctrl.active", "u_clock_ctrl.reload", "u_clock_ctrl.v_hack", "u_clock_ctrl.v_req", "u_sampler.done"]
-reason = "one-bit levels of the enable, commit, sample and link reset handshakes, each through a two-flop cvk_sync, cleared while the link is held"
-gated_by = ["u_clock_ctrl.u_sync_h_req.sync_q2", "u_clock_ctrl.u_sync_h_vack.sync_q2", "u_clock_ctrl.v_hack", "u_clock_ctrl.v_req", "u_ahb_regs.h_req", "u_ahb_regs.h_vack", "u_ahb_regs.u_sync_v_hack.sync_q2", "u_ahb_regs.u_sync_v_req.sync_q2"]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_queue.write_gray", "u_queue.read_gray"]
-reason = "Gray-coded queue pointers, one cvk_sync a bit, so at most one bit changes per edge, cleared while the link is held"
-gated_by = ["u_clock_ctrl.u_sync_h_req.sync_q2", "u_clock_ctrl.u_sync_h_vack.sync_q2", "u_clock_ctrl.v_hack", "u_clock_ctrl.v_req", "u_ahb_regs.h_req", "u_ahb_regs.h_vack", "u_ahb_regs.u_sync_v_hack.sync_q2", "u_ahb_regs.u_sync_v_req.sync_q2"]
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.coef", "u_ahb_regs.offset", "u_ahb_regs.center_y", "u_ahb_regs.center_h", "u_ahb_regs.center_s", "u_ahb_regs.weight_y", "u_ahb_regs.weight_h", "u_ahb_regs.weight_s", "u_ahb_regs.inner", "u_ahb_regs.outer", "u_ahb_regs.gain", "u_ahb_regs.back_r", "u_ahb_regs.back_g", "u_ahb_regs.back_b", "u_ahb_regs.idle_cycles"]
-reason = "parameter words, held while a commit is pending and copied only on the load that follows the synchronized commit request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.sample_x0", "u_ahb_regs.sample_x1", "u_ahb_regs.sample_y0", "u_ahb_regs.sample_y1"]
-reason = "sample rectangle, held while a sample is armed and read only behind the synchronized arm"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_queue.entry"]
-reason = "queue words, written before the write pointer passes them and read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sampler.count", "u_sampler.sum_y", "u_sampler.sum_s", "u_sampler.sum_cb", "u_sampler.sum_cr"]
-reason = "sample results, held while done and read only behind the synchronized done"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "an AHB-Lite slave tells NONSEQ and SEQ transfers apart from IDLE and BUSY by bit 1 alone"
