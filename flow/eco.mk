@@ -45,7 +45,7 @@ define eco_paths
 $(ECO_PATHS)/$(1)_$(3).tsv: flow/eco_paths.tcl flow/corners.tcl flow/eco_corners.tcl $(SDC_FILE) $(4) $(if $(filter updated,$(2)),$(KIT_FILES))
 	@mkdir -p $$(@D)
 	@echo "eco: paths of the $(1) layout, $(3)"
-	@PATHS_KIT=$(2) PATHS_DEF=$(4) PATHS_MODE=$(3) PATHS_OUT=$$@ KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC_FILE) \
+	@PATHS_KIT=$(2) PATHS_DEF=$(4) PATHS_MODE=$(3) PATHS_OUT=$$@ KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC_FILE) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) flow/eco_paths.tcl > $(ECO_PATHS)/$(1)_$(3).log 2>&1 \
 	  || { tail -n 30 $(ECO_PATHS)/$(1)_$(3).log; rm -f $$@; exit 1; }
 endef

@@ -34,12 +34,12 @@ foreach corner $corners {
   read_spef -corner $corner $::env(PATHS_OUT).spef
 }
 
+# a top-level port has no instance in its name
 proc pin_master {pin} {
-  set cells [get_cells -quiet -of_objects $pin]
-  if {[llength $cells] == 0} {
+  if {[string first / [get_full_name $pin]] < 0} {
     return port
   }
-  return [get_property [lindex $cells 0] ref_name]
+  return [get_property [lindex [get_cells -of_objects $pin] 0] ref_name]
 }
 
 proc clock_name {clock} {

@@ -6,7 +6,7 @@ CLASSES = ["lattice half-cycle read", "spill product and key", "matrix", "blends
 
 
 def path_class(row):
-    if row["start_master"] == "port" or row["end_master"] == "port":
+    if "/" not in row["start"] or "/" not in row["end"]:
         return "ports"
     if row["start_clock"] != row["end_clock"]:
         return "crossings"
