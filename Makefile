@@ -24,7 +24,14 @@ endef
 SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
 
 include tools/tools.mk
+
+# A make that takes the ECO folder as its BUILD writes the ECO's hand-off
+# SDC files and runs its own checks. It reads no layout rules, since these
+# would build the frozen flow again into the ECO folder.
+ECO_BUILD ?= build/$(DESIGN)_eco
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 include flow/layout.mk
+endif
 include flow/kit.mk
 include flow/eco.mk
 include flow/handoff.mk

@@ -4,8 +4,7 @@ ECO_LOGS = $(ECO_BUILD)/logs
 ECO_ENV = RESULTS_DIR=$(ECO_BUILD) KIT_DIR=$(KIT_DIR) KIT_BANNED=$(KIT_BANNED) FROZEN_DB=$(BUILD)/final.odb \
   SDC_FILE=$(SDC_FILE) DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES)
 
-# A make of its own that takes the ECO folder as its BUILD, for the hand-off
-# SDC files and the own checks, reads none of these rules.
+# A make that takes the ECO folder as its BUILD reads none of these rules.
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 
 # A stage reruns when the content of its inputs changes, as in the frozen flow.
@@ -127,8 +126,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view_corner,$(corner))))
 # the stand-alone SDC files, written by the hand-off rules from the ECO
 # database with the updated kit
 ECO_HANDOFF_SETTINGS = BUILD=$(ECO_BUILD) HANDOFF_LIB_DIR=$(KIT_DIR)/lib HANDOFF_LEF_DIR=$(KIT_DIR)/lef VIEW_KIT=$(KIT_DIR) \
-  SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco/report.json \
-  $(addprefix -o ,$(ECO_SPEFS) $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final_physical.v final.spef final.gds))
+  SIGNOFF_REPORT=build/signoff/$(DESIGN)_eco/report.json
 
 $(foreach mode,func shift,$(ECO_HANDOFF)/$(DESIGN)_$(mode).sdc) &: $(ECO_SPEFS) $(ECO_BUILD)/final.def $(KIT_FILES) FORCE
 	@$(MAKE) --no-print-directory handoff-sdc $(ECO_HANDOFF_SETTINGS)

@@ -18,3 +18,22 @@ bejar_cvk,setup_slack_ns,0.028164
 bejar_cvk,synth_cells,26870
 bejar_cvk,timed_endpoints,21653
 bejar_cvk,wire_length_um,182047
+bejar_cvk_eco,bench_idle_end_ns,14805
+bejar_cvk_eco,bench_idle_start_ns,11848
+bejar_cvk_eco,bench_keys_per_kcycle,1000
+bejar_cvk_eco,bench_latency_cycles,28
+bejar_cvk_eco,bench_workload_end_ns,16554
+bejar_cvk_eco,bench_workload_start_ns,11857
+bejar_cvk_eco,cell_area_um2,4504.29
+bejar_cvk_eco,core_area_um2,17884.8
+bejar_cvk_eco,die_area_um2,18470.8
+bejar_cvk_eco,excepted_endpoints,3338
+bejar_cvk_eco,exceptions,20
+bejar_cvk_eco,hold_slack_ns,0.009668
+bejar_cvk_eco,max_delays_ns,13.409
+bejar_cvk_eco,period_ns,0.909
+bejar_cvk_eco,power_mw,55.4149
+bejar_cvk_eco,setup_slack_ns,0.025681
+bejar_cvk_eco,synth_cells,26870
+bejar_cvk_eco,timed_endpoints,21653
+bejar_cvk_eco,wire_length_um,182053
