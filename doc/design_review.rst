@@ -102,7 +102,7 @@ First review
        cells, flops stay out of SLVT, and the flow counts the instances that
        the update would ban from the first synthesis on.
      - synthesis cell report, ECO change count
-     - 0 banned instances at synthesis and in the final netlist, r05; the ECO is not run yet
+     - 0 banned instances at synthesis and in the final netlist, r05; the ECO swapped none and kept 100% of the frozen instances, r12
 
 Minor points of the first review
 --------------------------------

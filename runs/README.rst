@@ -108,3 +108,21 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r11 <r11_kit_update.rst>`_
+     - 395c4a5
+     - kit update and its check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `r12 <r12_eco.rst>`_
+     - 260b550
+     - ECO: paths at the new capacitance, hold repair, GDS
+     - +25.7 (sign-off, updated kit)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

@@ -1,0 +1,314 @@
+Bejar-CVK integration notes
+===========================
+
+``bejar_cvk`` is a flat hard block on ASAP7 with eight ``fakeram_256x64``
+macros inside. It is handed over twice: as the frozen database, signed off
+with the installed kit, and as the ECO database, which is the same layout
+with 13 hold buffers added and is signed off with the updated kit (wire
+capacitance x1.10 on M1 to M4 and x1.06 on M5 to M7, and the cells that the
+update bans removed). A chip that is built with the updated kit takes the
+ECO views. The figures below come from the sign-off runs that the README
+names. Where the two databases differ, both are given.
+
+Views
+-----
+
+``make handoff`` writes the frozen views into ``build/bejar_cvk/handoff``
+and ``make eco-handoff`` the ECO views into ``build/bejar_cvk_eco/handoff``.
+The GDS files are ``build/bejar_cvk/final.gds`` and
+``build/bejar_cvk_eco/final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``bejar_cvk.lef``
+     - abstract with pins, obstructions and the M9 supply pins
+   * - ``bejar_cvk.v``
+     - final netlist, without fill, decap and tap cells
+   * - ``bejar_cvk_func.sdc``, ``bejar_cvk_shift.sdc``
+     - constraints of each mode, standing alone
+   * - ``bejar_cvk_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of each corner, each written in a session of that corner
+       alone
+   * - ``bejar_cvk_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics extracted by OpenRCX with the kit's rules, the same file
+       for each corner, since the kit has one set of rules
+
+The ECO's Liberty and SPEF are made with the updated kit, and its GDS uses
+the kit's cell layouts, which the update does not change.
+
+Outline and pins
+----------------
+
+The die is 151.686 x 121.770 um, with its origin at the lower left corner.
+The core is 149.526 x 119.610 um, inset by 1.08 um on each side. The block
+uses M1 to M7 for signals and M8 and M9 for its grid. The abstract LEF
+covers the die with obstructions on M1 to M9 around the pins, so the parent
+routes no signal over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - ``vclk``, ``vrst_n``, ``pix_valid``, ``pix_sof``, ``pix_eol``,
+       ``pix_rgb[35:0]`` (41 pins)
+   * - east
+     - M4
+     - ``key_valid``, ``key_sof``, ``key_eol``, ``key_alpha[11:0]``,
+       ``key_fg[35:0]``, ``key_shadow[9:0]`` (61 pins)
+   * - south
+     - M5
+     - ``hclk``, ``hrst_n``, the AHB-Lite slave (``ahb_*``, 86 pins),
+       ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+       (106 pins)
+
+The exact pin shapes are in the LEF. The frozen and the ECO databases have
+the same pins in the same places, which the ECO sign-off holds.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V nominal, and VSS. Its grid has M1
+and M2 rails, M5 straps at 5.4 um pitch, M6 straps at 5.4 um, M7 straps at
+16.2 um that join M6 to M8, and an M8 and M9 mesh at 16.2 um. The M9 straps,
+1.6 um wide and running north to south over the whole die, are the supply
+pins (27 shapes each for VDD and VSS). Each macro's M4 rails are joined by
+M5 straps at 2.7 um pitch.
+
+The static IR drop of 1.32% (9.3 mV, both databases) assumes that every M9
+pin shape is an ideal source along its whole length. The parent grid must
+therefore strap each of the block's M9 pins to its supply. With fewer feed
+points the drop will be higher. Power is 55.4 mW at TT in the workload, of
+which sign-off gives 48.5 mW to the macros. Power and IR drop that involve
+the macros are estimates.
+
+Clocks
+------
+
+``vclk`` (1.1 GHz, 909 ps) enters on the west edge and ``hclk`` (400 MHz,
+2.5 ns) on the south edge. Both are asynchronous to each other, and every
+crossing between them is synchronized inside the block. In scan shift both
+clocks run at 10 ns.
+
+The duty cycle of ``vclk`` at the pin must lie between 48% and 52%. The
+lattice macros are clocked on the falling edge, and the half-cycle paths
+into and out of them are closed with 45 ps of setup uncertainty, which
+covers that range.
+
+The insertion delay is the mean clock arrival at the registers, as sign-off
+measures it. The parent clock tree must balance its sinks against these
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Database
+     - SS
+     - TT
+     - FF
+   * - ``vclk``
+     - frozen
+     - 201.2 ps
+     - 149.2 ps
+     - 120.8 ps
+   * - ``vclk``
+     - ECO
+     - 204.0 ps
+     - 151.3 ps
+     - 122.3 ps
+   * - ``hclk``
+     - frozen
+     - 130.8 ps
+     - 99.2 ps
+     - 82.0 ps
+   * - ``hclk``
+     - ECO
+     - 132.7 ps
+     - 100.5 ps
+     - 83.1 ps
+
+Port budgets
+------------
+
+The budgets are given against the mean clock arrival at the block's
+registers, so that they do not change when the block's tree changes. An
+input budget is the time from that arrival to the data at the pin, and an
+output budget is the time that the parent needs from the pin to its own
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max
+     - Output delay, max
+   * - ``pix_*``
+     - vclk
+     - 365 ps
+     -
+   * - ``key_*``
+     - vclk
+     -
+     - 410 ps
+   * - ``ahb_*``
+     - hclk
+     - 1,250 ps
+     - 1,250 ps
+   * - ``hrst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - vclk or hclk
+     - 40% of the period
+     - 40% of the period
+   * - every port in scan shift
+     - vclk or hclk
+     - 3 ns
+     - 3 ns
+
+The minimum delay of every budget is 0. ``vrst_n`` is asynchronous and
+bounded only by a maximum delay of one vclk period to the reset
+synchronizer. The drivers are taken as ``BUFx4_ASAP7_75t_R``, the loads as
+10 fF on ``key_*`` and 5 fF elsewhere.
+
+The hand-off SDC files move each budget to the clock pin by adding the
+insertion delay of the slow corner to ``-max`` input delays and taking it
+off ``-max`` output delays, and by doing the same with the fast corner's
+for ``-min``. The delay is derated by 1.05 or 0.95, whichever makes the
+check harder, and no credit is taken for the clock path that a port shares
+with its register. Each file therefore suits setup at SS and hold at FF,
+and is a few ps stricter at the ports than sign-off. Timed on their own,
+netlist, SPEF, Liberty and SDC give sign-off's worst setup and hold within
+0.2 ps, as the own check ``handoff-timing`` shows for each database.
+
+Hold margin at the ports
+------------------------
+
+Flat timing at the top reads hold inside a block a few ps worse than the
+block alone. The block leaves the following hold slack at FF on its port
+paths, with the budgets of 0 ps minimum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Frozen
+     - ECO
+   * - ``ahb_haddr``, ``ahb_hwrite``, ``ahb_hwdata`` inputs
+     - 10.0 ps
+     - 10.7 ps
+   * - ``pix_rgb`` inputs
+     - 11.9 ps
+     - 12.3 ps
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol`` inputs
+     - 17.6 ps
+     - 18.6 ps
+   * - ``scan_in`` inputs (shift)
+     - 16.0 ps
+     - 16.3 ps
+   * - ``key_*`` outputs
+     - 44.7 ps
+     - 45.0 ps
+   * - ``ahb_hrdata`` outputs
+     - 91.7 ps
+     - 93.1 ps
+
+Inside the block the worst hold slack at FF is 7.3 ps in the frozen
+database and 9.7 ps in the ECO database.
+
+Resets
+------
+
+``vrst_n`` is asynchronous, active low, and must be low for at least one
+vclk period. It is asserted asynchronously and released through a
+synchronizer 5 vclk edges after it rises. ``hrst_n`` is synchronous to hclk,
+active low, and must be sampled low at one rising edge of hclk. The two
+resets are independent, and either may come first. The interface
+specification gives the effect of each and the link reset handshake that
+follows.
+
+Scan
+----
+
+The block has eight scan chains of ``SDFH`` scan flip-flops, stitched by
+location. In scan mode ``test_mode`` and ``scan_en`` are 1, both clocks run
+at 10 ns, and the synchronized resets are bypassed from their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 to 5
+     - vclk
+     - 564 each
+   * - 6
+     - vclk
+     - 565
+   * - 7
+     - hclk
+     - 1,117
+
+``SDFH`` has only an inverted output, and each flip-flop passes its ``QN``
+to the next one's ``SI``, so every stage inverts, as does every inverter
+that the layout put between stages. Counted that way, chains 0 to 5 deliver
+the shifted data at ``scan_out`` as it was loaded, and chains 6 and 7 (573
+and 1,119 inversions) deliver it inverted. The ECO's hold buffers do not
+invert. The reset synchronizer flip-flops are not in any chain.
+
+Note that the kit's Liberty of the clock gates (``ICG*``) puts ``when``
+conditions on the clock arcs. A plain timing session with the kit's files
+in shift mode then leaves 7,374 endpoints behind the gates unconstrained.
+Sign-off reads copies without these conditions. A chip timing its scan
+shift must do the same, or those registers go untimed.
+
+Estimates
+---------
+
+The macros have abstract views and a typical-only timing view. Every figure
+that involves them is an estimate: the lattice read paths at each corner
+(their cells carry a 10% derate in both directions), the macros' power and
+the IR drop. The parent should time the macros' own paths with its
+characterized views when these exist.
+
+Frozen and ECO views
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen
+     - ECO
+   * - kit
+     - installed ASAP7
+     - updated copy (``make kit``)
+   * - cells
+     - 29,558
+     - 29,571 (13 ``BUFx2_ASAP7_75t_L`` hold buffers added, named
+       ``eco_hold*``)
+   * - instances on their frozen master and place
+     -
+     - 100% (29,566 of 29,566; fill, decap and taps left out)
+   * - worst setup, SS
+     - +28.2 ps
+     - +25.7 ps
+   * - worst hold, FF
+     - +7.3 ps
+     - +9.7 ps
+   * - wire capacitance, sign-off extraction
+     - 25.6 pF
+     - 27.8 pF
+   * - pins, outline, grid
+     - as above
+     - the same
+
+The ECO's Liberty views are slower than the frozen ones by the added wire
+capacitance, and its SPEF holds that capacitance. The frozen views must
+not be used with the updated kit, nor the ECO views with the installed one.
