@@ -126,3 +126,21 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r13 <r13_both_levels.rst>`_
+     - b8178c6
+     - both levels from a clean checkout: SIGNOFF PASS at both
+     - +28.2 frozen, +25.7 ECO (sign-off)
+     - 0
+     - +7.3 frozen, +9.7 ECO (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8
+   * - `r14 <r14_release.rst>`_
+     - b8178c6
+     - ``signoff run --release`` on both levels: release 1.0
+     - +28.2 frozen, +25.7 ECO (sign-off)
+     - 0
+     - +7.3 frozen, +9.7 ECO (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8
