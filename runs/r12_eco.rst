@@ -100,6 +100,8 @@ on hold. The ECO's own checks, each seen to fail once on a bad input::
    selftest unchanged-share: OWN unchanged-share FAIL 90.00% of 29566 frozen instances ... 2956 moved
    OWN handoff-timing PASS within 5 ps of sign-off: setup func SS 25.7/25.7, hold func FF 9.7/9.7,
    setup shift SS 221.0/221.0, hold shift FF 9.9/9.7 ps (hand-off/sign-off)
+   selftest handoff-timing (frozen views, AHB address hold budget cut by 100 ps):
+   OWN handoff-timing FAIL hold func FF off by 94.4 ps, 5 ps allowed: ... hold func FF -87.1/7.3 ...
 
 Not done: no setup repair was needed, so the ECO's setup and buffering steps
 ran with nothing to change. The general hold repair of the router was tried
