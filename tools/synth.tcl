@@ -5,17 +5,32 @@ set_thread_count 8
 
 # slow corner: LVT and SLVT logic, LVT sequential cells and clock gates, macro last
 # The RVT buffers are read only as the ports' driving cell.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# SYNTH_LIB_DIR names the updated kit's Liberty for the compact derivative;
+# without it the installed kit is read. A library is found as .lib or .lib.gz,
+# since the installed kit compresses most of them and the updated copy none.
+if {[info exists ::env(SYNTH_LIB_DIR)] && $::env(SYNTH_LIB_DIR) ne ""} {
+    set lib_dir $::env(SYNTH_LIB_DIR)
+} else {
+    set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+}
+proc kit_lib {name} {
+    global lib_dir
+    set files [glob -nocomplain $lib_dir/$name.lib $lib_dir/$name.lib.gz]
+    if {[llength $files] != 1} {
+        error "expected one library $name in $lib_dir, found [llength $files]"
+    }
+    return [lindex $files 0]
+}
 set libs {}
 foreach vt {LVT SLVT} {
-    lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libs [kit_lib asap7sc7p5t_AO_${vt}_SS_nldm_211120]
+    lappend libs [kit_lib asap7sc7p5t_OA_${vt}_SS_nldm_211120]
+    lappend libs [kit_lib asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122]
+    lappend libs [kit_lib asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120]
 }
-lappend libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
-lappend libs $lib_dir/fakeram_256x64.lib
+lappend libs [kit_lib asap7sc7p5t_SEQ_LVT_SS_nldm_220123]
+lappend libs [kit_lib asap7sc7p5t_INVBUF_RVT_SS_nldm_220122]
+lappend libs [kit_lib fakeram_256x64]
 read_liberty $libs
 
 # platform exclusions, flops without a scan twin so that every flop maps to

@@ -21,7 +21,7 @@ EQUIV_LIBS += $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 define synth_recipe
 rm -rf $(@D)/1_synth.stages
 DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) \
-	RESULTS_DIR=$(@D) SIGNOFF_HOME=$(SIGNOFF_HOME) \
+	RESULTS_DIR=$(@D) SIGNOFF_HOME=$(SIGNOFF_HOME) SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) \
 	$(SYNTH_CMD) --run-record $(@D)/1_synth.run.json tools/synth.tcl > $(@D)/1_synth.log 2>&1 \
 	|| { tail -n 40 $(@D)/1_synth.log; exit 1; }
 @cat $(@D)/1_synth.cells.txt
