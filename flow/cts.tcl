@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set failures {}
 
 read_constraints
-source $platform_dir/setRC.tcl
+source $setrc_file
 
 # the platform's clock wire is that of a thin layer, and the tree is
 # routed on M5 and above

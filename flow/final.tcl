@@ -9,7 +9,7 @@ set failures {}
 
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+source $setrc_file
 
 # the platform gives M8 and M9 no resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -47,7 +47,7 @@ if {$opens} {
 
 # parasitics
 # the kit has one set of extraction rules, so both corners read the same file
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules_file
 extract_parasitics
 write_spef $results/final.spef
 foreach corner $corners {

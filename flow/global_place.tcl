@@ -2,7 +2,7 @@ source flow/platform.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/4_scan_swap.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $setrc_file
 
 global_placement -timing_driven -routability_driven -density 0.60
 

@@ -7,7 +7,7 @@ set failures {}
 
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+source $setrc_file
 set_wire_rc -clock -layer M5
 
 # global route

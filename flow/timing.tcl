@@ -1,6 +1,10 @@
 # hold repair keeps 10 ps in hand for the gap between the flow's
-# extraction and sign-off's
+# extraction and sign-off's; HOLD_MARGIN sets another margin for a level
+# that aims higher
 set hold_margin 10
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 
 # constraints of the flow
 # scan_en is left free, so that hold repair also sees the shift paths that

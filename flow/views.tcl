@@ -9,7 +9,7 @@ read_db $results/final.odb
 # otherwise count into every arc of the ports
 set ::clock_tree_built 1
 read_sdc $views/$::env(DESIGN_NAME)_model.sdc
-source $platform_dir/setRC.tcl
+source $setrc_file
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
