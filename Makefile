@@ -25,26 +25,63 @@ SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff
 
 include tools/tools.mk
 
+# levels
+# The folder that BUILD names picks the level: the frozen layout, the ECO
+# on it, or the compact derivative. The derivative is the same design in
+# an outline of its own, built with the updated kit from synthesis on.
+ECO_BUILD ?= build/$(DESIGN)_eco
+COMPACT_BUILD ?= build/$(DESIGN)_compact
+KIT_DIR ?= build/kit
+ifeq ($(abspath $(BUILD)),$(abspath $(COMPACT_BUILD)))
+LEVEL := compact
+SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
+HOLD_MARGIN := 15
+LEVEL_TARGETS := flow/targets_compact.tcl
+OTHER_BUILD := build/$(DESIGN)
+# the hand-off views carry the derivative's name and are timed and drawn
+# with the updated kit, as sign-off judges the level
+HANDOFF_NAME := $(DESIGN)_compact
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_compact/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+else ifeq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+LEVEL := eco
+LEVEL_TARGETS := flow/targets.tcl
+else
+LEVEL := frozen
+LEVEL_TARGETS := flow/targets.tcl
+OTHER_BUILD := $(COMPACT_BUILD)
+endif
+
 # A make that takes the ECO folder as its BUILD writes the ECO's hand-off
 # SDC files and runs its own checks. It reads no layout rules, since these
 # would build the frozen flow again into the ECO folder.
-ECO_BUILD ?= build/$(DESIGN)_eco
-ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+include flow/kit.mk
+ifneq ($(LEVEL),eco)
 include flow/layout.mk
 endif
-include flow/kit.mk
+ifneq ($(LEVEL),compact)
 include flow/eco.mk
+endif
 include flow/handoff.mk
 include scripts/own_checks.mk
 
 # synthesis
 SYNTH_NETLIST := $(BUILD)/1_synth.v
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl \
+  $(if $(SYNTH_LIB_DIR),$(KIT_LIBS_SS) $(KIT_MACRO_LIB))
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST).sha256: $(SYNTH_INPUTS) FORCE
-	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD))
+	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(synth_recipe)
@@ -75,29 +112,41 @@ early: $(EARLY_INPUT)
 	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole sign-off of both levels, the frozen layout and the ECO
+# the whole sign-off of the three levels: the frozen layout, the ECO on it
+# and the compact derivative
 # The project's own checks run even when the command finds a miss, so that
 # one run reports every miss.
-.PHONY: signoff own-checks-eco
+.PHONY: signoff own-checks-eco compact own-checks-compact
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco eco-handoff
 	status=0; \
+	$(MAKE) compact || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-compact || status=1; \
 	exit $$status
 
 own-checks-eco:
 	$(MAKE) own-checks $(ECO_OWN_SETTINGS)
 
+# the compact derivative, from synthesis on the updated kit to its views
+compact:
+	$(MAKE) BUILD=$(COMPACT_BUILD) synth final handoff
+
+own-checks-compact:
+	$(MAKE) own-checks BUILD=$(COMPACT_BUILD)
+
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(KIT_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(KIT_DIR)
 
 FORCE:
 

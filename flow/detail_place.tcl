@@ -1,4 +1,5 @@
 source flow/platform.tcl
+source $::env(LEVEL_TARGETS)
 set results $::env(RESULTS_DIR)
 read_db $results/6_scan_stitch.odb
 
@@ -18,7 +19,7 @@ foreach line [split $sdc_messages \n] {
     lappend failures "sdc: $line"
   }
 }
-source $platform_dir/setRC.tcl
+source $setrc_file
 
 # repair
 estimate_parasitics -placement
@@ -54,8 +55,17 @@ foreach macro $macros {
   if {![$macro isFixed]} {
     lappend failures "macro $name is not fixed"
   }
-  if {[$macro getOrient] ne "R0"} {
-    lappend failures "macro $name is [$macro getOrient], not R0"
+  # the orientation that the level's floorplan targets give the bank
+  set numbers [lsort -unique -integer [regexp -all -inline {[0-9]+} [string range $name 9 end]]]
+  set bank {}
+  foreach number $numbers {
+    if {$number <= 7} {
+      lappend bank $number
+    }
+  }
+  set wanted [expr {[llength $bank] == 1 && [dict exists $target_orientations $bank] ? [dict get $target_orientations $bank] : "none"}]
+  if {[$macro getOrient] ne $wanted} {
+    lappend failures "macro $name is [$macro getOrient], not $wanted"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name leaves the core"

@@ -71,18 +71,24 @@ FORCE:
 .PHONY: own-handoff-timing own-selftest-handoff-timing
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 HANDOFF_THREADS ?= 4
-OWN_HANDOFF_TIMING = HANDOFF_DESIGN=$(DESIGN) HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v \
-  HANDOFF_FUNC_SDC=$(1) HANDOFF_SHIFT_SDC=$(HANDOFF)/$(DESIGN)_shift.sdc \
-  HANDOFF_SS_SPEF=$(HANDOFF_SS_SPEF) HANDOFF_FF_SPEF=$(HANDOFF_FF_SPEF) \
+# TIMED_VIEWS and TIMED_NAME name the views that are timed, the renamed
+# copies where a level hands off under a name of its own.
+TIMED_VIEWS ?= $(HANDOFF)
+TIMED_NAME ?= $(DESIGN)
+TIMED_FILES := $(foreach mode,$(HANDOFF_MODES),$(TIMED_VIEWS)/$(TIMED_NAME)_$(mode).sdc) \
+  $(TIMED_VIEWS)/$(TIMED_NAME).v $(TIMED_VIEWS)/$(TIMED_NAME)_ss.spef $(TIMED_VIEWS)/$(TIMED_NAME)_ff.spef
+OWN_HANDOFF_TIMING = HANDOFF_DESIGN=$(TIMED_NAME) HANDOFF_NETLIST=$(TIMED_VIEWS)/$(TIMED_NAME).v \
+  HANDOFF_FUNC_SDC=$(1) HANDOFF_SHIFT_SDC=$(TIMED_VIEWS)/$(TIMED_NAME)_shift.sdc \
+  HANDOFF_SS_SPEF=$(TIMED_VIEWS)/$(TIMED_NAME)_ss.spef HANDOFF_FF_SPEF=$(TIMED_VIEWS)/$(TIMED_NAME)_ff.spef \
   HANDOFF_SS_LIBS="$(HANDOFF_SS_LIBS)" HANDOFF_FF_LIBS="$(HANDOFF_FF_LIBS)" \
   SIGNOFF_REPORT=$(SIGNOFF_REPORT) HANDOFF_THREADS=$(HANDOFF_THREADS) OWN_WORK=$(2) \
   bash scripts/handoff_timing.sh
-OWN_HANDOFF_TIMING_BAD = tclsh tests/cases/handoff_budget.tcl $(HANDOFF)/$(DESIGN)_func.sdc \
+OWN_HANDOFF_TIMING_BAD = tclsh tests/cases/handoff_budget.tcl $(TIMED_VIEWS)/$(TIMED_NAME)_func.sdc \
   $(OWN_SELFTEST_DIR)/handoff_budget.sdc \
   && $(call OWN_HANDOFF_TIMING,$(OWN_SELFTEST_DIR)/handoff_budget.sdc,$(OWN_SELFTEST_DIR)/handoff-timing)
 
-own-handoff-timing: $(HANDOFF_SDCS)
-	$(call own_run,handoff-timing,$(call OWN_HANDOFF_TIMING,$(HANDOFF)/$(DESIGN)_func.sdc,$(OWN_DIR)/handoff-timing))
+own-handoff-timing: $(TIMED_FILES)
+	$(call own_run,handoff-timing,$(call OWN_HANDOFF_TIMING,$(TIMED_VIEWS)/$(TIMED_NAME)_func.sdc,$(OWN_DIR)/handoff-timing))
 
-own-selftest-handoff-timing: $(HANDOFF_SDCS)
+own-selftest-handoff-timing: $(TIMED_FILES)
 	$(call own_selftest,handoff-timing,$(OWN_HANDOFF_TIMING_BAD),hold func FF off by)

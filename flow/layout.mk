@@ -8,8 +8,14 @@ NUM_CORES ?= 8
 OPENROAD ?= openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
 LAYOUT_LOGS = $(BUILD)/logs
+# LAYOUT_KIT names the updated kit's copy that the compact derivative is
+# built with; the frozen layout reads the installed platform.
+LAYOUT_KIT ?=
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
-  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES)
+  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))
+LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
 # holds a hash of them and is rewritten only when that hash differs, so
@@ -29,10 +35,10 @@ $(addprefix $(BUILD)/,$(3)) &: $(BUILD)/$(1).sum
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/runtime.txt
 endef
 
-LAYOUT_COMMON = flow/platform.tcl
+LAYOUT_COMMON = flow/platform.tcl flow/libraries.tcl $(LAYOUT_KIT_FILES)
 
-$(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILE),\
-  2_floorplan.odb 2_floorplan.def,flow/floorplan.tcl))
+$(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT) flow/floorplan_common.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILE),\
+  2_floorplan.odb 2_floorplan.def,$(FLOORPLAN_SCRIPT)))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/2_floorplan.odb,\
   3_pdn.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan_swap,flow/scan_swap.tcl $(LAYOUT_COMMON) $(BUILD)/3_pdn.odb,\
@@ -41,10 +47,10 @@ $(eval $(call layout_stage,5_global_place,flow/global_place.tcl $(LAYOUT_COMMON)
   5_global_place.odb,flow/global_place.tcl))
 $(eval $(call layout_stage,6_scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(BUILD)/5_global_place.odb,\
   6_scan_stitch.odb,flow/scan_stitch.tcl))
-$(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(BUILD)/6_scan_stitch.odb,\
+$(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVEL_TARGETS) $(SDC_FILE) $(BUILD)/6_scan_stitch.odb,\
   7_place.odb 7_place.def 7_place.v,flow/detail_place.tcl))
 
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-picture FORCE
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-other layout-picture FORCE
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
@@ -54,7 +60,7 @@ place: $(BUILD)/7_place.odb
 FORCE:
 
 # layout check
-LAYOUT_CHECK = FLOORPLAN_DEF=$(BUILD)/2_floorplan.def $(OPENROAD) scripts/check_layout.tcl
+LAYOUT_CHECK = FLOORPLAN_DEF=$(BUILD)/2_floorplan.def LEVEL_TARGETS=$(LEVEL_TARGETS) $(OPENROAD) scripts/check_layout.tcl
 
 layout-check: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
 	PLACED_DEF=$(PLACED_DEF) $(LAYOUT_CHECK)
@@ -71,6 +77,19 @@ layout-check-bad: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
 	@grep -q '^FAIL pin sides' $(BUILD)/check/bad_place.log
 	@echo "layout check failed the bad layout as it should"
 
+# the check with this level's targets on the other level's placed layout
+# must fail on the macro orientation and the floorplan utilization
+layout-check-other:
+	$(if $(OTHER_BUILD),,$(error this level has no other level to judge))
+	@mkdir -p $(BUILD)/check
+	@if FLOORPLAN_DEF=$(OTHER_BUILD)/2_floorplan.def PLACED_DEF=$(OTHER_BUILD)/7_place.def LEVEL_TARGETS=$(LEVEL_TARGETS) \
+	  $(OPENROAD) scripts/check_layout.tcl > $(BUILD)/check/other_level.log 2>&1; then \
+	  cat $(BUILD)/check/other_level.log; echo "layout check passed the other level's layout"; exit 1; fi
+	@grep -E '^(targets|FAIL)' $(BUILD)/check/other_level.log
+	@grep -q '^FAIL macro orientation' $(BUILD)/check/other_level.log
+	@grep -q '^FAIL floorplan utilization' $(BUILD)/check/other_level.log
+	@echo "layout check with the targets of $(LEVEL_TARGETS) failed $(OTHER_BUILD) as it should"
+
 layout-picture: $(BUILD)/7_place.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/7_place.def PICTURE=doc/images/placement.png \
@@ -82,7 +101,7 @@ layout-picture-final: $(FINAL_DEF)
 	  $(OPENROAD) scripts/layout_picture.tcl
 
 # clock tree, routing and the final files
-LAYOUT_TIMING = flow/corners.tcl flow/timing.tcl $(SDC_FILE)
+LAYOUT_TIMING = flow/corners.tcl flow/libraries.tcl flow/timing.tcl $(SDC_FILE) $(LAYOUT_KIT_FILES)
 
 $(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.odb,\
   8_cts.odb,flow/cts.tcl))
@@ -131,8 +150,8 @@ $(eval $(call layout_stage,abstract,flow/abstract.tcl $(BUILD)/final.odb,\
 # The kit has one set of extraction rules, so the three corners' SPEF files
 # are the same. VIEW_KIT names an updated kit copy, else the kit's own
 # files are read.
-VIEW_KIT ?=
-$(HANDOFF)/$(DESIGN)_ss.spef: flow/view_spef.tcl $(BUILD)/final.def
+VIEW_KIT ?= $(LAYOUT_KIT)
+$(HANDOFF)/$(DESIGN)_ss.spef: flow/view_spef.tcl $(BUILD)/final.def $(LAYOUT_KIT_FILES)
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@echo "layout: hand-off parasitics"
 	@VIEW_DEF=$(BUILD)/final.def VIEW_SPEF=$@ KIT_DIR=$(VIEW_KIT) $(OPENROAD) flow/view_spef.tcl \
@@ -142,8 +161,8 @@ $(HANDOFF)/$(DESIGN)_tt.spef $(HANDOFF)/$(DESIGN)_ff.spef: $(HANDOFF)/$(DESIGN)_
 	cp $< $@
 
 define view_corner
-$(HANDOFF)/view_$(1).sum: flow/views.tcl flow/corners.tcl $(HANDOFF)/$(DESIGN)_model.sdc $(BUILD)/final.odb \
-  $(HANDOFF)/$(DESIGN)_$(1).spef FORCE
+$(HANDOFF)/view_$(1).sum: flow/views.tcl flow/corners.tcl flow/libraries.tcl $(HANDOFF)/$(DESIGN)_model.sdc $(BUILD)/final.odb \
+  $(HANDOFF)/$(DESIGN)_$(1).spef $(LAYOUT_KIT_FILES) FORCE
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(PNR_CMD) $(LAYOUT_ENV) $(1)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -161,3 +180,48 @@ cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
 final: $(FINAL_GDS)
 handoff: $(HANDOFF_FILES)
+
+# a floorplan's judgement at placement: global-route overflow, the
+# congestion map away from the macros, and placed timing at SS and FF
+JUDGE := $(BUILD)/judge
+.PHONY: place-judge
+place-judge: $(JUDGE)/summary.txt
+	@cat $<
+
+$(JUDGE)/summary.txt: flow/place_judge.tcl scripts/congestion_picture.tcl scripts/congestion_summary.py \
+  $(LAYOUT_TIMING) $(BUILD)/7_place.odb $(BUILD)/7_place.def
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) $(PNR_CMD) flow/place_judge.tcl > $(JUDGE)/judge.log 2>&1 || { tail -n 30 $(JUDGE)/judge.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/7_place.def PICTURE=$(JUDGE)/congestion.png \
+	  CONGESTION_MAP=$(JUDGE)/congestion.csv $(OPENROAD) scripts/congestion_picture.tcl > $(JUDGE)/picture.log 2>&1 \
+	  || { tail -n 30 $(JUDGE)/picture.log; exit 1; }
+	{ grep -E '^(floorplan|outline|bank)' $(BUILD)/logs/2_floorplan.log; \
+	  grep -E '^(timing|cells|utilization)' $(BUILD)/logs/7_place.log; \
+	  grep -E '^Total ' $(JUDGE)/judge.log | head -n 1 | sed 's/^/global route usage and overflow (H\/V\/total): /'; \
+	  grep -E '^judge (setup ss|hold ff)' $(JUDGE)/judge.log; \
+	  python3 scripts/congestion_summary.py $(JUDGE)/congestion.csv $(BUILD)/7_place.def; } > $@.new
+	mv $@.new $@
+
+# hand-off views under the level's own cell name
+# A level whose views carry another name than the design gets renamed
+# copies of every view, the GDS among them; the own checks renamed-gds and
+# handoff-timing judge these copies.
+HANDOFF_NAME ?= $(DESIGN)
+ifneq ($(HANDOFF_NAME),$(DESIGN))
+VIEWS := $(BUILD)/views
+RENAMED_TEXT_VIEWS := $(VIEWS)/$(HANDOFF_NAME).lef $(VIEWS)/$(HANDOFF_NAME).v \
+  $(foreach mode,func shift,$(VIEWS)/$(HANDOFF_NAME)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(HANDOFF_NAME)_$(corner).lib $(VIEWS)/$(HANDOFF_NAME)_$(corner).spef)
+RENAMED_GDS := $(VIEWS)/$(HANDOFF_NAME).gds
+RENAMED_VIEWS := $(RENAMED_TEXT_VIEWS) $(RENAMED_GDS)
+
+$(RENAMED_TEXT_VIEWS) &: scripts/rename_views.py $(HANDOFF_FILES)
+	python3 scripts/rename_views.py $(DESIGN) $(HANDOFF_NAME) $(HANDOFF) $(VIEWS)
+
+$(RENAMED_GDS): scripts/rename_gds.py $(FINAL_GDS)
+	@mkdir -p $(@D)
+	RENAME_FROM=$(DESIGN) RENAME_TO=$(HANDOFF_NAME) RENAME_IN=$(FINAL_GDS) RENAME_OUT=$@ \
+	  $(STREAM_CMD) scripts/rename_gds.py
+
+handoff: $(RENAMED_VIEWS)
+endif

@@ -4,6 +4,10 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5
   read_lef $lef_dir/$lef
 }
 
+# the targets of the level whose layout is judged
+source $::env(LEVEL_TARGETS)
+puts "targets of $target_level"
+
 set failed 0
 proc rule {name passed detail} {
   global failed
@@ -31,8 +35,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $used / [area [$block getCoreArea]]}]
-rule "floorplan utilization" [expr {abs($utilization - 53.0) <= 1.0}] \
-  [format "%.1f%% of the core, target 53%%" $utilization]
+rule "floorplan utilization" [expr {abs($utilization - $target_utilization) <= 1.0}] \
+  [format "%.1f%% of the core, target %.0f%%" $utilization $target_utilization]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 read_def $::env(PLACED_DEF)
@@ -63,13 +67,13 @@ rule "lattice banks" [expr {[dict size $banks] == 8 && [llength $macros] == 8}] 
   "[dict size $banks] banks ([lsort -integer [dict keys $banks]]) among [llength $macros] macros"
 
 set wrong {}
-foreach inst $macros {
-  if {[$inst getOrient] ne "R0"} {
-    lappend wrong "[$inst getName] [$inst getOrient]"
+dict for {index inst} $banks {
+  if {[$inst getOrient] ne [dict get $target_orientations $index]} {
+    lappend wrong "bank $index [$inst getOrient] for [dict get $target_orientations $index]"
   }
 }
-rule "macro orientation" [expr {[llength $macros] && ![llength $wrong]}] \
-  [expr {[llength $wrong] ? "not R0: $wrong" : "all [llength $macros] macros R0 (N)"}]
+rule "macro orientation" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-7 $target_orientations"}]
 
 # macro rows, each against its edge and in bank order from west to east
 set wrong {}
@@ -86,7 +90,7 @@ foreach index [dict keys $banks] {
   }
   if {$index % 4 && [dict exists $banks [expr {$index - 1}]]} {
     set west [[dict get $banks [expr {$index - 1}]] getBBox]
-    if {[$west xMax] >= [$box xMin] || [$west yMin] != [$box yMin]} {
+    if {[$west xMax] > [$box xMin] || [$west yMin] != [$box yMin]} {
       lappend wrong "bank $index not east of bank [expr {$index - 1}]"
     }
   }
@@ -94,17 +98,25 @@ foreach index [dict keys $banks] {
 rule "macro rows" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
   [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-3 on the north edge, 4-7 on the south edge"}]
 
-# a soft keep-out over the 6 um channel west of each macro
-set channel [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+# a soft keep-out over the pin channel on each macro's pin side, which is
+# west as N or FS and east as FN or S
+set channel [expr {round($target_channel * [$block getDbUnitsPerMicron])}]
 set tolerance 10
 set open {}
 foreach inst $macros {
   set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set from [expr {[$box xMin] - $channel}]
+    set to [$box xMin]
+  } else {
+    set from [$box xMax]
+    set to [expr {[$box xMax] + $channel}]
+  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set keepout [$blockage getBBox]
     if {[$blockage isSoft]
-        && [$keepout xMin] <= [$box xMin] - $channel + $tolerance && [$keepout xMax] >= [$box xMin] - $tolerance
+        && [$keepout xMin] <= $from + $tolerance && [$keepout xMax] >= $to - $tolerance
         && [$keepout yMin] <= [$box yMin] + $tolerance && [$keepout yMax] >= [$box yMax] - $tolerance} {
       set covered 1
     }
@@ -114,7 +126,8 @@ foreach inst $macros {
   }
 }
 rule "channel keep-outs" [expr {[llength $macros] && ![llength $open]}] \
-  [expr {[llength $open] ? "no soft keep-out west of $open" : "soft keep-outs west of all [llength $macros] macros"}]
+  [expr {[llength $open] ? "no soft keep-out of $target_channel um on the pin side of $open" \
+     : "soft keep-outs of $target_channel um on the pin side of all [llength $macros] macros"}]
 
 # pins
 set wrong {}

@@ -41,6 +41,22 @@ step equivalence make equiv
 step early signoff_step "$out/ci-early.log" "$config" --early build/bejar_cvk/7_place.def -j 8 --out "$out/ci-early"
 step layout-check make layout-check
 step layout-check-bad make layout-check-bad
+
+# the compact derivative through placement, on the updated kit
+compact=build/bejar_cvk_compact
+step compact-place make place BUILD=$compact
+step compact-early signoff_step "$out/ci-early-compact.log" signoff/bejar_cvk_compact.toml --early $compact/7_place.def -j 8 --out "$out/ci-early-compact"
+step compact-layout-check make layout-check BUILD=$compact
+step compact-layout-check-bad make layout-check-bad BUILD=$compact
+
+# each level's checks with its own targets fail on the other level's layout
+step layout-check-other make layout-check-other
+step compact-layout-check-other make layout-check-other BUILD=$compact
+step outline-other make outline-other
+step compact-outline-other make outline-other BUILD=$compact
+
+# the ECO level, whose database CI does not build, on its synthesized netlist
+step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml --early build/bejar_cvk/1_synth.v -j 8 --out "$out/ci-early-eco"
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
 

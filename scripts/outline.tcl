@@ -31,15 +31,21 @@ if {[catch {
   set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
   set aspect [expr {$width / $height}]
 
+  # the targets of the level whose layout is judged
+  source [input_file LEVEL_TARGETS]
+  set die_area [expr {$width * $height}]
   set misses {}
-  if {abs($aspect / 1.25 - 1.0) > 0.01} {
+  if {abs($aspect / $target_aspect - 1.0) > 0.01} {
     lappend misses "aspect ratio"
   }
-  if {abs($utilization - 53.0) > 1.0} {
+  if {abs($utilization - $target_utilization) > 1.0} {
     lappend misses "utilization"
   }
-  set figure [format "die %.3f x %.3f um, %.4f:1 (1.25:1 within 1%%); %.1f%% utilization at floorplan (53%% within 1 point)" \
-    $width $height $aspect $utilization]
+  if {$die_area > $target_die_max} {
+    lappend misses "die area"
+  }
+  set figure [format "%s: die %.3f x %.3f um, %.1f um2 (at most %.0f), %.4f:1 (%.2f:1 within 1%%); %.1f%% utilization at floorplan (%.0f%% within 1 point)" \
+    $target_level $width $height $die_area $target_die_max $aspect $target_aspect $utilization $target_utilization]
   if {[llength $misses]} {
     set figure "[join $misses { and }] off: $figure"
   }

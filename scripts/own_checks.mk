@@ -133,15 +133,25 @@ own-selftest-idle-power: $(OWN_CELL_MODELS)
 
 # aspect ratio and starting utilization
 .PHONY: own-outline own-selftest-outline
-OWN_OUTLINE = OWN_FLOORPLAN_DEF=$(OWN_FLOORPLAN_DEF) OWN_DEF=$(1) $(OPENROAD) scripts/outline.tcl
+# The level's targets (flow/targets*.tcl) give aspect, utilization and die.
+LEVEL_TARGETS ?= flow/targets.tcl
+OWN_OUTLINE = OWN_FLOORPLAN_DEF=$(2) OWN_DEF=$(1) LEVEL_TARGETS=$(LEVEL_TARGETS) $(OPENROAD) scripts/outline.tcl
 OWN_OUTLINE_BAD = tclsh tests/cases/wide_die.tcl $(OWN_DEF) $(OWN_SELFTEST_DIR)/wide_die.def \
-  && $(call OWN_OUTLINE,$(OWN_SELFTEST_DIR)/wide_die.def)
+  && $(call OWN_OUTLINE,$(OWN_SELFTEST_DIR)/wide_die.def,$(OWN_FLOORPLAN_DEF))
 
 own-outline:
-	$(call own_run,outline,$(call OWN_OUTLINE,$(OWN_DEF)))
+	$(call own_run,outline,$(call OWN_OUTLINE,$(OWN_DEF),$(OWN_FLOORPLAN_DEF)))
 
 own-selftest-outline:
-	$(call own_selftest,outline,$(OWN_OUTLINE_BAD),aspect ratio off)
+	$(call own_selftest,outline,$(OWN_OUTLINE_BAD),aspect ratio)
+
+# the check with this level's targets on the other level's placed layout,
+# which must fail
+.PHONY: outline-other
+OTHER_BUILD ?=
+outline-other:
+	$(if $(OTHER_BUILD),,$(error this level has no other level to judge))
+	$(call own_selftest,outline,$(call OWN_OUTLINE,$(OTHER_BUILD)/7_place.def,$(OTHER_BUILD)/2_floorplan.def),off:)
 
 # instances that the kit update would ban
 .PHONY: own-kit-ban own-selftest-kit-ban
@@ -167,3 +177,17 @@ own-unchanged-share:
 
 own-selftest-unchanged-share:
 	$(call own_selftest,unchanged-share,$(OWN_UNCHANGED_SHARE_BAD),(limit 95%))
+
+# the hand-off GDS under the level's own cell name against the signed-off one
+# The selftest moves one shape of the renamed GDS.
+.PHONY: own-renamed-gds own-selftest-renamed-gds
+OWN_RENAMED_GDS = RENAME_FROM=$(DESIGN) RENAME_TO=$(HANDOFF_NAME) RENAMED_GDS=$(1) SIGNED_GDS=$(FINAL_GDS) \
+  $(STREAM_CMD) scripts/renamed_gds.py
+OWN_RENAMED_GDS_BAD = $(STREAM_CMD) tests/cases/moved_shape.py -rd input=$(RENAMED_GDS) -rd output=$(OWN_SELFTEST_DIR)/moved_shape.gds \
+  && $(call OWN_RENAMED_GDS,$(OWN_SELFTEST_DIR)/moved_shape.gds)
+
+own-renamed-gds: $(RENAMED_GDS)
+	$(call own_run,renamed-gds,$(call OWN_RENAMED_GDS,$(RENAMED_GDS)))
+
+own-selftest-renamed-gds: $(RENAMED_GDS)
+	$(call own_selftest,renamed-gds,$(OWN_RENAMED_GDS_BAD),differences from the signed-off GDS)
