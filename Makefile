@@ -51,6 +51,8 @@ TIMED_NAME := $(HANDOFF_NAME)
 SIGNOFF_REPORT := build/signoff/$(DESIGN)_compact/report.json
 OWN_LIB_DIR := $(KIT_DIR)/lib
 OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+FINAL_PICTURE := doc/images/compact_layout.png
+JUDGE_PICTURE := doc/images/compact_congestion.png
 else ifeq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 LEVEL := eco
 LEVEL_TARGETS := flow/targets.tcl
@@ -133,7 +135,14 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco eco-handoff
 	$(MAKE) own-checks-eco || status=1; \
 	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks-compact || status=1; \
+	$(MAKE) released-unchanged || status=1; \
 	exit $$status
+
+# the released databases rebuild unchanged: their final DEFs against the
+# sums of release 1.0
+.PHONY: released-unchanged
+released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
+	grep -v '^#' runs/release-1.0.sha256 | sha256sum -c
 
 own-checks-eco:
 	$(MAKE) own-checks $(ECO_OWN_SETTINGS)

@@ -50,7 +50,7 @@ $(eval $(call layout_stage,6_scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $
 $(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVEL_TARGETS) $(SDC_FILE) $(BUILD)/6_scan_stitch.odb,\
   7_place.odb 7_place.def 7_place.v,flow/detail_place.tcl))
 
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-other layout-picture FORCE
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-other layout-picture layout-picture-final judge-picture FORCE
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
@@ -95,10 +95,16 @@ layout-picture: $(BUILD)/7_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/7_place.def PICTURE=doc/images/placement.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
 
+FINAL_PICTURE ?= doc/images/layout.png
 layout-picture-final: $(FINAL_DEF)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=doc/images/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) \
 	  $(OPENROAD) scripts/layout_picture.tcl
+
+# the congestion map of the placement judgement, for the run record
+JUDGE_PICTURE ?= doc/images/congestion.png
+judge-picture: $(BUILD)/judge/summary.txt
+	cp $(BUILD)/judge/congestion.png $(JUDGE_PICTURE)
 
 # clock tree, routing and the final files
 LAYOUT_TIMING = flow/corners.tcl flow/libraries.tcl flow/timing.tcl $(SDC_FILE) $(LAYOUT_KIT_FILES)
