@@ -2,7 +2,7 @@ Bejar-CVK design review
 =======================
 
 The plan was reviewed against the requirements before design work began, and a
-second time later. Each finding gives its failing case, its severity, the fix
+second time later; the compact derivative's plan was reviewed on its own. Each finding gives its failing case, its severity, the fix
 taken into the specification and the testbench run or flow run that covers
 it. Runs named ``bench:NAME`` are runs of the top-level testbench
 (``+test=NAME``). The result column names the run record in runs/ that
@@ -191,3 +191,170 @@ the plan and was settled in the specification before the RTL was written.
        between opposite vclk edges carry 18 ps of extra setup uncertainty.
      - SDC (inter-edge uncertainty), sign-off timing
      - pass, r05: setup +28.2 ps at SS with 45 ps between opposite edges
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (release 1.1) was reviewed in two ways.
+The review record of the plan gave four findings, all taken. A further review
+worked concrete cases from the requirements and the specification alone. It
+was run on the derivative's section as it stood after the placement trials
+and the first route of r15, not before them, so where a finding predicted a
+layout figure the table gives the figure that r15 measured.
+
+Findings of the review record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - 3,861 + 5,618 um2 at 53% is exactly the released core of 17,885 um2,
+       so any smaller die raises the starting utilization, and a smaller
+       ``bejar_cvk`` could not pass its own outline requirement.
+     - serious
+     - The derivative is a level of its own, with its own locked limits and
+       outline requirement (1.25:1, die at most 15,120 um2, about 65%
+       starting utilization). ``bejar_cvk`` and ``bejar_cvk_eco`` keep 53%
+       and 18,471 um2 and rebuild unchanged.
+     - sign-off goal ``die_area_um2``, own check outline,
+       ``make released-unchanged``
+     - pass, r15 and r16: die 15,109.5 um2; released final DEFs
+       byte-identical
+   * - C2
+     - The layout check held every macro at N with pins west and the
+       utilization at 53%, so a mirrored pair or the 65% outline would fail
+       it.
+     - medium
+     - The layout check and the outline check read the targets of the level
+       that they judge.
+     - ``make layout-check``, ``layout-check-other``, ``outline-other`` at
+       both levels (in CI)
+     - pass, r15: each passes on its own level and fails on the other's
+   * - C3
+     - The 1.0 LEF holds ``MACRO bejar_cvk`` of 151.686 x 121.770 um; the
+       derivative's would hold a cell of the same name and other size and
+       pins, and a chip library with both resolves by read order.
+     - medium
+     - The derivative's hand-off views carry ``bejar_cvk_compact``; sign-off
+       still judges the design as ``bejar_cvk``, the module of the locked
+       testbench.
+     - own checks renamed-gds and handoff-timing on the renamed views
+     - pass, r15
+   * - C4
+     - At 1.5:1 the 65% core gives a die of 15,120.2 um2 (15,124.0 snapped),
+       over the goal, and the ends of a 1.0 to 1.5 range leave a 14.6 um
+       band or 29.9 um of side width.
+     - low
+     - The aspect is fixed at 1.25:1, where the die is 15,109.5 um2.
+     - own check outline (1.25:1 within 1%)
+     - pass, r15: 1.2451:1
+
+Findings of the case review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - The 24 um band (2,064 um2) was estimated to hold about 1,450 um2 of
+       interpolation, lattice index, selects and cluster distance, 75% after
+       placement, and up to 98% if the placer also put the hclk register
+       file there.
+     - serious
+     - Not taken as proposed (cluster distance and register file moved out by
+       regions). The placement judgement measures the band instead.
+     - ``make place-judge``, routed band density
+     - pass, r15: the band holds 1,166 um2 of cells (56%, frozen band 49%),
+       8.7% of its routing cells at 80% or more, no overflow, 0 DRC
+   * - D2
+     - Placed vclk slack of +5 to +16 ps left little for skew, OCV and the
+       added capacitance, and the RC basis of the trials was not stated.
+     - medium
+     - The plan states that every stage uses the updated kit's RC. No setup
+       margin beyond the SDC's was added to the flow.
+     - sign-off slack
+     - pass, r15: +25.9 ps at SS after routing
+   * - D3
+     - The IR figure was asserted, not derived; with 1.4 to 1.6 times the
+       current density the frozen 1.32% could grow to about 2.1%.
+     - medium
+     - The plan gives the frozen figure and the expected range.
+     - sign-off ir check
+     - pass, r15: 1.23% (est.)
+   * - D4
+     - The plan held the derivative to every limit of ``bejar_cvk`` and then
+       set 65% and 15,120 um2, and the checks held 53% and N orientation.
+     - medium
+     - The plan names the locked limits as the source of the outline, and
+       says that 53% and N are replaced for this level alone; the checks
+       read each level's targets (C2).
+     - as C2
+     - pass, r15
+   * - D5
+     - The views that are handed over are renamed after sign-off, so that
+       set was never signed off under its own name.
+     - medium
+     - Not taken: the locked testbench and limits judge ``bejar_cvk``, and
+       the specification keeps that name for sign-off. The renamed GDS is
+       compared with the signed-off one, and the renamed netlist, SPEF and
+       SDC are timed against sign-off's figures.
+     - own checks renamed-gds and handoff-timing
+     - pass, r15
+   * - D6
+     - The plan kept the channels for the selects, which the soft blockages
+       keep the placer out of, and for hold buffers, which the macro pins do
+       not need.
+     - low
+     - The channels are kept for wires and repair buffers; the selects are
+       placed in the band.
+     - placed layout
+     - r15: 138 cells stand in the channels beside the macros, mostly
+       inverters and flip-flops placed there by legalization next to the
+       band
+   * - D7
+     - The reason given for 1.25:1 (1.5:1 breaks the die goal) depends on
+       rounding: rounded to the nearest rows the 1.5:1 die is 15,113 um2.
+     - low
+     - The plan states that 1.25:1 is required and gives the 14.6 um band at
+       1.5:1 as the cost of the other aspect.
+     - own check outline
+     - pass, r15
+   * - D8
+     - The area basis (3,861 against 3,858.2 um2) and the rounding of the
+       computed outline were not stated, and neither was ``WEIGHT_BITS``.
+     - low
+     - The plan names Liberty area, rounding to the nearest site and row,
+       the resulting 2,500 sites by 400 rows, and ``WEIGHT_BITS`` 8.
+     - floorplan log, own check outline
+     - pass, r15
+   * - D9
+     - About 134 pins were estimated for the south edge west of the macro
+       rows, a pitch of 0.18 um.
+     - low
+     - Not taken: the south edge holds 106 pins (the AHB address is 12
+       bits), 0.23 um apart over 24 um, close to the frozen 0.26 um.
+     - sign-off routing, DRC
+     - pass, r15
+   * - D10
+     - The plan called the chain layout the same in all levels, but the
+       order follows placement, and it named two of the three corners.
+     - low
+     - The plan says which chain properties carry over and names SS, TT and
+       FF with their roles.
+     - own check scan-shift, layout check scan chains
+     - pass, r15

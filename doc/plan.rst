@@ -492,6 +492,127 @@ Scan
 ----
 
 Eight chains are stitched by location after global placement. Chains 0 to 6
-hold the vclk registers and chain 7 the hclk registers, balanced within 10%.
+hold the vclk registers and chain 7 the hclk registers. The seven vclk chains
+are balanced within 10% of each other (564 or 565 flip-flops each), but chain 7
+holds all 1,117 hclk flip-flops, about twice as many, so it sets the shift
+time: 1,117 shift cycles at the 10 ns shift period, 11.17 us a load. The
+number of chains, their clock domains, their lengths and their port mapping
+are the same in all three levels; the order within a chain follows each
+level's placement.
 The three reset synchronizer flops stay out of the chains. ASAP7's scan flop
 has only an inverted output, so a chain inverts at each stage.
+
+Compact derivative (release 1.1)
+--------------------------------
+
+The chip carries sixteen keyers, so the keyer's area counts sixteen times.
+Release 1.1 adds a compact derivative, the level ``bejar_cvk_compact`` with
+the configuration ``signoff/bejar_cvk_compact.toml`` and locked limits of its
+own (``signoff/bejar_cvk_compact.limits.toml``). It has the RTL
+(``WEIGHT_BITS`` 8), constraints, modes, ports, pin edges and layers, scan
+chains, latency and every limit of ``bejar_cvk``; only the outline is its own
+requirement, given by its locked limits, and the 53% starting utilization and
+the N orientation of every macro are replaced for this level alone. The
+layout check and the outline check read the targets of the level that they
+judge (``flow/targets.tcl``, ``flow/targets_compact.tcl``). The outline of 53% and 18,471 um2 still holds for ``bejar_cvk``
+and ``bejar_cvk_eco``, which stay as released and rebuild unchanged.
+
+The derivative is built with the updated kit from synthesis on (see the kit
+update reference): its Liberty without the banned cells, so that synthesis and
+repair can't choose one, and its extraction rules and RC at the new
+capacitance. The three corners keep their names and roles (SS slow,
+TT typical, FF fast), and the configuration adds the updated libraries and
+rules to each, as the ECO's does. Every layout stage, placement included,
+estimates and extracts wires with the updated kit's RC.
+The platform's exclusion of sub-unit-drive cells stays.
+
+Outline
+~~~~~~~
+
+The requirement is a rectangle of 1.25:1 with a die of at most 15,120 um2. It
+is derived from 65% starting utilization of the first synthesis: 3,861 um2 of
+standard cells and 5,618 um2 of macros give a core of 14,583 um2, or 135.0 x
+108.0 um at 1.25:1. The areas are the Liberty areas that the first synthesis
+reported. The floorplan stage computes the outline from these two constants,
+not from the netlist at hand, and rounds it to the nearest whole sites and
+rows: the core is 135.000 x 108.000 um (2,500 sites by 400 rows, 14,580
+um2), and with the same margin of 1.08 um on each side the die is 137.160 x
+110.160 um, 15,109.5 um2, 18% less than the frozen die. The aspect of 1.25:1
+is required. At 1.5:1 the band between the macro rows would be only 14.6 um,
+and the die would lie at or just over the goal, depending on the rounding.
+
+The derivative's own synthesis on the updated kit gives the same netlist as
+the frozen one (26,878 cells, 26,870 of them standard cells, and 3,858.2 um2
+of standard cells by their LEF sizes, against 3,861 um2 of Liberty area), since the frozen netlist holds no
+banned cell and the remaining cells' Liberty is unchanged. At the fixed
+outline that is a starting utilization of 65.0%. The figure is reported, not
+adjusted.
+
+Floorplan
+~~~~~~~~~
+
+At 1.25:1 the two macro rows take 84 um of the 108 um core height, which
+leaves a middle band of 24.0 um (35.6 um in the frozen floorplan), and the
+west and east regions share 48 um of width (59 um). The floorplan is designed
+anew from the data flow, in ``flow/compact_floorplan.tcl``, which finds the
+banks, tracks and pins by query:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - west, 24.1 um wide
+     - pixel inputs, matrix, CORDIC, vclk root and its gates; the fabric and
+       test pins on the south edge west of the macro rows
+   * - north and south edges, middle
+     - four macros in a row against each edge, banks 0-3 north and 4-7
+       south; the ``s[0]`` pairs (0, 1), (2, 3), (4, 5) and (6, 7) face each
+       other across one shared pin channel of 10 um, and the two pairs of a
+       row stand back to back
+   * - middle band between the rows, 24.0 um
+     - lattice index, half-word selects, interpolation, cluster distance,
+       placed by the timing-driven placer
+   * - east, 24.0 um wide
+     - combine, spill, output registers against the east pins
+
+Each macro's read data pins are the lower 18 um of its pin edge in the
+macro's own view. The north row stands as N (pins west) and FN (pins east),
+the south row flipped as FS (pins west) and S (pins east), so that every
+macro's read data pins sit next to the band and the read buses leave the
+channels straight into it. A macro's y is set so that its pins lie on the M4
+tracks in its orientation. Soft placement blockages keep the shared channels
+for the macro pins' wires and for repair buffers. The half-word selects are
+placed by the placer, in the band.
+
+The choice came from trials judged at placement and global route (run
+r15): every macro facing west with a channel of its own, as in the frozen
+floorplan, left 22 um on each side and missed vclk by 3.4 ps at placement;
+shared channels of 6 and 8 um left the band crowded (a quarter and a fifth of
+its routing cells at 80% or more); 10 um gave no overflow, the band at 8.7%
+of its cells at 80% or more, and placed vclk slack of +5 to +16 ps; 12 um
+gave no further relief. A density limit at the channels' mouths made
+legalization fail.
+
+Margins
+~~~~~~~
+
+Hold at FF is aimed at 10 ps or more, as in the ECO, for flat timing at the
+top, so the derivative's repair keeps a hold margin of 15 ps in the flow's
+own extraction (10 ps in the frozen flow, which gave 7.3 ps at sign-off).
+Setup keeps the frozen budgets at the new capacitance. The grid is the frozen
+one. The frozen layout's static drop was 1.32%; with the standard-cell
+current about 1.4 to 1.6 times denser outside the macros, a drop under 2.1%
+was expected against the limit of 3%.
+
+Hand-off names
+~~~~~~~~~~~~~~
+
+The locked testbench instantiates ``bejar_cvk``, so sign-off judges the
+derivative under that module name. Its hand-off views (GDS top cell, LEF
+macro, Liberty cell, netlist module, SPEF and SDC design) carry the name
+``bejar_cvk_compact``, so that a chip library can hold both releases without
+two different cells of one name. The own check renamed-gds shows that the
+renamed GDS holds the signed-off layout, and the own check handoff-timing
+times the renamed views.
+
