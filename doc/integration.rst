@@ -7,8 +7,11 @@ with the installed kit, and as the ECO database, which is the same layout
 with 13 hold buffers added and is signed off with the updated kit (wire
 capacitance x1.10 on M1 to M4 and x1.06 on M5 to M7, and the cells that the
 update bans removed). A chip that is built with the updated kit takes the
-ECO views. The figures below come from the sign-off runs that the README
-names. Where the two databases differ, both are given.
+ECO views. Release 1.1 adds the compact derivative ``bejar_cvk_compact``, the
+same design in an 18% smaller outline, built with the updated kit from
+synthesis on; its section at the end gives what differs. The figures below
+come from the sign-off runs that the README names. Where the two databases
+of release 1.0 differ, both are given.
 
 Views
 -----
@@ -312,3 +315,127 @@ Frozen and ECO views
 The ECO's Liberty views are slower than the frozen ones by the added wire
 capacitance, and its SPEF holds that capacitance. The frozen views must
 not be used with the updated kit, nor the ECO views with the installed one.
+
+Compact derivative
+------------------
+
+``bejar_cvk_compact`` is the same design (RTL, constraints, modes, ports,
+scan chains, latency and limits) laid out anew in a smaller outline, with
+the updated kit from synthesis on. It is signed off as the module
+``bejar_cvk``, which the locked testbench instantiates, and handed over under
+its own name, so that a chip library can hold it beside release 1.0. ``make
+compact`` writes its views into ``build/bejar_cvk_compact/views``: the GDS,
+abstract LEF, Liberty of each corner, netlist, SPEF and the SDC of each mode,
+each carrying ``bejar_cvk_compact`` as its cell, module or design name. The
+own check renamed-gds shows that the renamed GDS equals the signed-off GDS
+but for the top cell's name, and the own check handoff-timing times the
+renamed views against sign-off's figures. Like the ECO's, its views must be
+used with the updated kit only.
+
+The die is 137.160 x 110.160 um (15,109.5 um2), with its origin at the lower
+left corner, and the core 135.000 x 108.000 um, inset by 1.08 um on each
+side. Signals use M1 to M7 and the grid M8 and M9, as in release 1.0. The
+pins keep their edges, layers and order, and are spread over the smaller
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span and pitch
+   * - west
+     - M4
+     - 41, as in release 1.0
+     - y = 4.3 to 105.8 um, 2.54 um
+   * - east
+     - M4
+     - 61, as in release 1.0
+     - y = 3.9 to 106.2 um, 1.70 um
+   * - south
+     - M5
+     - 106, as in release 1.0
+     - x = 2.2 to 24.1 um, 0.21 um
+
+The grid is that of release 1.0 on the smaller die. Its M9 straps, 1.6 um
+wide at 16.2 um pitch, are the supply pins (24 shapes for VDD and 27 for VSS
+as sign-off counts them). The static IR drop of 1.23% (8.6 mV) again assumes
+that every M9 pin shape is an ideal source along its whole length. Power is
+55.4 mW at TT in the workload, 48.5 mW of it given to the macros; power and
+IR drop that involve the macros are estimates.
+
+Insertion delay, as the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``vclk``
+     - 209.6 ps
+     - 156.3 ps
+     - 127.1 ps
+   * - ``hclk``
+     - 109.3 ps
+     - 80.3 ps
+     - 64.8 ps
+
+Hold slack at FF on the port paths, with the budgets of 0 ps minimum delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Hold at FF
+   * - ``ahb_haddr``, ``ahb_hwrite``, ``ahb_hwdata`` inputs
+     - 11.9 ps
+   * - ``pix_rgb`` inputs
+     - 15.5 ps
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol`` inputs
+     - 14.4 ps (11.5 ps in shift mode)
+   * - ``scan_in`` inputs (shift)
+     - 17.8 ps
+   * - ``key_*`` outputs
+     - 43.1 ps
+   * - ``ahb_hrdata`` outputs
+     - 80.9 ps
+
+Inside the block the worst hold slack at FF is 11.3 ps, and the worst setup
+slack at SS 25.9 ps.
+
+The scan chains hold the same flip-flops per chain (564 in chains 0 to 5,
+565 in chain 6, 1,117 in chain 7) in an order that follows the derivative's
+placement. Chains 0 to 5 deliver the shifted data as loaded and chains 6 and
+7 (567 and 1,137 inversions) deliver it inverted, as in release 1.0.
+
+.. list-table:: Differences from the views of release 1.0
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (ECO)
+     - Compact derivative
+   * - cell name in every view
+     - ``bejar_cvk``
+     - ``bejar_cvk_compact``
+   * - die
+     - 151.686 x 121.770 um
+     - 137.160 x 110.160 um
+   * - pin positions
+     - as the LEF gives
+     - same edges, layers and order, other positions
+   * - placed cells
+     - 29,571
+     - 30,773
+   * - worst setup at SS, hold at FF
+     - +25.7 ps, +9.7 ps
+     - +25.9 ps, +11.3 ps
+   * - ``vclk`` insertion delay at SS
+     - 204.0 ps
+     - 209.6 ps
+   * - IR drop (est.)
+     - 1.32%
+     - 1.23%
+

@@ -18,6 +18,25 @@ bejar_cvk,setup_slack_ns,0.028164
 bejar_cvk,synth_cells,26870
 bejar_cvk,timed_endpoints,21653
 bejar_cvk,wire_length_um,182047
+bejar_cvk_compact,bench_idle_end_ns,14805
+bejar_cvk_compact,bench_idle_start_ns,11848
+bejar_cvk_compact,bench_keys_per_kcycle,1000
+bejar_cvk_compact,bench_latency_cycles,28
+bejar_cvk_compact,bench_workload_end_ns,16554
+bejar_cvk_compact,bench_workload_start_ns,11857
+bejar_cvk_compact,cell_area_um2,4604.12
+bejar_cvk_compact,core_area_um2,14580
+bejar_cvk_compact,die_area_um2,15109.5
+bejar_cvk_compact,excepted_endpoints,3338
+bejar_cvk_compact,exceptions,20
+bejar_cvk_compact,hold_slack_ns,0.01133
+bejar_cvk_compact,max_delays_ns,13.409
+bejar_cvk_compact,period_ns,0.909
+bejar_cvk_compact,power_mw,55.4411
+bejar_cvk_compact,setup_slack_ns,0.025894
+bejar_cvk_compact,synth_cells,26870
+bejar_cvk_compact,timed_endpoints,21653
+bejar_cvk_compact,wire_length_um,172640
 bejar_cvk_eco,bench_idle_end_ns,14805
 bejar_cvk_eco,bench_idle_start_ns,11848
 bejar_cvk_eco,bench_keys_per_kcycle,1000
