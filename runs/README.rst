@@ -144,3 +144,23 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r15 <r15_compact_derivative.rst>`_
+     - 69550dc
+     - compact derivative: synthesis on the updated kit, floorplan trials at
+       global route, GDS, whole sign-off
+     - +25.9 (sign-off, updated kit)
+     - 0
+     - +11.3 (sign-off, FF)
+     - 0
+     - 0
+     - 14,580.0
+   * - `r16 <r16_three_levels.rst>`_
+     - 9d4c489
+     - the three levels from a clean checkout, SIGNOFF PASS at each, release
+       runs: release 1.1
+     - +28.2 frozen, +25.7 ECO, +25.9 compact (sign-off)
+     - 0
+     - +7.3 frozen, +9.7 ECO, +11.3 compact (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO), 14,580.0 (compact)

@@ -7,41 +7,45 @@ sampled backing color and by a 16x16x16 lattice held in eight SRAM macros, and
 returns a 12-bit alpha, a spill-suppressed foreground and a shadow level 28
 cycles later. A 32-bit AHB-Lite slave on a 400 MHz fabric clock holds the
 parameters, the lattice write queue and the backing sampler. The block is
-hardened flat as `bejar_cvk` on ASAP7, and handed over twice: the frozen
-database with the installed kit, and the ECO database after a kit update that
-raises wire capacitance and bans some cells.
+hardened flat as `bejar_cvk` on ASAP7, and handed over three times: the
+frozen database with the installed kit, the ECO database after a kit update
+that raises wire capacitance and bans some cells, and the compact derivative
+`bejar_cvk_compact`, the same design in an 18% smaller outline built with the
+updated kit from synthesis on (release 1.1).
 
 ![layout of the signed-off block: eight macros in two rows, logic around them](doc/images/layout.png)
 
 ## Targets and results
 
-Both databases were built and judged by `make signoff` from a clean checkout
-of commit b8178c6 (record r13 in runs/). The release run of sign-off on both
-configurations is r14. Figures marked (est.) rest on the macros' abstract,
-typical-only timing view or on their assumed power of 3 mW each, and are
-estimates.
+All three levels were built and judged by `make signoff` from a clean
+checkout of commit 9d4c489 (record r16 in runs/), which also showed the
+frozen and ECO final DEFs byte-identical to those of release 1.0 (commit
+b8178c6, records r13 and r14). The release run of sign-off on the three
+configurations is in r16 as well. Figures marked (est.) rest on the macros'
+abstract, typical-only timing view or on their assumed power of 3 mW each,
+and are estimates.
 
-| Target | Specification | Frozen | ECO (updated kit) |
-|---|---|---|---|
-| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) | +25.7 ps (est.) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +7.3 ps | +9.7 ps |
-| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS | met; shift setup +221 ps at SS |
-| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns | sign-off sdc check passes; port skew 6.6 ps | passes; port skew 6.9 ps |
-| pixel-to-key latency | constant, at most 38 cycles | 28 cycles | 28 cycles |
-| throughput | one key a cycle | 1000 keys per 1000 cycles | the same |
-| SLVT share | at most 32% of cells | 19.3% | 19.3% |
-| idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) | 13.1% (1.876 of 14.329 mW) |
-| static IR drop | at most 3% per rail | 1.32% (est.) | 1.32% (est.) |
-| outline | die at most 18,471 um2, 1.25:1, 53% starting utilization | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan | the same |
-| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes | passes |
-| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass |
-| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) | 29,571 placed |
-| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | the same RTL and bench |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 | the same |
-| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) | the same |
-| banned instances | none after the kit update | 0 of 89 banned cells | 0 |
-| instances on their frozen master and place | at least 95% | n/a | 100% (29,566 of 29,566; 13 buffers added) |
-| hand-off views timed alone | within a few ps of sign-off | within 0.1 ps | within 0.2 ps |
+| Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) |
+|---|---|---|---|---|
+| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) | +25.7 ps (est.) | +25.9 ps (est.) |
+| hold at FF, 8 ps uncertainty | slack >= 0 (aimed at 10 ps for the ECO and the compact level) | +7.3 ps | +9.7 ps | +11.3 ps |
+| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS | met; shift setup +221 ps at SS | met; shift setup +221.5 ps at SS |
+| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns | sign-off sdc check passes; port skew 6.6 ps | passes; port skew 6.9 ps | passes; port skew 5.3 ps |
+| pixel-to-key latency | constant, at most 38 cycles | 28 cycles | 28 cycles | 28 cycles |
+| throughput | one key a cycle | 1000 keys per 1000 cycles | the same | the same |
+| SLVT share | at most 32% of cells | 19.3% | 19.3% | 19.0% |
+| idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) | 13.1% (1.876 of 14.329 mW) | 12.8% (1.854 of 14.534 mW) |
+| static IR drop | at most 3% per rail | 1.32% (est.) | 1.32% (est.) | 1.23% (est.) |
+| outline | 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0), at most 15,120 um2 at 65% (compact) | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan | the same | 137.160 x 110.160 um (15,109.5 um2), 1.2451:1, 65.0% at floorplan |
+| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes | passes | passes |
+| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass |
+| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) | 29,571 placed | 30,773 placed, 26,870 synthesized on the updated kit (r15) |
+| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | the same RTL and bench | the same |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 | the same | the same |
+| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) | the same | the same |
+| banned instances | none after the kit update | 0 of 89 banned cells | 0 | 0 |
+| instances on their frozen master and place | at least 95% | n/a | 100% (29,566 of 29,566; 13 buffers added) | n/a (new layout) |
+| hand-off views timed alone | within a few ps of sign-off | within 0.1 ps | within 0.2 ps | setup and functional hold equal to sign-off, shift hold 13.5 against 11.3 ps, on the views renamed `bejar_cvk_compact`; renamed GDS equal to the signed-off one |
 
 ## Documents
 
@@ -72,46 +76,62 @@ the project's sign-off. build/ holds every result and is not committed.
 | `make final handoff` | clock tree, routing, GDS and the frozen hand-off views |
 | `make kit kit-check` | the updated kit copy in build/kit, and its check against the installed kit |
 | `make eco eco-handoff` | the ECO on the frozen routed database, its path reports, GDS and hand-off views |
-| `make signoff` | both levels from a clean checkout, then the whole sign-off of each and the project's own checks |
-| `make own-checks`, `make own-checks-eco` | scan shift, unknowns after reset, SLVT share, idle power, outline, banned instances and hand-off timing, and for the ECO the unchanged share |
+| `make compact` | the compact derivative in build/bejar_cvk_compact: synthesis on the updated kit, its own floorplan, layout, GDS and the views renamed `bejar_cvk_compact` |
+| `make place place-judge BUILD=build/bejar_cvk_compact` | the derivative through placement, and the judgement of its floorplan: global-route overflow, congestion map and placed timing |
+| `make signoff` | the three levels from a clean checkout, then the whole sign-off of each, the project's own checks, and the check that the release 1.0 databases rebuilt unchanged |
+| `make own-checks`, `own-checks-eco`, `own-checks-compact` | scan shift, unknowns after reset, SLVT share, idle power, outline, banned instances and hand-off timing; for the ECO the unchanged share, for the derivative the renamed GDS |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement (which fails on an unconstrained endpoint, an SDC line that
 matches nothing, an illegal macro or an unconnected supply), equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed DEF, the
-layout check with its bad input, and the kit check with its bad input. It
-ends with a line `N passed, N failed`.
+layout check with its bad input, the same for the compact derivative, each
+level's layout and outline checks on the other level's layout (which must
+fail), `signoff run --early` on the ECO level's netlist, and the kit check
+with its bad input. It ends with a line `N passed, N failed` (17 checks, 7.5
+minutes on a clean clone of 69550dc).
 
 ## Status
 
-Release 1.0 is commit b8178c6. `make signoff` from a clean checkout of that
-commit gave SIGNOFF PASS for the frozen database (27 checks passed) and for
-the ECO database (28 checks passed, the frozen-layout comparison among
-them), and every own check of both passed (r13). `signoff run --release`
-then passed on both configurations (r14). The RTL is frozen at commit
-50bf8be; since then only its assertions changed (commit aa5a789), to wait
-for the first reset, and the netlist is the same.
+Release 1.1 is commit 9d4c489. `make signoff` from a clean checkout of that
+commit gave SIGNOFF PASS for the frozen database (29 checks passed), the ECO
+database (30 passed, the frozen-layout comparison among them) and the compact
+derivative (29 passed), every own check of the three levels passed, and the
+frozen and ECO final DEFs were byte-identical to those of release 1.0 (r16).
+`signoff run --release` then passed on the three configurations (r16).
+Release 1.0 is commit b8178c6: its clean-checkout run gave 29 and 30 checks
+passed (r13), and a rerun outside the project's tree, where the lock check
+does not apply, gives 28 and 29. The RTL is frozen at commit 50bf8be; since
+then only its assertions changed (commit aa5a789), to wait for the first
+reset, and the netlist is the same.
 
 Closed:
 - the specification, reference model, RTL and testbench at full size, with
   the resets tested from random starts;
 - constraints by mode, the flow from synthesis to GDS, and the hand-off
-  views of both databases, with SDC files that stand alone;
+  views of the three levels, with SDC files that stand alone;
 - the kit update, its check, and the ECO on the frozen routed database;
-- the whole sign-off of both databases in both modes at SS, TT and FF, and
+- the compact derivative: outline from 65% of the first synthesis (die
+  15,109.5 um2 against the goal of 15,120), floorplan chosen from trials at
+  global route (r15), views under its own cell name;
+- the whole sign-off of the three levels in both modes at SS, TT and FF, and
   the own checks;
 - coverage and mutants in CI.
 
 Open:
 - Hold at FF has 9.7 ps of margin in the ECO database and 7.3 ps in the
-  frozen one; flat timing at the top may read a few ps less.
+  frozen one, under the 10 ps aimed at for flat timing at the top (11.3 ps
+  in the compact derivative).
 - Two mutants of the default draw and four of the draw with seed 2 survive;
   r06 gives for each why it has no effect at the ports.
-- DRC was judged on 42 of the die's 208 windows, as sign-off draws them.
+- DRC was judged on 42 of the die's 208 windows in release 1.0 and on 36 of
+  168 in the compact derivative, as sign-off draws them.
 - Timing, power and IR drop that involve the macros rest on their abstract,
   typical-only views and are estimates.
 - The IR figure assumes every M9 supply pin is fed along its length
   (doc/integration.rst).
 - Scan chain 7 (hclk) holds 1,117 flip-flops against 564 or 565 in the vclk
-  chains, since the hclk registers share one chain.
-
+  chains, since the hclk registers share one chain, and sets the shift time
+  (11.17 us a load at 10 ns).
+- The compact derivative's plan was reviewed by cases after its placement
+  trials and first route, not before them (doc/design_review.rst).
