@@ -14,10 +14,12 @@ all: synth
 # A stage reruns only when the content of its inputs changes. The stamp
 # beside its output holds their sha256 sums and the tool's version, and is
 # rewritten only when these differ, so make sees a new date on it exactly then.
+# The new sums go to a file of the make's own process, since makes of
+# several levels run side by side share the kit's stamp.
 define update_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new.$$PPID
+@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
 # the sign-off command's own folder, which holds its SDC helper

@@ -54,9 +54,19 @@ kit: $(KIT_FILES)
 $(KIT_STAMP): $(KIT_SCRIPT) $(KIT_SOURCES) $(KIT_QUERY_LIBS) FORCE
 	$(call update_stamp,$(KIT_SCRIPT) $(KIT_SOURCES) $(KIT_QUERY_LIBS),$(shell python3 --version) $(KIT_ARGUMENTS))
 
+# Makes of several levels may start side by side. The copy is written
+# under a lock, by the first that takes it; a make that finds every file
+# newer than the stamp once it holds the lock leaves them as they are.
+KIT_LOCK := $(KIT_DIR).lock
+
 $(KIT_FILES) &: $(KIT_STAMP)
-	@echo "kit: update into $(KIT_DIR)"
-	@set -o pipefail; python3 $(KIT_SCRIPT) --out $(KIT_DIR) $(KIT_ARGUMENTS) 2>&1 | tee $(KIT_DIR)/kit_update.log
+	@set -o pipefail; exec 9> $(KIT_LOCK); flock 9; \
+	if [ -z "$$(find $(KIT_FILES) -prune ! -newer $(KIT_STAMP) 2>&1)" ]; then \
+	  echo "kit: $(KIT_DIR) was updated by another make"; \
+	else \
+	  echo "kit: update into $(KIT_DIR)"; \
+	  python3 $(KIT_SCRIPT) --out $(KIT_DIR) $(KIT_ARGUMENTS) 2>&1 | tee $(KIT_DIR)/kit_update.log; \
+	fi
 
 # check of the copy against the installed kit, before the ECO
 # The result file holds the pass line, and the ECO stages depend on it.
