@@ -2,7 +2,9 @@ DESIGN := bejar_cvk
 BUILD ?= build/$(DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the level's design description names its RTL; the fast speed grade has its own
+DESIGN_JSON = design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILE := constraints/$(DESIGN).sdc
 
 SHELL := /bin/bash
@@ -33,8 +35,34 @@ include tools/tools.mk
 # an outline of its own, built with the updated kit from synthesis on.
 ECO_BUILD ?= build/$(DESIGN)_eco
 COMPACT_BUILD ?= build/$(DESIGN)_compact
+FAST_BUILD ?= build/$(DESIGN)_fast
 KIT_DIR ?= build/kit
-ifeq ($(abspath $(BUILD)),$(abspath $(COMPACT_BUILD)))
+ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
+# the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
+# updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets
+# the SDC's clocks for synthesis, the layout and the own checks.
+LEVEL := fast
+export SPEED_GRADE := fast
+DESIGN_JSON = design_fast.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+HOLD_MARGIN := 15
+LEVEL_TARGETS := flow/targets_fast.tcl
+OTHER_BUILD := $(COMPACT_BUILD)
+HANDOFF_NAME := $(DESIGN)_fast
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_fast/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_PLUSARGS := +period_ns=0.841
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+FINAL_PICTURE := doc/images/fast_layout.png
+JUDGE_PICTURE := doc/images/fast_congestion.png
+else ifeq ($(abspath $(BUILD)),$(abspath $(COMPACT_BUILD)))
 LEVEL := compact
 SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
@@ -71,7 +99,7 @@ include flow/kit.mk
 ifneq ($(LEVEL),eco)
 include flow/layout.mk
 endif
-ifneq ($(LEVEL),compact)
+ifeq ($(LEVEL),$(filter $(LEVEL),frozen eco))
 include flow/eco.mk
 endif
 include flow/handoff.mk
@@ -85,7 +113,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST).sha256: $(SYNTH_INPUTS) FORCE
-	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR)))
+	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(synth_recipe)

@@ -33,9 +33,25 @@ if {![file isfile $signoff_helper]} {
 }
 source $signoff_helper
 
+# speed grade, as the level's sign-off configuration or the flow sets it
+# The fast grade runs vclk at 841 ps in func (plan, section "Fast speed
+# grade") and gives hrst_n the AHB budget. The standard grade is that of
+# the released levels.
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+} else {
+    set speed_grade standard
+}
+if {$speed_grade ni {standard fast}} {
+    error "bejar_cvk.sdc: unknown speed grade $speed_grade, expected standard or fast"
+}
+set func_vclk_period [expr {$speed_grade eq "fast" ? 841 : 909}]
+
 # clocks
 if {$sdc_mode eq "func"} {
-    set vclk_period 909
+    set vclk_period $func_vclk_period
     set hclk_period 2500
 } else {
     set vclk_period 10000
@@ -49,9 +65,12 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {vclk hclk}]
 
 # The vclk duty cycle may lie anywhere from 48% to 52%, so paths between
-# opposite edges (the lattice read) get 18 ps more setup uncertainty.
-set_clock_uncertainty -setup 45 -rise_from [get_clocks vclk] -fall_to [get_clocks vclk]
-set_clock_uncertainty -setup 45 -fall_from [get_clocks vclk] -rise_to [get_clocks vclk]
+# opposite edges (the lattice read) get 2% of the functional period more
+# setup uncertainty: 18 ps at 909 ps, 17 ps at 841 ps.
+set duty_allowance [expr {round(0.02 * $func_vclk_period)}]
+set edge_uncertainty [expr {27 + $duty_allowance}]
+set_clock_uncertainty -setup $edge_uncertainty -rise_from [get_clocks vclk] -fall_to [get_clocks vclk]
+set_clock_uncertainty -setup $edge_uncertainty -fall_from [get_clocks vclk] -rise_to [get_clocks vclk]
 set_clock_uncertainty -hold 8 -rise_from [get_clocks vclk] -fall_to [get_clocks vclk]
 set_clock_uncertainty -hold 8 -fall_from [get_clocks vclk] -rise_to [get_clocks vclk]
 
@@ -108,7 +127,11 @@ set_input_delay {*}$hclk_edge -min 0 $ahb_inputs
 set_output_delay {*}$hclk_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0 $ahb_outputs
 
-set_input_delay {*}$hclk_edge -max $hclk_budget [get_ports hrst_n]
+# The released levels give hrst_n 40% of the hclk period; the fast grade
+# gives it the AHB budget, since the fabric releases it from a register on
+# an hclk edge like the AHB inputs.
+set hrst_budget [expr {$speed_grade eq "fast" ? $ahb_budget : $hclk_budget}]
+set_input_delay {*}$hclk_edge -max $hrst_budget [get_ports hrst_n]
 set_input_delay {*}$hclk_edge -min 0 [get_ports hrst_n]
 
 # scan, chains 0 to 6 on vclk and chain 7 on hclk
@@ -123,8 +146,9 @@ set_input_delay {*}$hclk_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$hclk_edge -max $hclk_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[7]}]
 
-# crossings and the asynchronous reset, bounded by one vclk period
-set crossing_bound 909
+# crossings and the asynchronous reset, bounded by one functional vclk
+# period of the level, in both modes
+set crossing_bound $func_vclk_period
 
 # vrst_n is asserted at the reset synchronizer whatever the clock does, and
 # released through it, so only its delay is bounded.

@@ -14,7 +14,7 @@ LAYOUT_KIT ?=
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
-  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))
+  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))
 LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
@@ -194,7 +194,7 @@ JUDGE := $(BUILD)/judge
 place-judge: $(JUDGE)/summary.txt
 	@cat $<
 
-$(JUDGE)/summary.txt: flow/place_judge.tcl scripts/congestion_picture.tcl scripts/congestion_summary.py \
+$(JUDGE)/summary.txt: flow/place_judge.tcl scripts/congestion_picture.tcl scripts/congestion_summary.py scripts/endpoint_table.py \
   $(LAYOUT_TIMING) $(BUILD)/7_place.odb $(BUILD)/7_place.def
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) $(PNR_CMD) flow/place_judge.tcl > $(JUDGE)/judge.log 2>&1 || { tail -n 30 $(JUDGE)/judge.log; exit 1; }
@@ -206,6 +206,7 @@ $(JUDGE)/summary.txt: flow/place_judge.tcl scripts/congestion_picture.tcl script
 	  grep -E '^Total ' $(JUDGE)/judge.log | head -n 1 | sed 's/^/global route usage and overflow (H\/V\/total): /'; \
 	  grep -E '^judge (setup ss|hold ff)' $(JUDGE)/judge.log; \
 	  python3 scripts/congestion_summary.py $(JUDGE)/congestion.csv $(BUILD)/7_place.def; } > $@.new
+	python3 scripts/endpoint_table.py $(JUDGE)/endpoints_ss.tsv > $(JUDGE)/endpoints.rst
 	mv $@.new $@
 
 # hand-off views under the level's own cell name

@@ -21,3 +21,16 @@ timing_summary judge
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scenes ss \
   -fields {slew cap fanout} -digits 1 > $results/judge/setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes ff -digits 1 > $results/judge/hold.rpt
+
+# endpoints within 50 ps of failing at SS, one path each, for the table of
+# failing and near-failing endpoints by unit and stage
+set endpoints [open $results/judge/endpoints_ss.tsv w]
+puts $endpoints "clock\tstart\tend\tslack_ps"
+foreach clock {vclk hclk} {
+  foreach path [find_timing_paths -path_group $clock -path_delay max -scenes ss -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 50.0] {
+    puts $endpoints [format "%s\t%s\t%s\t%.1f" $clock [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+close $endpoints

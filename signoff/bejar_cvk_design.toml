@@ -1,12 +1,5 @@
-# modes, macros, scan, crossings and the extra bench, the same at both levels
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bejar_cvk.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bejar_cvk.sdc"]
+# macros, scan, crossings and the extra bench, the same at every level;
+# the modes are the level's, since the speed grade sets the SDC's clocks
 
 [[macro]]
 name = "fakeram_256x64"

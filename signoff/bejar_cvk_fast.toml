@@ -1,0 +1,98 @@
+include = ["signoff/bejar_cvk_fast.limits.toml", "signoff/bejar_cvk_design.toml"]
+design = "design_fast.json"
+
+# the fast speed grade, synthesized and laid out with the updated kit in the
+# outline of release 1.0; the design is judged as bejar_cvk, the module that
+# the locked testbench instantiates, and design_fast.json names the grade's
+# RTL and its vclk period, which the bench is run at
+
+[files]
+synth = "build/bejar_cvk_fast/1_synth.v"
+def = "build/bejar_cvk_fast/final.def"
+gds = "build/bejar_cvk_fast/final.gds"
+
+# the modes: the SDC at the fast speed grade
+[[mode]]
+name = "func"
+sdc = ["constraints/bejar_cvk.sdc"]
+vars = { SPEED_GRADE = "fast" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bejar_cvk.sdc"]
+vars = { SPEED_GRADE = "fast" }
+
+# the updated kit's libraries and extraction rules at each locked corner
+[[corner]]
+name = "SS"
+lib = [
+  "build/kit/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = [
+  "build/kit/lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = [
+  "build/kit/lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+]
+rcx = "build/kit/rcx_patterns.rules"
+
+# the updated kit's views, technology first
+[platform]
+lef = [
+  "build/kit/lef/asap7_tech_1x_201209.lef",
+  "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef",
+  "build/kit/lef/fakeram_256x64.lef",
+]
