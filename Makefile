@@ -184,6 +184,26 @@ compact:
 own-checks-compact:
 	$(MAKE) own-checks BUILD=$(COMPACT_BUILD)
 
+# The fast grade gives hrst_n and the AHB outputs 1.25 ns each of the
+# 2.5 ns hclk period, so its RTL may hold no combinational path from an AHB
+# input or hrst_n to an AHB output. The released RTL holds one (hrst_n
+# through the queue's count to the response and STATUS), on which the
+# check must fail.
+.PHONY: bus-cone bus-cone-bad
+BUS_CONE = CONE_FROM="hrst_n ahb_*" CONE_TO="ahb_*" yosys -q -c scripts/port_cone.tcl
+FAST_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_fast.json"))["files"]))')
+RELEASED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+bus-cone:
+	RTL_FILES="$(FAST_RTL_FILES)" $(BUS_CONE)
+
+bus-cone-bad:
+	@if RTL_FILES="$(RELEASED_RTL_FILES)" $(BUS_CONE) > $(BUILD)/bus_cone_bad.log 2>&1; then \
+	  cat $(BUILD)/bus_cone_bad.log; echo "the bus cone check passed the released RTL"; exit 1; fi
+	@cat $(BUILD)/bus_cone_bad.log
+	@grep -q '^FAIL port-cone: a combinational path runs from .* to ahb_hrdata, ahb_hreadyout, ahb_hresp$$' $(BUILD)/bus_cone_bad.log
+	@echo "the bus cone check failed the released RTL as it should"
+
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(KIT_DIR)
 
