@@ -134,6 +134,16 @@ $(EQUIV_RESULT).sha256: $(EQUIV_INPUTS) FORCE
 $(EQUIV_RESULT): $(EQUIV_RESULT).sha256
 	$(equiv_recipe)
 
+# equivalence of each netlist of the flow with the RTL: synthesized, placed
+# and final
+EQUIV_STAGES := 1_synth 7_place final
+.PHONY: equiv-each
+
+equiv-each: $(FINAL_DEF)
+	for stage in $(EQUIV_STAGES); do \
+	  $(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$$stage.v EQUIV_RESULT=$(BUILD)/equiv_$$stage.txt || exit 1; \
+	done
+
 # placement is the layout flow's, which names the placed DEF and netlist
 place: $(PLACED_DEF)
 
@@ -144,35 +154,60 @@ early: $(EARLY_INPUT)
 	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole sign-off of the three levels: the frozen layout, the ECO on it
-# and the compact derivative
-# The project's own checks run even when the command finds a miss, so that
-# one run reports every miss.
-.PHONY: signoff own-checks-eco compact own-checks-compact
+# the whole sign-off of the four levels: the frozen layout, the ECO on it,
+# the compact derivative and the fast speed grade
+# Every step runs even when an earlier one misses, so that one run reports
+# every miss; each miss is written to a list, which fails the target at the
+# end. Each step is a line of its own, so that make -n prints the sign-off
+# runs instead of starting them.
+.PHONY: signoff own-checks-eco compact own-checks-compact fast own-checks-fast
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
+FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
+SIGNOFF_MISSES := build/signoff_misses.txt
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco eco-handoff
-	status=0; \
-	$(MAKE) compact || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks-compact || status=1; \
-	$(MAKE) released-unchanged || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	$(MAKE) compact || echo "compact build" >> $(SIGNOFF_MISSES)
+	$(MAKE) fast || echo "fast build" >> $(SIGNOFF_MISSES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks || echo "own checks of $(DESIGN)" >> $(SIGNOFF_MISSES)
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(ECO_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-eco || echo "own checks of $(DESIGN)_eco" >> $(SIGNOFF_MISSES)
+	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(COMPACT_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-compact || echo "own checks of $(DESIGN)_compact" >> $(SIGNOFF_MISSES)
+	signoff run $(FAST_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(FAST_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-fast || echo "own checks of $(DESIGN)_fast" >> $(SIGNOFF_MISSES)
+	$(MAKE) released-unchanged || echo "released levels rebuilt unchanged" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@echo "make signoff: every step passed"
 
-# the released databases rebuild unchanged: their final DEFs against the
-# sums of release 1.0
-.PHONY: released-unchanged
+# the released databases rebuild unchanged: the frozen and ECO final DEFs
+# against the sums of release 1.0, the compact one against those of 1.1
+.PHONY: released-unchanged released-unchanged-bad
+RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256
+
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
-	grep -v '^#' runs/release-1.0.sha256 | sha256sum -c
+	$(MAKE) BUILD=$(COMPACT_BUILD) final
+	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
+
+# the check must fail when another level's DEF stands in place of a
+# released one
+RELEASED_BAD_DIR := build/released_bad
+
+released-unchanged-bad:
+	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)/$(COMPACT_BUILD)
+	cp $(FAST_BUILD)/final.def $(RELEASED_BAD_DIR)/$(COMPACT_BUILD)/final.def
+	@if (cd $(RELEASED_BAD_DIR) && grep -h '$(COMPACT_BUILD)/final.def' $(addprefix $(CURDIR)/,$(RELEASED_SUMS)) \
+	  | sha256sum -c) > $(RELEASED_BAD_DIR)/check.log 2>&1; then \
+	  cat $(RELEASED_BAD_DIR)/check.log; echo "the check passed another level's DEF"; exit 1; fi
+	@cat $(RELEASED_BAD_DIR)/check.log
+	@grep -q 'final.def: FAILED$$' $(RELEASED_BAD_DIR)/check.log
+	@echo "the released-unchanged check failed the fast grade's DEF in place of the compact one, as it should"
 
 own-checks-eco:
 	$(MAKE) own-checks $(ECO_OWN_SETTINGS)
@@ -183,6 +218,13 @@ compact:
 
 own-checks-compact:
 	$(MAKE) own-checks BUILD=$(COMPACT_BUILD)
+
+# the fast speed grade, from synthesis on the updated kit to its views
+fast:
+	$(MAKE) BUILD=$(FAST_BUILD) synth final handoff equiv-each
+
+own-checks-fast:
+	$(MAKE) own-checks BUILD=$(FAST_BUILD)
 
 # The fast grade gives hrst_n and the AHB outputs 1.25 ns each of the
 # 2.5 ns hclk period, so its RTL may hold no combinational path from an AHB
@@ -205,7 +247,7 @@ bus-cone-bad:
 	@echo "the bus cone check failed the released RTL as it should"
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(KIT_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(KIT_DIR)
 
 FORCE:
 
