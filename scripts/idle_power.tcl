@@ -103,8 +103,9 @@ if {[catch {
 
   set ratio [expr {100.0 * [dict get $power idle] / [dict get $power workload]}]
   result $check [expr {$ratio <= 15.0}] [format \
-    "idle %.3f mW, full load %.3f mW of standard cells, %.1f%% (limit 15%%), typical corner, %s" \
-    [expr {1e3 * [dict get $power idle]}] [expr {1e3 * [dict get $power workload]}] $ratio $parasitics]
+    "idle %.3f mW, full load %.3f mW of standard cells, %.1f%% (limit 15%%), typical corner, vclk %.0f ps, %s" \
+    [expr {1e3 * [dict get $power idle]}] [expr {1e3 * [dict get $power workload]}] $ratio \
+    [get_property [get_clocks vclk] period] $parasitics]
 } message]} {
   result $check 0 "can't run: $message"
 }

@@ -35,6 +35,10 @@ proc result {check passed figure} {
 # to fill in. A run that exceeds its time limit is killed and fails.
 proc simulate {top files plusargs log seconds} {
   set command [string map [list "{top}" $top "{files}" $files] [setting OWN_SIM_RUN]]
+  # the level's own run settings, such as the fast grade's vclk period
+  if {[info exists ::env(OWN_PLUSARGS)]} {
+    lappend plusargs {*}$::env(OWN_PLUSARGS)
+  }
   set status 0
   if {[catch {exec timeout $seconds {*}$command {*}$plusargs >& $log} message]} {
     if {[lindex $::errorCode 0] ne "CHILDSTATUS"} {

@@ -24,12 +24,12 @@ OWN_SPEF ?= $(if $(filter final,$(OWN_STAGE)),$(BUILD)/final.spef)
 
 # The testbench reads constants of the RTL packages, so they are compiled
 # beside the netlist.
-OWN_BENCH_FILES ?= $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+OWN_BENCH_FILES ?= $(shell python3 -c 'import json; design = json.load(open("$(or $(DESIGN_JSON),design.json)")); \
   print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]))')
 
 OWN_CELL_MODELS := $(OWN_DIR)/cells.v
 OWN_MODELS = $(OWN_CELL_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
-OWN_SIM_ENV = OWN_SIM_RUN='$(OWN_SIM_RUN)' OWN_MODELS='$(OWN_MODELS)'
+OWN_SIM_ENV = OWN_SIM_RUN='$(OWN_SIM_RUN)' OWN_MODELS='$(OWN_MODELS)' OWN_PLUSARGS='$(OWN_PLUSARGS)'
 
 $(OWN_CELL_MODELS): $(OWN_CELL_LIBS) tools/own_checks.mk
 	$(own_cell_models_recipe)
