@@ -49,11 +49,25 @@ step compact-early signoff_step "$out/ci-early-compact.log" signoff/bejar_cvk_co
 step compact-layout-check make layout-check BUILD=$compact
 step compact-layout-check-bad make layout-check-bad BUILD=$compact
 
-# each level's checks with its own targets fail on the other level's layout
+# the fast speed grade: its RTL's bench at 0.841 ns with coverage and
+# mutants, the bus cone proof, and the grade through placement
+fast=build/bejar_cvk_fast
+step fast-function signoff_step "$out/ci-function-fast.log" signoff/bejar_cvk_fast.toml --only design,bench,coverage,mutants -j 8 --out "$out/ci-function-fast"
+step bus-cone make bus-cone
+step bus-cone-bad make bus-cone-bad
+step fast-place make place BUILD=$fast
+step fast-equivalence make equiv BUILD=$fast
+step fast-early signoff_step "$out/ci-early-fast.log" signoff/bejar_cvk_fast.toml --early $fast/7_place.def -j 8 --out "$out/ci-early-fast"
+step fast-layout-check make layout-check BUILD=$fast
+step fast-layout-check-bad make layout-check-bad BUILD=$fast
+
+# each level's checks with its own targets fail on another level's layout
 step layout-check-other make layout-check-other
 step compact-layout-check-other make layout-check-other BUILD=$compact
+step fast-layout-check-other make layout-check-other BUILD=$fast
 step outline-other make outline-other
 step compact-outline-other make outline-other BUILD=$compact
+step fast-outline-other make outline-other BUILD=$fast
 
 # the ECO level, whose database CI does not build, on its synthesized netlist
 step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml --early build/bejar_cvk/1_synth.v -j 8 --out "$out/ci-early-eco"
