@@ -534,3 +534,13 @@ clocks running it completes within 4 hclk cycles and 8 vclk cycles of the
 later release. ``LINK_RESET`` reads 1 until then. The handshake waits for a
 stopped clock, so a domain whose peer's clock is stopped keeps answering queue
 and parameter writes with ERROR.
+
+At the fast speed grade (``bejar_cvk_fast``) ``hrst_n`` has 1.25 ns of the
+hclk period, as the AHB inputs have, so no AHB output depends on it
+combinationally. The queue's free count is then cleared for the AHB response
+and ``STATUS.QUEUE_FREE`` by the registered link reset, which is 1 from the
+first hclk edge with ``hrst_n`` low. In the cycle in which ``hrst_n`` first
+falls, before that edge, a ``LAT_DATA_HI`` write whose data phase falls in
+that cycle ends with OKAY and is not queued, as every other write in that
+cycle is, and ``STATUS.QUEUE_FREE`` reads the count. The released levels end
+such a write with ERROR and read 0.

@@ -616,3 +616,192 @@ two different cells of one name. The own check renamed-gds shows that the
 renamed GDS holds the signed-off layout, and the own check handoff-timing
 times the renamed views.
 
+
+Fast speed grade (release 1.2)
+------------------------------
+
+A 4K UHD source at 120 frames a second with the standard raster of 4400 x
+2250 samples needs 1.188 Gpixel/s, which the 1.1 GHz grade carries only with
+reduced blanking. Release 1.2 adds a fast speed grade, the level
+``bejar_cvk_fast`` with the configuration ``signoff/bejar_cvk_fast.toml`` and
+locked limits of its own (``signoff/bejar_cvk_fast.limits.toml``). It is the
+same keyer. The frozen, ECO and compact levels stay as released and rebuild
+with the final DEFs of releases 1.0 and 1.1.
+
+Requirements
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fast grade
+     - ``bejar_cvk``
+   * - vclk in ``func``
+     - 0.841 ns (1.189 GHz, 1.188 GHz rounded down to whole picoseconds)
+     - 0.909 ns
+   * - pixel inputs, ``-max``
+     - 365 ps
+     - 365 ps
+   * - key outputs, ``-max``
+     - 410 ps
+     - 410 ps
+   * - AHB inputs and outputs, ``-max``
+     - 1.25 ns
+     - 1.25 ns
+   * - ``hrst_n``, ``-max``
+     - 1.25 ns
+     - 1.0 ns (40% of the hclk period)
+   * - outline
+     - release 1.0's, 151.686 x 121.770 um, die at most 18,471 um2
+     - the same
+   * - kit
+     - the updated kit from synthesis on
+     - the installed kit (the ECO level: the updated kit)
+   * - latency
+     - exactly 28 vclk cycles
+     - exactly 28 vclk cycles
+
+Every other limit is that of ``bejar_cvk``: the uncertainties, the hclk and
+shift periods, the SLVT share, the idle power ratio (taken at the new
+clock), the IR drop, the layers, modes, ports and pin edges. The port budgets
+are absolute delays and do not scale with the period, because the wires to
+the input router and to the mixer do not get shorter. ``hrst_n`` takes the
+AHB budget, since the fabric releases it from a register on an hclk edge like
+the AHB inputs.
+
+The latency stays 28, because the mixer's delay matching and the locked
+testbench are built for it, and the locked testbench and reference model are
+those of the released levels. The grade may move logic between stages, within
+a unit and between neighbours, as long as each unit's function and the total
+stay those of the model.
+
+One SDC serves every level. The variable ``SPEED_GRADE`` (``standard`` by
+default, ``fast`` in the grade's modes and flow) sets the vclk period, the
+2% duty allowance between opposite edges (18 ps at 909 ps, 17 ps at 841 ps,
+so 45 and 44 ps of setup uncertainty in all), the crossing bound of one vclk
+period and the ``hrst_n`` budget. At ``standard`` the constraints are those of
+the released levels.
+
+Path budgets at 0.841 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period shrinks by 68 ps. The updated kit's capacitance costs up to about
+25 ps a path before repair (the ECO measured a mean of 2.7 ps and at most
+19 ps), so a path with less than about 93 ps of slack at 909 ps on the
+installed kit can fail at 841 ps. The released design's worst path had 28 ps.
+The paths to fix are therefore taken from the released RTL placed and timed
+at 0.841 ns with the updated kit (run r17), not from the released timing.
+
+.. list-table:: Budgets at SS, before on-chip variation
+   :header-rows: 1
+
+   * - Path
+     - At 909 ps
+     - At 841 ps
+   * - register to register, vclk
+     - 882 ps
+     - 814 ps
+   * - lattice address register to macro (half period less the duty
+       allowance, 27 ps of uncertainty and the derated macro setup of 55 ps)
+     - 354 ps
+     - 322 ps
+   * - macro to read register (half period less the duty allowance, 27 ps of
+       uncertainty and the derated macro access of 240 ps)
+     - 169 ps
+     - 137 ps for the select, the wire and the register setup
+   * - pixel port to input register (period less 365 ps)
+     - 544 ps less uncertainty
+     - 476 ps less uncertainty
+   * - output register to key port (period less 410 ps)
+     - 499 ps less uncertainty
+     - 431 ps less uncertainty
+   * - clock gate enable (period less the gate's setup and the gate's
+       earlier clock arrival)
+     - 882 ps less both
+     - 814 ps less both
+   * - ``hrst_n`` or an AHB input to an AHB output (2.5 ns less both
+       budgets and 75 ps of uncertainty)
+     - 175 ps for ``hrst_n``, -75 ps for an AHB input
+     - -75 ps
+
+The read register path is the tightest that no stage move can relieve. The
+read registers sit at the macros' pin channels, the half-word select is one
+mux level, and a failing read path is mended by placement or by the macro
+clock's own insertion delay, never by a second cycle. The clock gates sit
+within 20 um of the vclk root with their enable registers beside them, so the
+enables lose only the few picoseconds by which the gates are clocked ahead of
+their registers.
+
+The last row has no room for any gate, so at the grade no AHB output may
+depend combinationally on ``hrst_n`` or on an AHB input. The released RTL has
+one such path (``hrst_n`` through the link hold and the queue's free count to
+the AHB response and ``STATUS.QUEUE_FREE``), which met its 175 ps at 1.0 ns.
+The structural check ``make bus-cone`` proves the absence of such paths in
+the grade's RTL, and fails on the released RTL.
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is the released RTL with the units that it changes replaced
+by copies in ``rtl/fast/``. ``design_fast.json`` names it, with the vclk
+period of 0.841 ns at which the locked testbench runs. The released levels'
+``design.json`` names none of these copies, so their netlists cannot change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Paths fixed (r17)
+   * - ``cvk_lattice_queue``
+     - the free count leaves the queue unmasked
+     - ``hrst_n`` to ``ahb_hresp``, ``ahb_hreadyout`` and
+       ``ahb_hrdata[11:8]`` (6 endpoints, worst -143.3 ps placed)
+   * - ``cvk_ahb_regs``
+     - the register file masks the count with the registered
+       ``link_reset`` for the queue-full refusal and ``STATUS.QUEUE_FREE``
+     - the same
+
+``link_reset`` is 1 from the first hclk edge with ``hrst_n`` low, because
+``h_req`` is set at that edge. The grade therefore differs from the released
+levels only in the cycle in which ``hrst_n`` first falls, before any
+register has seen it: a queue write whose data phase falls in that cycle is
+answered OKAY and dropped, as every other write in that cycle is, instead of
+ERROR, and ``STATUS.QUEUE_FREE`` reads the count instead of 0.
+
+The placement judgement of the released RTL at 0.841 ns found no failing
+vclk endpoint (worst +18.6 ps placed, in the interpolation's first stage after
+the read registers). No stage was moved and no driver duplicated, since no
+path showed a cause for either. The weights' fan-out to the 21 multipliers
+was not among the nearest paths (27 ps and more). Synthesis at 841 ps spends
+SLVT up to 26.8% of the standard cells, within the share of 32%.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the outline and floorplan of release 1.0 (``flow/floorplan.tcl``):
+macros N in two rows, each with its own pin channel of 6 um on its west
+side. The layout check and the outline check read the grade's own targets
+(``flow/targets_fast.tcl``). The grade's own synthesis gives 3,919.9 um2 of
+standard cells by LEF, so its starting utilization at the fixed outline is
+53.3% (53.0% at release 1.0). The figure is reported, not adjusted.
+
+Margins
+~~~~~~~
+
+Hold at FF is aimed at 10 ps or more, for flat timing at the top, so the
+grade's repair keeps a hold margin of 15 ps in the flow's own extraction, as
+the compact level's does. The grid is the frozen one. Idle power and IR drop
+scale with the clock: dynamic power rises by 909/841, or 8%, in both the
+idle and the full-load case, so the idle ratio moves only through leakage,
+which does not scale; the frozen layout's 1.32% drop rises to about 1.4%,
+against the limit of 3%.
+
+Hand-off names
+~~~~~~~~~~~~~~
+
+Sign-off judges the grade as ``bejar_cvk``, the module that the locked
+testbench instantiates. Its hand-off views carry the name
+``bejar_cvk_fast``, as the compact derivative's carry its own, and the own
+checks renamed-gds and handoff-timing judge them.
