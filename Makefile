@@ -246,6 +246,33 @@ bus-cone-bad:
 	@grep -q '^FAIL port-cone: a combinational path runs from .* to ahb_hrdata, ahb_hreadyout, ahb_hresp$$' $(BUILD)/bus_cone_bad.log
 	@echo "the bus cone check failed the released RTL as it should"
 
+# the AHB response in the hclk cycle in which hrst_n first falls, the one
+# cycle in which the fast grade's RTL differs from the released RTL, by a
+# directed bench run on both; it must fail when the fast RTL is run with the
+# released values
+.PHONY: reset-cycle reset-cycle-bad
+RESET_CYCLE_FILES = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
+  tests/cases/reset_cycle_tb.sv
+RESET_CYCLE = $(SIM_CMD) --threads 4 --top reset_cycle_tb $(RESET_CYCLE_FILES)
+
+reset-cycle:
+	@mkdir -p $(BUILD)
+	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +grade=released > $(BUILD)/reset_cycle_released.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_released.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_released.log
+	$(RESET_CYCLE) $(FAST_RTL_FILES) +grade=fast > $(BUILD)/reset_cycle_fast.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_fast.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_fast.log
+	@echo "the reset cycle bench passed the released and the fast RTL"
+
+reset-cycle-bad:
+	@mkdir -p $(BUILD)
+	@if $(RESET_CYCLE) $(FAST_RTL_FILES) +grade=released > $(BUILD)/reset_cycle_bad.log 2>&1; then \
+	  cat $(BUILD)/reset_cycle_bad.log; echo "the reset cycle bench passed the fast RTL with the released values"; exit 1; fi
+	@grep 'MISMATCH' $(BUILD)/reset_cycle_bad.log
+	@grep -q '^RESET CYCLE FAIL$$' $(BUILD)/reset_cycle_bad.log
+	@echo "the reset cycle bench failed the fast RTL with the released values as it should"
+
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(KIT_DIR)
 

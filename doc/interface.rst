@@ -542,5 +542,9 @@ and ``STATUS.QUEUE_FREE`` by the registered link reset, which is 1 from the
 first hclk edge with ``hrst_n`` low. In the cycle in which ``hrst_n`` first
 falls, before that edge, a ``LAT_DATA_HI`` write whose data phase falls in
 that cycle ends with OKAY and is not queued, as every other write in that
-cycle is, and ``STATUS.QUEUE_FREE`` reads the count. The released levels end
-such a write with ERROR and read 0.
+cycle is, and ``STATUS.QUEUE_FREE`` reads the count. The released levels
+refuse such a write in that cycle (``ahb_hreadyout`` 0, ``ahb_hresp`` 1),
+and the reset at the next edge clears the second cycle of the ERROR response,
+so that cycle reads ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0; their
+``STATUS.QUEUE_FREE`` reads 0. ``make reset-cycle`` runs a directed bench of
+that cycle on both RTL variants.
