@@ -232,3 +232,20 @@ $(RENAMED_GDS): scripts/rename_gds.py $(FINAL_GDS)
 
 handoff: $(RENAMED_VIEWS)
 endif
+
+# worst setup and hold of the routed layout by path class, the lattice's
+# two halves apart, timed as sign-off times them
+ROUTED_PATHS := $(BUILD)/paths
+.PHONY: routed-paths
+routed-paths: $(ROUTED_PATHS)/classes.txt
+	@cat $<
+
+$(ROUTED_PATHS)/func.tsv: flow/eco_paths.tcl flow/corners.tcl flow/eco_corners.tcl $(SDC_FILE) $(FINAL_DEF) $(LAYOUT_KIT_FILES)
+	@mkdir -p $(@D)
+	PATHS_KIT=$(if $(LAYOUT_KIT),updated,installed) PATHS_DEF=$(FINAL_DEF) PATHS_MODE=func PATHS_OUT=$@ \
+	  KIT_DIR=$(LAYOUT_KIT) SDC_FILE=$(SDC_FILE) NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) flow/eco_paths.tcl > $(ROUTED_PATHS)/func.log 2>&1 || { tail -n 30 $(ROUTED_PATHS)/func.log; rm -f $@; exit 1; }
+
+$(ROUTED_PATHS)/classes.txt: scripts/path_classes.py $(ROUTED_PATHS)/func.tsv
+	python3 scripts/path_classes.py $(ROUTED_PATHS)/func.tsv > $@.new
+	mv $@.new $@
