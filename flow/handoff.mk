@@ -80,15 +80,32 @@ TIMED_FILES := $(foreach mode,$(HANDOFF_MODES),$(TIMED_VIEWS)/$(TIMED_NAME)_$(mo
 OWN_HANDOFF_TIMING = HANDOFF_DESIGN=$(TIMED_NAME) HANDOFF_NETLIST=$(TIMED_VIEWS)/$(TIMED_NAME).v \
   HANDOFF_FUNC_SDC=$(1) HANDOFF_SHIFT_SDC=$(TIMED_VIEWS)/$(TIMED_NAME)_shift.sdc \
   HANDOFF_SS_SPEF=$(TIMED_VIEWS)/$(TIMED_NAME)_ss.spef HANDOFF_FF_SPEF=$(TIMED_VIEWS)/$(TIMED_NAME)_ff.spef \
-  HANDOFF_SS_LIBS="$(HANDOFF_SS_LIBS)" HANDOFF_FF_LIBS="$(HANDOFF_FF_LIBS)" \
+  HANDOFF_SS_LIBS="$(HANDOFF_TIMED_SS_LIBS)" HANDOFF_FF_LIBS="$(HANDOFF_TIMED_FF_LIBS)" \
   SIGNOFF_REPORT=$(SIGNOFF_REPORT) HANDOFF_THREADS=$(HANDOFF_THREADS) OWN_WORK=$(2) \
   bash scripts/handoff_timing.sh
 OWN_HANDOFF_TIMING_BAD = tclsh tests/cases/handoff_budget.tcl $(TIMED_VIEWS)/$(TIMED_NAME)_func.sdc \
   $(OWN_SELFTEST_DIR)/handoff_budget.sdc \
   && $(call OWN_HANDOFF_TIMING,$(OWN_SELFTEST_DIR)/handoff_budget.sdc,$(OWN_SELFTEST_DIR)/handoff-timing)
 
-own-handoff-timing: $(TIMED_FILES)
+# The timed sessions read the kit's sequential Liberty with the clock gates'
+# arcs unconditioned, as a chip reads it for scan (integration notes, section
+# "Scan"); with the conditions, holding scan_en at 1 stops the gated clocks
+# and leaves the registers behind the gates untimed in shift.
+HANDOFF_ARC_DIR := $(BUILD)/handoff_libs
+handoff_timed_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_ARC_DIR)/$(patsubst %.gz,%,$(notdir $(lib))),$(lib)))
+HANDOFF_TIMED_SS_LIBS = $(call handoff_timed_libs,$(HANDOFF_SS_LIBS))
+HANDOFF_TIMED_FF_LIBS = $(call handoff_timed_libs,$(HANDOFF_FF_LIBS))
+
+define handoff_arc_lib
+$(HANDOFF_ARC_DIR)/$(patsubst %.gz,%,$(notdir $(1))): $(1) scripts/icg_arcs.py
+	@mkdir -p $$(@D)
+	@python3 scripts/icg_arcs.py $$< $$@
+endef
+$(foreach lib,$(sort $(foreach name,$(HANDOFF_SS_LIBS) $(HANDOFF_FF_LIBS),$(if $(findstring _SEQ_,$(notdir $(name))),$(name)))),\
+  $(eval $(call handoff_arc_lib,$(lib))))
+
+own-handoff-timing: $(TIMED_FILES) $(HANDOFF_TIMED_SS_LIBS) $(HANDOFF_TIMED_FF_LIBS)
 	$(call own_run,handoff-timing,$(call OWN_HANDOFF_TIMING,$(TIMED_VIEWS)/$(TIMED_NAME)_func.sdc,$(OWN_DIR)/handoff-timing))
 
-own-selftest-handoff-timing: $(TIMED_FILES)
+own-selftest-handoff-timing: $(TIMED_FILES) $(HANDOFF_TIMED_SS_LIBS) $(HANDOFF_TIMED_FF_LIBS)
 	$(call own_selftest,handoff-timing,$(OWN_HANDOFF_TIMING_BAD),hold func FF off by)

@@ -80,6 +80,9 @@ for mode in func shift; do
     unconstrained=$(sed -nE 's/^Warning: There (is|are) ([0-9]+) unconstrained endpoints?\./\2/p' "$log")
     echo "$mode $corner: setup $(sed -n 's/^worst slack max //p' "$log") ps, hold $(sed -n 's/^worst slack min //p' "$log") ps," \
       "${unconstrained:-0} unconstrained endpoints"
+    if [ "${unconstrained:-0}" -ne 0 ]; then
+      result FAIL "$mode $corner leaves $unconstrained endpoints unconstrained, see $log"
+    fi
   done
 done
 
