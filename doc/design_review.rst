@@ -358,3 +358,181 @@ Findings of the case review
        FF with their roles.
      - own check scan-shift, layout check scan chains
      - pass, r15
+
+Fast speed grade
+----------------
+
+The plan of the fast speed grade (release 1.2) was reviewed in two ways.
+The review record of the plan gave four findings, all taken. A further
+review worked concrete cases from the requirements and the specification
+alone. It was run on the grade's section as it stood after the judgement run
+of r17, the change of the grade's RTL and its first route, not before that
+change, so where a finding asked for a layout figure the table gives the
+figure that r19 measured.
+
+Findings of the review record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The lattice rows costed the macro at 218 and 50 ps without the 10%
+       derate of its typical-only view, which leaves 137 ps, not 159 ps, for
+       the select, wire and setup of the read half at 0.841 ns.
+     - serious
+     - Both lattice rows include the derate: 322 ps to the macro, 137 ps
+       from it, less OCV.
+     - placed and routed timing of the two halves, reported apart
+       (``make place-judge``, ``make routed-paths``)
+     - pass: read half +35.5 ps placed (r17), +39.6 ps routed; address half
+       +105.5 ps routed (r19)
+   * - E2
+     - On the updated kit a path with 80 ps of slack at 909 ps on the
+       installed kit can end at about -8 ps at 841 ps, so the released
+       timing does not tell which paths to fix.
+     - serious
+     - The paths to fix are taken from the released RTL placed and timed at
+       0.841 ns with the updated kit.
+     - the judgement run, with the endpoints tabulated by unit and stage
+     - done, r17: no vclk endpoint failed; six hclk endpoints from
+       ``hrst_n`` did
+   * - E3
+     - The release 1.0 core holds exactly 53% of the first synthesis, so any
+       upsizing or added driver raises the grade's starting utilization.
+     - minor
+     - The grade keeps the outline, and its starting utilization is reported,
+       not adjusted.
+     - own check outline with the grade's targets
+     - pass, r19: 53.3%
+   * - E4
+     - ``hrst_n`` took the catch-all budget of 40% of the hclk period (1.0 ns),
+       while the fabric releases it from a register on an hclk edge like the
+       AHB inputs (1.25 ns).
+     - minor
+     - The grade's limits give ``hrst_n`` 1.25 ns. The released levels keep
+       their limits, and their ``hrst_n`` slack at 1.25 ns is reported.
+     - the grade's port budget check, and a timing report of the released
+       databases
+     - pass at the grade after its RTL change (r17, r19); released
+       databases -170.0, -170.3 and -165.7 ps at 1.25 ns (r18)
+
+Findings of the case review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - The read half leaves about 27 ps beyond the planned select and wire,
+       and the inverter ahead of the macro clock pins (15 to 25 ps, est.)
+       and 5% OCV on the macro access could take it, unseen by placed timing
+       with ideal clocks.
+     - serious
+     - Not taken as proposed (an earlier insertion target for the macro
+       sinks). The routed read half is reported apart, with the tree and
+       OCV in.
+     - ``make routed-paths``, sign-off slack
+     - pass, r19: +39.6 ps at SS; the macro figures stay estimates
+   * - F2
+     - The decision to move no stage and duplicate no driver rested on
+       placed slack (+18.6 ps), before the tree and routing.
+     - serious
+     - The grade was taken to routed, extracted timing before its RTL was
+       settled, and the plan states r17's settings (OCV and uncertainty
+       in, ideal clocks).
+     - sign-off slack
+     - pass, r19: worst vclk setup +19.8 ps at SS (CORDIC)
+   * - F3
+     - Each bit of the weight ``fs`` drives about 140 loads across the band
+       in the first interpolation stage, and one register per bank pair
+       would cut that to 35.
+     - minor
+     - Not taken: no weight path was among the failing or nearest paths.
+       ``WEIGHT_BITS`` stays 8.
+     - ``make routed-paths``
+     - pass, r19: the worst interpolation path (+23.3 ps) starts at the read
+       registers, not at a weight
+   * - F4
+     - The reason for 1.25 ns on ``hrst_n`` holds for the released levels
+       too, so either their 1.0 ns is a relaxed target or the grade's change
+       is not needed.
+     - serious
+     - Taken in part: the released levels stay as released, their slack at
+       1.25 ns is reported, and the integration notes ask the parent to
+       deliver ``hrst_n`` within 1.0 ns to them.
+     - r18, the integration notes
+     - open for the released levels: -165.7 to -170.3 ps at 1.25 ns
+   * - F5
+     - The grade's response in the cycle in which ``hrst_n`` first falls is
+       defined nowhere, and the locked bench does not exercise it.
+     - serious
+     - The interface states the response of both RTL variants in that
+       cycle. A directed bench checks it on both.
+     - ``make reset-cycle``, ``reset-cycle-bad`` (in CI)
+     - pass: released refuses a queue write with ``ahb_hresp`` 1 and then
+       0, since the reset clears the second cycle; the grade answers OKAY;
+       neither queues it
+   * - F6
+     - The idle ratio does not scale with vclk alone: hclk power stays and
+       leakage rises with SLVT, and 50% more leakage would give 16.1%
+       (illustration).
+     - minor
+     - Measured on the routed grade at 841 ps.
+     - own check idle-power
+     - pass, r19: 12.6% (13.1% at release 1.0)
+   * - F7
+     - The IR estimate of 1.43% leaves out capacitance and leakage; 1.4 to
+       1.6% expected.
+     - note
+     - The sign-off figure is quoted.
+     - sign-off ir check
+     - pass, r19: 1.40% (est.)
+   * - F8
+     - The enable registers are clocked 100 to 150 ps (est.) after the gates,
+       not a few picoseconds; about 560 ps would still be left.
+     - note
+     - The routed slack is quoted.
+     - ``make routed-paths``, sign-off gating check
+     - pass, r19: +435.3 ps at SS
+   * - F9
+     - The SLVT share was given at synthesis only.
+     - minor
+     - It is judged after routing.
+     - own check slvt-share
+     - pass, r19: 27.5%
+   * - F10
+     - 53.3% must be judged with a tolerance, and the check seen to fail.
+     - minor
+     - The outline check holds the target within 1 point and fails on
+       another level's layout.
+     - own check outline, ``make outline-other`` (in CI)
+     - pass, r19
+   * - F11
+     - The shared SDC changes a file that the released levels read.
+     - minor
+     - At the standard grade the SDC sets the released constraints, and the
+       released final DEFs must rebuild byte-identical.
+     - ``make released-unchanged``
+     - pass, r19
+   * - F12
+     - The register-to-register row is the period less uncertainty; the
+       logic budget after clock-to-output and setup is about 670 ps.
+     - note
+     - The table's heading says what its figures are before.
+     - none
+     - noted

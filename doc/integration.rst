@@ -9,7 +9,9 @@ capacitance x1.10 on M1 to M4 and x1.06 on M5 to M7, and the cells that the
 update bans removed). A chip that is built with the updated kit takes the
 ECO views. Release 1.1 adds the compact derivative ``bejar_cvk_compact``, the
 same design in an 18% smaller outline, built with the updated kit from
-synthesis on; its section at the end gives what differs. The figures below
+synthesis on. Release 1.2 adds the fast speed grade ``bejar_cvk_fast``, with
+vclk at 841 ps in the outline of release 1.0, also built with the updated
+kit. Their sections at the end give what differs. The figures below
 come from the sign-off runs that the README names. Where the two databases
 of release 1.0 differ, both are given.
 
@@ -235,6 +237,32 @@ resets are independent, and either may come first. The interface
 specification gives the effect of each and the link reset handshake that
 follows.
 
+The released views give ``hrst_n`` 40% of the hclk period, 1,000 ps after
+the mean clock arrival. In these databases ``hrst_n`` reaches
+``ahb_hresp``, ``ahb_hreadyout`` and ``ahb_hrdata[11:8]`` through logic
+alone (the link hold clears the queue's free count), so the parent must
+deliver it within that budget, not within the AHB budget of 1,250 ps. Timed
+at 1,250 ps (run r18), the six ports miss setup at SS and hold is unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS, 1,000 ps
+     - Setup at SS, 1,250 ps
+   * - frozen
+     - +80.0 ps
+     - -170.0 ps
+   * - ECO
+     - +79.7 ps
+     - -170.3 ps
+   * - compact
+     - +84.3 ps
+     - -165.7 ps
+
+No register path from ``hrst_n`` fails at 1,250 ps (433 ps or more left).
+The fast grade removes the combinational path and takes 1,250 ps.
+
 Scan
 ----
 
@@ -269,7 +297,16 @@ Note that the kit's Liberty of the clock gates (``ICG*``) puts ``when``
 conditions on the clock arcs. A plain timing session with the kit's files
 in shift mode then leaves 7,374 endpoints behind the gates unconstrained.
 Sign-off reads copies without these conditions. A chip timing its scan
-shift must do the same, or those registers go untimed.
+shift must do the same, or those registers go untimed. The own check
+handoff-timing reads such copies (``scripts/icg_arcs.py``) and fails on any
+unconstrained endpoint. Before it did, it read the kit's files, and on the
+compact views it read a shift hold of 13.5 ps against sign-off's 11.3 ps,
+because sign-off's worst path, launched behind a clock gate, went untimed.
+The shift SDC files are still written from a session with the kit's files,
+so their mean vclk arrival leaves out the gated registers and differs from
+sign-off's by 3 to 5 ps (compact 214.4 against 209.6 ps at SS and 123.8
+against 127.1 ps at FF, frozen 119.4 against 120.8 ps at FF). This moves the shift budgets at the clock pin by
+that much, which the check's 5 ps tolerance covers; it is left as released.
 
 Estimates
 ---------
@@ -439,3 +476,104 @@ placement. Chains 0 to 5 deliver the shifted data as loaded and chains 6 and
      - 1.32%
      - 1.23%
 
+
+Fast speed grade
+----------------
+
+``bejar_cvk_fast`` runs vclk at 841 ps (1.189 GHz) in ``func``; hclk, the
+shift clocks, the uncertainties and the port budgets are those of release
+1.0, as absolute delays, and ``hrst_n`` takes the AHB budget of 1,250 ps. It
+is the same keyer with the same latency of 28 cycles, except for the
+response in the hclk cycle in which ``hrst_n`` first falls, which the
+interface specification gives. It is built with the updated kit from
+synthesis on, in the outline, pins and grid of release 1.0, and signed off
+as the module ``bejar_cvk``. ``make fast`` writes its views into
+``build/bejar_cvk_fast/views`` (GDS, abstract LEF, Liberty of each corner,
+netlist, SPEF and the SDC of each mode), each carrying ``bejar_cvk_fast`` as
+its cell, module or design name. The own checks renamed-gds and
+handoff-timing judge these copies. Like the ECO's, its views must be used
+with the updated kit only.
+
+The die, core, pin edges, layers and positions are those of release 1.0
+(151.686 x 121.770 um). The grid is the frozen one. The static IR drop of
+1.40% (9.8 mV) again assumes that every M9 pin shape is an ideal source.
+Power is 57.7 mW at TT in the workload, 50.4 mW of it given to the macros;
+power and IR drop that involve the macros are estimates. Idle power is 12.6%
+of full load at 841 ps.
+
+Insertion delay, as the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``vclk``
+     - 202.4 ps
+     - 150.3 ps
+     - 121.9 ps
+   * - ``hclk``
+     - 138.4 ps
+     - 105.1 ps
+     - 86.9 ps
+
+Hold slack at FF on the port paths in ``func``, with the budgets of 0 ps
+minimum delay, as ``make routed-paths`` times them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Hold at FF
+   * - ``ahb_haddr``, ``ahb_hwrite``, ``ahb_hwdata`` inputs
+     - 13.9 ps
+   * - ``hrst_n`` input
+     - 56.6 ps
+   * - ``pix_rgb`` inputs
+     - 13.5 ps
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol`` inputs
+     - 20.3 ps
+   * - ``scan_in`` inputs
+     - 14.6 ps
+   * - ``key_*`` outputs
+     - 48.7 ps
+   * - ``ahb_hresp``, ``ahb_hreadyout``, ``ahb_hrdata`` outputs
+     - 50.3 ps
+
+Inside the block the worst hold slack at FF is 12.6 ps in both modes, and
+the worst setup slack at SS 19.8 ps in ``func`` (186.9 ps in shift).
+
+The scan chains hold the same flip-flops per chain (564 in chains 0 to 5,
+565 in chain 6, 1,117 in chain 7). Chains 0 to 5 deliver the shifted data as
+loaded and chains 6 and 7 (585 and 1,133 inversions) deliver it inverted, as
+in release 1.0.
+
+.. list-table:: Differences from the views of release 1.0
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (ECO)
+     - Fast speed grade
+   * - cell name in every view
+     - ``bejar_cvk``
+     - ``bejar_cvk_fast``
+   * - vclk in ``func``
+     - 909 ps
+     - 841 ps
+   * - ``hrst_n`` budget
+     - 1,000 ps
+     - 1,250 ps
+   * - placed standard cells
+     - 29,571
+     - 31,728
+   * - worst setup at SS, hold at FF
+     - +25.7 ps, +9.7 ps
+     - +19.8 ps, +12.6 ps
+   * - ``vclk`` insertion delay at SS
+     - 204.0 ps
+     - 202.4 ps
+   * - IR drop (est.)
+     - 1.32%
+     - 1.40%

@@ -691,7 +691,8 @@ The period shrinks by 68 ps. The updated kit's capacitance costs up to about
 19 ps), so a path with less than about 93 ps of slack at 909 ps on the
 installed kit can fail at 841 ps. The released design's worst path had 28 ps.
 The paths to fix are therefore taken from the released RTL placed and timed
-at 0.841 ns with the updated kit (run r17), not from the released timing.
+at 0.841 ns with the updated kit (run r17: scan flops, clock gates, 5% OCV
+and the SDC's uncertainty in, clocks ideal), not from the released timing.
 
 .. list-table:: Budgets at SS, before on-chip variation
    :header-rows: 1
@@ -725,7 +726,9 @@ at 0.841 ns with the updated kit (run r17), not from the released timing.
      - 175 ps for ``hrst_n``, -75 ps for an AHB input
      - -75 ps
 
-The read register path is the tightest that no stage move can relieve. The
+The two lattice rows rest on the macro's typical-only view and are
+estimates. The read register path is the tightest that no stage move can
+relieve. The
 read registers sit at the macros' pin channels, the half-word select is one
 mux level, and a failing read path is mended by placement or by the macro
 clock's own insertion delay, never by a second cycle. The clock gates sit

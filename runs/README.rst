@@ -164,3 +164,34 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8 (frozen, ECO), 14,580.0 (compact)
+   * - `r17 <r17_fast_judgement.rst>`_
+     - c41c073, 6d97a86
+     - fast speed grade: the released RTL placed at 841 ps on the updated
+       kit and judged, then the grade's RTL placed and routed
+     - +18.6 placed (released RTL), +7.2 placed and +14.2 routed (grade's
+       RTL, the flow's timing); hclk -143.3 placed before the change
+     - -839.7 (hclk, before the change), 0 after
+     - -9.8 placed, before repair; +11.2 routed (flow, FF)
+     - 0
+     - n/a
+     - 17,884.8
+   * - `r18 <r18_hrst_released.rst>`_
+     - c41c073
+     - ``hrst_n`` at the AHB budget of 1.25 ns on the three released
+       databases (timing report, nothing changed)
+     - hclk -170.0 frozen, -170.3 ECO, -165.7 compact at 1.25 ns
+     - n/a
+     - +25.1, +25.2, +28.7 (paths from ``hrst_n``, FF)
+     - n/a
+     - n/a
+     - 17,884.8 (frozen, ECO), 14,580.0 (compact)
+   * - `r19 <r19_fast_signoff.rst>`_
+     - 6d97a86
+     - fast speed grade: GDS, whole sign-off, own checks, hand-off timing
+       fixed for clock-gated shift paths
+     - +19.8 (sign-off, updated kit, 841 ps)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8

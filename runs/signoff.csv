@@ -56,3 +56,22 @@ bejar_cvk_eco,setup_slack_ns,0.025681
 bejar_cvk_eco,synth_cells,26870
 bejar_cvk_eco,timed_endpoints,21653
 bejar_cvk_eco,wire_length_um,182053
+bejar_cvk_fast,bench_idle_end_ns,14585
+bejar_cvk_fast,bench_idle_start_ns,11848
+bejar_cvk_fast,bench_keys_per_kcycle,1000
+bejar_cvk_fast,bench_latency_cycles,28
+bejar_cvk_fast,bench_workload_end_ns,16203
+bejar_cvk_fast,bench_workload_start_ns,11858
+bejar_cvk_fast,cell_area_um2,4693
+bejar_cvk_fast,core_area_um2,17884.8
+bejar_cvk_fast,die_area_um2,18470.8
+bejar_cvk_fast,excepted_endpoints,3338
+bejar_cvk_fast,exceptions,20
+bejar_cvk_fast,hold_slack_ns,0.012612
+bejar_cvk_fast,max_delays_ns,13.341
+bejar_cvk_fast,period_ns,0.841
+bejar_cvk_fast,power_mw,57.6951
+bejar_cvk_fast,setup_slack_ns,0.019805
+bejar_cvk_fast,synth_cells,27580
+bejar_cvk_fast,timed_endpoints,21653
+bejar_cvk_fast,wire_length_um,187034

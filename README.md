@@ -7,11 +7,13 @@ sampled backing color and by a 16x16x16 lattice held in eight SRAM macros, and
 returns a 12-bit alpha, a spill-suppressed foreground and a shadow level 28
 cycles later. A 32-bit AHB-Lite slave on a 400 MHz fabric clock holds the
 parameters, the lattice write queue and the backing sampler. The block is
-hardened flat as `bejar_cvk` on ASAP7, and handed over three times: the
+hardened flat as `bejar_cvk` on ASAP7, and handed over four times: the
 frozen database with the installed kit, the ECO database after a kit update
-that raises wire capacitance and bans some cells, and the compact derivative
+that raises wire capacitance and bans some cells, the compact derivative
 `bejar_cvk_compact`, the same design in an 18% smaller outline built with the
-updated kit from synthesis on (release 1.1).
+updated kit from synthesis on (release 1.1), and the fast speed grade
+`bejar_cvk_fast`, with vclk at 841 ps (1.189 GHz) in the outline of release
+1.0, also built with the updated kit (release 1.2).
 
 ![layout of the signed-off block: eight macros in two rows, logic around them](doc/images/layout.png)
 
@@ -25,27 +27,27 @@ configurations is in r16 as well. Figures marked (est.) rest on the macros'
 abstract, typical-only timing view or on their assumed power of 3 mW each,
 and are estimates.
 
-| Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) |
-|---|---|---|---|---|
-| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) | +25.7 ps (est.) | +25.9 ps (est.) |
-| hold at FF, 8 ps uncertainty | slack >= 0 (aimed at 10 ps for the ECO and the compact level) | +7.3 ps | +9.7 ps | +11.3 ps |
-| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS | met; shift setup +221 ps at SS | met; shift setup +221.5 ps at SS |
-| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns | sign-off sdc check passes; port skew 6.6 ps | passes; port skew 6.9 ps | passes; port skew 5.3 ps |
-| pixel-to-key latency | constant, at most 38 cycles | 28 cycles | 28 cycles | 28 cycles |
-| throughput | one key a cycle | 1000 keys per 1000 cycles | the same | the same |
-| SLVT share | at most 32% of cells | 19.3% | 19.3% | 19.0% |
-| idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) | 13.1% (1.876 of 14.329 mW) | 12.8% (1.854 of 14.534 mW) |
-| static IR drop | at most 3% per rail | 1.32% (est.) | 1.32% (est.) | 1.23% (est.) |
-| outline | 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0), at most 15,120 um2 at 65% (compact) | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan | the same | 137.160 x 110.160 um (15,109.5 um2), 1.2451:1, 65.0% at floorplan |
-| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes | passes | passes |
-| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass |
-| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) | 29,571 placed | 30,773 placed, 26,870 synthesized on the updated kit (r15) |
-| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | the same RTL and bench | the same |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 | the same | the same |
-| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) | the same | the same |
-| banned instances | none after the kit update | 0 of 89 banned cells | 0 | 0 |
-| instances on their frozen master and place | at least 95% | n/a | 100% (29,566 of 29,566; 13 buffers added) | n/a (new layout) |
-| hand-off views timed alone | within a few ps of sign-off | within 0.1 ps | within 0.2 ps | setup and functional hold equal to sign-off, shift hold 13.5 against 11.3 ps, on the views renamed `bejar_cvk_compact`; renamed GDS equal to the signed-off one |
+| Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) | Fast (1.2, updated kit) |
+|---|---|---|---|---|---|
+| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps (fast: 841 ps), slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) | +25.7 ps (est.) | +25.9 ps (est.) | +19.8 ps at 841 ps (est.); lattice read half +39.6 ps, address half +105.5 ps (r19) |
+| hold at FF, 8 ps uncertainty | slack >= 0 (aimed at 10 ps for the ECO, compact and fast levels) | +7.3 ps | +9.7 ps | +11.3 ps | +12.6 ps, 1,630 hold buffers at a repair margin of 15 ps (r19) |
+| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS | met; shift setup +221 ps at SS | met; shift setup +221.5 ps at SS | met; shift setup +186.9 ps at SS |
+| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns; `hrst_n` 1.0 ns (fast: 1.25 ns) | sign-off sdc check passes; port skew 6.6 ps; `hrst_n` at 1.25 ns would miss by 170.0 ps (r18) | passes; port skew 6.9 ps; 1.25 ns: -170.3 ps | passes; port skew 5.3 ps; 1.25 ns: -165.7 ps | passes at 1.25 ns; port skew 9.2 ps |
+| pixel-to-key latency | constant, at most 38 cycles (fast: exactly 28) | 28 cycles | 28 cycles | 28 cycles | 28 cycles |
+| throughput | one key a cycle | 1000 keys per 1000 cycles | the same | the same | the same, bench at 0.841 ns |
+| SLVT share | at most 32% of cells | 19.3% | 19.3% | 19.0% | 27.5% |
+| idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) | 13.1% (1.876 of 14.329 mW) | 12.8% (1.854 of 14.534 mW) | 12.6% (1.986 of 15.791 mW, at 841 ps) |
+| static IR drop | at most 3% per rail | 1.32% (est.) | 1.32% (est.) | 1.23% (est.) | 1.40% (est.) |
+| outline | 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0, and the fast grade's outline), at most 15,120 um2 at 65% (compact) | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan | the same | 137.160 x 110.160 um (15,109.5 um2), 1.2451:1, 65.0% at floorplan | the outline of 1.0, 53.3% at floorplan (reported) |
+| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes | passes | passes | passes |
+| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass |
+| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) | 29,571 placed | 30,773 placed, 26,870 synthesized on the updated kit (r15) | 31,728 placed, 27,580 synthesized at 841 ps (r19) |
+| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | the same RTL and bench | the same | 99.8% lines, 98.6% branches on the grade's RTL at 0.841 ns (r19) |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 | the same | the same | 29 of 30 and 20 of 20 (default draw); survivor 30 as in r06, listed in tb/pending |
+| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) | the same | the same | the same at 0.841 ns; the first cycle of `hrst_n` by a directed bench (`make reset-cycle`) |
+| banned instances | none after the kit update | 0 of 89 banned cells | 0 | 0 | 0 |
+| instances on their frozen master and place | at least 95% | n/a | 100% (29,566 of 29,566; 13 buffers added) | n/a (new layout) | n/a (new layout) |
+| hand-off views timed alone | within a few ps of sign-off | within 0.1 ps | within 0.2 ps | equal to sign-off on the views renamed `bejar_cvk_compact` (shift hold read 13.5 ps until the check took unconditioned clock-gate arcs, r19); renamed GDS equal to the signed-off one | equal to sign-off on the views renamed `bejar_cvk_fast`; renamed GDS equal to the signed-off one |
 
 ## Documents
 
@@ -53,7 +55,7 @@ and are estimates.
   clocking, floorplan, budgets).
 - doc/interface.rst: ports, registers, errors, request ordering and resets.
 - doc/integration.rst: outline, pins, power, clocks, budgets, scan and the
-  differences between the frozen and the ECO views, for chip integration.
+  differences between the views of the four levels, for chip integration.
 - doc/kit_update.rst: what the kit update changes and the cells it bans.
 - doc/design_review.rst: the review findings and the runs that cover them.
 - runs/: the run table and a record of each run that decided something.
@@ -78,18 +80,24 @@ the project's sign-off. build/ holds every result and is not committed.
 | `make eco eco-handoff` | the ECO on the frozen routed database, its path reports, GDS and hand-off views |
 | `make compact` | the compact derivative in build/bejar_cvk_compact: synthesis on the updated kit, its own floorplan, layout, GDS and the views renamed `bejar_cvk_compact` |
 | `make place place-judge BUILD=build/bejar_cvk_compact` | the derivative through placement, and the judgement of its floorplan: global-route overflow, congestion map and placed timing |
-| `make signoff` | the three levels from a clean checkout, then the whole sign-off of each, the project's own checks, and the check that the release 1.0 databases rebuilt unchanged |
-| `make own-checks`, `own-checks-eco`, `own-checks-compact` | scan shift, unknowns after reset, SLVT share, idle power, outline, banned instances and hand-off timing; for the ECO the unchanged share, for the derivative the renamed GDS |
+| `make fast` | the fast speed grade in build/bejar_cvk_fast: the grade's RTL (design_fast.json) synthesized at 841 ps on the updated kit, the release 1.0 floorplan, layout, GDS, the views renamed `bejar_cvk_fast`, and equivalence of each netlist with the grade's RTL |
+| `make place place-judge BUILD=build/bejar_cvk_fast` | the grade through placement and its judgement, with the endpoints under 50 ps tabulated by unit and stage |
+| `make routed-paths BUILD=...` | a routed level's worst setup and hold by path class, the lattice halves apart |
+| `make bus-cone`, `make reset-cycle` | the proof that no AHB output of the grade's RTL depends combinationally on `hrst_n` or an AHB input, and a directed bench of the cycle in which `hrst_n` first falls, on both RTL variants |
+| `make signoff` | the four levels from a clean checkout, then the whole sign-off of each, the project's own checks, and the check that the released databases rebuilt unchanged (`make -n signoff` prints the steps) |
+| `make own-checks`, `own-checks-eco`, `own-checks-compact`, `own-checks-fast` | scan shift, unknowns after reset, SLVT share, idle power, outline, banned instances and hand-off timing; for the ECO the unchanged share, for the derivative and the fast grade the renamed GDS |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement (which fails on an unconstrained endpoint, an SDC line that
 matches nothing, an illegal macro or an unconnected supply), equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed DEF, the
-layout check with its bad input, the same for the compact derivative, each
-level's layout and outline checks on the other level's layout (which must
-fail), `signoff run --early` on the ECO level's netlist, and the kit check
-with its bad input. It ends with a line `N passed, N failed` (17 checks, 7.5
-minutes on a clean clone of 69550dc).
+layout check with its bad input, the same for the compact derivative, the
+fast grade's bench, coverage and mutants at 0.841 ns, the bus cone proof and
+the reset-cycle bench with their failing inputs, the fast grade through
+placement with equivalence, `--early` and its layout checks, each level's
+layout and outline checks on another level's layout (which must fail),
+`signoff run --early` on the ECO level's netlist, and the kit check with its
+bad input. It ends with a line `N passed, N failed`.
 
 ## Status
 
