@@ -795,11 +795,13 @@ Margins
 
 Hold at FF is aimed at 10 ps or more, for flat timing at the top, so the
 grade's repair keeps a hold margin of 15 ps in the flow's own extraction, as
-the compact level's does. The grid is the frozen one. Idle power and IR drop
-scale with the clock: dynamic power rises by 909/841, or 8%, in both the
-idle and the full-load case, so the idle ratio moves only through leakage,
-which does not scale; the frozen layout's 1.32% drop rises to about 1.4%,
-against the limit of 3%.
+the compact level's does. The grid is the frozen one. The vclk part of the
+dynamic power rises by 909/841, or 8%, in both the idle and the full-load
+case, while the hclk traffic of the idle case does not, and leakage rises
+with the grade's extra SLVT cells, so the idle ratio is measured on the
+routed grade (r19: 12.6%, against 13.1% at release 1.0). The frozen
+layout's 1.32% drop was expected to rise to about 1.4%, against the limit
+of 3% (r19: 1.40%).
 
 Hand-off names
 ~~~~~~~~~~~~~~

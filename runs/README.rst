@@ -195,3 +195,13 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8
+   * - `r20 <r20_four_levels.rst>`_
+     - acdbbf8
+     - the four levels from a clean checkout, SIGNOFF PASS at each, release
+       runs: release 1.2
+     - +28.2 frozen, +25.7 ECO, +25.9 compact, +19.8 fast (sign-off)
+     - 0
+     - +7.3 frozen, +9.7 ECO, +11.3 compact, +12.6 fast (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO, fast), 14,580.0 (compact)

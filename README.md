@@ -19,13 +19,16 @@ updated kit from synthesis on (release 1.1), and the fast speed grade
 
 ## Targets and results
 
-All three levels were built and judged by `make signoff` from a clean
-checkout of commit 9d4c489 (record r16 in runs/), which also showed the
+All four levels were built and judged by `make signoff` from a clean
+checkout of commit acdbbf8 (record r20 in runs/), which also showed the
 frozen and ECO final DEFs byte-identical to those of release 1.0 (commit
-b8178c6, records r13 and r14). The release run of sign-off on the three
-configurations is in r16 as well. Figures marked (est.) rest on the macros'
+b8178c6, records r13 and r14) and the compact one to that of release 1.1
+(commit 9d4c489, r16). The release run of sign-off on the four
+configurations is in r20 as well. Figures marked (est.) rest on the macros'
 abstract, typical-only timing view or on their assumed power of 3 mW each,
-and are estimates.
+and are estimates. The fast grade's figures are from r19 and r20.
+
+![layout of the fast speed grade: eight macros in two rows, logic around them](doc/images/fast_layout.png)
 
 | Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) | Fast (1.2, updated kit) |
 |---|---|---|---|---|---|
@@ -97,41 +100,54 @@ the reset-cycle bench with their failing inputs, the fast grade through
 placement with equivalence, `--early` and its layout checks, each level's
 layout and outline checks on another level's layout (which must fail),
 `signoff run --early` on the ECO level's netlist, and the kit check with its
-bad input. It ends with a line `N passed, N failed`.
+bad input. It ends with a line `N passed, N failed` (29 checks, 15 min 25 s
+on a clean clone of acdbbf8 with `make signoff` running beside it, r20).
 
 ## Status
 
-Release 1.1 is commit 9d4c489. `make signoff` from a clean checkout of that
+Release 1.2 is commit acdbbf8. `make signoff` from a clean checkout of that
 commit gave SIGNOFF PASS for the frozen database (29 checks passed), the ECO
-database (30 passed, the frozen-layout comparison among them) and the compact
-derivative (29 passed), every own check of the three levels passed, and the
-frozen and ECO final DEFs were byte-identical to those of release 1.0 (r16).
-`signoff run --release` then passed on the three configurations (r16).
-Release 1.0 is commit b8178c6: its clean-checkout run gave 29 and 30 checks
-passed (r13), and a rerun outside the project's tree, where the lock check
-does not apply, gives 28 and 29. The RTL is frozen at commit 50bf8be; since
-then only its assertions changed (commit aa5a789), to wait for the first
-reset, and the netlist is the same.
+database (30 passed, the frozen-layout comparison among them), the compact
+derivative (29 passed) and the fast speed grade (29 passed); all 31 own
+checks of the four levels passed, and the frozen, ECO and compact final DEFs
+were byte-identical to those of releases 1.0 and 1.1 (r20). `signoff run
+--release` then passed on the four configurations (r20). Release 1.1 is
+commit 9d4c489 (r16), release 1.0 commit b8178c6 (r13, r14). The released
+RTL is frozen at commit 50bf8be; since then only its assertions changed
+(commit aa5a789), and the netlist is the same. The fast grade's RTL is the
+released RTL with two units replaced by the copies in rtl/fast/ (plan,
+section "Fast speed grade").
 
 Closed:
 - the specification, reference model, RTL and testbench at full size, with
   the resets tested from random starts;
-- constraints by mode, the flow from synthesis to GDS, and the hand-off
-  views of the three levels, with SDC files that stand alone;
+- constraints by mode and speed grade, the flow from synthesis to GDS, and
+  the hand-off views of the four levels, with SDC files that stand alone;
 - the kit update, its check, and the ECO on the frozen routed database;
-- the compact derivative: outline from 65% of the first synthesis (die
-  15,109.5 um2 against the goal of 15,120), floorplan chosen from trials at
-  global route (r15), views under its own cell name;
-- the whole sign-off of the three levels in both modes at SS, TT and FF, and
+- the compact derivative (release 1.1);
+- the fast speed grade at 841 ps: the judgement of the released RTL at
+  841 ps (r17), the one RTL change it called for (the `hrst_n` path to the
+  AHB response) with its proof and directed bench, sign-off at setup
+  +19.8 ps and hold +12.6 ps, views under its own cell name (r19, r20);
+- the `hrst_n` slack of the released databases at 1.25 ns (r18);
+- the whole sign-off of the four levels in both modes at SS, TT and FF, and
   the own checks;
-- coverage and mutants in CI.
+- coverage and mutants in CI, for the released RTL and the grade's.
 
 Open:
 - Hold at FF has 9.7 ps of margin in the ECO database and 7.3 ps in the
   frozen one, under the 10 ps aimed at for flat timing at the top (11.3 ps
-  in the compact derivative).
-- Two mutants of the default draw and four of the draw with seed 2 survive;
-  r06 gives for each why it has no effect at the ports.
+  in the compact derivative, 12.6 ps in the fast grade).
+- The released views need `hrst_n` within 1.0 ns of the mean clock arrival;
+  at the fabric's 1.25 ns six AHB outputs miss by up to 170.3 ps (r18,
+  doc/integration.rst). Only the fast grade removes that path.
+- Mutant 30 survives in every level's RTL for the reason r06 gives; for the
+  fast grade it stands in tb/pending as a row of the project's own, since the
+  bench is locked. Two mutants of the default draw and four of the draw with
+  seed 2 survive in the released RTL (r06).
+- The shift SDC files of every level take the mean vclk arrival from a
+  session that leaves out the registers behind the clock gates, 3 to 5 ps
+  off sign-off's (doc/integration.rst, section "Scan").
 - DRC was judged on 42 of the die's 208 windows in release 1.0 and on 36 of
   168 in the compact derivative, as sign-off draws them.
 - Timing, power and IR drop that involve the macros rest on their abstract,
@@ -141,5 +157,6 @@ Open:
 - Scan chain 7 (hclk) holds 1,117 flip-flops against 564 or 565 in the vclk
   chains, since the hclk registers share one chain, and sets the shift time
   (11.17 us a load at 10 ns).
-- The compact derivative's plan was reviewed by cases after its placement
-  trials and first route, not before them (doc/design_review.rst).
+- The plans of the compact derivative and of the fast grade were reviewed by
+  cases after their first layouts, and the fast grade's after its RTL
+  change, not before (doc/design_review.rst).
