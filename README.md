@@ -100,8 +100,8 @@ the reset-cycle bench with their failing inputs, the fast grade through
 placement with equivalence, `--early` and its layout checks, each level's
 layout and outline checks on another level's layout (which must fail),
 `signoff run --early` on the ECO level's netlist, and the kit check with its
-bad input. It ends with a line `N passed, N failed` (29 checks, 15 min 25 s
-on a clean clone of acdbbf8 with `make signoff` running beside it, r20).
+bad input. It ends with a line `N passed, N failed` (29 checks, 14 min 34 s
+on a clean clone of b597d36 with an empty HOME, r20).
 
 ## Status
 
