@@ -7,6 +7,16 @@ DESIGN_JSON = design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILE := constraints/$(DESIGN).sdc
 
+# the reset path change: one patch, applied to a copy of the released units
+# (plan, section "Reset path ECO (release 1.3)"); the fast grade and the ECO
+# revisions name the copies, the released levels the units
+PATCH_FILE := eco/hrst_path.patch
+PATCHED_DIR := build/rtl_patched
+PATCHED_UNITS := cvk_ahb_regs.sv cvk_lattice_queue.sv
+PATCHED_RTL := $(addprefix $(PATCHED_DIR)/,$(PATCHED_UNITS))
+apply_patch = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(addprefix rtl/,$(PATCHED_UNITS)) $(1)/rtl/ \
+  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2)
+
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth equiv early place clean FORCE
@@ -36,13 +46,36 @@ include tools/tools.mk
 ECO_BUILD ?= build/$(DESIGN)_eco
 COMPACT_BUILD ?= build/$(DESIGN)_compact
 FAST_BUILD ?= build/$(DESIGN)_fast
+ECO2_BUILD ?= build/$(DESIGN)_eco2
+COMPACT_ECO_BUILD ?= build/$(DESIGN)_compact_eco
 KIT_DIR ?= build/kit
-ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
+ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
+# the reset path ECO on the ECO database: the patched RTL, resynthesized on
+# the updated kit, copied into the routed database by the ECO's stages
+# (flow/feco.mk); its views keep the name bejar_cvk
+LEVEL := eco2
+REVISION_START := $(ECO_BUILD)
+REVISION_FLOORPLAN := build/$(DESIGN)
+LEVEL_TARGETS := flow/targets.tcl
+REVISION_OWN_CHECKS := unchanged-share unchanged-share-frozen
+else ifeq ($(abspath $(BUILD)),$(abspath $(COMPACT_ECO_BUILD)))
+# the reset path ECO on the compact database; its views keep the name
+# bejar_cvk_compact
+LEVEL := compact_eco
+REVISION_START := $(COMPACT_BUILD)
+REVISION_FLOORPLAN := $(COMPACT_BUILD)
+LEVEL_TARGETS := flow/targets_compact.tcl
+HANDOFF_NAME := $(DESIGN)_compact
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+REVISION_OWN_CHECKS := unchanged-share renamed-gds
+else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
 # updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets
 # the SDC's clocks for synthesis, the layout and the own checks.
 LEVEL := fast
 export SPEED_GRADE := fast
+export HRST_BUDGET := ahb
 DESIGN_JSON = design_fast.json
 SIGNOFF_CONFIG := signoff/$(DESIGN)_fast.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
@@ -92,6 +125,26 @@ LEVEL_TARGETS := flow/targets.tcl
 OTHER_BUILD := $(COMPACT_BUILD)
 endif
 
+# settings that both reset path ECO revisions share: standard grade, hrst_n
+# at the AHB budget, the updated kit, sign-off's report of the level
+ifneq ($(filter $(LEVEL),eco2 compact_eco),)
+export HRST_BUDGET := ahb
+DESIGN_JSON = design_eco.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(LEVEL).toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_$(LEVEL)/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_FLOORPLAN_DEF := $(REVISION_FLOORPLAN)/2_floorplan.def
+OWN_FROZEN_DEF := $(REVISION_START)/final.def
+OWN_SECOND_FROZEN_DEF := build/$(DESIGN)/final.def
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing $(REVISION_OWN_CHECKS)
+HANDOFF_UNCONDITIONED_SHIFT := 1
+FINAL_PICTURE := doc/images/$(LEVEL)_layout.png
+endif
+
 # A make that takes the ECO folder as its BUILD writes the ECO's hand-off
 # SDC files and runs its own checks. It reads no layout rules, since these
 # would build the frozen flow again into the ECO folder.
@@ -113,7 +166,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST).sha256: $(SYNTH_INPUTS) FORCE
-	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE)))
+	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(synth_recipe)
@@ -136,7 +189,7 @@ $(EQUIV_RESULT): $(EQUIV_RESULT).sha256
 
 # equivalence of each netlist of the flow with the RTL: synthesized, placed
 # and final
-EQUIV_STAGES := 1_synth 7_place final
+EQUIV_STAGES ?= $(if $(REVISION_START),1_synth final,1_synth 7_place final)
 .PHONY: equiv-each
 
 equiv-each: $(FINAL_DEF)
@@ -154,45 +207,79 @@ early: $(EARLY_INPUT)
 	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole sign-off of the four levels: the frozen layout, the ECO on it,
-# the compact derivative and the fast speed grade
+# the whole sign-off of the six levels: the frozen layout, the ECO on it,
+# the compact derivative, the fast speed grade and the two reset path ECO
+# revisions
 # Every step runs even when an earlier one misses, so that one run reports
 # every miss; each miss is written to a list, which fails the target at the
-# end. Each step is a line of its own, so that make -n prints the sign-off
-# runs instead of starting them.
-.PHONY: signoff own-checks-eco compact own-checks-compact fast own-checks-fast
+# end. Each step is a line of its own, so that make -n prints the builds and
+# the sign-off runs instead of starting them. The levels are independent
+# once built: make -j 2 signoff runs two levels' sign-off side by side, each
+# on NUM_CORES threads.
+.PHONY: signoff signoff-start signoff-builds own-checks-eco compact own-checks-compact fast own-checks-fast \
+  eco2 own-checks-eco2 compact-eco own-checks-compact-eco
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
+ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
+COMPACT_ECO_CONFIG := signoff/$(DESIGN)_compact_eco.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 SIGNOFF_MISSES := build/signoff_misses.txt
+SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) handoff eco eco-handoff
+signoff-start:
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+
+signoff-builds: signoff-start
+	$(MAKE) $(SYNTH_NETLIST) $(FINAL_GDS) handoff eco eco-handoff || echo "frozen and ECO build" >> $(SIGNOFF_MISSES)
 	$(MAKE) compact || echo "compact build" >> $(SIGNOFF_MISSES)
 	$(MAKE) fast || echo "fast build" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco2 || echo "eco2 build" >> $(SIGNOFF_MISSES)
+	$(MAKE) compact-eco || echo "compact_eco build" >> $(SIGNOFF_MISSES)
+
+signoff-frozen: signoff-builds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks || echo "own checks of $(DESIGN)" >> $(SIGNOFF_MISSES)
+
+signoff-eco: signoff-builds
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(ECO_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-eco || echo "own checks of $(DESIGN)_eco" >> $(SIGNOFF_MISSES)
+
+signoff-compact: signoff-builds
 	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(COMPACT_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-compact || echo "own checks of $(DESIGN)_compact" >> $(SIGNOFF_MISSES)
+
+signoff-fast: signoff-builds
 	signoff run $(FAST_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(FAST_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-fast || echo "own checks of $(DESIGN)_fast" >> $(SIGNOFF_MISSES)
+
+signoff-eco2: signoff-builds
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(ECO2_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-eco2 || echo "own checks of $(DESIGN)_eco2" >> $(SIGNOFF_MISSES)
+
+signoff-compact-eco: signoff-builds
+	signoff run $(COMPACT_ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(COMPACT_ECO_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-compact-eco || echo "own checks of $(DESIGN)_compact_eco" >> $(SIGNOFF_MISSES)
+
+signoff-released: signoff-builds
 	$(MAKE) released-unchanged || echo "released levels rebuilt unchanged" >> $(SIGNOFF_MISSES)
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every step passed"
 
 # the released databases rebuild unchanged: the frozen and ECO final DEFs
-# against the sums of release 1.0, the compact one against those of 1.1
+# against the sums of release 1.0, the compact one against those of 1.1,
+# the fast grade's against those of 1.2
 .PHONY: released-unchanged released-unchanged-bad
-RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256
+RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256
 
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(COMPACT_BUILD) final
+	$(MAKE) BUILD=$(FAST_BUILD) final
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
@@ -200,14 +287,17 @@ released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 RELEASED_BAD_DIR := build/released_bad
 
 released-unchanged-bad:
-	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)/$(COMPACT_BUILD)
+	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)/$(COMPACT_BUILD) $(RELEASED_BAD_DIR)/$(FAST_BUILD)
 	cp $(FAST_BUILD)/final.def $(RELEASED_BAD_DIR)/$(COMPACT_BUILD)/final.def
-	@if (cd $(RELEASED_BAD_DIR) && grep -h '$(COMPACT_BUILD)/final.def' $(addprefix $(CURDIR)/,$(RELEASED_SUMS)) \
-	  | sha256sum -c) > $(RELEASED_BAD_DIR)/check.log 2>&1; then \
-	  cat $(RELEASED_BAD_DIR)/check.log; echo "the check passed another level's DEF"; exit 1; fi
-	@cat $(RELEASED_BAD_DIR)/check.log
-	@grep -q 'final.def: FAILED$$' $(RELEASED_BAD_DIR)/check.log
-	@echo "the released-unchanged check failed the fast grade's DEF in place of the compact one, as it should"
+	cp $(COMPACT_BUILD)/final.def $(RELEASED_BAD_DIR)/$(FAST_BUILD)/final.def
+	@for level in $(COMPACT_BUILD) $(FAST_BUILD); do \
+	  if (cd $(RELEASED_BAD_DIR) && grep -h "$$level/final.def" $(addprefix $(CURDIR)/,$(RELEASED_SUMS)) \
+	    | sha256sum -c) > $(RELEASED_BAD_DIR)/check.log 2>&1; then \
+	    cat $(RELEASED_BAD_DIR)/check.log; echo "the check passed another level's DEF as $$level"; exit 1; fi; \
+	  cat $(RELEASED_BAD_DIR)/check.log; \
+	  grep -q "^$$level/final.def: FAILED$$" $(RELEASED_BAD_DIR)/check.log || exit 1; \
+	done
+	@echo "the released-unchanged check failed the fast grade's DEF as the compact one and the compact DEF as the fast one, as it should"
 
 own-checks-eco:
 	$(MAKE) own-checks $(ECO_OWN_SETTINGS)
@@ -226,20 +316,35 @@ fast:
 own-checks-fast:
 	$(MAKE) own-checks BUILD=$(FAST_BUILD)
 
-# The fast grade gives hrst_n and the AHB outputs 1.25 ns each of the
-# 2.5 ns hclk period, so its RTL may hold no combinational path from an AHB
-# input or hrst_n to an AHB output. The released RTL holds one (hrst_n
-# through the queue's count to the response and STATUS), on which the
-# check must fail.
+# the reset path ECO revisions, from synthesis of the patched RTL through
+# the ECO's stages on the routed start databases to their views
+eco2:
+	$(MAKE) BUILD=$(ECO2_BUILD) synth final handoff equiv-each
+
+own-checks-eco2:
+	$(MAKE) own-checks BUILD=$(ECO2_BUILD)
+
+compact-eco:
+	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) synth final handoff equiv-each
+
+own-checks-compact-eco:
+	$(MAKE) own-checks BUILD=$(COMPACT_ECO_BUILD)
+
+# The fast grade and the ECO revisions give hrst_n and the AHB outputs
+# 1.25 ns each of the 2.5 ns hclk period, so their RTL, the patched RTL, may
+# hold no combinational path from an AHB input or hrst_n to an AHB output.
+# The released RTL holds one (hrst_n through the queue's count to the
+# response and STATUS), on which the check must fail.
 .PHONY: bus-cone bus-cone-bad
 BUS_CONE = CONE_FROM="hrst_n ahb_*" CONE_TO="ahb_*" yosys -q -c scripts/port_cone.tcl
-FAST_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_fast.json"))["files"]))')
+PATCHED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["files"]))')
 RELEASED_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-bus-cone:
-	RTL_FILES="$(FAST_RTL_FILES)" $(BUS_CONE)
+bus-cone: $(PATCHED_RTL)
+	RTL_FILES="$(PATCHED_RTL_FILES)" $(BUS_CONE)
 
 bus-cone-bad:
+	@mkdir -p $(BUILD)
 	@if RTL_FILES="$(RELEASED_RTL_FILES)" $(BUS_CONE) > $(BUILD)/bus_cone_bad.log 2>&1; then \
 	  cat $(BUILD)/bus_cone_bad.log; echo "the bus cone check passed the released RTL"; exit 1; fi
 	@cat $(BUILD)/bus_cone_bad.log
@@ -247,34 +352,36 @@ bus-cone-bad:
 	@echo "the bus cone check failed the released RTL as it should"
 
 # the AHB response in the hclk cycle in which hrst_n first falls, the one
-# cycle in which the fast grade's RTL differs from the released RTL, by a
-# directed bench run on both; it must fail when the fast RTL is run with the
-# released values
+# cycle in which the patched RTL differs from the released RTL, and a queue
+# write in the first cycle of a vclk reset alone, by a directed bench run on
+# both with the response of each (interface specification, section
+# "Resets"); it must fail when the patched RTL is run with the released
+# response
 .PHONY: reset-cycle reset-cycle-bad
 RESET_CYCLE_FILES = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
   tests/cases/reset_cycle_tb.sv
 RESET_CYCLE = $(SIM_CMD) --threads 4 --top reset_cycle_tb $(RESET_CYCLE_FILES)
 
-reset-cycle:
+reset-cycle: $(PATCHED_RTL)
 	@mkdir -p $(BUILD)
-	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +grade=released > $(BUILD)/reset_cycle_released.log 2>&1 \
+	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +variant=released > $(BUILD)/reset_cycle_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_released.log; exit 1; }
 	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_released.log
-	$(RESET_CYCLE) $(FAST_RTL_FILES) +grade=fast > $(BUILD)/reset_cycle_fast.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/reset_cycle_fast.log; exit 1; }
-	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_fast.log
-	@echo "the reset cycle bench passed the released and the fast RTL"
+	$(RESET_CYCLE) $(PATCHED_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_patched.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_patched.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_patched.log
+	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels) and the patched RTL (fast grade, eco2 and compact_eco)"
 
-reset-cycle-bad:
+reset-cycle-bad: $(PATCHED_RTL)
 	@mkdir -p $(BUILD)
-	@if $(RESET_CYCLE) $(FAST_RTL_FILES) +grade=released > $(BUILD)/reset_cycle_bad.log 2>&1; then \
-	  cat $(BUILD)/reset_cycle_bad.log; echo "the reset cycle bench passed the fast RTL with the released values"; exit 1; fi
+	@if $(RESET_CYCLE) $(PATCHED_RTL_FILES) +variant=released > $(BUILD)/reset_cycle_bad.log 2>&1; then \
+	  cat $(BUILD)/reset_cycle_bad.log; echo "the reset cycle bench passed the patched RTL with the released response"; exit 1; fi
 	@grep 'MISMATCH' $(BUILD)/reset_cycle_bad.log
 	@grep -q '^RESET CYCLE FAIL$$' $(BUILD)/reset_cycle_bad.log
-	@echo "the reset cycle bench failed the fast RTL with the released values as it should"
+	@echo "the reset cycle bench failed the patched RTL with the released response as it should"
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(KIT_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(PATCHED_DIR) $(KIT_DIR)
 
 FORCE:
 

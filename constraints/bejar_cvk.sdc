@@ -127,10 +127,22 @@ set_input_delay {*}$hclk_edge -min 0 $ahb_inputs
 set_output_delay {*}$hclk_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0 $ahb_outputs
 
-# The released levels give hrst_n 40% of the hclk period; the fast grade
-# gives it the AHB budget, since the fabric releases it from a register on
-# an hclk edge like the AHB inputs.
-set hrst_budget [expr {$speed_grade eq "fast" ? $ahb_budget : $hclk_budget}]
+# hrst_n budget, as the level's sign-off configuration or the flow sets it
+# The released levels give hrst_n 40% of the hclk period (hclk, the
+# default). The fast grade and the reset path ECO revisions give it the AHB
+# budget (ahb), since the fabric releases it from a register on an hclk edge
+# like the AHB inputs (plan, section "Reset path ECO (release 1.3)").
+if {[info exists ::HRST_BUDGET]} {
+    set hrst_setting $::HRST_BUDGET
+} elseif {[info exists ::env(HRST_BUDGET)]} {
+    set hrst_setting $::env(HRST_BUDGET)
+} else {
+    set hrst_setting hclk
+}
+if {$hrst_setting ni {hclk ahb}} {
+    error "bejar_cvk.sdc: unknown hrst_n budget $hrst_setting, expected hclk or ahb"
+}
+set hrst_budget [expr {$hrst_setting eq "ahb" ? $ahb_budget : $hclk_budget}]
 set_input_delay {*}$hclk_edge -max $hrst_budget [get_ports hrst_n]
 set_input_delay {*}$hclk_edge -min 0 [get_ports hrst_n]
 

@@ -535,16 +535,35 @@ later release. ``LINK_RESET`` reads 1 until then. The handshake waits for a
 stopped clock, so a domain whose peer's clock is stopped keeps answering queue
 and parameter writes with ERROR.
 
-At the fast speed grade (``bejar_cvk_fast``) ``hrst_n`` has 1.25 ns of the
+The fast speed grade (``bejar_cvk_fast``) and the reset path ECO revisions
+(``bejar_cvk_eco2``, ``bejar_cvk_compact_eco``) give ``hrst_n`` 1.25 ns of the
 hclk period, as the AHB inputs have, so no AHB output depends on it
-combinationally. The queue's free count is then cleared for the AHB response
-and ``STATUS.QUEUE_FREE`` by the registered link reset, which is 1 from the
-first hclk edge with ``hrst_n`` low. In the cycle in which ``hrst_n`` first
-falls, before that edge, a ``LAT_DATA_HI`` write whose data phase falls in
-that cycle ends with OKAY and is not queued, as every other write in that
-cycle is, and ``STATUS.QUEUE_FREE`` reads the count. The released levels
-refuse such a write in that cycle (``ahb_hreadyout`` 0, ``ahb_hresp`` 1),
-and the reset at the next edge clears the second cycle of the ERROR response,
-so that cycle reads ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0; their
-``STATUS.QUEUE_FREE`` reads 0. ``make reset-cycle`` runs a directed bench of
-that cycle on both RTL variants.
+combinationally. They clear the queue's free count for the AHB response and
+``STATUS.QUEUE_FREE`` with the registered link reset, which is 1 from the
+first hclk edge with ``hrst_n`` low. The levels therefore differ only in the
+hclk cycle in which ``hrst_n`` first falls, before that edge:
+
+.. list-table:: Response in the hclk cycle in which ``hrst_n`` first falls
+   :header-rows: 1
+
+   * - Level
+     - ``hrst_n`` budget
+     - ``LAT_DATA_HI`` write whose data phase falls in that cycle
+     - ``STATUS.QUEUE_FREE`` read in that cycle
+   * - ``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact`` (released)
+     - 1.0 ns
+     - refused: ``ahb_hreadyout`` 0 and ``ahb_hresp`` 1 in that cycle; the
+       reset at the next edge clears the second cycle of the ERROR
+       response, which reads ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0
+     - 0
+   * - ``bejar_cvk_fast``, ``bejar_cvk_eco2``, ``bejar_cvk_compact_eco``
+     - 1.25 ns
+     - ends with OKAY and is not queued, as every other write in that cycle
+     - the queue's count
+
+In every other cycle all six levels answer alike. In particular, a
+``LAT_DATA_HI`` write whose data phase falls in the first hclk cycle of a
+vclk reset alone, with ``hrst_n`` high, ends with ERROR on every level,
+since the link reset and the link hold are equal then. ``make reset-cycle``
+runs a directed bench of both cases on the released and on the patched RTL,
+each with the response of its level.

@@ -810,3 +810,220 @@ Sign-off judges the grade as ``bejar_cvk``, the module that the locked
 testbench instantiates. Its hand-off views carry the name
 ``bejar_cvk_fast``, as the compact derivative's carry its own, and the own
 checks renamed-gds and handoff-timing judge them.
+
+Reset path ECO (release 1.3)
+----------------------------
+
+The fabric releases ``hrst_n`` from a register on an hclk edge, as it drives
+the AHB inputs, and expects every keyer on the chip to take it within the AHB
+budget of 1.25 ns. The released levels give ``hrst_n`` 1.0 ns (40% of the
+hclk period), and their RTL has one path from the port to the AHB outputs
+through gates alone: the link hold follows ``hrst_n`` without a register and
+masks the lattice queue's free count, which reaches ``ahb_hresp``,
+``ahb_hreadyout`` and ``ahb_hrdata[11:8]`` (``STATUS.QUEUE_FREE``). With
+1.25 ns of input delay, 1.25 ns of output delay and 75 ps of uncertainty at
+the 2.5 ns period that path has 2500 - 1250 - 1250 - 75 = -75 ps before any
+gate. Timed at 1.25 ns on the routed databases of the updated kit (run r18)
+it misses by 170.3 ps on the ECO database and by 165.7 ps on the compact
+derivative. No placement or sizing closes a path with a negative budget, so
+release 1.3 changes the logic: it applies the fast grade's change to both
+databases of the updated kit as a functional ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start database
+     - Configuration and locked limits
+     - Hand-off cell name
+   * - ``bejar_cvk_eco2``
+     - the routed ECO database (``bejar_cvk_eco``, the kit update of
+       release 1.0)
+     - ``signoff/bejar_cvk_eco2.toml``, ``signoff/bejar_cvk_eco2.limits.toml``
+     - ``bejar_cvk``
+   * - ``bejar_cvk_compact_eco``
+     - the routed compact database (``bejar_cvk_compact``, release 1.1)
+     - ``signoff/bejar_cvk_compact_eco.toml``,
+       ``signoff/bejar_cvk_compact_eco.limits.toml``
+     - ``bejar_cvk_compact``
+
+The limits of each revision are those of its start level, with ``hrst_n``
+under the AHB entry of 1.25 ns in ``func``. Every other limit stays: vclk at
+909 ps at SS with OCV, hold at FF, the updated capacitance, no banned
+instance, the SLVT share, the idle power ratio, the IR drop, the layers, the
+outline and the latency of 28 vclk cycles. The frozen database of the
+installed kit is superseded by the kit update and is not revised. The frozen,
+ECO, compact and fast levels keep their RTL, constraints and scripts and
+rebuild with final DEFs byte-identical to their releases.
+
+The change
+~~~~~~~~~~
+
+The change is the fast grade's (section "Fast speed grade (release 1.2)"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Released
+     - Patched
+   * - ``cvk_lattice_queue``
+     - the free count is forced to 0 while the link hold is 1
+     - the free count leaves the queue unmasked
+   * - ``cvk_ahb_regs``
+     - the queue-full refusal and ``STATUS.QUEUE_FREE`` read the queue's
+       masked count
+     - both read the count masked with the registered ``link_reset``
+
+``link_reset`` is formed from registers alone: the request register and the
+request and acknowledge synchronizers. While ``hrst_n`` is high it equals the
+link hold, so in a vclk reset alone the mask and the queue's own clear change
+on the same hclk edge. ``h_req`` is set at the first hclk edge with
+``hrst_n`` low, so ``link_reset`` is 1 from that edge, and the two variants
+differ only in the hclk cycle in which ``hrst_n`` first falls. The interface
+specification states the response in that cycle for every level (section
+"Resets"). No register is added or removed, so the clock tree and the scan
+chains do not change.
+
+Source of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change is one patch, ``eco/hrst_path.patch``, against the released
+``rtl/cvk_lattice_queue.sv`` and ``rtl/cvk_ahb_regs.sv``. make applies it to
+a copy of those two files in ``build/rtl_patched/``. ``design_eco.json``
+names the patched RTL at the standard grade, and ``design_fast.json`` names
+the same files at 0.841 ns, so the fast grade and both revisions take their
+RTL from the one patch. The fast grade's copies in ``rtl/fast/`` are removed:
+synthesis of the patched files gives a netlist byte-identical to the one from
+those copies, and the fast final DEF is checked against the sums of
+release 1.2 (``make released-unchanged``). The released levels'
+``design.json`` names none of the patched files.
+
+The SDC gives ``hrst_n`` its budget from a setting of its own,
+``HRST_BUDGET``: ``hclk`` (the default, 40% of the hclk period) or ``ahb``
+(the AHB budget). The fast grade's and both revisions' configurations and
+flows set it to ``ahb``, the released levels' configurations to ``hclk``.
+``SPEED_GRADE`` keeps setting the vclk period, the duty allowance and the
+crossing bound, and is ``standard`` for both revisions.
+
+Budgets at 1.25 ns
+~~~~~~~~~~~~~~~~~~
+
+After the change ``hrst_n`` reaches only registers, and the AHB outputs
+start only at registers.
+
+.. list-table:: Budgets at SS, before on-chip variation
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``hrst_n`` to an hclk register's data input (synchronous reset)
+     - 2500 - 1250 - 75 = 1175 ps, less the register's setup; the capture
+       clock's insertion delay adds to it
+   * - hclk register to an AHB output
+     - 2500 - 1250 - 75 = 1175 ps, less the launch clock's insertion delay
+       and the clock-to-output delay
+   * - ``hrst_n`` or an AHB input to an AHB output
+     - -75 ps: no such path may remain; ``make bus-cone`` proves that the
+       patched RTL has none
+
+The fast grade, with the same RTL change on the updated kit, had +501.4 ps
+on hclk after placement (run r17), so the revisions are expected to meet
+the 1.25 ns budget with a wide margin once the cone is in place.
+
+Method
+~~~~~~
+
+Each revision is a scripted sequence of stages on the routed start
+database, one database per stage, with the same scripts for both levels
+(``flow/feco.mk``). A stage reruns when the content of its inputs changes.
+
+1. **patch**: the patched RTL, as above.
+2. **synth**: synthesis of the patched RTL on the updated kit at the
+   standard grade, with ``HRST_BUDGET = ahb``. Its netlist is the
+   revision's ``files.synth`` and the reference of the cone copy.
+3. **cones**: both netlists are read with the kit's cell functions. Every
+   register's and macro's data inputs and every output port are compared
+   between the start database and the patched netlist by simulating both
+   on the same random patterns (registers and macro outputs by instance
+   name, inputs by port). A point whose patterns differ is changed. Its
+   fan-in cone is copied from the patched netlist back to registers, macros
+   and ports, and a net of the cone whose patterns equal those of a net of
+   the start database is taken from the start database instead of copied.
+   The changed points are then connected to the copied cones, and the gates
+   of the start database that no longer drive anything are removed,
+   repeatedly, with their antenna diodes. The patterns only choose the
+   cut; the equivalence check at the end is the proof.
+4. **place**: the new gates are put at the centre of the pins that they
+   connect to. Fill is removed, every unchanged instance is locked, and
+   detailed placement legalizes only the new gates in the free sites near
+   their loads.
+5. **repair**: setup, slew and capacitance repair, then one buffer in
+   front of each end under 10 ps of hold at FF, as the kit ECO did,
+   unchanged instances locked again for legalization.
+6. **route**: the wires of every net whose pins changed or moved are
+   removed, global routing runs incrementally, detailed routing and
+   antenna repair follow, then fill and the supply connections.
+7. **final**: the routed database, DEF, netlist and SPEF, then the GDS.
+
+The released layouts hold no spare cells, so a metal-only ECO would have no
+gates to use. The new gates go into free sites and the base layers change.
+
+Rules against the start database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each revision keeps, against its start database, the ports, the pin shapes
+and their order, the outline and the clock tree ([frozen] in its
+configuration). ``logic`` is not kept, since the function of the changed
+points differs by intent; the equivalence with the patched RTL takes its
+place. At least 95% of the instances (fill, decap and taps left out) keep
+their master and location:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Counted against
+     - Instances
+     - At least unchanged
+     - At most changed
+   * - ``bejar_cvk_eco2``
+     - the ECO database
+     - 29,579
+     - 28,101
+     - 1,478
+   * - ``bejar_cvk_eco2``
+     - the frozen database
+     - 29,566
+     - 28,088
+     - 1,478
+   * - ``bejar_cvk_compact_eco``
+     - the compact database
+     - 30,781
+     - 29,242
+     - 1,539
+
+The count against the frozen database adds the kit update's changes to this
+ECO's (13 buffers added, none moved or resized). The cone of the change is
+about the queue's four-bit free count, its comparison with 0 and the response
+and read multiplexers that it feeds, some tens of gates, well within the
+share.
+
+Hold at FF is aimed at 10 ps for flat timing at the top. Equivalence
+compares each revision's final netlist with the patched netlist and with the
+patched RTL. The bench, coverage, mutants, the resets from random starts, the
+scan shift and the unknowns after reset run on the patched RTL.
+
+If a revision cannot be closed within these rules after three different,
+well-founded attempts, each at a cause shown by its paths, its best slack
+and limiting path are listed as pending and that revision is not signed off.
+
+Hand-off
+~~~~~~~~
+
+Each revision replaces the views of its start level at integration, so its
+views keep the start level's cell name (``bejar_cvk`` and
+``bejar_cvk_compact``) and stand in a folder of their own. Their shift SDC
+takes the mean vclk arrival at the registers with the clock gates' arcs
+unconditioned, as the hand-off timing check times them. The integration
+notes say, for each cell name, which revision takes ``hrst_n`` at 1.25 ns.

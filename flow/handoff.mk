@@ -31,6 +31,30 @@ handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach name,AO_$(vt)_$(1)_nldm_21112
 HANDOFF_SS_LIBS ?= $(call handoff_libs,SS)
 HANDOFF_FF_LIBS ?= $(call handoff_libs,FF)
 
+# The timed sessions read the kit's sequential Liberty with the clock gates'
+# arcs unconditioned, as a chip reads it for scan (integration notes, section
+# "Scan"); with the conditions, holding scan_en at 1 stops the gated clocks
+# and leaves the registers behind the gates untimed in shift.
+HANDOFF_ARC_DIR := $(BUILD)/handoff_libs
+handoff_timed_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_ARC_DIR)/$(patsubst %.gz,%,$(notdir $(lib))),$(lib)))
+HANDOFF_TIMED_SS_LIBS = $(call handoff_timed_libs,$(HANDOFF_SS_LIBS))
+HANDOFF_TIMED_FF_LIBS = $(call handoff_timed_libs,$(HANDOFF_FF_LIBS))
+
+define handoff_arc_lib
+$(HANDOFF_ARC_DIR)/$(patsubst %.gz,%,$(notdir $(1))): $(1) scripts/icg_arcs.py
+	@mkdir -p $$(@D)
+	@python3 scripts/icg_arcs.py $$< $$@
+endef
+$(foreach lib,$(sort $(foreach name,$(HANDOFF_SS_LIBS) $(HANDOFF_FF_LIBS),$(if $(findstring _SEQ_,$(notdir $(name))),$(name)))),\
+  $(eval $(call handoff_arc_lib,$(lib))))
+
+# A revision that sets HANDOFF_UNCONDITIONED_SHIFT takes the mean clock
+# arrival of its shift SDC with those unconditioned arcs too, as the timing
+# check times the views; the released levels' views keep the conditioned
+# arcs they were released with.
+HANDOFF_UNCONDITIONED_SHIFT ?=
+handoff_mode_libs = $(if $(and $(HANDOFF_UNCONDITIONED_SHIFT),$(filter shift,$(1))),$(HANDOFF_TIMED_$(2)_LIBS),$(HANDOFF_$(2)_LIBS))
+
 # stand-alone SDC of each mode
 # The budgets are moved to the clock port by the mean clock arrival at the
 # registers. The fast corner's arrival comes from a session of its own,
@@ -41,7 +65,7 @@ HANDOFF_SDC_INPUTS = scripts/clock_arrival.tcl scripts/handoff_sdc.tcl $(SDC_FIL
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEFS="$(HANDOFF_LEFS)" SDC_FILE=$(SDC_FILE)
 
 define handoff_sdc
-$(HANDOFF_WORK)/$(1).sum: $(HANDOFF_SDC_INPUTS) FORCE
+$(HANDOFF_WORK)/$(1).sum: $(HANDOFF_SDC_INPUTS) $(if $(HANDOFF_UNCONDITIONED_SHIFT),$(call handoff_mode_libs,$(1),SS) $(call handoff_mode_libs,$(1),FF)) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $$(filter-out FORCE,$$^); echo '$(OPENROAD) $(1)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -49,11 +73,11 @@ $(HANDOFF_WORK)/$(1).sum: $(HANDOFF_SDC_INPUTS) FORCE
 $(HANDOFF)/$(DESIGN)_$(1).sdc: $(HANDOFF_WORK)/$(1).sum
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "hand-off SDC: $(1)"
-	@$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_LIBS="$(HANDOFF_FF_LIBS)" HANDOFF_SPEF=$(HANDOFF_FF_SPEF) \
+	@$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_LIBS="$(call handoff_mode_libs,$(1),FF)" HANDOFF_SPEF=$(HANDOFF_FF_SPEF) \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$(1)_ff.txt \
 	  $(OPENROAD) scripts/clock_arrival.tcl > $(HANDOFF_LOGS)/handoff_$(1)_ff.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_LOGS)/handoff_$(1)_ff.log; exit 1; }
-	@$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_LIBS="$(HANDOFF_SS_LIBS)" HANDOFF_SPEF=$(HANDOFF_SS_SPEF) \
+	@$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_LIBS="$(call handoff_mode_libs,$(1),SS)" HANDOFF_SPEF=$(HANDOFF_SS_SPEF) \
 	  HANDOFF_ARRIVAL=$(HANDOFF_WORK)/$(1)_ss.txt HANDOFF_FAST_ARRIVAL=$(HANDOFF_WORK)/$(1)_ff.txt HANDOFF_OUTPUT=$$@ \
 	  $(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/handoff_$(1)_ss.log 2>&1 \
 	  || { tail -n 30 $(HANDOFF_LOGS)/handoff_$(1)_ss.log; exit 1; }
@@ -86,23 +110,6 @@ OWN_HANDOFF_TIMING = HANDOFF_DESIGN=$(TIMED_NAME) HANDOFF_NETLIST=$(TIMED_VIEWS)
 OWN_HANDOFF_TIMING_BAD = tclsh tests/cases/handoff_budget.tcl $(TIMED_VIEWS)/$(TIMED_NAME)_func.sdc \
   $(OWN_SELFTEST_DIR)/handoff_budget.sdc \
   && $(call OWN_HANDOFF_TIMING,$(OWN_SELFTEST_DIR)/handoff_budget.sdc,$(OWN_SELFTEST_DIR)/handoff-timing)
-
-# The timed sessions read the kit's sequential Liberty with the clock gates'
-# arcs unconditioned, as a chip reads it for scan (integration notes, section
-# "Scan"); with the conditions, holding scan_en at 1 stops the gated clocks
-# and leaves the registers behind the gates untimed in shift.
-HANDOFF_ARC_DIR := $(BUILD)/handoff_libs
-handoff_timed_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_ARC_DIR)/$(patsubst %.gz,%,$(notdir $(lib))),$(lib)))
-HANDOFF_TIMED_SS_LIBS = $(call handoff_timed_libs,$(HANDOFF_SS_LIBS))
-HANDOFF_TIMED_FF_LIBS = $(call handoff_timed_libs,$(HANDOFF_FF_LIBS))
-
-define handoff_arc_lib
-$(HANDOFF_ARC_DIR)/$(patsubst %.gz,%,$(notdir $(1))): $(1) scripts/icg_arcs.py
-	@mkdir -p $$(@D)
-	@python3 scripts/icg_arcs.py $$< $$@
-endef
-$(foreach lib,$(sort $(foreach name,$(HANDOFF_SS_LIBS) $(HANDOFF_FF_LIBS),$(if $(findstring _SEQ_,$(notdir $(name))),$(name)))),\
-  $(eval $(call handoff_arc_lib,$(lib))))
 
 own-handoff-timing: $(TIMED_FILES) $(HANDOFF_TIMED_SS_LIBS) $(HANDOFF_TIMED_FF_LIBS)
 	$(call own_run,handoff-timing,$(call OWN_HANDOFF_TIMING,$(TIMED_VIEWS)/$(TIMED_NAME)_func.sdc,$(OWN_DIR)/handoff-timing))

@@ -14,7 +14,7 @@ LAYOUT_KIT ?=
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
-  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))
+  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))
 LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
@@ -37,6 +37,9 @@ endef
 
 LAYOUT_COMMON = flow/platform.tcl flow/libraries.tcl $(LAYOUT_KIT_FILES)
 
+# A reset path ECO revision (REVISION_START set) builds its final database
+# from the routed start database by the stages of flow/feco.mk instead.
+ifeq ($(REVISION_START),)
 $(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT) flow/floorplan_common.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILE),\
   2_floorplan.odb 2_floorplan.def,$(FLOORPLAN_SCRIPT)))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/2_floorplan.odb,\
@@ -49,6 +52,8 @@ $(eval $(call layout_stage,6_scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $
   6_scan_stitch.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVEL_TARGETS) $(SDC_FILE) $(BUILD)/6_scan_stitch.odb,\
   7_place.odb 7_place.def 7_place.v,flow/detail_place.tcl))
+
+endif
 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-other layout-picture layout-picture-final judge-picture FORCE
 floorplan: $(BUILD)/2_floorplan.odb
@@ -109,12 +114,17 @@ judge-picture: $(BUILD)/judge/summary.txt
 # clock tree, routing and the final files
 LAYOUT_TIMING = flow/corners.tcl flow/libraries.tcl flow/timing.tcl $(SDC_FILE) $(LAYOUT_KIT_FILES)
 
+ifeq ($(REVISION_START),)
 $(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.odb,\
   8_cts.odb,flow/cts.tcl))
 $(eval $(call layout_stage,9_route,flow/route.tcl $(LAYOUT_TIMING) $(BUILD)/8_cts.odb,\
   9_route.odb,flow/route.tcl))
 $(eval $(call layout_stage,final,flow/final.tcl $(LAYOUT_TIMING) $(BUILD)/9_route.odb,\
   final.odb final.def final.v final_physical.v final.spef,flow/final.tcl))
+
+else
+include flow/feco.mk
+endif
 
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds

@@ -1,4 +1,4 @@
-# usage: HRST_DB=final.def HRST_LEFS="..." HRST_LIBS="..." HRST_SPEF=... [SDC_FILE=...] [HRST_BUDGET=1250]
+# usage: HRST_DB=final.def HRST_LEFS="..." HRST_LIBS="..." HRST_SPEF=... [SDC_FILE=...] [HRST_DELAY=1250]
 #   openroad -no_init -exit -threads 4 scripts/hrst_budget.tcl
 proc hrst_paths {label} {
   foreach side {max min} {
@@ -90,8 +90,8 @@ if {[catch {
 
   # The delay is set against the same reference pin as the SDC's, since
   # OpenSTA can't replace a referenced input delay with an unreferenced one.
-  if {[info exists ::env(HRST_BUDGET)]} {
-    set budget $::env(HRST_BUDGET)
+  if {[info exists ::env(HRST_DELAY)]} {
+    set budget $::env(HRST_DELAY)
   } else {
     set budget 1250
   }

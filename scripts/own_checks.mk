@@ -178,6 +178,21 @@ own-unchanged-share:
 own-selftest-unchanged-share:
 	$(call own_selftest,unchanged-share,$(OWN_UNCHANGED_SHARE_BAD),(limit 95%))
 
+# the same count against a second start, for a revision whose changes add
+# to those of an earlier ECO
+.PHONY: own-unchanged-share-frozen own-selftest-unchanged-share-frozen
+OWN_SECOND_FROZEN_DEF ?= build/$(DESIGN)/final.def
+OWN_UNCHANGED_SHARE_SECOND = OWN_CHECK_NAME=unchanged-share-frozen OWN_FROZEN_DEF=$(OWN_SECOND_FROZEN_DEF) OWN_DEF=$(1) \
+  $(OPENROAD) scripts/unchanged_share.tcl
+OWN_UNCHANGED_SHARE_SECOND_BAD = tclsh tests/cases/moved_cells.tcl $(OWN_DEF) $(OWN_SELFTEST_DIR)/moved_cells_second.def \
+  && $(call OWN_UNCHANGED_SHARE_SECOND,$(OWN_SELFTEST_DIR)/moved_cells_second.def)
+
+own-unchanged-share-frozen:
+	$(call own_run,unchanged-share-frozen,$(call OWN_UNCHANGED_SHARE_SECOND,$(OWN_DEF)))
+
+own-selftest-unchanged-share-frozen:
+	$(call own_selftest,unchanged-share-frozen,$(OWN_UNCHANGED_SHARE_SECOND_BAD),(limit 95%))
+
 # the hand-off GDS under the level's own cell name against the signed-off one
 # The selftest moves one shape of the renamed GDS.
 .PHONY: own-renamed-gds own-selftest-renamed-gds

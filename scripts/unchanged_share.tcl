@@ -1,5 +1,7 @@
 source scripts/own_check.tcl
-set check unchanged-share
+# The check's name may be given, for a level that is counted against a
+# second start database.
+set check [expr {[info exists ::env(OWN_CHECK_NAME)] ? $::env(OWN_CHECK_NAME) : "unchanged-share"}]
 
 # Fill, decap and tap cells are all left out of the count, since the ECO may
 # place its fill again.
@@ -53,8 +55,8 @@ if {[catch {
   set removed [expr {[dict size $frozen] - $unchanged - $resized - $moved}]
   set share [expr {100.0 * $unchanged / [dict size $frozen]}]
   result $check [expr {$share >= 95.0}] [format \
-    "%.2f%% of %d frozen instances on their master and place (limit 95%%); %d resized, %d moved, %d removed, %d added; fill, decap and taps left out" \
-    $share [dict size $frozen] $resized $moved $removed $added]
+    "%.2f%% of %d instances of %s on their master and place (limit 95%%); %d resized, %d moved, %d removed, %d added; fill, decap and taps left out" \
+    $share [dict size $frozen] $frozen_def $resized $moved $removed $added]
 } message]} {
   result $check 0 "can't run: $message"
 }

@@ -11,16 +11,16 @@ synth = "build/bejar_cvk_fast/1_synth.v"
 def = "build/bejar_cvk_fast/final.def"
 gds = "build/bejar_cvk_fast/final.gds"
 
-# the modes: the SDC at the fast speed grade
+# the modes: the SDC at the fast speed grade, hrst_n at the AHB budget
 [[mode]]
 name = "func"
 sdc = ["constraints/bejar_cvk.sdc"]
-vars = { SPEED_GRADE = "fast" }
+vars = { SPEED_GRADE = "fast", HRST_BUDGET = "ahb" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/bejar_cvk.sdc"]
-vars = { SPEED_GRADE = "fast" }
+vars = { SPEED_GRADE = "fast", HRST_BUDGET = "ahb" }
 
 # the updated kit's libraries and extraction rules at each locked corner
 [[corner]]
