@@ -536,3 +536,179 @@ Findings of the case review
      - The table's heading says what its figures are before.
      - none
      - noted
+
+Reset path ECO (release 1.3)
+----------------------------
+
+The plan of the ECO revisions (plan, section "Reset path ECO (release 1.3)")
+was reviewed in two ways before the ECO's stages were written. The design
+review record of the release gave five findings, three taken and two
+rejected on the design's own reset scheme. A further review worked cases
+from the requirements and the plan alone, in operation, at resets and mode
+changes, against the budgets, the ECO rules and the method; it gave eight
+findings (G1 to G8). Nothing was run for that review.
+
+Findings of the review record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The compact derivative carries the released RTL, so its path from
+       ``hrst_n`` to ``ahb_hresp`` has 2500 - 1250 - 1250 - 75 = -75 ps
+       before any gate at the fabric's 1.25 ns (r18: -165.7 ps), though it
+       passes its own 1.0 ns.
+     - serious
+     - Taken: the compact database gets the same ECO as
+       ``bejar_cvk_compact_eco`` with its own locked limits, ``hrst_n``
+       under the AHB entry; the integration notes say which revision of
+       each cell name takes 1.25 ns.
+     - that level's port budget check at sign-off, ``make feco-hrst``
+     - see r21
+   * - R2
+     - First AHB transfer lost after ``hrst_n``, on the assumption of a
+       two-stage synchronizer on ``hrst_n``.
+     - serious (reported)
+     - Rejected: the hclk registers take ``hrst_n`` as a synchronous reset,
+       and the interface specification accepts a transfer in the first
+       cycle after ``hrst_n`` ends. No change.
+     - the bench's access in the first cycle after each reset, run on the
+       patched RTL by every level's bench
+     - see r21
+   * - R3
+     - The 95% rule counted from the ECO database alone lets the kit
+       update's changes and this ECO's add up past 5% of the frozen
+       instances (1,000 + 600 changed: 98.0% against the ECO database,
+       94.6% against the frozen one).
+     - serious
+     - Taken: ``bejar_cvk_eco2`` is counted against both, and the record
+       gives both.
+     - own checks unchanged-share and unchanged-share-frozen
+     - see r21
+   * - R4
+     - Lattice write lost in a vclk reset, on reading the registered link
+       reset as the link hold delayed by one flop.
+     - moderate (reported)
+     - Rejected: the link reset is formed from the request register and
+       the request and acknowledge synchronizers and equals the link hold
+       whenever ``hrst_n`` is high, so both change on the same edge.
+     - the directed case of a queue write whose data phase falls in the
+       first hclk cycle of a vclk reset alone, ending with ERROR on every
+       level's RTL (``make reset-cycle``)
+     - see r21
+   * - R5
+     - With only the ECO's patch changing the expectation, the fast grade's
+       response in the first reset cycle would rest on one bench and the
+       released levels' on another.
+     - moderate
+     - Taken: one directed bench sets the expected response by variant,
+       the patched one for the fast grade and both revisions, the released
+       one for the released levels.
+     - ``make reset-cycle`` on both RTL variants, ``make reset-cycle-bad``
+     - see r21
+
+Findings of the case review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - Random patterns alone are unlikely to see the six changed outputs:
+       they differ only with ``hrst_n`` low, the link reset's registers at
+       0, a queue write or a STATUS read in the data phase and a count
+       above 0, about 2^-14 of the patterns. The cone stage would copy
+       nothing, and the old path would show only at the final equivalence.
+     - serious
+     - Taken: patterns only propose. Each point that looks equal, and
+       each start net that a cone reuses, is proved equal by ABC's
+       combinational equivalence check, which found the points that the
+       patterns missed if any; an undecided check fails the stage. The
+       stage fails unless the changed points are exactly those of
+       ``eco/hrst_path.points``. The edited database is proved equal to the
+       patched netlist at every point before repair (stage 2_verify).
+     - stages 1_cones and 2_verify; sign-off equiv and rtl
+     - see r21
+   * - G2
+     - The scan shift and the unknowns-after-reset run would only see RTL,
+       where no chain exists, while the ECO rewires logic among chain 7's
+       flops.
+     - moderate
+     - Taken as already planned: both own checks run on each revision's
+       final netlist, with the chains as routed.
+     - own checks scan-shift and x-after-reset of both revisions
+     - see r21
+   * - G3
+     - No test checks the behaviour that changes: the response in the first
+       hclk cycle of ``hrst_n`` and in the first cycle of a vclk reset.
+     - moderate
+     - Taken: the directed bench covers the queue write and the STATUS read
+       in the cycle in which ``hrst_n`` first falls and the queue write in
+       the first cycle of a vclk reset alone, on both RTL variants. Not
+       taken: the same cases on the revisions' netlists; their equivalence
+       with the patched RTL stands in.
+     - ``make reset-cycle``; sign-off rtl
+     - see r21
+   * - G4
+     - After an ``hrst_n`` with a wrapped queue, the reset write pointer
+       and the link request cross in separate synchronizers, and the vclk
+       side might pop a stale entry before the request arrives.
+     - moderate (the released design, not this ECO)
+     - Not taken in this release: the case is in the released design and
+       outside the ECO's change. It was not worked through against the RTL
+       or tested here, and stays open.
+     - none
+     - open
+   * - G5
+     - Hold repaired to 10 ps in the flow's extraction has landed 2 to 3 ps
+       lower at sign-off (frozen: 7.3 ps).
+     - minor
+     - Taken in part: ends whose fan-in the ECO changed are repaired to
+       15 ps, the rest to the kit ECO's 10 ps, so that the ECO does not pad
+       the whole block.
+     - sign-off hold at FF
+     - see r21
+   * - G6
+     - The shared SDC now takes ``hrst_n``'s budget from ``HRST_BUDGET``; a
+       level whose configuration lacked it would be timed at 1.0 ns without
+       notice, as its DEF would not change.
+     - minor
+     - Not taken as proposed: sign-off's port budget check compares each
+       level's SDC with its locked limits, in which the fast grade and both
+       revisions carry ``hrst_n`` under the AHB entry, so a missing setting
+       fails there; the released levels' DEFs are checked byte for byte.
+     - sign-off constrained and sdc checks, ``make released-unchanged``
+     - see r21
+   * - G7
+     - The margin claim of +501.4 ps rests on a placement with ideal clocks,
+       not on a routed start database.
+     - minor
+     - Taken: the plan says that the figure is a placed one, and the repair
+       stage times the ``hrst_n`` paths on each revision after global
+       routing; ``make feco-hrst`` times them on the final databases.
+     - repair stage log, ``make feco-hrst``
+     - see r21
+   * - G8
+     - ``bejar_cvk_eco2`` hands off as ``bejar_cvk`` with other timing arcs
+       than release 1.0, which no physical check tells apart.
+     - minor
+     - Not taken: each revision replaces its start level's views at
+       integration by design, in a folder of its own, and the integration
+       notes state the arcs that differ.
+     - integration notes
+     - noted

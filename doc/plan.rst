@@ -928,8 +928,10 @@ start only at registers.
        patched RTL has none
 
 The fast grade, with the same RTL change on the updated kit, had +501.4 ps
-on hclk after placement (run r17), so the revisions are expected to meet
-the 1.25 ns budget with a wide margin once the cone is in place.
+on hclk after placement with ideal clocks (run r17). That is no figure of a
+routed database, so the repair stage times the ``hrst_n`` paths of each
+revision after global routing, and ``make feco-hrst`` times them on the
+start and final databases at 1.25 ns.
 
 Method
 ~~~~~~
@@ -946,25 +948,37 @@ database, one database per stage, with the same scripts for both levels
    register's and macro's data inputs and every output port are compared
    between the start database and the patched netlist by simulating both
    on the same random patterns (registers and macro outputs by instance
-   name, inputs by port). A point whose patterns differ is changed. Its
-   fan-in cone is copied from the patched netlist back to registers, macros
-   and ports, and a net of the cone whose patterns equal those of a net of
-   the start database is taken from the start database instead of copied.
-   The changed points are then connected to the copied cones, and the gates
-   of the start database that no longer drive anything are removed,
-   repeatedly, with their antenna diodes. The patterns only choose the
-   cut; the equivalence check at the end is the proof.
-4. **place**: the new gates are put at the centre of the pins that they
-   connect to. Fill is removed, every unchanged instance is locked, and
-   detailed placement legalizes only the new gates in the free sites near
-   their loads.
-5. **repair**: setup, slew and capacitance repair, then one buffer in
-   front of each end under 10 ps of hold at FF, as the kit ECO did,
-   unchanged instances locked again for legalization.
-6. **route**: the wires of every net whose pins changed or moved are
-   removed, global routing runs incrementally, detailed routing and
-   antenna repair follow, then fill and the supply connections.
-7. **final**: the routed database, DEF, netlist and SPEF, then the GDS.
+   name, inputs by port; 16,384 patterns in blocks of different bias, so
+   that rare conditions occur). A point whose patterns differ is changed.
+   Patterns only propose: every point that looks equal is proved equal by
+   ABC's combinational equivalence check, and a point that the check finds
+   different joins the changed ones; an undecided check fails the stage.
+   The stage also fails unless the changed points are exactly those that
+   ``eco/hrst_path.points`` lists (the six AHB outputs). Each changed
+   point's fan-in cone is copied from the patched netlist back to
+   registers, macros and ports, and a net of the cone whose patterns equal
+   those of a net of the start database is taken from the start database
+   instead of copied, once proved equal. The changed points are then
+   connected to the copied cones (an output port through its output
+   buffer), and the gates of the start database that no longer drive
+   anything are removed, repeatedly. The edited database is then proved
+   equal to the patched netlist at every point (stage 2_verify).
+4. **place** (with the edit, stage 2_edit): the new gates are put at the
+   centre of the drivers of their inputs and the loads of their outputs.
+   Fill is removed, every unchanged instance is locked, and detailed
+   placement legalizes only the new gates in the free sites near them.
+5. **repair and route** (stage 3_repair): the edited nets are routed
+   globally and incrementally, slew and capacitance are repaired with a
+   margin of 25%, setup where it fails, and each end short of the hold aim
+   at FF gets one buffer: 15 ps for the ends whose fan-in the ECO changed,
+   the kit ECO's 10 ps for the rest. Unchanged instances are locked again
+   for legalization, the touched nets are routed in detail, and antennas
+   are checked and repaired. The routed wires are then extracted, and a
+   start gate whose new load breaks a slew or capacitance limit gets a
+   buffer beside it for the new gates' pins. Fill and the supply
+   connections follow.
+6. **final**: the routed database, DEF, netlist and SPEF with the kit
+   ECO's final script, then the GDS.
 
 The released layouts hold no spare cells, so a metal-only ECO would have no
 gates to use. The new gates go into free sites and the base layers change.

@@ -76,6 +76,17 @@ step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml -
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
 
+# the reset path ECO revisions: the patch on a clean copy of the released
+# units, the bench on the patched RTL at the standard grade, and each
+# revision's synthesized netlist, whose routed databases CI does not build
+step patch-applies make patch-applies
+step patch-applies-bad make patch-applies-bad
+step eco2-function signoff_step "$out/ci-function-eco2.log" signoff/bejar_cvk_eco2.toml --only design,bench -j 8 --out "$out/ci-function-eco2"
+for level in eco2 compact_eco; do
+    step $level-synth make synth BUILD=build/bejar_cvk_$level
+    step $level-early signoff_step "$out/ci-early-$level.log" signoff/bejar_cvk_$level.toml --early build/bejar_cvk_$level/1_synth.v -j 8 --out "$out/ci-early-$level"
+done
+
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
