@@ -577,3 +577,63 @@ in release 1.0.
    * - IR drop (est.)
      - 1.32%
      - 1.40%
+
+Reset path ECO revisions (release 1.3)
+--------------------------------------
+
+Release 1.3 revises the two databases of the updated kit that are in
+production, so that ``hrst_n`` may arrive within the fabric's AHB budget of
+1,250 ps after the hclk edge, as it does at every keyer on the chip. Each
+revision replaces the views of its start level and keeps its cell name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell name
+     - Revision to use
+     - Its views
+     - ``hrst_n`` budget
+     - Replaces
+   * - ``bejar_cvk``
+     - ``bejar_cvk_eco2``
+     - ``build/bejar_cvk_eco2/handoff``
+     - 1,250 ps
+     - the ECO views of release 1.0 (1,000 ps), with the updated kit
+   * - ``bejar_cvk_compact``
+     - ``bejar_cvk_compact_eco``
+     - ``build/bejar_cvk_compact_eco/views``
+     - 1,250 ps
+     - the compact views of release 1.1 (1,000 ps)
+
+The frozen views of release 1.0 (installed kit) and the fast grade's
+(``bejar_cvk_fast``, already at 1,250 ps) are not revised. A chip that keeps
+an older view of ``bejar_cvk`` or ``bejar_cvk_compact`` must deliver
+``hrst_n`` within 1,000 ps to it (section "Resets").
+
+What differs from the views that each revision replaces:
+
+- Function: only the response in the hclk cycle in which ``hrst_n`` first
+  falls (interface specification, section "Resets"): a ``LAT_DATA_HI``
+  write in that cycle ends with OKAY and is not queued, and
+  ``STATUS.QUEUE_FREE`` reads the queue's count, where the older views
+  answer ERROR and read 0.
+- Timing arcs: the Liberty of a revision has no combinational arc from
+  ``hrst_n`` to ``ahb_hresp``, ``ahb_hreadyout`` or ``ahb_hrdata[11:8]``;
+  ``hrst_n`` reaches registers only, with a setup check against hclk. The
+  SDC of each mode gives ``hrst_n`` 1,250 ps.
+- Layout: about twenty gates of the AHB response and read path are new,
+  and as many removed, in free sites of the same outline; the ports, pin
+  shapes and order, outline, grid and clock tree are those of the start
+  database, so the abstract LEF has the same pins and the insertion delays
+  of the start level hold to within the repair's few buffers (sections
+  "Frozen and ECO views" and "Compact derivative").
+- The shift SDC of a revision takes the mean vclk arrival at the registers
+  with the clock gates' arcs unconditioned, as the hand-off timing check
+  times it (section "Scan"); the released views keep the arrival that they
+  were released with.
+- Netlist: the scan chains hold the same flip-flops in the same order.
+
+``make eco2`` and ``make compact-eco`` build each revision from the routed
+start database through its views; ``make own-checks-eco2`` and
+``make own-checks-compact-eco`` run the hand-off timing check and the other
+own checks on them.

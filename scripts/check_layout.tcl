@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $used / [area [$block getCoreArea]]}]
 rule "floorplan utilization" [expr {abs($utilization - $target_utilization) <= 1.0}] \
-  [format "%.1f%% of the core, target %.0f%%" $utilization $target_utilization]
+  [format "%.1f%% of the core, target %.1f%% within 1 point" $utilization $target_utilization]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 read_def $::env(PLACED_DEF)

@@ -44,7 +44,7 @@ if {[catch {
   if {$die_area > $target_die_max} {
     lappend misses "die area"
   }
-  set figure [format "%s: die %.3f x %.3f um, %.1f um2 (at most %.0f), %.4f:1 (%.2f:1 within 1%%); %.1f%% utilization at floorplan (%.0f%% within 1 point)" \
+  set figure [format "%s: die %.3f x %.3f um, %.1f um2 (at most %.0f), %.4f:1 (%.2f:1 within 1%%); %.1f%% utilization at floorplan (%.1f%% within 1 point)" \
     $target_level $width $height $die_area $target_die_max $aspect $target_aspect $utilization $target_utilization]
   if {[llength $misses]} {
     set figure "[join $misses { and }] off: $figure"
