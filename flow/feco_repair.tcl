@@ -16,6 +16,9 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# the layers of the layout flow: signals on M2 to M7, clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
 set start {}
 foreach inst [$block getInsts] {
