@@ -380,6 +380,34 @@ reset-cycle-bad: $(PATCHED_RTL)
 	@grep -q '^RESET CYCLE FAIL$$' $(BUILD)/reset_cycle_bad.log
 	@echo "the reset cycle bench failed the patched RTL with the released response as it should"
 
+# the vclk end of the sample arm's crossing held clear inside every link
+# hold, on the released and the patched RTL; it must fail on the RTL with
+# mutant 30 of the sign-off draw planted (the clear's constant of sync_q1
+# inverted in u_clock_ctrl.u_sync_arm), which no port shows
+.PHONY: crossing-clear crossing-clear-bad
+CROSSING_CLEAR = $(SIM_CMD) --threads 4 --top crossing_clear_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
+  tb/crossing_clear_tb.sv
+MUTANT30_RTL_FILES = $(patsubst rtl/cvk_sync.sv,tests/cases/cvk_sync_mutant30.sv,$(RELEASED_RTL_FILES))
+
+crossing-clear: $(PATCHED_RTL)
+	@mkdir -p $(BUILD)
+	$(CROSSING_CLEAR) $(RELEASED_RTL_FILES) > $(BUILD)/crossing_clear_released.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_released.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_released.log
+	$(CROSSING_CLEAR) $(PATCHED_RTL_FILES) > $(BUILD)/crossing_clear_patched.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_patched.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_patched.log
+	@grep -h '^CROSSING CLEAR:' $(BUILD)/crossing_clear_released.log $(BUILD)/crossing_clear_patched.log
+	@echo "the arm synchronizer stayed clear inside every link hold on the released and the patched RTL"
+
+crossing-clear-bad:
+	@mkdir -p $(BUILD)
+	@if $(CROSSING_CLEAR) $(MUTANT30_RTL_FILES) > $(BUILD)/crossing_clear_bad.log 2>&1; then \
+	  cat $(BUILD)/crossing_clear_bad.log; echo "the crossing clear bench passed mutant 30"; exit 1; fi
+	@grep -m 3 'synchronizer reads' $(BUILD)/crossing_clear_bad.log
+	@grep -q '^CROSSING CLEAR FAIL$$' $(BUILD)/crossing_clear_bad.log
+	@echo "the crossing clear bench failed the RTL with mutant 30 as it should"
+
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(PATCHED_DIR) $(KIT_DIR)
 

@@ -57,6 +57,8 @@ step bus-cone make bus-cone
 step bus-cone-bad make bus-cone-bad
 step reset-cycle make reset-cycle
 step reset-cycle-bad make reset-cycle-bad
+step crossing-clear make crossing-clear
+step crossing-clear-bad make crossing-clear-bad
 step fast-place make place BUILD=$fast
 step fast-equivalence make equiv BUILD=$fast
 step fast-early signoff_step "$out/ci-early-fast.log" signoff/bejar_cvk_fast.toml --early $fast/7_place.def -j 8 --out "$out/ci-early-fast"
