@@ -74,12 +74,17 @@ timing_summary feco_routed_globally
 hrst_paths feco_routed_globally
 
 # repair
-set eco_hold_margin 10
+# Hold aims at 10 ps at FF in sign-off. On the ECO database the flow read
+# ends up to 1.3 ps above sign-off (entry[350]/SI: 11.2 against 9.9 ps, its
+# clock-to-output 1.2 ps slower in sign-off's extraction), so the unchanged
+# ends are repaired to 12.5 ps on the extracted wires; the ends whose fan-in
+# the ECO changed to 15 ps, as the derived levels' flows.
+set eco_hold_margin 12.5
 set changed_margin 15
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_start_electrical.rpt
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 set late [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-# ends whose fan-in the ECO changed aim at 15 ps, the rest at the 10 ps of the kit ECO
+# ends whose fan-in the ECO changed aim at 15 ps, the rest at 11 ps
 set changed_ends {}
 foreach name $edited {
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
@@ -170,11 +175,14 @@ if {$antennas > 0} {
   lappend failures "antennas: $antennas violations"
 }
 
-# slew and capacitance on the routed wires
+# slew, capacitance and hold on the routed wires
 # A start gate that now drives a new gate far away can break the slew limit
 # where the estimate read none (bejar_cvk_eco2: a full adder's SN output
-# driving a new AND2 30 um away, 365 ps against 320). A buffer beside the
-# driver then takes the new gates' pins, and the nets are routed again.
+# driving a new AND2 30 um away, 365 ps against 320); a buffer beside the
+# driver then takes the new gates' pins. The global route's estimate also
+# read hold at FF about 1 ps above the extracted wires, so the hold aims are
+# judged again on them, and each end still short gets a buffer. The nets
+# are routed again after each round.
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 proc routed_violators {results round} {
   extract_parasitics
@@ -193,27 +201,41 @@ proc routed_violators {results round} {
   close $file
   return [lsort -unique $pins]
 }
+proc short_holds {} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::changed_margin] {
+    set end [get_full_name [get_property $path endpoint]]
+    set margin [expr {[dict exists $::changed_ends $end] ? $::changed_margin : $::eco_hold_margin}]
+    if {[get_property $path slack] < $margin} {
+      lappend short $path
+    }
+  }
+  return $short
+}
+proc inst_of_pin {pin} {
+  set slash [string last / $pin]
+  return [list [$::block findInst [string range $pin 0 [expr {$slash - 1}]]] [string range $pin [expr {$slash + 1}] end]]
+}
 for {set round 0} {$round < 3} {incr round} {
   set violators [routed_violators $results $round]
-  puts "routed limits, round $round: [llength $violators] pins over their slew or capacitance limit"
-  if {![llength $violators]} {
+  set short [short_holds]
+  puts "routed, round $round: [llength $violators] pins over their slew or capacitance limit, [llength $short] ends short of the hold aim at FF"
+  if {![llength $violators] && ![llength $short]} {
     break
   }
   set nets {}
   foreach pin $violators {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    lassign [inst_of_pin $pin] inst mterm
     if {$inst eq "NULL"} {
       lappend failures "limits: no instance for the pin $pin"
       continue
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    dict set nets [$net getName] 1
+    dict set nets [[[$inst findITerm $mterm] getNet] getName] 1
   }
   global_route -start_incremental
-  remove_fillers
   set rerouted {}
-  set index [llength [info globals feco_drive_*]]
+  set index 0
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     set driver ""
@@ -229,12 +251,11 @@ for {set round 0} {$round < 3} {incr round} {
       lappend failures "limits: $name breaks its limit and has no new load to move"
       continue
     }
-    set buffer feco_drive_${round}_$index
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] -buffer_name $buffer -net_name ${buffer}_net
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $loads] \
+      -buffer_name feco_drive_${round}_$index -net_name feco_drive_net_${round}_$index
     # the buffer is the new driver of the first load, whatever name it was given
-    set first [lindex $loads 0]
-    set slash [string last / $first]
-    set load_net [[[$block findInst [string range $first 0 [expr {$slash - 1}]]] findITerm [string range $first [expr {$slash + 1}] end]] getNet]
+    lassign [inst_of_pin [lindex $loads 0]] load mterm
+    set load_net [[$load findITerm $mterm] getNet]
     set inst ""
     foreach iterm [$load_net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
@@ -242,13 +263,32 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$inst eq "" || $inst eq $driver} {
-      error "routed limits: no buffer in front of $first"
+      error "routed limits: no buffer in front of [lindex $loads 0]"
     }
     lassign [$driver getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     puts "routed limits: [$inst getName] beside [$driver getName] drives [join $loads {, }]"
     lappend rerouted $name [$load_net getName]
+    incr index
+  }
+  foreach path $short {
+    set pin [get_property $path endpoint]
+    set end [get_full_name $pin]
+    puts [format "routed hold: %s at %.1f ps" $end [get_property $path slack]]
+    lassign [inst_of_pin $end] load mterm
+    set old_net [[$load findITerm $mterm] getNet]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -buffer_name feco_routed_hold_${round}_$index -net_name feco_routed_hold_net_${round}_$index
+    set new_net [[$load findITerm $mterm] getNet]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lassign [$load getLocation] x y
+        [$iterm getInst] setLocation $x $y
+        [$iterm getInst] setPlacementStatus PLACED
+      }
+    }
+    lappend rerouted [$old_net getName] [$new_net getName]
     incr index
   }
   foreach inst [$block getInsts] {
@@ -267,10 +307,10 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $results/3_repair_drc.rpt
   set markers [detailed_route_num_drvs]
-  puts "detailed route after the buffers of round $round: $markers violations"
+  puts "detailed route after round $round: $markers violations"
 }
 if {$round == 3} {
-  lappend failures "limits: still broken after three rounds of buffers"
+  lappend failures "limits or hold: still short after three rounds of buffers"
 }
 if {$markers > 0} {
   lappend failures "route: $markers violations after the limit repair, see 3_repair_drc.rpt"
