@@ -143,6 +143,7 @@ OWN_SECOND_FROZEN_DEF := build/$(DESIGN)/final.def
 OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing $(REVISION_OWN_CHECKS)
 HANDOFF_UNCONDITIONED_SHIFT := 1
 FINAL_PICTURE := doc/images/$(LEVEL)_layout.png
+PICTURE_HIGHLIGHT := feco_*
 endif
 
 # A make that takes the ECO folder as its BUILD writes the ECO's hand-off

@@ -678,9 +678,10 @@ Findings of the case review
      - Hold repaired to 10 ps in the flow's extraction has landed 2 to 3 ps
        lower at sign-off (frozen: 7.3 ps).
      - minor
-     - Taken in part: ends whose fan-in the ECO changed are repaired to
-       15 ps, the rest to the kit ECO's 10 ps, so that the ECO does not pad
-       the whole block.
+     - Taken: ends whose fan-in the ECO changed are repaired to 15 ps and
+       the rest to 12.5 ps, judged again on the extracted routed wires.
+       The first runs at 10 and 11 ps left 9.7 and 9.9 ps at sign-off on
+       the ECO database (r21).
      - sign-off hold at FF
      - see r21
    * - G6

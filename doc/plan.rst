@@ -971,12 +971,17 @@ database, one database per stage, with the same scripts for both levels
    globally and incrementally, slew and capacitance are repaired with a
    margin of 25%, setup where it fails, and each end short of the hold aim
    at FF gets one buffer: 15 ps for the ends whose fan-in the ECO changed,
-   the kit ECO's 10 ps for the rest. Unchanged instances are locked again
-   for legalization, the touched nets are routed in detail, and antennas
-   are checked and repaired. The routed wires are then extracted, and a
-   start gate whose new load breaks a slew or capacitance limit gets a
-   buffer beside it for the new gates' pins. Fill and the supply
-   connections follow.
+   12.5 ps for the rest. Unchanged instances are locked again for
+   legalization, the touched nets are routed in detail, and antennas are
+   checked and repaired. The routed wires are then extracted: a start gate
+   whose new load breaks a slew or capacitance limit gets a buffer beside
+   it for the new gates' pins, each end still short of its hold aim gets a
+   buffer, and the touched nets are routed again, for up to three rounds.
+   Fill and the supply connections follow. The hold aim of 12.5 ps for
+   unchanged ends is the 10 ps aimed at in sign-off plus the gap of up to
+   1.3 ps by which the flow read the ECO database's ends above sign-off,
+   and a margin; the kit ECO's 10 ps left 9.7 ps at sign-off, and a first
+   ECO run at 11 ps 9.9 ps (run r21).
 6. **final**: the routed database, DEF, netlist and SPEF with the kit
    ECO's final script, then the GDS.
 

@@ -103,7 +103,7 @@ layout-picture: $(BUILD)/7_place.def
 FINAL_PICTURE ?= doc/images/layout.png
 layout-picture-final: $(FINAL_DEF)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
 	  $(OPENROAD) scripts/layout_picture.tcl
 
 # the congestion map of the placement judgement, for the run record

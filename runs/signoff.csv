@@ -37,6 +37,25 @@ bejar_cvk_compact,setup_slack_ns,0.025894
 bejar_cvk_compact,synth_cells,26870
 bejar_cvk_compact,timed_endpoints,21653
 bejar_cvk_compact,wire_length_um,172640
+bejar_cvk_compact_eco,bench_idle_end_ns,14805
+bejar_cvk_compact_eco,bench_idle_start_ns,11848
+bejar_cvk_compact_eco,bench_keys_per_kcycle,1000
+bejar_cvk_compact_eco,bench_latency_cycles,28
+bejar_cvk_compact_eco,bench_workload_end_ns,16554
+bejar_cvk_compact_eco,bench_workload_start_ns,11857
+bejar_cvk_compact_eco,cell_area_um2,4603.87
+bejar_cvk_compact_eco,core_area_um2,14580
+bejar_cvk_compact_eco,die_area_um2,15109.5
+bejar_cvk_compact_eco,excepted_endpoints,3338
+bejar_cvk_compact_eco,exceptions,20
+bejar_cvk_compact_eco,hold_slack_ns,0.011889
+bejar_cvk_compact_eco,max_delays_ns,13.409
+bejar_cvk_compact_eco,period_ns,0.909
+bejar_cvk_compact_eco,power_mw,55.4422
+bejar_cvk_compact_eco,setup_slack_ns,0.025944
+bejar_cvk_compact_eco,synth_cells,26898
+bejar_cvk_compact_eco,timed_endpoints,21653
+bejar_cvk_compact_eco,wire_length_um,173033
 bejar_cvk_eco,bench_idle_end_ns,14805
 bejar_cvk_eco,bench_idle_start_ns,11848
 bejar_cvk_eco,bench_keys_per_kcycle,1000
@@ -56,6 +75,25 @@ bejar_cvk_eco,setup_slack_ns,0.025681
 bejar_cvk_eco,synth_cells,26870
 bejar_cvk_eco,timed_endpoints,21653
 bejar_cvk_eco,wire_length_um,182053
+bejar_cvk_eco2,bench_idle_end_ns,14805
+bejar_cvk_eco2,bench_idle_start_ns,11848
+bejar_cvk_eco2,bench_keys_per_kcycle,1000
+bejar_cvk_eco2,bench_latency_cycles,28
+bejar_cvk_eco2,bench_workload_end_ns,16554
+bejar_cvk_eco2,bench_workload_start_ns,11857
+bejar_cvk_eco2,cell_area_um2,4519.89
+bejar_cvk_eco2,core_area_um2,17884.8
+bejar_cvk_eco2,die_area_um2,18470.8
+bejar_cvk_eco2,excepted_endpoints,3338
+bejar_cvk_eco2,exceptions,20
+bejar_cvk_eco2,hold_slack_ns,0.011654
+bejar_cvk_eco2,max_delays_ns,13.409
+bejar_cvk_eco2,period_ns,0.909
+bejar_cvk_eco2,power_mw,55.424
+bejar_cvk_eco2,setup_slack_ns,0.02568
+bejar_cvk_eco2,synth_cells,26898
+bejar_cvk_eco2,timed_endpoints,21653
+bejar_cvk_eco2,wire_length_um,182662
 bejar_cvk_fast,bench_idle_end_ns,14585
 bejar_cvk_fast,bench_idle_start_ns,11848
 bejar_cvk_fast,bench_keys_per_kcycle,1000

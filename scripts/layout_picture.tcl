@@ -8,8 +8,26 @@ set picture [file normalize $::env(PICTURE)]
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {double([$die xMax] - [$die xMin]) / [[ord::get_db_block] getDbUnitsPerMicron] / 480}]
 
+# instances whose names match HIGHLIGHT (an ECO's new cells) are drawn
+# highlighted over the layout
+set highlight ""
+if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(HIGHLIGHT) [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {![llength $names]} {
+    error "no instance matches $::env(HIGHLIGHT)"
+  }
+  puts "highlighted: [llength $names] instances matching $::env(HIGHLIGHT)"
+  set highlight "foreach name {$names} { gui::highlight_inst \$name 0 }"
+}
+
 # cells, macros, keep-outs and pins, without the supply grid
 gui::show "
+  $highlight
   gui::set_display_controls * visible false
   gui::set_display_controls Layers/* visible true
   gui::set_display_controls Instances/* visible true
