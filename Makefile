@@ -331,6 +331,43 @@ compact-eco:
 own-checks-compact-eco:
 	$(MAKE) own-checks BUILD=$(COMPACT_ECO_BUILD)
 
+# The copies are written only when the patch applies exactly: no fuzz, no
+# offset, every hunk taken.
+.PHONY: patched-rtl patch-applies patch-applies-bad
+patched-rtl: $(PATCHED_RTL)
+
+$(PATCHED_RTL) &: $(PATCH_FILE) $(addprefix rtl/,$(PATCHED_UNITS))
+	@mkdir -p $(dir $(PATCHED_DIR))
+	@$(call apply_patch,$(PATCHED_DIR).work,$(PATCH_FILE)) > $(PATCHED_DIR).log 2>&1 \
+	  || { cat $(PATCHED_DIR).log; exit 1; }
+	@if grep -Ei 'offset|fuzz|fail|reject' $(PATCHED_DIR).log; then echo "the patch did not apply exactly"; exit 1; fi
+	@mkdir -p $(PATCHED_DIR) && cp $(PATCHED_DIR).work/rtl/*.sv $(PATCHED_DIR)/ && rm -rf $(PATCHED_DIR).work
+	@echo "patched RTL: $(PATCHED_RTL)"
+
+# the patch applied to a clean copy of the released units, and the copies
+# differing from the released units only where the patch says
+patch-applies: $(PATCHED_RTL)
+	@diff -q rtl/cvk_ahb_regs.sv $(PATCHED_DIR)/cvk_ahb_regs.sv > /dev/null && { echo "cvk_ahb_regs unchanged"; exit 1; } || true
+	@diff -q rtl/cvk_lattice_queue.sv $(PATCHED_DIR)/cvk_lattice_queue.sv > /dev/null && { echo "cvk_lattice_queue unchanged"; exit 1; } || true
+	@rm -rf build/patch_check && $(call apply_patch,build/patch_check,$(PATCH_FILE)) > build/patch_check.log 2>&1 \
+	  || { cat build/patch_check.log; exit 1; }
+	@if grep -Ei 'offset|fuzz|fail|reject' build/patch_check.log; then echo "the patch did not apply exactly"; exit 1; fi
+	@cmp build/patch_check/rtl/cvk_ahb_regs.sv $(PATCHED_DIR)/cvk_ahb_regs.sv
+	@cmp build/patch_check/rtl/cvk_lattice_queue.sv $(PATCHED_DIR)/cvk_lattice_queue.sv
+	@echo "the patch applies exactly to a clean copy of the released units"
+
+# the same check on a copy of the units in which a line that the patch
+# changes has been edited: the patch must be refused
+patch-applies-bad:
+	@rm -rf build/patch_bad && mkdir -p build/patch_bad/rtl && cp $(addprefix rtl/,$(PATCHED_UNITS)) build/patch_bad/rtl/
+	@sed -i 's/assign queue_full     = queue_free == 4.d0;/assign queue_full     = (queue_free == 4'"'"'d0);/' build/patch_bad/rtl/cvk_ahb_regs.sv
+	@! cmp -s build/patch_bad/rtl/cvk_ahb_regs.sv rtl/cvk_ahb_regs.sv || { echo "the bad copy was not edited"; exit 1; }
+	@if patch -p1 --fuzz=0 --no-backup-if-mismatch -d build/patch_bad < $(PATCH_FILE) > build/patch_bad.log 2>&1 \
+	  && ! grep -Eqi 'offset|fuzz|fail|reject' build/patch_bad.log; then \
+	  cat build/patch_bad.log; echo "the patch applied to an edited copy"; exit 1; fi
+	@cat build/patch_bad.log
+	@echo "the patch was refused on an edited copy, as it should be"
+
 # The fast grade and the ECO revisions give hrst_n and the AHB outputs
 # 1.25 ns each of the 2.5 ns hclk period, so their RTL, the patched RTL, may
 # hold no combinational path from an AHB input or hrst_n to an AHB output.

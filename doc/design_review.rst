@@ -669,11 +669,14 @@ Findings of the case review
        and the link request cross in separate synchronizers, and the vclk
        side might pop a stale entry before the request arrives.
      - moderate (the released design, not this ECO)
-     - Not taken in this release: the case is in the released design and
-       outside the ECO's change. It was not worked through against the RTL
-       or tested here, and stays open.
-     - none
-     - open
+     - Rejected after reading the RTL: the register file keeps the queue's
+       write pointer while ``hrst_n`` is low and until the vclk side has
+       acknowledged the link request (``keep_write`` in ``cvk_ahb_regs``),
+       so the pointer does not move before the vclk side holds its end
+       clear, which is the fix that the finding proposes. No test was
+       written for the case.
+     - the queue's Gray-step assertion in every bench run
+     - rejected, untested
    * - G5
      - Hold repaired to 10 ps in the flow's extraction has landed 2 to 3 ps
        lower at sign-off (frozen: 7.3 ps).

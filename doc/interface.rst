@@ -561,9 +561,12 @@ hclk cycle in which ``hrst_n`` first falls, before that edge:
      - ends with OKAY and is not queued, as every other write in that cycle
      - the queue's count
 
-In every other cycle all six levels answer alike. In particular, a
-``LAT_DATA_HI`` write whose data phase falls in the first hclk cycle of a
-vclk reset alone, with ``hrst_n`` high, ends with ERROR on every level,
-since the link reset and the link hold are equal then. ``make reset-cycle``
-runs a directed bench of both cases on the released and on the patched RTL,
-each with the response of its level.
+In every other cycle all six levels answer alike. In particular, in a vclk
+reset alone, with ``hrst_n`` high, the hclk side sees the reset when the
+synchronized link request arrives, and a ``LAT_DATA_HI`` write whose data
+phase falls in the first hclk cycle of that link reset ends with ERROR
+(``ahb_hreadyout`` 0 then 1, ``ahb_hresp`` 1 in both cycles) and is not
+queued on every level, since the link reset and the link hold are equal
+while ``hrst_n`` is high. ``make reset-cycle`` runs a directed bench of both
+cases on the released and on the patched RTL, each with the response of its
+level.

@@ -205,3 +205,13 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8 (frozen, ECO, fast), 14,580.0 (compact)
+   * - `r21 <r21_reset_path_eco.rst>`_
+     - f16238a
+     - the reset path ECO on the ECO and compact databases, SIGNOFF PASS at
+       both (``--record``); three failed attempts listed
+     - +25.7 ``bejar_cvk_eco2``, +25.9 ``bejar_cvk_compact_eco`` (sign-off)
+     - 0
+     - +11.7, +11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (eco2), 14,580.0 (compact_eco)
