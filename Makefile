@@ -318,14 +318,17 @@ own-checks-fast:
 	$(MAKE) own-checks BUILD=$(FAST_BUILD)
 
 # the reset path ECO revisions, from synthesis of the patched RTL through
-# the ECO's stages on the routed start databases to their views
+# the ECO's stages on the routed start databases to their views; each
+# builds its start database first, which is done if it stands
 eco2:
+	$(MAKE) eco
 	$(MAKE) BUILD=$(ECO2_BUILD) synth final handoff equiv-each
 
 own-checks-eco2:
 	$(MAKE) own-checks BUILD=$(ECO2_BUILD)
 
 compact-eco:
+	$(MAKE) BUILD=$(COMPACT_BUILD) final
 	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) synth final handoff equiv-each
 
 own-checks-compact-eco:
