@@ -49,9 +49,13 @@ step compact-early signoff_step "$out/ci-early-compact.log" signoff/bejar_cvk_co
 step compact-layout-check make layout-check BUILD=$compact
 step compact-layout-check-bad make layout-check-bad BUILD=$compact
 
-# the fast speed grade: its RTL's bench at 0.841 ns with coverage and
-# mutants, the bus cone proof, and the grade through placement
+# the patched RTL, from the patch applied to a clean copy of the released
+# units (and refused on an edited copy), then the fast speed grade: its
+# RTL's bench at 0.841 ns with coverage and mutants, the bus cone proof, and
+# the grade through placement
 fast=build/bejar_cvk_fast
+step patch-applies make patch-applies
+step patch-applies-bad make patch-applies-bad
 step fast-function signoff_step "$out/ci-function-fast.log" signoff/bejar_cvk_fast.toml --only design,bench,coverage,mutants -j 8 --out "$out/ci-function-fast"
 step bus-cone make bus-cone
 step bus-cone-bad make bus-cone-bad
@@ -78,11 +82,9 @@ step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml -
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
 
-# the reset path ECO revisions: the patch on a clean copy of the released
-# units, the bench on the patched RTL at the standard grade, and each
-# revision's synthesized netlist, whose routed databases CI does not build
-step patch-applies make patch-applies
-step patch-applies-bad make patch-applies-bad
+# the reset path ECO revisions: the bench on the patched RTL at the standard
+# grade, and each revision's synthesized netlist, whose routed databases CI
+# does not build
 step eco2-function signoff_step "$out/ci-function-eco2.log" signoff/bejar_cvk_eco2.toml --only design,bench -j 8 --out "$out/ci-function-eco2"
 for level in eco2 compact_eco; do
     step $level-synth make synth BUILD=build/bejar_cvk_$level
