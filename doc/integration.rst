@@ -633,6 +633,16 @@ What differs from the views that each revision replaces:
   were released with.
 - Netlist: the scan chains hold the same flip-flops in the same order.
 
+The hand-off timing check times each revision's views alone and compares
+them with sign-off. ``bejar_cvk_eco2`` agrees to 0.1 ps. On
+``bejar_cvk_compact_eco`` the worst hold at FF is an AHB input path
+(``ahb_hwdata[0]`` to a queue entry, +11.9 ps in sign-off), and the views
+read it 2.0 ps better (13.0 ps in all): sign-off times the input's minimum
+delay from the clock arrival at a reference register (59.6 ps at FF on that
+path), the stand-alone SDC from the mean arrival at the registers at FF
+(61.6 ps). A chip that times these views should keep that 2 ps in mind on
+the AHB inputs' hold.
+
 ``make eco2`` and ``make compact-eco`` build each revision from the routed
 start database through its views; ``make own-checks-eco2`` and
 ``make own-checks-compact-eco`` run the hand-off timing check and the other

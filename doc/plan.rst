@@ -746,10 +746,13 @@ the grade's RTL, and fails on the released RTL.
 RTL of the grade
 ~~~~~~~~~~~~~~~~
 
-The grade's RTL is the released RTL with the units that it changes replaced
-by copies in ``rtl/fast/``. ``design_fast.json`` names it, with the vclk
-period of 0.841 ns at which the locked testbench runs. The released levels'
-``design.json`` names none of these copies, so their netlists cannot change.
+The grade's RTL is the released RTL with the units that it changes replaced.
+Release 1.2 kept them as copies in ``rtl/fast/``; since release 1.3 they are
+the copies that make writes from the one patch ``eco/hrst_path.patch``
+(section "Reset path ECO (release 1.3)"). ``design_fast.json`` names them,
+with the vclk period of 0.841 ns at which the bench runs. The released
+levels' ``design.json`` names none of these copies, so their netlists cannot
+change.
 
 .. list-table::
    :header-rows: 1

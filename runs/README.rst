@@ -215,3 +215,14 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8 (eco2), 14,580.0 (compact_eco)
+   * - `r22 <r22_six_levels.rst>`_
+     - c7346d9
+     - the six levels from a clean checkout, SIGNOFF PASS at each, release
+       runs: release 1.3
+     - +28.2 frozen, +25.7 ECO, +25.9 compact, +19.8 fast, +25.7 eco2,
+       +25.9 compact_eco (sign-off)
+     - 0
+     - +7.3, +9.7, +11.3, +12.6, +11.7, +11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco)

@@ -141,5 +141,11 @@ Attempts that failed
 Own checks
 ----------
 
-Written in by the own-check runs of both revisions (below, after the clean
-run r22).
+``make own-checks-eco2`` and ``make own-checks-compact-eco`` in the working
+tree, against these sign-off reports, passed all nine checks of each
+revision: scan shift through all eight chains and unknowns after reset on
+the final netlists, SLVT share, idle power (13.1% and 12.8%), outline, no
+banned instance, hand-off timing, the unchanged share (99.90% against the
+ECO database and 99.90% against the frozen one; 99.91% against the compact
+database) and the compact revision's renamed GDS. The clean run r22 gave the
+same lines.

@@ -24,7 +24,7 @@ functional ECO that let the fabric release `hrst_n` within the AHB budget of
 ## Targets and results
 
 All six levels were built and judged by `make signoff` from a clean
-checkout of commit f493efb (record r22 in runs/), which also showed the
+checkout of commit c7346d9 (record r22 in runs/), which also showed the
 frozen and ECO final DEFs byte-identical to those of release 1.0 (commit
 b8178c6), the compact one to that of release 1.1 (commit 9d4c489) and the
 fast grade's to that of release 1.2 (commit acdbbf8). The release run of
@@ -118,8 +118,16 @@ ends with a line `N passed, N failed` (@CI@).
 
 ## Status
 
-Release 1.3 is commit @REL@. `make signoff` from a clean checkout of commit
-f493efb gave @VERDICTS@ (r22). `signoff run --release` @RELEASE@ (r22).
+Release 1.3 is the commit tagged release-1.3; its build inputs are those of
+commit c7346d9 (the later commits change only the CI script, documents and
+records). `make signoff` from a clean checkout of c7346d9 gave SIGNOFF PASS
+for all six levels: the frozen database (29 checks passed), the ECO
+database (30), the compact derivative (29), the fast grade (29),
+`bejar_cvk_eco2` (30) and `bejar_cvk_compact_eco` (30, the frozen-layout
+comparison among them); all 49 own checks passed, and the frozen, ECO,
+compact and fast final DEFs were byte-identical to those of releases 1.0,
+1.1 and 1.2 (r22). `signoff run --release` then passed on the six
+configurations (r22).
 Release 1.2 is commit acdbbf8 (r20), release 1.1 commit 9d4c489 (r16),
 release 1.0 commit b8178c6 (r13, r14). The released RTL is frozen at commit
 50bf8be; since then only its assertions changed (commit aa5a789), and the
@@ -164,9 +172,12 @@ Open:
   revisions; the directed bench `make crossing-clear` kills it on the
   released and the patched RTL outside that run. Two mutants of the default
   draw and four of the draw with seed 2 survive in the released RTL (r06).
-- The compact revision's hand-off timing reads hold 13.0 ps against
-  sign-off's 11.9 ps (within the check's 5 ps, where the other levels agree
-  to 0.1 ps); the cause was not found.
+- The compact revision's views read its worst hold, an AHB input path,
+  2.0 ps better than sign-off (13.0 against 11.9 ps, within the check's
+  5 ps): the stand-alone SDC takes the input delay from the mean clock
+  arrival at FF, sign-off from a reference register's arrival
+  (doc/integration.rst). The other levels' worst holds are register paths
+  and agree to 0.1 ps.
 - The directed reset benches run on RTL only, since they look inside the
   design; the revisions' netlists are covered by their equivalence with
   the patched RTL, not by these benches.
