@@ -121,3 +121,12 @@ figures with ``runs/signoff.csv``::
 The three rows of ``tb/pending`` (mutant 30 at the fast grade and both
 revisions) are the project's own record of a survivor that the mutant
 scores allow; the release runs passed with them in place.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 3f3b4a2 with an empty HOME, alone on
+the machine, passed all 38 steps in 17 min 55 s (``38 passed, 0 failed``,
+``exit 0 after 1075 s``). An earlier clone of c7346d9 failed one step,
+fast-function, because the fast grade's bench ran before the patched RTL
+was written; the patch steps now come first (784e0af).

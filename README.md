@@ -114,7 +114,8 @@ layout and outline checks on another level's layout (which must fail),
 bad input, the crossing-clear bench with its mutant, the patch applied to a
 clean copy and to an edited one, the bench on the patched RTL at the standard
 grade, and synthesis and `signoff run --early` of both 1.3 revisions. It
-ends with a line `N passed, N failed` (@CI@).
+ends with a line `N passed, N failed` (38 checks, 17 min 55 s on a clean
+clone of 3f3b4a2 with an empty HOME, r22).
 
 ## Status
 
