@@ -596,7 +596,7 @@ revision replaces the views of its start level and keeps its cell name:
      - Replaces
    * - ``bejar_cvk``
      - ``bejar_cvk_eco2``
-     - ``build/bejar_cvk_eco2/handoff``
+     - ``build/bejar_cvk_eco2/handoff``, GDS ``build/bejar_cvk_eco2/final.gds``
      - 1,250 ps
      - the ECO views of release 1.0 (1,000 ps), with the updated kit
    * - ``bejar_cvk_compact``
