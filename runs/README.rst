@@ -226,3 +226,15 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco)
+   * - `r23 <r23_power_baseline.rst>`_
+     - 538a813 (working tree)
+     - power baseline of ``bejar_cvk_compact_eco`` before the idle power
+       work: standard-cell power by group, clock domain, unit and hclk
+       register group, idle 1.854 mW and full load 14.535 mW (report,
+       nothing changed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,580.0

@@ -31,6 +31,15 @@ if {[catch {
   file mkdir $work
   set dumps [dict create idle [input_file IDLE_VCD] workload [input_file WORKLOAD_VCD]]
 
+  # the level's targets: the ratio always, the absolute figures where set
+  foreach {name default} {IDLE_MAX_PCT 15.0 IDLE_MAX_MW "" WORKLOAD_MAX_MW ""} {
+    set value [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+    if {$value ne "" && (![string is double -strict $value] || $value <= 0)} {
+      error "$name is '$value', expected a positive number"
+    }
+    dict set limits $name $value
+  }
+
   # the windows must be equally long
   dict for {test path} $dumps {
     lassign [dump_span $path] first last
@@ -101,11 +110,21 @@ if {[catch {
     puts [format "%s: %.4f mW of standard cells, %.4f mW in all" $test [expr {1e3 * $standard}] [expr {1e3 * $total}]]
   }
 
-  set ratio [expr {100.0 * [dict get $power idle] / [dict get $power workload]}]
-  result $check [expr {$ratio <= 15.0}] [format \
-    "idle %.3f mW, full load %.3f mW of standard cells, %.1f%% (limit 15%%), typical corner, vclk %.0f ps, %s" \
-    [expr {1e3 * [dict get $power idle]}] [expr {1e3 * [dict get $power workload]}] $ratio \
-    [get_property [get_clocks vclk] period] $parasitics]
+  set idle [expr {1e3 * [dict get $power idle]}]
+  set workload [expr {1e3 * [dict get $power workload]}]
+  set ratio [expr {100.0 * $idle / $workload}]
+  set passed [expr {$ratio <= [dict get $limits IDLE_MAX_PCT]}]
+  set figures [list [format "idle %.3f mW" $idle] [format "full load %.3f mW" $workload]]
+  foreach name {IDLE_MAX_MW WORKLOAD_MAX_MW} value [list $idle $workload] index {0 1} {
+    set limit [dict get $limits $name]
+    if {$limit ne ""} {
+      lset figures $index "[lindex $figures $index] (limit [format %g $limit] mW)"
+      set passed [expr {$passed && $value <= $limit}]
+    }
+  }
+  result $check $passed [format \
+    "%s of standard cells, %.1f%% (limit %g%%), typical corner, vclk %.0f ps, %s" \
+    [join $figures ", "] $ratio [dict get $limits IDLE_MAX_PCT] [get_property [get_clocks vclk] period] $parasitics]
 } message]} {
   result $check 0 "can't run: $message"
 }

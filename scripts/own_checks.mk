@@ -115,12 +115,18 @@ own-selftest-slvt-share:
 	$(call own_selftest,slvt-share,$(OWN_SLVT_SHARE_BAD),limit 32%)
 
 # idle power against full load
-# The selftest gives the workload's activity as the idle one.
+# The selftest gives the workload's activity as the idle one. A level may
+# set its own targets: IDLE_MAX_PCT replaces the 15% bound, and IDLE_MAX_MW
+# and WORKLOAD_MAX_MW are judged only when set.
 .PHONY: own-idle-power own-selftest-idle-power
+IDLE_MAX_PCT ?=
+IDLE_MAX_MW ?=
+WORKLOAD_MAX_MW ?=
 OWN_ACTIVITY = $(OWN_SIM_ENV) OWN_NETLIST=$(OWN_NETLIST) OWN_BENCH_FILES='$(OWN_BENCH_FILES)' OWN_WORK=$(1) \
   tclsh scripts/power_activity.tcl
-OWN_POWER = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_LIB_DIR=$(OWN_LIB_DIR) OWN_SDC=$(SDC_FILE) OWN_WORK=$(1) \
-  IDLE_VCD=$(1)/$(2).vcd WORKLOAD_VCD=$(1)/workload.vcd $(OPENROAD) scripts/idle_power.tcl
+OWN_POWER_INPUTS = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_LIB_DIR=$(OWN_LIB_DIR) OWN_SDC=$(SDC_FILE)
+OWN_POWER = $(OWN_POWER_INPUTS) IDLE_MAX_PCT=$(IDLE_MAX_PCT) IDLE_MAX_MW=$(IDLE_MAX_MW) WORKLOAD_MAX_MW=$(WORKLOAD_MAX_MW) \
+  OWN_WORK=$(1) IDLE_VCD=$(1)/$(2).vcd WORKLOAD_VCD=$(1)/workload.vcd $(OPENROAD) scripts/idle_power.tcl
 OWN_IDLE_POWER = $(call OWN_ACTIVITY,$(OWN_DIR)/idle-power) && $(call OWN_POWER,$(OWN_DIR)/idle-power,idle)
 OWN_IDLE_POWER_BAD = $(call OWN_ACTIVITY,$(OWN_SELFTEST_DIR)/idle-power) \
   && $(call OWN_POWER,$(OWN_SELFTEST_DIR)/idle-power,workload)
@@ -130,6 +136,28 @@ own-idle-power: $(OWN_CELL_MODELS)
 
 own-selftest-idle-power: $(OWN_CELL_MODELS)
 	$(call own_selftest,idle-power,$(OWN_IDLE_POWER_BAD),100.0%)
+
+# standard-cell power of the check's windows by group, clock domain, unit
+# and hclk register group, a measurement without a limit
+# The check's dumps are read where they stand and are newer than the
+# netlist. Otherwise both windows are simulated again first.
+.PHONY: power-breakdown power-breakdown-dumps
+OWN_POWER_DUMPS := $(OWN_DIR)/idle-power/idle.vcd $(OWN_DIR)/idle-power/workload.vcd
+OWN_BREAKDOWN_DIR := $(OWN_DIR)/power-breakdown
+OWN_STALE_DUMPS = $(shell for dump in $(OWN_POWER_DUMPS); do \
+  [ -s $$dump ] && [ ! $(OWN_NETLIST) -nt $$dump ] || echo $$dump; done)
+
+power-breakdown-dumps: $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_BREAKDOWN_DIR)
+	@$(call OWN_ACTIVITY,$(OWN_DIR)/idle-power) > $(OWN_BREAKDOWN_DIR)/activity.log 2>&1 \
+	  || { tail -n 20 $(OWN_BREAKDOWN_DIR)/activity.log; rm -f $(OWN_POWER_DUMPS); exit 1; }
+
+power-breakdown: $(if $(OWN_STALE_DUMPS),power-breakdown-dumps)
+	@mkdir -p $(OWN_BREAKDOWN_DIR)
+	@$(OWN_POWER_INPUTS) OWN_WORK=$(OWN_BREAKDOWN_DIR) IDLE_VCD=$(OWN_DIR)/idle-power/idle.vcd \
+	  WORKLOAD_VCD=$(OWN_DIR)/idle-power/workload.vcd $(OPENROAD) scripts/power_breakdown.tcl \
+	  > $(OWN_BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -n 20 $(OWN_BREAKDOWN_DIR)/breakdown.log; exit 1; }
+	@cat $(OWN_BREAKDOWN_DIR)/breakdown.txt
 
 # aspect ratio and starting utilization
 .PHONY: own-outline own-selftest-outline
