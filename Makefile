@@ -449,6 +449,40 @@ crossing-clear-bad:
 	@grep -q '^CROSSING CLEAR FAIL$$' $(BUILD)/crossing_clear_bad.log
 	@echo "the crossing clear bench failed the RTL with mutant 30 as it should"
 
+# no stale lattice entry after hrst_n alone with a wrapped queue, the link
+# request reaching vclk on time or one edge late: an entry pending at the
+# reset is applied in order before the request arrives or is lost, and none
+# is applied twice (interface specification, section "Resets"); it must fail
+# on the released RTL with keep_write cut in the register file, so that the
+# queue's write pointer clears at once
+.PHONY: queue-wrap-reset queue-wrap-reset-bad
+QUEUE_WRAP_RESET = $(SIM_CMD) --threads 4 --top queue_wrap_reset_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
+  tests/cases/queue_wrap_reset_tb.sv
+QUEUE_WRAP_RESET_SETS := released patched
+QUEUE_WRAP_RESET_RTL_released = $(RELEASED_RTL_FILES)
+QUEUE_WRAP_RESET_RTL_patched = $(PATCHED_RTL_FILES)
+queue_wrap_reset_run = $(QUEUE_WRAP_RESET) $(QUEUE_WRAP_RESET_RTL_$(1)) > $(BUILD)/queue_wrap_reset_$(1).log 2>&1 \
+  || { tail -n 20 $(BUILD)/queue_wrap_reset_$(1).log; exit 1; }; \
+  grep -q '^QUEUE WRAP RESET PASS$$' $(BUILD)/queue_wrap_reset_$(1).log || exit 1;
+KEEP_WRITE_CUT := $(BUILD)/cvk_ahb_regs_keep_write_cut.sv
+KEEP_WRITE_CUT_RTL_FILES = $(patsubst rtl/cvk_ahb_regs.sv,$(KEEP_WRITE_CUT),$(RELEASED_RTL_FILES))
+
+queue-wrap-reset: $(PATCHED_RTL)
+	@mkdir -p $(BUILD)
+	$(foreach set,$(QUEUE_WRAP_RESET_SETS),$(call queue_wrap_reset_run,$(set)))
+	@grep -h '^QUEUE WRAP RESET:' $(foreach set,$(QUEUE_WRAP_RESET_SETS),$(BUILD)/queue_wrap_reset_$(set).log)
+	@echo "no stale lattice entry after hrst_n with a wrapped queue on the RTL sets: $(QUEUE_WRAP_RESET_SETS)"
+
+queue-wrap-reset-bad:
+	@mkdir -p $(BUILD)
+	@sed "s/assign keep_write  = .*;/assign keep_write  = 1'b0;/" rtl/cvk_ahb_regs.sv > $(KEEP_WRITE_CUT)
+	@! cmp -s $(KEEP_WRITE_CUT) rtl/cvk_ahb_regs.sv || { echo "keep_write was not cut"; exit 1; }
+	@if $(QUEUE_WRAP_RESET) $(KEEP_WRITE_CUT_RTL_FILES) > $(BUILD)/queue_wrap_reset_bad.log 2>&1; then \
+	  cat $(BUILD)/queue_wrap_reset_bad.log; echo "the queue wrap reset bench passed the RTL with keep_write cut"; exit 1; fi
+	@grep -m 3 'stale entry: .* applied twice' $(BUILD)/queue_wrap_reset_bad.log
+	@grep -q '^QUEUE WRAP RESET FAIL$$' $(BUILD)/queue_wrap_reset_bad.log
+	@echo "the queue wrap reset bench failed the RTL with keep_write cut as it should"
+
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(PATCHED_DIR) $(KIT_DIR)
 

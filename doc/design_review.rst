@@ -673,10 +673,14 @@ Findings of the case review
        write pointer while ``hrst_n`` is low and until the vclk side has
        acknowledged the link request (``keep_write`` in ``cvk_ahb_regs``),
        so the pointer does not move before the vclk side holds its end
-       clear, which is the fix that the finding proposes. No test was
-       written for the case.
-     - the queue's Gray-step assertion in every bench run
-     - rejected, untested
+       clear, which is the fix that the finding proposes. The directed
+       bench ``make queue-wrap-reset`` now covers the case on the released
+       and the patched RTL, with the link request reaching vclk on time and
+       one edge late, and fails when ``keep_write`` is cut and the pointer
+       clears at once (``make queue-wrap-reset-bad``).
+     - ``make queue-wrap-reset``, ``queue-wrap-reset-bad`` (in CI); the
+       queue's Gray-step assertion in every bench run
+     - rejected
    * - G5
      - Hold repaired to 10 ps in the flow's extraction has landed 2 to 3 ps
        lower at sign-off (frozen: 7.3 ps).

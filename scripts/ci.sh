@@ -63,6 +63,8 @@ step reset-cycle make reset-cycle
 step reset-cycle-bad make reset-cycle-bad
 step crossing-clear make crossing-clear
 step crossing-clear-bad make crossing-clear-bad
+step queue-wrap-reset make queue-wrap-reset
+step queue-wrap-reset-bad make queue-wrap-reset-bad
 step fast-place make place BUILD=$fast
 step fast-equivalence make equiv BUILD=$fast
 step fast-early signoff_step "$out/ci-early-fast.log" signoff/bejar_cvk_fast.toml --early $fast/7_place.def -j 8 --out "$out/ci-early-fast"
