@@ -44,3 +44,26 @@ cd -P $(EQUIV_DIR) && SECONDS=0 && { $(EQUIV_CMD) --config job.yaml > eqcheck.lo
 	&& { echo '$(EQUIV_NETLIST)'; grep -o 'Verdict: .*' eqcheck.log; echo "wall $$SECONDS s"; } > result.txt
 cp $(EQUIV_DIR)/result.txt $@
 endef
+
+# clock gates as load enables
+# Both RTL sets are written as references with the same units boxed; the
+# candidate is lowered to gate cells, and the clock gates in it stand for
+# the load enables of their flip-flops. $(1): golden RTL, $(2): candidate
+# RTL, $(3): work folder.
+define gating_proof_recipe
+rm -rf $(3)
+mkdir -p $(3)/in
+$(SYNTH_CMD) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(GATING_PROOF_BOXES)) \
+	--findings $(3)/in/golden.findings -o $(3)/in/golden.v $(1) > $(3)/golden.log 2>&1 \
+	|| { tail -n 40 $(3)/golden.log; exit 1; }
+$(SYNTH_CMD) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(GATING_PROOF_BOXES)) \
+	--findings $(3)/candidate.findings -o $(3)/candidate_ref.v $(2) > $(3)/candidate.log 2>&1 \
+	|| { tail -n 40 $(3)/candidate.log; exit 1; }
+cmp $(3)/in/golden.v.boxes $(3)/candidate_ref.v.boxes
+CELL_STUBS=scripts/cell_stubs.sv REFERENCE=$(3)/candidate_ref.v REFERENCE_BOXES=$(3)/candidate_ref.v.boxes \
+	LOWERED=$(3)/in/candidate.v DESIGN_NAME=$(DESIGN) yosys -q -c scripts/lower_reference.tcl > $(3)/lower.log 2>&1 \
+	|| { tail -n 20 $(3)/lower.log; exit 1; }
+sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBS) | tr ' ' ,)|" tools/gating_proof.yaml > $(3)/job.yaml
+cd -P $(3) && { $(EQUIV_CMD) --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > exit.txt; }
+grep -o 'Verdict: .*' $(3)/eqcheck.log > $(3)/verdict.txt || echo "Verdict: none" > $(3)/verdict.txt
+endef
