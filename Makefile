@@ -371,6 +371,83 @@ patch-applies-bad:
 	@cat build/patch_bad.log
 	@echo "the patch was refused on an edited copy, as it should be"
 
+# the idle power derivative's RTL: the clock gate patch, applied after the
+# reset path patch to a copy of the patched units and of the top, so that
+# no released netlist can change (plan, section "Idle power recovery
+# (release 1.4)")
+LP_PATCH_FILE := eco/hclk_gating.patch
+LP_DIR := build/rtl_lp
+LP_UNITS := bejar_cvk.sv cvk_ahb_regs.sv cvk_lattice_queue.sv
+LP_RTL := $(addprefix $(LP_DIR)/,$(LP_UNITS))
+LP_SOURCES := rtl/bejar_cvk.sv $(PATCHED_RTL)
+apply_lp_patch = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(LP_SOURCES) $(1)/rtl/ \
+  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2)
+.PHONY: lp-rtl lp-patch-applies lp-patch-applies-bad
+lp-rtl: $(LP_RTL)
+
+$(LP_RTL) &: $(LP_PATCH_FILE) $(LP_SOURCES)
+	@mkdir -p $(dir $(LP_DIR))
+	@$(call apply_lp_patch,$(LP_DIR).work,$(LP_PATCH_FILE)) > $(LP_DIR).log 2>&1 \
+	  || { cat $(LP_DIR).log; exit 1; }
+	@if grep -Ei 'offset|fuzz|fail|reject' $(LP_DIR).log; then echo "the clock gate patch did not apply exactly"; exit 1; fi
+	@mkdir -p $(LP_DIR) && cp $(LP_DIR).work/rtl/*.sv $(LP_DIR)/ && rm -rf $(LP_DIR).work
+	@echo "derivative RTL: $(LP_RTL)"
+
+# the clock gate patch applied to a clean copy of the patched units and
+# the top, every unit changed
+lp-patch-applies: $(LP_RTL)
+	@for unit in $(LP_UNITS); do \
+	  source=$$(echo $(LP_SOURCES) | tr ' ' '\n' | grep "/$$unit$$"); \
+	  if cmp -s $$source $(LP_DIR)/$$unit; then echo "$$unit unchanged"; exit 1; fi; \
+	done
+	@rm -rf build/lp_patch_check && $(call apply_lp_patch,build/lp_patch_check,$(LP_PATCH_FILE)) > build/lp_patch_check.log 2>&1 \
+	  || { cat build/lp_patch_check.log; exit 1; }
+	@if grep -Ei 'offset|fuzz|fail|reject' build/lp_patch_check.log; then echo "the clock gate patch did not apply exactly"; exit 1; fi
+	@for unit in $(LP_UNITS); do cmp build/lp_patch_check/rtl/$$unit $(LP_DIR)/$$unit || exit 1; done
+	@echo "the clock gate patch applies exactly to a clean copy of the patched units and the top"
+
+# the same on a copy of the released units, without the reset path
+# patch: the clock gate patch must be refused
+lp-patch-applies-bad:
+	@rm -rf build/lp_patch_bad && mkdir -p build/lp_patch_bad/rtl && cp rtl/bejar_cvk.sv $(addprefix rtl/,$(PATCHED_UNITS)) build/lp_patch_bad/rtl/
+	@if patch -p1 --fuzz=0 --no-backup-if-mismatch -d build/lp_patch_bad < $(LP_PATCH_FILE) > build/lp_patch_bad.log 2>&1 \
+	  && ! grep -Eqi 'offset|fuzz|fail|reject' build/lp_patch_bad.log; then \
+	  cat build/lp_patch_bad.log; echo "the clock gate patch applied to the released units"; exit 1; fi
+	@cat build/lp_patch_bad.log
+	@echo "the clock gate patch was refused on the released units, as it should be"
+
+# the derivative's RTL against the patched RTL, each clock gate taken as
+# the load enable of its flip-flops, scan_en held at 0; the units that
+# neither patch touches are compared at their pins
+.PHONY: gating-proof gating-proof-bad
+GATING_PROOF_BOXES := cvk_clock_ctrl cvk_sampler cvk_pixel_in cvk_matrix cvk_cordic cvk_lattice_index cvk_lattice \
+  cvk_interp cvk_cluster cvk_fg_delay cvk_output
+LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp.json"))["files"]))')
+GATING_PROOF_DIR := build/gating_proof
+
+gating-proof: $(PATCHED_RTL) $(LP_RTL)
+	$(call gating_proof_recipe,$(PATCHED_RTL_FILES),$(LP_RTL_FILES),$(GATING_PROOF_DIR))
+	@cat $(GATING_PROOF_DIR)/verdict.txt
+	@grep -qx 'exit 0' $(GATING_PROOF_DIR)/exit.txt
+	@grep -q '^Verdict: EQUIVALENT' $(GATING_PROOF_DIR)/verdict.txt
+	@echo "the derivative's RTL equals the patched RTL with each clock gate as a load enable"
+
+# a planted fault: the enable of the LAT_DATA_HI gate takes the hwrite port,
+# which in a data phase belongs to the next transfer
+GATING_BAD_DIR := build/gating_proof_bad
+GATING_BAD_RTL = $(patsubst $(LP_DIR)/cvk_ahb_regs.sv,$(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv,$(LP_RTL_FILES))
+
+gating-proof-bad: $(PATCHED_RTL) $(LP_RTL)
+	@rm -rf $(GATING_BAD_DIR) && mkdir -p $(GATING_BAD_DIR)/rtl
+	sed 's/assign data_hi_enable = !hrst_n | queue_push;/assign data_hi_enable = !hrst_n | (queue_push \& hwrite);/' \
+	  $(LP_DIR)/cvk_ahb_regs.sv > $(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv
+	@! cmp -s $(LP_DIR)/cvk_ahb_regs.sv $(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv || { echo "the planted fault was not written"; exit 1; }
+	$(call gating_proof_recipe,$(PATCHED_RTL_FILES),$(GATING_BAD_RTL),$(GATING_BAD_DIR)/proof)
+	@cat $(GATING_BAD_DIR)/proof/verdict.txt
+	@grep -qx 'exit 1' $(GATING_BAD_DIR)/proof/exit.txt || { echo "the gating proof did not find the planted fault"; exit 1; }
+	@grep -q '^Verdict: NOT-EQUIVALENT' $(GATING_BAD_DIR)/proof/verdict.txt
+	@echo "the gating proof failed the enable that takes the hwrite port, as it should"
+
 # The fast grade and the ECO revisions give hrst_n and the AHB outputs
 # 1.25 ns each of the 2.5 ns hclk period, so their RTL, the patched RTL, may
 # hold no combinational path from an AHB input or hrst_n to an AHB output.
