@@ -10,6 +10,54 @@ set failures {}
 read_constraints
 source $setrc_file
 
+# the root gates take vclk at its port; the gates of the hclk registers
+# take hclk at its port
+set root_gates {}
+set hclk_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {$clock_net eq [[$block findBTerm vclk] getNet]} {
+    lappend root_gates $gate
+  } elseif {$clock_net eq [[$block findBTerm hclk] getNet]} {
+    lappend hclk_gates $gate
+  } else {
+    lappend failures "clock gate [$gate getName] takes its clock from [$clock_net getName]"
+  }
+}
+
+# each hclk gate stays within 15 um of the centre of its registers
+set gated_registers {}
+foreach gate $hclk_gates {
+  set sum_x 0.0
+  set sum_y 0.0
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend registers [$iterm getInst]
+      dict set gated_registers [string map {\\ {}} [[$iterm getInst] getName]] 1
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [$box xCenter]}]
+      set sum_y [expr {$sum_y + [$box yCenter]}]
+    }
+  }
+  set box [$gate getBBox]
+  set count [llength $registers]
+  set distance [expr {(abs([$box xCenter] - $sum_x / $count) + abs([$box yCenter] - $sum_y / $count)) / double($dbu)}]
+  puts [format "hclk gate %s: %d registers, %.1f um from their centre" [$gate getName] $count $distance]
+  if {$distance > 15.0} {
+    lappend failures [format "clock gate %s lies %.1f um from the centre of its registers" [$gate getName] $distance]
+  }
+}
+
+# The hclk gates keep their size: a larger gate draws more on every hclk
+# edge, while buffers behind it switch only when it opens.
+foreach gate $hclk_gates {
+  $gate setDoNotTouch 1
+}
+
 # the platform's clock wire is that of a thin layer, and the tree is
 # routed on M5 and above
 set_wire_rc -clock -layer M5
@@ -54,10 +102,7 @@ if {$placement_error} {
 
 # root gates stay within 20 um of the vclk port
 set port_box [[$block findBTerm vclk] getBBox]
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
+foreach gate $root_gates {
   set box [$gate getBBox]
   set distance [expr {(abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])) / double($dbu)}]
   puts [format "clock gate %s: %.1f um from vclk" [$gate getName] $distance]
@@ -66,7 +111,7 @@ foreach gate [$block getInsts] {
   }
 }
 
-# every port and gate output of a clock drives the tree, not its sinks
+# every port and root gate output of a clock drives the tree, not its sinks
 proc clock_driver_input {inst} {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} {
@@ -78,12 +123,12 @@ proc clock_driver_input {inst} {
   return NULL
 }
 
+# An hclk gate may drive its few registers itself, since its branch is
+# balanced as a whole and its output is held to the clock slew limit.
 foreach clock {vclk hclk} {
   set roots [list [[$block findBTerm $clock] getNet]]
-  foreach gate [$block getInsts] {
-    if {[string match ICG* [[$gate getMaster] getName]]} {
-      lappend roots [[$gate findITerm GCLK] getNet]
-    }
+  foreach gate $root_gates {
+    lappend roots [[$gate findITerm GCLK] getNet]
   }
   foreach net $roots {
     foreach iterm [$net getITerms] {
@@ -138,6 +183,28 @@ foreach {kind latencies} [list macros $macro_latencies registers $register_laten
   set latest [tcl::mathfunc::max {*}$latencies]
   puts [format "vclk %s: %d sinks from %.1f to %.1f, spread %.1f" $kind [llength $latencies] \
     $earliest $latest [expr {$latest - $earliest}]]
+}
+
+# hclk registers behind the gates against the ungated leaves
+set hclk_latencies {gated {} ungated {}}
+foreach pin [all_registers -clock hclk -edge_triggered -clock_pins] {
+  set kind [expr {[dict exists $gated_registers [get_full_name [get_property $pin instance]]] ? "gated" : "ungated"}]
+  set latency [get_property $pin arrival_max_rise]
+  if {![string is double -strict $latency]} {
+    lappend failures "hclk register [get_full_name $pin] has no clock arrival ($latency)"
+    continue
+  }
+  dict lappend hclk_latencies $kind $latency
+}
+dict for {kind latencies} $hclk_latencies {
+  if {[llength $latencies]} {
+    set sum 0.0
+    foreach latency $latencies {
+      set sum [expr {$sum + $latency}]
+    }
+    puts [format "hclk %s registers: %d sinks from %.1f to %.1f, mean %.1f" $kind [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [expr {$sum / [llength $latencies]}]]
+  }
 }
 
 timing_summary cts

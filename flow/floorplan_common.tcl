@@ -194,9 +194,10 @@ proc place_pins {south_end} {
 proc place_clock_gates {} {
   global block dbu core_llx core_lly row_height
   set vclk_y [expr {double([[[$block findBTerm vclk] getBBox] yCenter]) / $dbu}]
+  set vclk_net [[$block findBTerm vclk] getNet]
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $vclk_net} {
       lappend gates $inst
     }
   }
