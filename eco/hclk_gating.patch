@@ -189,24 +189,24 @@ of the patched units and of the top (plan, section "Idle power recovery
 +    );
 +  end
 +
-+  for (genvar index = 0; index < 9; index++) begin : g_coef
-+    logic [13:0] word;
++  for (genvar index = 0; index < 9; index++) begin : coef_word
++    logic [13:0] value;
 +
 +    always_ff @(posedge param_clk[index]) begin
-+      word <= link_release ? COEF_RESET[index] : hwdata[13:0];
++      value <= link_release ? COEF_RESET[index] : hwdata[13:0];
 +    end
 +
-+    assign coef[index] = word;
++    assign coef[index] = value;
 +  end
 +
-+  for (genvar index = 0; index < 3; index++) begin : g_offset
-+    logic [13:0] word;
++  for (genvar index = 0; index < 3; index++) begin : offset_word
++    logic [13:0] value;
 +
 +    always_ff @(posedge param_clk[9+index]) begin
-+      word <= link_release ? 14'd0 : hwdata[13:0];
++      value <= link_release ? 14'd0 : hwdata[13:0];
 +    end
 +
-+    assign offset[index] = word;
++    assign offset[index] = value;
 +  end
 +
 +  always_ff @(posedge param_clk[5'(CENTER_Y - M00)]) begin
@@ -317,7 +317,7 @@ of the patched units and of the top (plan, section "Idle power recovery
    input  logic        write_clear,
    input  logic        write_hold,
    input  logic        push,
-@@ -45,12 +46,29 @@
+@@ -45,12 +46,31 @@
    end
  
    // entries, held behind the write pointer
@@ -330,7 +330,7 @@ of the patched units and of the top (plan, section "Idle power recovery
 -  always_ff @(posedge hclk) begin
 -    if (push) begin
 -      entry[write_count[2:0]] <= {push_index, push_data};
-+  for (genvar index = 0; index < 8; index++) begin : g_entry
++  for (genvar index = 0; index < 8; index++) begin : g_entry_gate
 +    assign entry_enable[index] = push & (write_count[2:0] == 3'(index));
 +
 +    cvk_clock_gate u_gate (
@@ -339,14 +339,16 @@ of the patched units and of the top (plan, section "Idle power recovery
 +      .test_enable (scan_en),
 +      .gclk        (entry_clk[index])
 +    );
++  end
 +
-+    logic [74:0] word;
++  for (genvar index = 0; index < 8; index++) begin : entry_word
++    logic [74:0] value;
 +
 +    always_ff @(posedge entry_clk[index]) begin
-+      word <= {push_index, push_data};
++      value <= {push_index, push_data};
      end
 +
-+    assign entry[index] = word;
++    assign entry[index] = value;
    end
  
    // read pointer into hclk
