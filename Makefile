@@ -48,6 +48,7 @@ COMPACT_BUILD ?= build/$(DESIGN)_compact
 FAST_BUILD ?= build/$(DESIGN)_fast
 ECO2_BUILD ?= build/$(DESIGN)_eco2
 COMPACT_ECO_BUILD ?= build/$(DESIGN)_compact_eco
+LP_BUILD ?= build/$(DESIGN)_lp
 KIT_DIR ?= build/kit
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
 # the reset path ECO on the ECO database: the patched RTL, resynthesized on
@@ -69,6 +70,34 @@ HANDOFF_NAME := $(DESIGN)_compact
 TIMED_VIEWS := $(BUILD)/views
 TIMED_NAME := $(HANDOFF_NAME)
 REVISION_OWN_CHECKS := unchanged-share renamed-gds
+else ifeq ($(abspath $(BUILD)),$(abspath $(LP_BUILD)))
+# the idle power derivative: the compact revision's design with clock gates
+# on the host-written hclk registers, built from synthesis on in the compact
+# outline and floorplan, with the updated kit; its own idle power targets
+LEVEL := lp
+export HRST_BUDGET := ahb
+DESIGN_JSON = design_lp.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
+HOLD_MARGIN := 15
+LEVEL_TARGETS := flow/targets_compact.tcl
+OTHER_BUILD := build/$(DESIGN)
+HANDOFF_NAME := $(DESIGN)_lp
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+HANDOFF_UNCONDITIONED_SHIFT := 1
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_lp/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 14.535
+FINAL_PICTURE := doc/images/lp_layout.png
+JUDGE_PICTURE := doc/images/lp_congestion.png
 else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
 # updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets
@@ -208,9 +237,9 @@ early: $(EARLY_INPUT)
 	$(if $(EARLY_INPUT),,$(error no placed DEF is named for the early sign-off run))
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# the whole sign-off of the six levels: the frozen layout, the ECO on it,
-# the compact derivative, the fast speed grade and the two reset path ECO
-# revisions
+# the whole sign-off of the seven levels: the frozen layout, the ECO on it,
+# the compact derivative, the fast speed grade, the two reset path ECO
+# revisions and the idle power derivative bejar_cvk_lp
 # Every step runs even when an earlier one misses, so that one run reports
 # every miss; each miss is written to a list, which fails the target at the
 # end. Each step is a line of its own, so that make -n prints the builds and
@@ -218,18 +247,19 @@ early: $(EARLY_INPUT)
 # once built: make -j 2 signoff runs two levels' sign-off side by side, each
 # on NUM_CORES threads.
 .PHONY: signoff signoff-start signoff-builds own-checks-eco compact own-checks-compact fast own-checks-fast \
-  eco2 own-checks-eco2 compact-eco own-checks-compact-eco
+  eco2 own-checks-eco2 compact-eco own-checks-compact-eco lp own-checks-lp
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 COMPACT_ECO_CONFIG := signoff/$(DESIGN)_compact_eco.toml
+LP_CONFIG := signoff/$(DESIGN)_lp.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 SIGNOFF_MISSES := build/signoff_misses.txt
-SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco
+SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp
 
 signoff-start:
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
@@ -240,6 +270,7 @@ signoff-builds: signoff-start
 	$(MAKE) fast || echo "fast build" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco2 || echo "eco2 build" >> $(SIGNOFF_MISSES)
 	$(MAKE) compact-eco || echo "compact_eco build" >> $(SIGNOFF_MISSES)
+	$(MAKE) lp || echo "lp build" >> $(SIGNOFF_MISSES)
 
 signoff-frozen: signoff-builds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
@@ -265,6 +296,10 @@ signoff-compact-eco: signoff-builds
 	signoff run $(COMPACT_ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(COMPACT_ECO_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-compact-eco || echo "own checks of $(DESIGN)_compact_eco" >> $(SIGNOFF_MISSES)
 
+signoff-lp: signoff-builds
+	signoff run $(LP_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-lp || echo "own checks of $(DESIGN)_lp" >> $(SIGNOFF_MISSES)
+
 signoff-released: signoff-builds
 	$(MAKE) released-unchanged || echo "released levels rebuilt unchanged" >> $(SIGNOFF_MISSES)
 
@@ -274,13 +309,16 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 
 # the released databases rebuild unchanged: the frozen and ECO final DEFs
 # against the sums of release 1.0, the compact one against those of 1.1,
-# the fast grade's against those of 1.2
+# the fast grade's against those of 1.2, and the two reset path ECO
+# revisions' against those of 1.3, each built after its start database
 .PHONY: released-unchanged released-unchanged-bad
-RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256
+RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
 
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(COMPACT_BUILD) final
 	$(MAKE) BUILD=$(FAST_BUILD) final
+	$(MAKE) BUILD=$(ECO2_BUILD) final
+	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) final
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
@@ -333,6 +371,14 @@ compact-eco:
 
 own-checks-compact-eco:
 	$(MAKE) own-checks BUILD=$(COMPACT_ECO_BUILD)
+
+# the idle power derivative, from synthesis of its RTL on the updated kit
+# to its views
+lp:
+	$(MAKE) BUILD=$(LP_BUILD) synth final handoff equiv-each
+
+own-checks-lp:
+	$(MAKE) own-checks BUILD=$(LP_BUILD)
 
 # The copies are written only when the patch applies exactly: no fuzz, no
 # offset, every hunk taken.
@@ -472,15 +518,15 @@ bus-cone-bad:
 # the AHB response in the hclk cycle in which hrst_n first falls, the one
 # cycle in which the patched RTL differs from the released RTL, and a queue
 # write in the first cycle of a vclk reset alone, by a directed bench run on
-# both with the response of each (interface specification, section
-# "Resets"); it must fail when the patched RTL is run with the released
-# response
+# both with the response of each, and on the idle power derivative's RTL
+# with the patched response (interface specification, section "Resets"); it
+# must fail when the patched RTL is run with the released response
 .PHONY: reset-cycle reset-cycle-bad
 RESET_CYCLE_FILES = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
   tests/cases/reset_cycle_tb.sv
 RESET_CYCLE = $(SIM_CMD) --threads 4 --top reset_cycle_tb $(RESET_CYCLE_FILES)
 
-reset-cycle: $(PATCHED_RTL)
+reset-cycle: $(PATCHED_RTL) $(LP_RTL)
 	@mkdir -p $(BUILD)
 	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +variant=released > $(BUILD)/reset_cycle_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_released.log; exit 1; }
@@ -488,7 +534,10 @@ reset-cycle: $(PATCHED_RTL)
 	$(RESET_CYCLE) $(PATCHED_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_patched.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_patched.log; exit 1; }
 	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_patched.log
-	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels) and the patched RTL (fast grade, eco2 and compact_eco)"
+	$(RESET_CYCLE) $(LP_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_lp.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_lp.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_lp.log
+	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (fast grade, eco2 and compact_eco) and the derivative's RTL (lp)"
 
 reset-cycle-bad: $(PATCHED_RTL)
 	@mkdir -p $(BUILD)
@@ -499,15 +548,16 @@ reset-cycle-bad: $(PATCHED_RTL)
 	@echo "the reset cycle bench failed the patched RTL with the released response as it should"
 
 # the vclk end of the sample arm's crossing held clear inside every link
-# hold, on the released and the patched RTL; it must fail on the RTL with
-# mutant 30 of the sign-off draw planted (the clear's constant of sync_q1
-# inverted in u_clock_ctrl.u_sync_arm), which no port shows
+# hold, on the released, the patched and the derivative's RTL; it must fail
+# on the RTL with mutant 30 of the sign-off draw planted (the clear's
+# constant of sync_q1 inverted in u_clock_ctrl.u_sync_arm), which no port
+# shows
 .PHONY: crossing-clear crossing-clear-bad
 CROSSING_CLEAR = $(SIM_CMD) --threads 4 --top crossing_clear_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
   tb/crossing_clear_tb.sv
 MUTANT30_RTL_FILES = $(patsubst rtl/cvk_sync.sv,tests/cases/cvk_sync_mutant30.sv,$(RELEASED_RTL_FILES))
 
-crossing-clear: $(PATCHED_RTL)
+crossing-clear: $(PATCHED_RTL) $(LP_RTL)
 	@mkdir -p $(BUILD)
 	$(CROSSING_CLEAR) $(RELEASED_RTL_FILES) > $(BUILD)/crossing_clear_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_released.log; exit 1; }
@@ -515,8 +565,12 @@ crossing-clear: $(PATCHED_RTL)
 	$(CROSSING_CLEAR) $(PATCHED_RTL_FILES) > $(BUILD)/crossing_clear_patched.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_patched.log; exit 1; }
 	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_patched.log
-	@grep -h '^CROSSING CLEAR:' $(BUILD)/crossing_clear_released.log $(BUILD)/crossing_clear_patched.log
-	@echo "the arm synchronizer stayed clear inside every link hold on the released and the patched RTL"
+	$(CROSSING_CLEAR) $(LP_RTL_FILES) > $(BUILD)/crossing_clear_lp.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_lp.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_lp.log
+	@grep -h '^CROSSING CLEAR:' $(BUILD)/crossing_clear_released.log $(BUILD)/crossing_clear_patched.log \
+	  $(BUILD)/crossing_clear_lp.log
+	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched and the derivative's RTL"
 
 crossing-clear-bad:
 	@mkdir -p $(BUILD)
@@ -535,16 +589,17 @@ crossing-clear-bad:
 .PHONY: queue-wrap-reset queue-wrap-reset-bad
 QUEUE_WRAP_RESET = $(SIM_CMD) --threads 4 --top queue_wrap_reset_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
   tests/cases/queue_wrap_reset_tb.sv
-QUEUE_WRAP_RESET_SETS := released patched
+QUEUE_WRAP_RESET_SETS := released patched lp
 QUEUE_WRAP_RESET_RTL_released = $(RELEASED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_patched = $(PATCHED_RTL_FILES)
+QUEUE_WRAP_RESET_RTL_lp = $(LP_RTL_FILES)
 queue_wrap_reset_run = $(QUEUE_WRAP_RESET) $(QUEUE_WRAP_RESET_RTL_$(1)) > $(BUILD)/queue_wrap_reset_$(1).log 2>&1 \
   || { tail -n 20 $(BUILD)/queue_wrap_reset_$(1).log; exit 1; }; \
   grep -q '^QUEUE WRAP RESET PASS$$' $(BUILD)/queue_wrap_reset_$(1).log || exit 1;
 KEEP_WRITE_CUT := $(BUILD)/cvk_ahb_regs_keep_write_cut.sv
 KEEP_WRITE_CUT_RTL_FILES = $(patsubst rtl/cvk_ahb_regs.sv,$(KEEP_WRITE_CUT),$(RELEASED_RTL_FILES))
 
-queue-wrap-reset: $(PATCHED_RTL)
+queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL)
 	@mkdir -p $(BUILD)
 	$(foreach set,$(QUEUE_WRAP_RESET_SETS),$(call queue_wrap_reset_run,$(set)))
 	@grep -h '^QUEUE WRAP RESET:' $(foreach set,$(QUEUE_WRAP_RESET_SETS),$(BUILD)/queue_wrap_reset_$(set).log)
@@ -561,7 +616,8 @@ queue-wrap-reset-bad:
 	@echo "the queue wrap reset bench failed the RTL with keep_write cut as it should"
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(PATCHED_DIR) $(KIT_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(LP_BUILD) $(PATCHED_DIR) \
+	  $(LP_DIR) $(KIT_DIR)
 
 FORCE:
 

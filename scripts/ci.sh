@@ -93,6 +93,18 @@ for level in eco2 compact_eco; do
     step $level-early signoff_step "$out/ci-early-$level.log" signoff/bejar_cvk_$level.toml --early build/bejar_cvk_$level/1_synth.v -j 8 --out "$out/ci-early-$level"
 done
 
+# the idle power derivative: its RTL from the clock gate patch (refused on
+# the released units), the gating proof against the patched RTL, the bench
+# on its RTL, and its synthesized netlist
+lp=build/bejar_cvk_lp
+step lp-patch-applies make lp-patch-applies
+step lp-patch-applies-bad make lp-patch-applies-bad
+step gating-proof make gating-proof
+step gating-proof-bad make gating-proof-bad
+step lp-function signoff_step "$out/ci-function-lp.log" signoff/bejar_cvk_lp.toml --only design,bench -j 8 --out "$out/ci-function-lp"
+step lp-synth make synth BUILD=$lp
+step lp-early signoff_step "$out/ci-early-lp.log" signoff/bejar_cvk_lp.toml --early $lp/1_synth.v -j 8 --out "$out/ci-early-lp"
+
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -122,9 +122,12 @@ proc share {part total} {
 }
 
 # the hclk register groups of the plan, by base name
+# The derivative's gated queue entries and coefficient and offset words
+# carry the generate blocks' names (entry_word[i].value).
 proc register_group {name} {
   regsub {\$.*$} $name {} base
   regsub -all {\[\d+\]} $base {} base
+  regsub {_word\.value$} $base {} base
   switch -regexp -- $base {
     {^u_queue\.entry$} {return "queue entries"}
     {^u_ahb_regs\.(coef|offset|center_[a-z]+|weight_[a-z]+|inner|outer|gain|back_[a-z]+|idle_cycles)$} {
