@@ -1,5 +1,7 @@
 # macros, scan, crossings and the extra bench, the same at every level;
-# the modes are the level's, since the speed grade sets the SDC's clocks
+# the modes are the level's, since the speed grade sets the SDC's clocks,
+# and so are the host-written words that cross to vclk, whose register
+# names the derivative's clock gates change
 
 [[macro]]
 name = "fakeram_256x64"
@@ -42,18 +44,8 @@ gated_by = ["u_clock_ctrl.u_sync_h_req.sync_q2", "u_clock_ctrl.u_sync_h_vack.syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.coef", "u_ahb_regs.offset", "u_ahb_regs.center_y", "u_ahb_regs.center_h", "u_ahb_regs.center_s", "u_ahb_regs.weight_y", "u_ahb_regs.weight_h", "u_ahb_regs.weight_s", "u_ahb_regs.inner", "u_ahb_regs.outer", "u_ahb_regs.gain", "u_ahb_regs.back_r", "u_ahb_regs.back_g", "u_ahb_regs.back_b", "u_ahb_regs.idle_cycles"]
-reason = "parameter words, held while a commit is pending and copied only on the load that follows the synchronized commit request"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_ahb_regs.sample_x0", "u_ahb_regs.sample_x1", "u_ahb_regs.sample_y0", "u_ahb_regs.sample_y1"]
 reason = "sample rectangle, held while a sample is armed and read only behind the synchronized arm"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_queue.entry"]
-reason = "queue words, written before the write pointer passes them and read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
