@@ -81,7 +81,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
 LAYOUT_KIT := $(KIT_DIR)
 FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
-HOLD_MARGIN := 15
+# a margin of 15 ps, as at the compact level, left 9.1 ps of hold at FF
+# after detailed routing (r24)
+HOLD_MARGIN := 20
 LEVEL_TARGETS := flow/targets_compact.tcl
 OTHER_BUILD := build/$(DESIGN)
 HANDOFF_NAME := $(DESIGN)_lp
