@@ -81,9 +81,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
 LAYOUT_KIT := $(KIT_DIR)
 FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
-# a margin of 15 ps, as at the compact level, left 9.1 ps of hold at FF
-# after detailed routing (r24)
-HOLD_MARGIN := 20
+HOLD_MARGIN := 15
+HOLD_ECO_AIM := 12.5
 LEVEL_TARGETS := flow/targets_compact.tcl
 OTHER_BUILD := build/$(DESIGN)
 HANDOFF_NAME := $(DESIGN)_lp
@@ -99,6 +98,7 @@ IDLE_MAX_MW := 1.39
 IDLE_MAX_PCT := 10
 WORKLOAD_MAX_MW := 14.535
 FINAL_PICTURE := doc/images/lp_layout.png
+PICTURE_HIGHLIGHT := *.u_gate*.u_cell
 JUDGE_PICTURE := doc/images/lp_congestion.png
 else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the

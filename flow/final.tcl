@@ -1,7 +1,12 @@
 source flow/corners.tcl
 source flow/timing.tcl
 set results $::env(RESULTS_DIR)
-read_db $results/9_route.odb
+# a level with a hold ECO on its detailed routes takes that database
+if {[info exists ::env(HOLD_ECO_AIM)]} {
+  read_db $results/9_hold.odb
+} else {
+  read_db $results/9_route.odb
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

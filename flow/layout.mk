@@ -14,7 +14,7 @@ LAYOUT_KIT ?=
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
-  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))
+  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))$(if $(HOLD_ECO_AIM), HOLD_ECO_AIM=$(HOLD_ECO_AIM))
 LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
@@ -119,7 +119,16 @@ $(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.
   8_cts.odb,flow/cts.tcl))
 $(eval $(call layout_stage,9_route,flow/route.tcl $(LAYOUT_TIMING) $(BUILD)/8_cts.odb,\
   9_route.odb,flow/route.tcl))
-$(eval $(call layout_stage,final,flow/final.tcl $(LAYOUT_TIMING) $(BUILD)/9_route.odb,\
+# a level that sets HOLD_ECO_AIM buffers the ends still short of it on the
+# detailed routes, as an ECO stage between routing and the final files
+ifneq ($(HOLD_ECO_AIM),)
+$(eval $(call layout_stage,9_hold,flow/hold_eco.tcl $(LAYOUT_TIMING) $(BUILD)/9_route.odb,\
+  9_hold.odb,flow/hold_eco.tcl))
+ROUTED_ODB := $(BUILD)/9_hold.odb
+else
+ROUTED_ODB := $(BUILD)/9_route.odb
+endif
+$(eval $(call layout_stage,final,flow/final.tcl $(LAYOUT_TIMING) $(ROUTED_ODB),\
   final.odb final.def final.v final_physical.v final.spef,flow/final.tcl))
 
 else
