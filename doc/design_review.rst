@@ -720,3 +720,104 @@ Findings of the case review
        notes state the arcs that differ.
      - integration notes
      - noted
+
+Idle power recovery (release 1.4)
+---------------------------------
+
+The plan of the low-power derivative (plan, section "Idle power recovery
+(release 1.4)") was reviewed before its RTL was written. The cases were
+worked through the gated register file in operation, at resets, errors and
+mode changes, and against the budgets. The design review record of the
+release gave five findings, four taken and one rejected on the released
+reset scheme. The results of the covering checks stand in the derivative's
+run record.
+
+Findings of the review record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - The plan decoded each gate's enable from the address phase register
+       and the port ``ahb_hwrite``, which in a data phase belongs to the
+       next transfer. A lattice push followed by a STATUS read (the host's
+       pacing loop) left the entry's gate closed while the ungated write
+       pointer advanced, and the vclk side applied a stale entry. A read
+       followed by a write opened a read register's gate.
+     - serious
+     - Taken: each enable is the load enable of the patched RTL, formed
+       from registers with the ERROR conditions in it and ORed with the
+       registers' own reset term. ``ahb_hwrite`` is never used.
+     - the locked bench's back-to-back write and read transfers on the
+       derivative's RTL and netlists, and ``make gating-proof``, with
+       ``gating-proof-bad`` planting an enable that takes ``hwrite`` and
+       seeing the proof fail
+     - taken
+   * - H2
+     - The plan kept the port registers of the AHB inputs on ungated leaves
+       and did not count the gated registers among them, although the staged
+       parameters, the sampler rectangle and the staging words capture
+       ``ahb_hwdata`` and take ``hrst_n``, and the read-back registers
+       launch ``ahb_hrdata``. A gate's delay does not track a clock
+       buffer's from SS to FF, so a tree balanced at one corner spreads at
+       the other, and ``hrst_n`` has about 1.0 ns to a gate's enable, not a
+       period.
+     - moderate
+     - Taken: the plan names the gated registers as port registers, the
+       tree is balanced across gated branches and ungated leaves at SS and
+       at FF, each gate is placed at the centre of its registers, and
+       ``hrst_n`` is timed to the gates' enables.
+     - sign-off's port budget and port skew checks in ``func`` at SS and FF
+       on the derivative
+     - taken
+   * - H3
+     - ``hrst_n`` during a parameter copy, on the reading that the staged
+       set takes its defaults at the first hclk edge of the reset while the
+       vclk side still loads a committed set unit by unit, leaving a mixed
+       set in vclk.
+     - moderate (reported)
+     - Rejected: the released design keeps the parameter registers and a
+       pending commit until the vclk side has acknowledged the link reset,
+       and the parameters' gates open on that delayed term
+       (``link_release``). No change beyond H1.
+     - the resets in each cycle of a transfer between clocks, rerun by
+       sign-off on the derivative's RTL
+     - rejected
+   * - H4
+     - The breakdown that sized the saving was read on the frozen layout,
+       while the target is set from the compact revision, and leakage was
+       listed beside groups that already hold it.
+     - minor
+     - Taken: the groups are stated with their leakage, and the breakdown
+       is read again on the routed compact revision, with the same
+       windows, before the design changes.
+     - run record r23 (the baseline on the routed compact revision)
+     - done, r23: 1.854 mW idle, hclk registers 0.566 mW (the gated
+       groups 0.535 mW), hclk tree 0.250 mW
+   * - H5
+     - The plan said that synthesis gates the register file's hclk
+       enables, which the released netlists do not do. Gating by synthesis
+       in the derivative would also gate the data phase registers.
+     - minor
+     - Taken: the plan states that the released design gates nothing on
+       hclk. The derivative has only its instantiated gates, and synthesis
+       may not insert any.
+     - the clock gate count of the derivative's synthesis record, 39 (the
+       three vclk root gates and the 36 new ones)
+     - taken
+
+The review also found sound the group counts (1,117 hclk flops, 600 of them
+in queue entries), the targets' ratios (1.39 mW is 25% below 1.854 mW and
+9.6% of 14.535 mW), the timing of the enables from registers within one
+hclk period at SS, hold on the enable paths at FF, the resets with the reset
+term in the enable, the queue crossing behind the Gray write pointer, scan
+with every gate open in ``shift``, and the area of the gates in the compact
+outline.

@@ -1049,3 +1049,343 @@ views keep the start level's cell name (``bejar_cvk`` and
 takes the mean vclk arrival at the registers with the clock gates' arcs
 unconditioned, as the hand-off timing check times them. The integration
 notes say, for each cell name, which revision takes ``hrst_n`` at 1.25 ns.
+
+Idle power recovery (release 1.4)
+---------------------------------
+
+Most shows enable only a few of the chip's sixteen keyers, so the power of a
+disabled keyer with a live control port counts about twelve times on the
+chip. The compact revision ``bejar_cvk_compact_eco`` draws 1.854 mW of
+standard cells at TT when disabled, against 14.535 mW at full load (12.8%).
+Run r23 broke that figure down on its routed database. The registers take
+1.031 mW, the clock tree 0.606 mW and combinational logic 0.217 mW, each
+with its leakage (0.094 mW in all). The hclk domain takes 0.836 mW of it,
+and 0.826 mW at full load, since hclk runs whether or not the keyer does.
+Of that, 0.566 mW is in its 1,117 registers and 0.250 mW in its clock tree.
+Almost all of these registers hold queue entries, staged parameters and
+staging words that change only when the host writes them. The released
+design gates nothing on hclk. Each of these registers is loaded through a
+multiplexer in front of the flop and clocked on every hclk edge, and the
+only clock gates are the three on vclk.
+
+Release 1.4 adds a low-power derivative that gates the host-written hclk
+registers by group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration and locked limits
+     - Hand-off cell name
+   * - ``bejar_cvk_lp``
+     - ``signoff/bejar_cvk_lp.toml``, ``signoff/bejar_cvk_lp.limits.toml``
+     - ``bejar_cvk_lp``
+
+In every other respect the derivative is the compact revision's design. It
+takes the patched RTL of release 1.3 (so ``hrst_n`` has 1.25 ns), is
+implemented with the updated kit from synthesis on, and keeps the compact
+outline of 137.160 x 110.160 um and its floorplan
+(``flow/compact_floorplan.tcl``, ``flow/targets_compact.tcl``), vclk at
+909 ps and every limit of ``bejar_cvk_compact_eco``, which its locked limits
+file repeats line for line. Hold at FF is aimed at 10 ps. Repair keeps the
+compact level's margin of 15 ps, and a hold ECO stage on the detailed routes
+(``flow/hold_eco.tcl``) buffers the ends still under 12.5 ps at FF on
+extracted wires. The function does not change, so the testbench and the reference
+model stay locked, and the idle and full-load windows of the power bench are
+the released ones.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+The derivative has 36 clock gates on hclk, each an instance of the existing
+wrapper ``cvk_clock_gate`` (``ICGx2_ASAP7_75t_L``). A gate's enable is
+the load enable that its registers had in the patched RTL, with their
+synchronous reset term. The enables below are those of the patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers behind one gate
+     - Flops
+     - Gates
+     - Gate enable
+   * - queue entries (``cvk_lattice_queue``)
+     - entry i, for i from 0 to 7
+     - 600 (8 x 75)
+     - 8
+     - ``push & (write_count[2:0] == i)``
+   * - staged parameters (matrix, offsets, centroid, weights, boundaries,
+       gain, backing color, idle time)
+     - the register at address a, from ``M00`` to ``IDLE_CYCLES``
+     - 336
+     - 23
+     - ``link_release | (write_param & (data_word == a))``
+   * - sampler rectangle
+     - ``SAMPLE_X`` word
+     - 24
+     - 1
+     - ``!hrst_n | (write_ok & data_rect & (data_word == SAMPLE_X))``
+   * - sampler rectangle
+     - ``SAMPLE_Y`` word
+     - 24
+     - 1
+     - ``!hrst_n | (write_ok & data_rect & (data_word != SAMPLE_X))``
+   * - lattice staging
+     - ``LAT_INDEX``
+     - 11
+     - 1
+     - ``!hrst_n | queue_push | (write_ok & (data_word == LAT_INDEX))``
+   * - lattice staging
+     - ``LAT_DATA_LO``
+     - 32
+     - 1
+     - ``!hrst_n | (!queue_push & write_ok & (data_word == LAT_DATA_LO))``
+   * - lattice staging
+     - ``LAT_DATA_HI``
+     - 32
+     - 1
+     - ``!hrst_n | queue_push``
+   * - all gated registers
+     -
+     - 1,059
+     - 36
+     -
+
+``write_ok`` marks the data phase of a write that is not refused. It is
+formed from ``hrst_n``, the data phase valid, the registered write and the
+conditions that turn a write into an ERROR (a full queue, a pending commit, a
+domain in reset, a bad size or address, a read-only register).
+``write_param`` and ``queue_push`` are ``write_ok`` with the registered
+decode of a parameter address and of ``LAT_DATA_HI``, and ``push`` in the
+queue is ``queue_push``. Each enable is
+thus formed from registers, with the registers' own synchronous reset term
+ORed in. That term is ``!hrst_n`` for the rectangle and the staging words,
+and for the parameters the delayed reset ``link_release`` of the released
+design, which keeps the staged set until the vclk side has acknowledged the
+link reset. The queue entries have no reset.
+
+A gated register therefore loads on the same edges, with the same value, as
+its multiplexer loaded it before. The vclk side's copy of the staged set,
+the queue's Gray pointers and the synchronizers see the same values on the
+same edges, and no crossing is added or changed. The port ``ahb_hwrite`` is
+never part of an enable, because in a data phase it belongs to the next
+transfer. With it, a lattice push followed by a STATUS read would close the
+entry's gate while the ungated write pointer advances, and the vclk side
+would apply a stale entry.
+
+Each gate's test enable is ``scan_en``, so every register shifts in
+``shift``. The chains keep their count, clock domains, lengths and port
+mapping, with all 1,117 hclk flops in chain 7. Synthesis inserts no gates of
+its own, since it may not use the library's clock gate cells and keeps the
+instantiated ones. Its record must count 39 clock gates, the three vclk root
+gates and the 36 new ones.
+
+Ungated registers
+~~~~~~~~~~~~~~~~~
+
+The other 58 hclk flops stay on ungated leaves, as do the AHB response
+registers and everything on vclk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Reason
+   * - AHB data phase (``data_phase``, ``error_second``, ``data_write``,
+       ``data_word`` and the address decodes)
+     - 20
+     - loaded on every address phase, from enables that take the AHB inputs
+   * - control and status (``enable``, ``commit_req``, the sticky errors,
+       the sampler's arm and done flags)
+     - 7
+     - single flags, whose gate would draw about as much as they do
+   * - link reset handshake (``h_req``, ``h_vack``, ``v_req_seen``)
+     - 3
+     - ``h_vack`` and ``v_req_seen`` load on every edge, and ``h_req`` forms
+       the parameter gates' reset term
+   * - queue write pointer (``write_count``, ``write_gray``)
+     - 8
+     - the launch side of the queue's Gray crossing, left as it is so that
+       no crossing changes
+   * - synchronizers (six in the register file, the queue's read pointer)
+     - 20
+     - sample on every edge
+
+In r23 these 58 flops take 0.030 mW in the idle window, which bounds what
+gating them could save. A closed gate draws about as much as the clocking of
+one flop (see below).
+
+Port registers and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gated registers are port registers, as the address phase registers are.
+They capture ``ahb_hwdata`` in their data phase and take ``hrst_n`` through
+their reset term, and those that are read back launch ``ahb_hrdata``. Bit 0
+of ``ahb_hwdata`` reaches registers behind each of the 36 gates.
+
+The hclk tree is built through the gates. The gated branches are balanced
+against the ungated leaves at SS and at FF, so that the skew at the port
+registers stays within a few picoseconds, as in the compact revision. The
+mean arrival cannot stay as it was, since every gated branch holds a gate
+that the compact revision's leaves lack, and the ungated leaves are
+balanced to the gated branches. The port budgets count from the mean
+arrival, and the views carry the new latency. A
+gate's delay does not track a clock buffer's from SS to FF, so a balance at
+one corner alone would spread at the other. ``flow/global_place.tcl``
+places each gate at the centre of the flops that it clocks, and the clock
+tree stage keeps it at its size, since a larger gate would draw more on
+every hclk edge while the buffers behind it switch only when it opens. The
+clock tree stage fails a gate that lies more than 15 um from that centre and
+reports the clock arrival of the gated and the ungated registers apart.
+
+.. list-table:: Budgets of the gated registers at SS, before on-chip variation
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - ``hrst_n`` to a gate's enable
+     - 2500 - 1250 - 75 = 1175 ps, less the gate's setup (about 35 to
+       110 ps in the SS library) and the time by which the gate's clock
+       arrives ahead of its registers', about 1.0 ns
+   * - data phase register to a gate's enable
+     - 2500 - 75 = 2425 ps, less the same two
+   * - ``ahb_hwdata`` or ``hrst_n`` to a gated register's data input
+     - 1175 ps less the register's setup, plus the capture clock's
+       insertion delay
+
+Every enable takes ``hrst_n``, through ``!hrst_n``, ``link_release`` or
+``write_ok``. The gating check times the enables at sign-off, and the port
+budget and port skew checks in ``func`` at SS and FF judge the port
+registers.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The saving is derived from the figures of r23 at TT, in the idle window of
+2,957 ns (1,183 hclk edges), in which the host pushes 96 lattice words and
+writes no parameter or rectangle word.
+
+.. list-table:: Idle standard-cell power at TT
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Basis
+   * - compact revision, keyer disabled
+     - 1.854
+     - r23
+   * - clocking of the gated registers
+     - -0.526
+     - 0.535 of the four groups, less their leakage (0.003) and the edges on
+       which their gates open (0.006)
+   * - hclk clock tree
+     - -0.125 to -0.170
+     - of 0.250, the root, the upper levels and the leaves of 94 sinks stay
+       (0.080 to 0.125)
+   * - the 36 gates
+     - +0.010
+     - 0.005 closed, the rest for their openings
+   * - derivative, keyer disabled
+     - 1.17 to 1.21
+     - 35 to 37% below the compact revision
+
+Registers
+   The four gated groups take 0.535 mW of the 0.566 mW of hclk registers
+   (queue entries 0.299, staged parameters 0.172, sampler rectangle 0.025,
+   lattice staging 0.039), almost all of it internal power at the clock pins.
+   Behind a closed gate a flop keeps only its leakage, 0.003 mW for all four
+   groups. Each queue entry's gate opens on 12 of the 1,183 edges (1%) and
+   each staging word's gate on about 100 (8%), which keeps 0.003 mW of the
+   queue entries' clocking and 0.003 mW of the staging words'.
+
+Clock tree
+   r23's instance figures put 0.214 mW of the hclk tree in its 24 leaf
+   buffers, 0.146 mW of it in switching the 1,117 clock pins and their wires
+   (0.131 uW a pin), and 0.036 mW in the root and the five buffers above the
+   leaves. After gating, the part that runs on every edge keeps the upper
+   levels and drives 58 flops and 36 gate clock pins of 2.27 fF each (0.49 fF
+   at a flop), about 0.025 mW of leaf switching, so at least 0.061 mW
+   stays. Its leaf buffers and the buffers that balancing adds are not known
+   before the tree is built, so a third to a half of the 0.250 mW is taken
+   to stay.
+
+Gates
+   A closed gate draws 0.414 uW at vclk in r23 (the conversion and output
+   gates, closed through the window), 0.38 fJ an edge, which is 0.15 uW at
+   hclk and 0.005 mW for 36 gates. Their openings and the branches behind
+   them add a few microwatts, so 0.010 mW is allowed.
+
+The estimate rests mainly on the register part, which r23 measured and which
+the gates remove almost whole. The tree part is the uncertain one. If the
+rebuilt tree saved nothing the idle figure would be 1.854 - 0.526 + 0.010 =
+1.34 mW, still within the target. The multiplexers that the gates replace
+are part of the 0.021 mW of hclk logic and are left out.
+
+hclk draws about as much at full load as at idle (0.826 and 0.836 mW), and
+the vclk side does not change, so full load falls by about the same amount,
+to 13.85 to 13.89 mW, and the ratio comes to 8.4 to 8.7%. At 1.39 mW idle
+and a full load that fell by the same 0.464 mW, to 14.071 mW, the ratio is
+9.9%. The 10% limit therefore follows from the 1.39 mW limit unless full
+load falls by more than idle power does.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Compact revision (r23)
+   * - idle standard-cell power
+     - at most 1.39 mW (25% below the compact revision)
+     - 1.854 mW
+   * - idle over full load
+     - at most 10%
+     - 12.8%
+   * - full-load standard-cell power
+     - at most 14.535 mW
+     - 14.535 mW
+
+The figures are taken on the routed derivative at TT with extracted
+parasitics, in the locked bench's idle and full-load windows.
+``make own-idle-power BUILD=build/bejar_cvk_lp`` measures them and fails
+above any of the three (the level's ``IDLE_MAX_MW``, ``IDLE_MAX_PCT`` and
+``WORKLOAD_MAX_MW``). The measured figures stand in the derivative's run
+record. If the idle target is missed after three different, well-founded
+attempts, the best figure and what it is made of are listed, and the rest of
+the release goes on.
+
+RTL and equivalence
+~~~~~~~~~~~~~~~~~~~
+
+The change is a second patch, ``eco/hclk_gating.patch``, which make applies
+after ``eco/hrst_path.patch`` to a copy of the patched ``cvk_ahb_regs`` and
+``cvk_lattice_queue`` and of the top in ``build/rtl_lp/``.
+``design_lp.json`` names these copies. ``make lp-patch-applies`` checks that
+the patch applies exactly to a clean copy, and ``make lp-patch-applies-bad``
+that it is refused on the released units. The released levels keep their
+RTL and scripts and must rebuild with final DEFs byte-identical to their
+releases.
+
+Equivalence compares each netlist of the derivative with the derivative's
+RTL. ``make gating-proof`` proves the derivative's RTL equal to the patched
+RTL register by register, with ``scan_en`` held at 0 and each clock gate
+taken as the load enable of its flops, and compares the units that neither
+patch touches at their pins. ``make gating-proof-bad`` plants an enable that
+takes ``hwrite`` (the ``LAT_DATA_HI`` gate's) and must see the proof fail.
+The directed benches of release 1.3 (``make reset-cycle``,
+``crossing-clear`` and ``queue-wrap-reset``) run on the derivative's RTL as
+well as on the released and the patched RTL, and ``reset-cycle`` expects the
+patched response from it.
+
+Hand-off
+~~~~~~~~
+
+Sign-off judges the derivative as ``bejar_cvk``, the module that the locked
+testbench instantiates. Its hand-off views (GDS top cell, LEF macro, Liberty
+cell, netlist module, SPEF and SDC design) carry the name ``bejar_cvk_lp``,
+so that a chip library can hold it beside ``bejar_cvk_compact``. The own
+checks renamed-gds and handoff-timing judge them.
