@@ -647,3 +647,80 @@ the AHB inputs' hold.
 start database through its views; ``make own-checks-eco2`` and
 ``make own-checks-compact-eco`` run the hand-off timing check and the other
 own checks on them.
+
+Idle power derivative (release 1.4)
+-----------------------------------
+
+``bejar_cvk_lp`` is the compact revision with clock gates on the
+host-written hclk registers, for chips that keep keyers disabled with a live
+control port. Its pins, pin order, outline and function are those of
+``bejar_cvk_compact`` and ``bejar_cvk_compact_eco``, and ``hrst_n`` takes
+the AHB budget of 1,250 ps, as in ``bejar_cvk_compact_eco``. It is built with
+the updated kit from synthesis on and signed off as the module
+``bejar_cvk``. ``make lp`` writes its views into
+``build/bejar_cvk_lp/views`` (GDS, abstract LEF, Liberty of each corner,
+netlist, SPEF and the SDC of each mode), each carrying ``bejar_cvk_lp`` as
+its cell, module or design name. Like the other views of the updated kit,
+they must be used with that kit only.
+
+The derivative has 36 clock gates (``ICGx2_ASAP7_75t_L``) on hclk, one for
+each queue entry, staged parameter address, sampler rectangle word and
+lattice staging word, which clock 1,059 of the 1,117 hclk flip-flops. Each
+gate takes ``scan_en`` as its test enable, so every register shifts in
+``shift``, and the scan chains keep their count, lengths and ports. The note
+on the clock gates' arcs in section "Scan" applies to these gates as well.
+
+.. list-table:: The compact cells side by side (``bejar_cvk_compact`` as in section "Compact derivative" and run r15, the others from r21, r23 and r24)
+   :header-rows: 1
+
+   * - Item
+     - ``bejar_cvk_compact``
+     - ``bejar_cvk_compact_eco``
+     - ``bejar_cvk_lp``
+   * - ``hrst_n`` budget
+     - 1,000 ps
+     - 1,250 ps
+     - 1,250 ps
+   * - clock gates
+     - 3 on vclk
+     - 3 on vclk
+     - 3 on vclk, 36 on hclk
+   * - idle and full-load standard-cell power, TT
+     - 1.854, 14.534 mW
+     - 1.854, 14.535 mW
+     - 1.183, 13.729 mW
+   * - ``hclk`` insertion delay, SS, TT, FF
+     - 109.3, 80.3, 64.8 ps
+     - 109.4, 80.4, 64.9 ps
+     - 170.2, 123.8, 98.0 ps
+   * - ``vclk`` insertion delay, SS, FF
+     - 209.6, 127.1 ps
+     - 209.6, 127.1 ps
+     - 205.4, 122.9 ps
+   * - placed standard cells
+     - 30,773
+     - 30,772
+     - 29,600
+   * - SLVT share
+     - 19.0%
+     - 19.0%
+     - 21.0%
+   * - worst setup at SS, hold at FF
+     - +25.9 ps, +11.3 ps
+     - +25.9 ps, +11.9 ps
+     - +29.7 ps, +12.3 ps
+
+The insertion delay is the mean clock arrival at the port registers, as
+sign-off measures it, and the views carry it. ``hclk`` reaches the
+derivative's registers later, since every gated branch holds a gate and the
+ungated leaves are balanced to the gated branches. A chip that puts ``bejar_cvk_lp`` in place of a compact cell must
+therefore rebalance hclk at the block's pin, by 61 ps at SS and 33 ps at FF.
+
+For a chip that keeps most of its keyers disabled, ``bejar_cvk_lp`` is the
+better cell. It saves 0.671 mW for each disabled keyer against
+``bejar_cvk_compact_eco``, about 8 mW for twelve disabled keyers of sixteen,
+and draws 0.806 mW less at full load. ``bejar_cvk_compact_eco`` stays the
+cell for a chip whose hclk tree is already balanced to the compact views.
+
+``make own-checks-lp`` runs the hand-off timing check and the other own
+checks on the derivative's views.

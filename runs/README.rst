@@ -238,3 +238,15 @@ record of each run gives the reports' lines, the cause and the fix.
      - n/a
      - n/a
      - 14,580.0
+   * - `r24 <r24_idle_power_derivative.rst>`_
+     - a309217
+     - idle power derivative ``bejar_cvk_lp``: 36 hclk clock gates, gating
+       proof, layout in the compact outline with a hold ECO on the detailed
+       routes, GDS and views, sign-off timing and own checks, idle 1.183 mW
+       and full load 13.729 mW; four attempts listed
+     - +29.7 (sign-off, updated kit)
+     - 0
+     - +12.3 (sign-off, FF)
+     - 1 (placed)
+     - 0 (router)
+     - 14,580.0

@@ -113,3 +113,22 @@ bejar_cvk_fast,setup_slack_ns,0.019805
 bejar_cvk_fast,synth_cells,27580
 bejar_cvk_fast,timed_endpoints,21653
 bejar_cvk_fast,wire_length_um,187034
+bejar_cvk_lp,bench_idle_end_ns,14805
+bejar_cvk_lp,bench_idle_start_ns,11848
+bejar_cvk_lp,bench_keys_per_kcycle,1000
+bejar_cvk_lp,bench_latency_cycles,28
+bejar_cvk_lp,bench_workload_end_ns,16554
+bejar_cvk_lp,bench_workload_start_ns,11857
+bejar_cvk_lp,cell_area_um2,4508.98
+bejar_cvk_lp,core_area_um2,14580
+bejar_cvk_lp,die_area_um2,15109.5
+bejar_cvk_lp,excepted_endpoints,3338
+bejar_cvk_lp,exceptions,20
+bejar_cvk_lp,hold_slack_ns,0.01229
+bejar_cvk_lp,max_delays_ns,13.409
+bejar_cvk_lp,period_ns,0.909
+bejar_cvk_lp,power_mw,54.8042
+bejar_cvk_lp,setup_slack_ns,0.029712
+bejar_cvk_lp,synth_cells,25229
+bejar_cvk_lp,timed_endpoints,21725
+bejar_cvk_lp,wire_length_um,179173

@@ -35,7 +35,7 @@ estimates. The fast grade's figures are from r19 and r20.
 
 ![layout of the fast speed grade: eight macros in two rows, logic around them](doc/images/fast_layout.png)
 
-![the compact revision, with the 26 cells that its ECO added highlighted beside the AHB pins on the west edge](doc/images/compact_eco_layout.png)
+![the compact revision, with the 26 cells that its ECO added highlighted beside the AHB pins on the south edge, near its west end](doc/images/compact_eco_layout.png)
 
 | Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) | Fast (1.2, updated kit) | ECO revision (1.3, `bejar_cvk_eco2`) | Compact revision (1.3, `bejar_cvk_compact_eco`) |
 |---|---|---|---|---|---| --- | --- |
@@ -66,7 +66,8 @@ estimates. The fast grade's figures are from r19 and r20.
 - doc/interface.rst: ports, registers, errors, request ordering and resets.
 - doc/integration.rst: outline, pins, power, clocks, budgets, scan and the
   differences between the views of the six levels, for chip integration,
-  and which revision of each cell name takes `hrst_n` at 1.25 ns.
+  which revision of each cell name takes `hrst_n` at 1.25 ns, and what the
+  idle power derivative `bejar_cvk_lp` changes and when to choose it.
 - doc/kit_update.rst: what the kit update changes and the cells it bans.
 - doc/design_review.rst: the review findings and the runs that cover them.
 - runs/: the run table and a record of each run that decided something.
@@ -97,9 +98,14 @@ the project's sign-off. build/ holds every result and is not committed.
 | `make patched-rtl`, `make patch-applies` | the patched RTL of the fast grade and the 1.3 revisions in build/rtl_patched, from `eco/hrst_path.patch` applied to a copy of the released units, and the check that it applies exactly to a clean copy |
 | `make eco2`, `make compact-eco` | the reset path ECO revisions: synthesis of the patched RTL on the updated kit, the ECO's stages on the routed ECO or compact database (cone copy with proof, edit, proof of the edited database, repair and route, final files, GDS), the views under `bejar_cvk` or `bejar_cvk_compact`, and equivalence of the synthesized and final netlists with the patched RTL |
 | `make feco-cones BUILD=...`, `make feco-hrst BUILD=...` | a revision's changed points and copied cone, and its `hrst_n` paths at 1.25 ns on the start and the final database |
+| `make lp` | the idle power derivative in build/bejar_cvk_lp: synthesis of the derivative's RTL (design_lp.json) on the updated kit, the compact outline and floorplan, layout with a hold ECO on the detailed routes, GDS, the views renamed `bejar_cvk_lp`, and equivalence of each netlist with the derivative's RTL |
+| `make lp-rtl`, `make lp-patch-applies` | the derivative's RTL in build/rtl_lp, from `eco/hclk_gating.patch` applied after `eco/hrst_path.patch` to copies of the patched units and the top, and the check that it applies exactly to a clean copy (`lp-patch-applies-bad`: it must be refused on the released units) |
+| `make gating-proof` | the proof that the derivative's RTL equals the patched RTL register by register, with `scan_en` at 0, each clock gate taken as the load enable of its flip-flops and the units that neither patch touches compared at their pins; `gating-proof-bad` ANDs the `LAT_DATA_HI` gate's enable with `hwrite` and must see the proof fail |
+| `make power-breakdown BUILD=...` | a routed level's standard-cell power in the idle and full-load windows of the idle power check, by group, clock domain, unit and hclk register group, in build/LEVEL/own/power-breakdown/breakdown.txt |
+| `make queue-wrap-reset` | a directed bench of `hrst_n` alone with a wrapped queue, in which no stale lattice entry may be applied, on the released, the patched and the derivative's RTL; `queue-wrap-reset-bad` cuts `keep_write` and must see it fail |
 | `make bus-cone`, `make reset-cycle`, `make crossing-clear` | the proof that no AHB output of the patched RTL depends combinationally on `hrst_n` or an AHB input; a directed bench of the cycle in which `hrst_n` first falls and of a queue write in the first cycle of a vclk reset, on both RTL variants; a directed bench of the arm synchronizer held clear inside every link hold; each with its failing input |
-| `make signoff` | the six levels from a clean checkout, then the whole sign-off of each, the project's own checks, and the check that the released databases rebuilt unchanged (`make -n signoff` prints the steps; `make -j 2 signoff` runs two levels side by side) |
-| `make own-checks`, `own-checks-eco`, `own-checks-compact`, `own-checks-fast`, `own-checks-eco2`, `own-checks-compact-eco` | scan shift, unknowns after reset, SLVT share, idle power, outline, banned instances and hand-off timing; for the ECO levels the unchanged share (for `bejar_cvk_eco2` against the ECO and the frozen database), for the levels with their own cell name the renamed GDS |
+| `make signoff` | the seven levels from a clean checkout, then the whole sign-off of each, the project's own checks, and the check that the released databases rebuilt unchanged (`make -n signoff` prints the steps; `make -j 2 signoff` runs two levels side by side) |
+| `make own-checks`, `own-checks-eco`, `own-checks-compact`, `own-checks-fast`, `own-checks-eco2`, `own-checks-compact-eco`, `own-checks-lp` | scan shift, unknowns after reset, SLVT share, idle power, outline, banned instances and hand-off timing; for the ECO levels the unchanged share (for `bejar_cvk_eco2` against the ECO and the frozen database), for the levels with their own cell name the renamed GDS |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement (which fails on an unconstrained endpoint, an SDC line that
@@ -111,9 +117,13 @@ the reset-cycle bench with their failing inputs, the fast grade through
 placement with equivalence, `--early` and its layout checks, each level's
 layout and outline checks on another level's layout (which must fail),
 `signoff run --early` on the ECO level's netlist, the kit check with its
-bad input, the crossing-clear bench with its mutant, the patch applied to a
-clean copy and to an edited one, the bench on the patched RTL at the standard
-grade, and synthesis and `signoff run --early` of both 1.3 revisions. It
+bad input, the crossing-clear bench with its mutant, the queue-wrap-reset
+bench with its failing input, the patch applied to a clean copy and to an
+edited one, the bench on the patched RTL at the standard grade, synthesis and
+`signoff run --early` of both 1.3 revisions, and for the derivative the
+clock gate patch applied to a clean copy and refused on the released units,
+the gating proof with its failing input, the bench on its RTL, and its
+synthesis and `signoff run --early`. It
 ends with a line `N passed, N failed` (38 checks, 17 min 55 s on a clean
 clone of 3f3b4a2 with an empty HOME, r22).
 
