@@ -34,18 +34,22 @@ signoff_step() {
     [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# sign-off runs its benches, mutants and tool sessions side by side on all
+# but one of the machine's 15 cores
+jobs=14
+
 mkdir -p "$out"
-step function signoff_step "$out/ci-function.log" "$config" --only lock,design,bench,coverage,mutants -j 8 --out "$out/ci-function"
+step function signoff_step "$out/ci-function.log" "$config" --only lock,design,bench,coverage,mutants -j $jobs --out "$out/ci-function"
 step place make place
 step equivalence make equiv
-step early signoff_step "$out/ci-early.log" "$config" --early build/bejar_cvk/7_place.def -j 8 --out "$out/ci-early"
+step early signoff_step "$out/ci-early.log" "$config" --early build/bejar_cvk/7_place.def -j $jobs --out "$out/ci-early"
 step layout-check make layout-check
 step layout-check-bad make layout-check-bad
 
 # the compact derivative through placement, on the updated kit
 compact=build/bejar_cvk_compact
 step compact-place make place BUILD=$compact
-step compact-early signoff_step "$out/ci-early-compact.log" signoff/bejar_cvk_compact.toml --early $compact/7_place.def -j 8 --out "$out/ci-early-compact"
+step compact-early signoff_step "$out/ci-early-compact.log" signoff/bejar_cvk_compact.toml --early $compact/7_place.def -j $jobs --out "$out/ci-early-compact"
 step compact-layout-check make layout-check BUILD=$compact
 step compact-layout-check-bad make layout-check-bad BUILD=$compact
 
@@ -56,7 +60,7 @@ step compact-layout-check-bad make layout-check-bad BUILD=$compact
 fast=build/bejar_cvk_fast
 step patch-applies make patch-applies
 step patch-applies-bad make patch-applies-bad
-step fast-function signoff_step "$out/ci-function-fast.log" signoff/bejar_cvk_fast.toml --only design,bench,coverage,mutants -j 8 --out "$out/ci-function-fast"
+step fast-function signoff_step "$out/ci-function-fast.log" signoff/bejar_cvk_fast.toml --only design,bench,coverage,mutants -j $jobs --out "$out/ci-function-fast"
 step bus-cone make bus-cone
 step bus-cone-bad make bus-cone-bad
 step reset-cycle make reset-cycle
@@ -67,7 +71,7 @@ step queue-wrap-reset make queue-wrap-reset
 step queue-wrap-reset-bad make queue-wrap-reset-bad
 step fast-place make place BUILD=$fast
 step fast-equivalence make equiv BUILD=$fast
-step fast-early signoff_step "$out/ci-early-fast.log" signoff/bejar_cvk_fast.toml --early $fast/7_place.def -j 8 --out "$out/ci-early-fast"
+step fast-early signoff_step "$out/ci-early-fast.log" signoff/bejar_cvk_fast.toml --early $fast/7_place.def -j $jobs --out "$out/ci-early-fast"
 step fast-layout-check make layout-check BUILD=$fast
 step fast-layout-check-bad make layout-check-bad BUILD=$fast
 
@@ -80,17 +84,17 @@ step compact-outline-other make outline-other BUILD=$compact
 step fast-outline-other make outline-other BUILD=$fast
 
 # the ECO level, whose database CI does not build, on its synthesized netlist
-step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml --early build/bejar_cvk/1_synth.v -j 8 --out "$out/ci-early-eco"
+step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml --early build/bejar_cvk/1_synth.v -j $jobs --out "$out/ci-early-eco"
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
 
 # the reset path ECO revisions: the bench on the patched RTL at the standard
 # grade, and each revision's synthesized netlist, whose routed databases CI
 # does not build
-step eco2-function signoff_step "$out/ci-function-eco2.log" signoff/bejar_cvk_eco2.toml --only design,bench -j 8 --out "$out/ci-function-eco2"
+step eco2-function signoff_step "$out/ci-function-eco2.log" signoff/bejar_cvk_eco2.toml --only design,bench -j $jobs --out "$out/ci-function-eco2"
 for level in eco2 compact_eco; do
     step $level-synth make synth BUILD=build/bejar_cvk_$level
-    step $level-early signoff_step "$out/ci-early-$level.log" signoff/bejar_cvk_$level.toml --early build/bejar_cvk_$level/1_synth.v -j 8 --out "$out/ci-early-$level"
+    step $level-early signoff_step "$out/ci-early-$level.log" signoff/bejar_cvk_$level.toml --early build/bejar_cvk_$level/1_synth.v -j $jobs --out "$out/ci-early-$level"
 done
 
 # the idle power derivative: its RTL from the clock gate patch (refused on
@@ -101,9 +105,9 @@ step lp-patch-applies make lp-patch-applies
 step lp-patch-applies-bad make lp-patch-applies-bad
 step gating-proof make gating-proof
 step gating-proof-bad make gating-proof-bad
-step lp-function signoff_step "$out/ci-function-lp.log" signoff/bejar_cvk_lp.toml --only design,bench -j 8 --out "$out/ci-function-lp"
+step lp-function signoff_step "$out/ci-function-lp.log" signoff/bejar_cvk_lp.toml --only design,bench -j $jobs --out "$out/ci-function-lp"
 step lp-synth make synth BUILD=$lp
-step lp-early signoff_step "$out/ci-early-lp.log" signoff/bejar_cvk_lp.toml --early $lp/1_synth.v -j 8 --out "$out/ci-early-lp"
+step lp-early signoff_step "$out/ci-early-lp.log" signoff/bejar_cvk_lp.toml --early $lp/1_synth.v -j $jobs --out "$out/ci-early-lp"
 
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"
