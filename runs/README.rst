@@ -250,3 +250,16 @@ record of each run gives the reports' lines, the cause and the fix.
      - 1 (placed)
      - 0 (router)
      - 14,580.0
+   * - `r25 <r25_seven_levels.rst>`_
+     - dc03484
+     - the seven levels from a clean checkout (``make -j 2 signoff``, 82
+       minutes): SIGNOFF PASS at each, all 57 own checks, the six released
+       final DEFs unchanged; release runs of the seven configurations; CI
+       on a clean clone
+     - +28.2 frozen, +25.7 ECO, +25.9 compact, +19.8 fast (841 ps),
+       +25.7 eco2, +25.9 compact_eco, +29.7 lp (sign-off)
+     - 0
+     - +7.3, +9.7, +11.3, +12.6, +11.7, +11.9, +12.3 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco, lp)

@@ -7,7 +7,7 @@ sampled backing color and by a 16x16x16 lattice held in eight SRAM macros, and
 returns a 12-bit alpha, a spill-suppressed foreground and a shadow level 28
 cycles later. A 32-bit AHB-Lite slave on a 400 MHz fabric clock holds the
 parameters, the lattice write queue and the backing sampler. The block is
-hardened flat as `bejar_cvk` on ASAP7, and handed over at six levels: the
+hardened flat as `bejar_cvk` on ASAP7, and handed over at seven levels: the
 frozen database with the installed kit, the ECO database after a kit update
 that raises wire capacitance and bans some cells, the compact derivative
 `bejar_cvk_compact`, the same design in an 18% smaller outline built with the
@@ -17,47 +17,52 @@ updated kit from synthesis on (release 1.1), the fast speed grade
 functional ECO that let the fabric release `hrst_n` within the AHB budget of
 1.25 ns (release 1.3): `bejar_cvk_eco2` on the ECO database and
 `bejar_cvk_compact_eco` on the compact one, handed over under the cell names
-`bejar_cvk` and `bejar_cvk_compact`.
+`bejar_cvk` and `bejar_cvk_compact`, and the low-power derivative
+`bejar_cvk_lp` of the compact revision, whose host-written hclk registers sit
+behind 36 clock gates, so that a disabled keyer draws 36% less (release 1.4).
 
 ![layout of the signed-off block: eight macros in two rows, logic around them](doc/images/layout.png)
 
 ## Targets and results
 
-All six levels were built and judged by `make signoff` from a clean
-checkout of commit c7346d9 (record r22 in runs/), which also showed the
+All seven levels were built and judged by `make signoff` from a clean
+checkout of commit dc03484 (record r25 in runs/), which also showed the
 frozen and ECO final DEFs byte-identical to those of release 1.0 (commit
-b8178c6), the compact one to that of release 1.1 (commit 9d4c489) and the
-fast grade's to that of release 1.2 (commit acdbbf8). The release run of
-sign-off on the six configurations is in r22 as well. The revisions' ECO is
-recorded in r21. Figures marked (est.) rest on the macros' abstract,
-typical-only timing view or on their assumed power of 3 mW each, and are
-estimates. The fast grade's figures are from r19 and r20.
+b8178c6), the compact one to that of release 1.1 (commit 9d4c489), the fast
+grade's to that of release 1.2 (commit acdbbf8) and the revisions' to those
+of release 1.3 (commit 3f3b4a2). The release run of sign-off on the seven
+configurations is in r25 as well. The revisions' ECO is recorded in r21,
+the derivative's work in r23 and r24. Figures marked (est.) rest on the
+macros' abstract, typical-only timing view or on their assumed power of
+3 mW each, and are estimates. The fast grade's figures are from r19 and r20.
 
 ![layout of the fast speed grade: eight macros in two rows, logic around them](doc/images/fast_layout.png)
 
 ![the compact revision, with the 26 cells that its ECO added highlighted beside the AHB pins on the south edge, near its west end](doc/images/compact_eco_layout.png)
 
-| Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) | Fast (1.2, updated kit) | ECO revision (1.3, `bejar_cvk_eco2`) | Compact revision (1.3, `bejar_cvk_compact_eco`) |
-|---|---|---|---|---|---| --- | --- |
-| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps (fast: 841 ps), slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) | +25.7 ps (est.) | +25.9 ps (est.) | +19.8 ps at 841 ps (est.); lattice read half +39.6 ps, address half +105.5 ps (r19) | +25.7 ps (est.) | +25.9 ps (est.) |
-| hold at FF, 8 ps uncertainty | slack >= 0 (aimed at 10 ps for the ECO, compact and fast levels) | +7.3 ps | +9.7 ps | +11.3 ps | +12.6 ps, 1,630 hold buffers at a repair margin of 15 ps (r19) | +11.7 ps; the ECO added 222 hold buffers, aiming at 12.5 ps in the flow (r21) | +11.9 ps; 4 hold buffers (r21) |
-| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS | met; shift setup +221 ps at SS | met; shift setup +221.5 ps at SS | met; shift setup +186.9 ps at SS | met; shift setup +220.9 ps at SS | met; shift setup +193.5 ps at SS |
-| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns; `hrst_n` 1.0 ns (fast and the 1.3 revisions: 1.25 ns) | sign-off sdc check passes; port skew 6.6 ps; `hrst_n` at 1.25 ns would miss by 170.0 ps (r18) | passes; port skew 6.9 ps; 1.25 ns: -170.3 ps | passes; port skew 5.3 ps; 1.25 ns: -165.7 ps | passes at 1.25 ns; port skew 9.2 ps | passes with `hrst_n` at 1.25 ns: +416.4 ps, no path from `hrst_n` to an AHB output (r21) | passes at 1.25 ns: `hrst_n` +488.0 ps (r21) |
-| pixel-to-key latency | constant, at most 38 cycles (fast: exactly 28) | 28 cycles | 28 cycles | 28 cycles | 28 cycles | 28 cycles | 28 cycles |
-| throughput | one key a cycle | 1000 keys per 1000 cycles | the same | the same | the same, bench at 0.841 ns | the same | the same |
-| SLVT share | at most 32% of cells | 19.3% | 19.3% | 19.0% | 27.5% | 19.1% | 19.0% |
-| idle standard-cell power | at most 15% of full load | 13.1% (1.863 of 14.221 mW, TT, extracted) | 13.1% (1.876 of 14.329 mW) | 12.8% (1.854 of 14.534 mW) | 12.6% (1.986 of 15.791 mW, at 841 ps) | 13.1% (1.882 of 14.355 mW) | 12.8% (1.854 of 14.535 mW) |
-| static IR drop | at most 3% per rail | 1.32% (est.) | 1.32% (est.) | 1.23% (est.) | 1.40% (est.) | 1.32% (est.) | 1.23% (est.) |
-| outline | 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0, and the fast grade's outline), at most 15,120 um2 at 65% (compact) | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan | the same | 137.160 x 110.160 um (15,109.5 um2), 1.2451:1, 65.0% at floorplan | the outline of 1.0, 53.3% at floorplan (reported) | the outline of 1.0, 53.0% at floorplan | the compact outline, 65.0% at floorplan |
-| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes | passes | passes | passes | passes | passes |
-| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass |
-| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) | 29,571 placed | 30,773 placed, 26,870 synthesized on the updated kit (r15) | 31,728 placed, 27,580 synthesized at 841 ps (r19) | 29,788 placed: 247 cells added and 30 removed by the ECO; 26,898 synthesized from the patched RTL | 30,772 placed: 26 added, 27 removed; 26,898 synthesized |
-| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | the same RTL and bench | the same | 99.8% lines, 98.6% branches on the grade's RTL at 0.841 ns (r19) | 99.8% lines, 98.6% branches on the patched RTL | the same |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 | the same | the same | 29 of 30 and 20 of 20 (default draw); survivor 30 as in r06, listed in tb/pending | 29 of 30 and 20 of 20; survivor 30 in tb/pending, killed by `make crossing-clear` outside sign-off's draw | the same |
-| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) | the same | the same | the same at 0.841 ns; the first cycle of `hrst_n` by a directed bench (`make reset-cycle`) | the same on the patched RTL; `make reset-cycle` with the patched response, `make crossing-clear` | the same |
-| banned instances | none after the kit update | 0 of 89 banned cells | 0 | 0 | 0 | 0 | 0 |
-| instances on their frozen master and place | at least 95% | n/a | 100% (29,566 of 29,566; 13 buffers added) | n/a (new layout) | n/a (new layout) | 99.90% of the ECO database's 29,579 and of the frozen database's 29,566 | 99.91% of the compact database's 30,781 |
-| hand-off views timed alone | within a few ps of sign-off | within 0.1 ps | within 0.2 ps | equal to sign-off on the views renamed `bejar_cvk_compact` (shift hold read 13.5 ps until the check took unconditioned clock-gate arcs, r19); renamed GDS equal to the signed-off one | equal to sign-off on the views renamed `bejar_cvk_fast`; renamed GDS equal to the signed-off one | equal to sign-off (setup 25.7, hold 11.7 ps), under the name `bejar_cvk` | within 1.1 ps of sign-off on the views renamed `bejar_cvk_compact` (hold 13.0 against 11.9 ps); renamed GDS equal to the signed-off one |
+![the low-power derivative in the compact outline, with its 36 hclk clock gates highlighted among their registers in the band between the macro rows](doc/images/lp_layout.png)
+
+| Target | Specification | Frozen (1.0) | ECO (1.0, updated kit) | Compact (1.1, updated kit) | Fast (1.2, updated kit) | ECO revision (1.3, `bejar_cvk_eco2`) | Compact revision (1.3, `bejar_cvk_compact_eco`) | Low-power derivative (1.4, `bejar_cvk_lp`) |
+|---|---|---|---|---|---| --- | --- | --- |
+| vclk at SS, 5% OCV, 27 ps uncertainty | 909 ps (fast: 841 ps), slack >= 0 | +28.2 ps (est., the lattice read crosses the macros) | +25.7 ps (est.) | +25.9 ps (est.) | +19.8 ps at 841 ps (est.); lattice read half +39.6 ps, address half +105.5 ps (r19) | +25.7 ps (est.) | +25.9 ps (est.) | +29.7 ps (est.) |
+| hold at FF, 8 ps uncertainty | slack >= 0 (aimed at 10 ps for the ECO, compact and fast levels) | +7.3 ps | +9.7 ps | +11.3 ps | +12.6 ps, 1,630 hold buffers at a repair margin of 15 ps (r19) | +11.7 ps; the ECO added 222 hold buffers, aiming at 12.5 ps in the flow (r21) | +11.9 ps; 4 hold buffers (r21) | +12.3 ps; 2,597 hold buffers, 5 of them from the hold ECO stage at an aim of 12.5 ps (r24) |
+| hclk, scan shift | 2.5 ns, 10 ns | met; shift setup +225 ps at SS | met; shift setup +221 ps at SS | met; shift setup +221.5 ps at SS | met; shift setup +186.9 ps at SS | met; shift setup +220.9 ps at SS | met; shift setup +193.5 ps at SS | met; shift setup +273.7 ps at SS |
+| port budgets at the mean clock arrival | pix 365 ps in, key 410 ps out, AHB 1.25 ns; `hrst_n` 1.0 ns (fast and the 1.3 revisions: 1.25 ns) | sign-off sdc check passes; port skew 6.6 ps; `hrst_n` at 1.25 ns would miss by 170.0 ps (r18) | passes; port skew 6.9 ps; 1.25 ns: -170.3 ps | passes; port skew 5.3 ps; 1.25 ns: -165.7 ps | passes at 1.25 ns; port skew 9.2 ps | passes with `hrst_n` at 1.25 ns: +416.4 ps, no path from `hrst_n` to an AHB output (r21) | passes at 1.25 ns: `hrst_n` +488.0 ps (r21) | passes at 1.25 ns; port skew 8.2 ps; mean hclk arrival at the port registers 170.2 ps at SS against 109.4 ps in the compact revision (r24) |
+| pixel-to-key latency | constant, at most 38 cycles (fast: exactly 28) | 28 cycles | 28 cycles | 28 cycles | 28 cycles | 28 cycles | 28 cycles | 28 cycles |
+| throughput | one key a cycle | 1000 keys per 1000 cycles | the same | the same | the same, bench at 0.841 ns | the same | the same | the same |
+| SLVT share | at most 32% of cells | 19.3% | 19.3% | 19.0% | 27.5% | 19.1% | 19.0% | 21.0% |
+| idle standard-cell power | at most 15% of full load (`bejar_cvk_lp`: at most 1.39 mW and 10%, full load at most 14.535 mW) | 13.1% (1.863 of 14.221 mW, TT, extracted) | 13.1% (1.876 of 14.329 mW) | 12.8% (1.854 of 14.534 mW) | 12.6% (1.986 of 15.791 mW, at 841 ps) | 13.1% (1.882 of 14.355 mW) | 12.8% (1.854 of 14.535 mW) | 8.6% (1.183 of 13.729 mW), within the level's 1.39 mW, 10% and 14.535 mW (r24) |
+| static IR drop | at most 3% per rail | 1.32% (est.) | 1.32% (est.) | 1.23% (est.) | 1.40% (est.) | 1.32% (est.) | 1.23% (est.) | 1.24% (est.) |
+| outline | 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0, and the fast grade's outline), at most 15,120 um2 at 65% (compact) | 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan | the same | 137.160 x 110.160 um (15,109.5 um2), 1.2451:1, 65.0% at floorplan | the outline of 1.0, 53.3% at floorplan (reported) | the outline of 1.0, 53.0% at floorplan | the compact outline, 65.0% at floorplan | the compact outline, 64.1% at floorplan |
+| routing layers | signals M1 to M7, power on M8 and M9 | sign-off routing check passes | passes | passes | passes | passes | passes | passes |
+| DRC, LVS | no error beyond a stock block's | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass | 0 violations, LVS pass |
+| size | about 30,000 placed cells (the first estimate of 50,000, corrected by the first synthesis), at most 60,000 | 29,558 placed, 26,870 synthesized (r01) | 29,571 placed | 30,773 placed, 26,870 synthesized on the updated kit (r15) | 31,728 placed, 27,580 synthesized at 841 ps (r19) | 29,788 placed: 247 cells added and 30 removed by the ECO; 26,898 synthesized from the patched RTL | 30,772 placed: 26 added, 27 removed; 26,898 synthesized | 29,600 placed; 25,229 synthesized from the derivative's RTL, 39 clock gates |
+| coverage | 90% of lines and branches | 99.8% lines, 98.6% branches | the same RTL and bench | the same | 99.8% lines, 98.6% branches on the grade's RTL at 0.841 ns (r19) | 99.8% lines, 98.6% branches on the patched RTL | the same | 99.8% lines, 98.6% branches on the derivative's RTL |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2), r06 | the same | the same | 29 of 30 and 20 of 20 (default draw); survivor 30 as in r06, listed in tb/pending | 29 of 30 and 20 of 20; survivor 30 in tb/pending, killed by `make crossing-clear` outside sign-off's draw | the same | 29 of 30 and 20 of 20; survivor 30 in tb/pending |
+| resets | minimum lengths, alone and together, from a random start | 4 random starts pass (r10) | the same | the same | the same at 0.841 ns; the first cycle of `hrst_n` by a directed bench (`make reset-cycle`) | the same on the patched RTL; `make reset-cycle` with the patched response, `make crossing-clear` | the same | the same on the derivative's RTL; `make reset-cycle`, `crossing-clear` and `queue-wrap-reset` on it |
+| banned instances | none after the kit update | 0 of 89 banned cells | 0 | 0 | 0 | 0 | 0 | 0 |
+| instances on their frozen master and place | at least 95% | n/a | 100% (29,566 of 29,566; 13 buffers added) | n/a (new layout) | n/a (new layout) | 99.90% of the ECO database's 29,579 and of the frozen database's 29,566 | 99.91% of the compact database's 30,781 | n/a (new layout) |
+| hand-off views timed alone | within a few ps of sign-off | within 0.1 ps | within 0.2 ps | equal to sign-off on the views renamed `bejar_cvk_compact` (shift hold read 13.5 ps until the check took unconditioned clock-gate arcs, r19); renamed GDS equal to the signed-off one | equal to sign-off on the views renamed `bejar_cvk_fast`; renamed GDS equal to the signed-off one | equal to sign-off (setup 25.7, hold 11.7 ps), under the name `bejar_cvk` | within 1.1 ps of sign-off on the views renamed `bejar_cvk_compact` (hold 13.0 against 11.9 ps); renamed GDS equal to the signed-off one | equal to sign-off on the views renamed `bejar_cvk_lp` (setup 29.7, hold 12.3 ps); renamed GDS equal to the signed-off one |
 
 ## Documents
 
@@ -65,7 +70,7 @@ estimates. The fast grade's figures are from r19 and r20.
   clocking, floorplan, budgets).
 - doc/interface.rst: ports, registers, errors, request ordering and resets.
 - doc/integration.rst: outline, pins, power, clocks, budgets, scan and the
-  differences between the views of the six levels, for chip integration,
+  differences between the views of the seven levels, for chip integration,
   which revision of each cell name takes `hrst_n` at 1.25 ns, and what the
   idle power derivative `bejar_cvk_lp` changes and when to choose it.
 - doc/kit_update.rst: what the kit update changes and the cells it bans.
@@ -129,31 +134,31 @@ clone of 3f3b4a2 with an empty HOME, r22).
 
 ## Status
 
-Release 1.3 is the commit tagged release-1.3; its build inputs are those of
-commit c7346d9 (the later commits change only the CI script, documents and
-records). `make signoff` from a clean checkout of c7346d9 gave SIGNOFF PASS
-for all six levels: the frozen database (29 checks passed), the ECO
+Release 1.4 is built from commit dc03484; the commits after it change only
+the CI script, documents and records. `make -j 2 signoff` from a clean checkout of dc03484 gave SIGNOFF
+PASS for all seven levels: the frozen database (29 checks passed), the ECO
 database (30), the compact derivative (29), the fast grade (29),
-`bejar_cvk_eco2` (30) and `bejar_cvk_compact_eco` (30, the frozen-layout
-comparison among them); all 49 own checks passed, and the frozen, ECO,
-compact and fast final DEFs were byte-identical to those of releases 1.0,
-1.1 and 1.2 (r22). `signoff run --release` then passed on the six
-configurations (r22).
-Release 1.2 is commit acdbbf8 (r20), release 1.1 commit 9d4c489 (r16),
-release 1.0 commit b8178c6 (r13, r14). The released RTL is frozen at commit
-50bf8be; since then only its assertions changed (commit aa5a789), and the
-netlist is the same. The fast grade and both revisions of release 1.3 take
-the released RTL with the one patch `eco/hrst_path.patch` applied by make
-(plan, section "Reset path ECO (release 1.3)"); the fast grade's copies in
-rtl/fast/ are gone, and its final DEF rebuilds byte-identical to release
-1.2's.
+`bejar_cvk_eco2` (30), `bejar_cvk_compact_eco` (30) and the low-power
+derivative `bejar_cvk_lp` (29); all 57 own checks passed, and the final DEFs
+of the six released levels were byte-identical to those of releases 1.0 to
+1.3 (r25). `signoff run --release` then passed on the seven configurations
+(r25). The derivative's work is recorded in r23 (baseline) and r24.
+Release 1.3 is commit 3f3b4a2 (build inputs of c7346d9, r21, r22), release
+1.2 commit acdbbf8 (r20), release 1.1 commit 9d4c489 (r16), release 1.0
+commit b8178c6 (r13, r14). The released RTL is frozen at commit 50bf8be;
+since then only its assertions changed (commit aa5a789), and the netlist is
+the same. The fast grade and both revisions of release 1.3 take the
+released RTL with the one patch `eco/hrst_path.patch` applied by make (plan,
+section "Reset path ECO (release 1.3)"), and the low-power derivative takes
+`eco/hclk_gating.patch` after it (plan, section "Idle power recovery
+(release 1.4)").
 
 Closed:
 - the specification, reference model, RTL and testbench at full size, with
   the resets tested from random starts;
 - constraints by mode, speed grade and `hrst_n` budget, the flow from
-  synthesis to GDS, and the hand-off views of the six levels, with SDC files
-  that stand alone;
+  synthesis to GDS, and the hand-off views of the seven levels, with SDC
+  files that stand alone;
 - the kit update, its check, and the ECO on the frozen routed database;
 - the compact derivative (release 1.1);
 - the fast speed grade at 841 ps (r17, r19, r20);
@@ -164,7 +169,18 @@ Closed:
   changed, 22 gates copied; `hrst_n` at 1.25 ns met by +416.4 and
   +488.0 ps where it missed by 170.7 and 166.4 ps; hold at FF 11.7 and
   11.9 ps; 99.90% and 99.91% of instances unchanged (r21);
-- the whole sign-off of the six levels in both modes at SS, TT and FF, and
+- the low-power derivative `bejar_cvk_lp` (release 1.4): 36 clock gates on
+  the host-written hclk registers as a second patch, proved equal to the
+  patched RTL with each gate as a load enable (`make gating-proof`, which
+  fails an enable that takes `hwrite`); idle standard-cell power 1.183 mW
+  against 1.854 mW, 8.6% of a full load of 13.729 mW; setup +29.7 ps at SS,
+  hold +12.3 ps at FF after a hold ECO stage of 5 buffers; hclk port skew
+  5.5 ps at SS (r23, r24);
+- the case review's finding G4, a stale queue entry after `hrst_n` with a
+  wrapped queue, by the directed bench `make queue-wrap-reset` on the
+  released, patched and derivative RTL, which fails when `keep_write` is
+  cut;
+- the whole sign-off of the seven levels in both modes at SS, TT and FF, and
   the own checks;
 - coverage and mutants in CI, for the released RTL and the patched RTL.
 
@@ -180,8 +196,9 @@ Open:
   RTL: it changes only the arm synchronizer inside a link hold, which no
   port shows within the specification, and sign-off's bench may not reach
   inside the design. It stands in tb/pending for the fast grade and both
-  revisions; the directed bench `make crossing-clear` kills it on the
-  released and the patched RTL outside that run. Two mutants of the default
+  revisions and the derivative; the directed bench `make crossing-clear`
+  kills it on the released, the patched and the derivative's RTL outside
+  that run. Two mutants of the default
   draw and four of the draw with seed 2 survive in the released RTL (r06).
 - The compact revision's views read its worst hold, an AHB input path,
   2.0 ps better than sign-off (13.0 against 11.9 ps, within the check's
@@ -190,11 +207,19 @@ Open:
   (doc/integration.rst). The other levels' worst holds are register paths
   and agree to 0.1 ps.
 - The directed reset benches run on RTL only, since they look inside the
-  design; the revisions' netlists are covered by their equivalence with
-  the patched RTL, not by these benches.
-- The case review's finding G4 (a stale queue entry after `hrst_n` with a
-  wrapped queue) was rejected by reading the RTL, which keeps the write
-  pointer until the vclk side acknowledges; no test was written for it.
+  design; the revisions' and the derivative's netlists are covered by their
+  equivalence with their RTL, not by these benches.
+- The derivative's mean hclk arrival at the port registers is 170.2 ps at
+  SS and 98.0 ps at FF, 61 and 33 ps later than the compact revision's,
+  since every gated branch holds a gate; the skew stays at 5.5 ps. A chip
+  that puts `bejar_cvk_lp` in place of a compact cell must rebalance hclk at
+  the block's pin (doc/integration.rst). Sign-off counts 770 hclk port
+  registers in the derivative against 1,114 in the compact revision; the
+  reason was not looked into.
+- The queue-wrap bench holds one flop of the request synchronizer for one
+  edge to model a late synchronizer, since a zero-delay run brings both
+  crossings in on the same edge; like the other directed reset benches it
+  runs on RTL only.
 - The released levels' shift SDC files take the mean vclk arrival from a
   session with the clock gates' arcs conditioned, 3 to 5 ps off sign-off's
   (doc/integration.rst, section "Scan"); the revisions' take it
