@@ -129,6 +129,27 @@ The four rows of ``tb/pending`` (mutant 30 at the fast grade, both
 revisions and the derivative) are the project's own record of a survivor
 that the mutant scores allow; the release runs passed with them in place.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit dc354c6 with an empty HOME, alone on
+the machine, passed all 47 steps in 19 min 22 s (``47 passed, 0 failed``,
+``exit 0 after 1162 s``). The nine new steps are the queue-wrap bench and
+its failing input, and the derivative's patch on a clean copy and on the
+released units, the gating proof and its failing input, the bench on the
+derivative's RTL, its synthesis and its ``--early`` run; together they took
+about 2.5 minutes. Sign-off's runs in CI now take 14 jobs instead of 8,
+which brought the two mutant runs from 250 and 227 s (r22) to 180 and
+191 s. The longest steps::
+
+   191 s  fast-function (bench, coverage, mutants at 0.841 ns)
+   180 s  function (lock, design, bench, coverage, mutants)
+    89 s  fast-early
+    86 s  early
+    75 s  compact-early
+    73 s  eco2-function
+    66 s  lp-function
+
 Before-and-after against the compact revision
 ---------------------------------------------
 

@@ -129,8 +129,10 @@ edited one, the bench on the patched RTL at the standard grade, synthesis and
 clock gate patch applied to a clean copy and refused on the released units,
 the gating proof with its failing input, the bench on its RTL, and its
 synthesis and `signoff run --early`. It
-ends with a line `N passed, N failed` (38 checks, 17 min 55 s on a clean
-clone of 3f3b4a2 with an empty HOME, r22).
+ends with a line `N passed, N failed` (47 checks, 19 min 22 s on a clean
+clone of dc354c6 with an empty HOME, r25). Sign-off's runs in CI take 14
+jobs; with 8, as in release 1.3, the derivative's seven steps would have
+taken CI past 20 minutes.
 
 ## Status
 
