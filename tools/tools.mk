@@ -67,3 +67,6 @@ sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBS) | tr ' ' ,)|" 
 cd -P $(3) && { $(EQUIV_CMD) --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > exit.txt; }
 grep -o 'Verdict: .*' $(3)/eqcheck.log > $(3)/verdict.txt || echo "Verdict: none" > $(3)/verdict.txt
 endef
+
+# the main testbench on RTL, outside sign-off: $(1) its top, $(2) its timescale
+bench_sim = $(SIM_CMD) --threads 4 --timescale $(2) --top $(1)
