@@ -38,16 +38,21 @@ endef
 LAYOUT_COMMON = flow/platform.tcl flow/libraries.tcl $(LAYOUT_KIT_FILES)
 
 # A reset path ECO revision (REVISION_START set) builds its final database
-# from the routed start database by the stages of flow/feco.mk instead.
-ifeq ($(REVISION_START),)
+# from the routed start database by the stages of flow/feco.mk instead, and
+# a metal-only revision (METAL_ECO_START set) by those of flow/metal_eco.mk.
+ifeq ($(REVISION_START)$(METAL_ECO_START),)
 $(eval $(call layout_stage,2_floorplan,$(FLOORPLAN_SCRIPT) flow/floorplan_common.tcl $(LAYOUT_COMMON) $(SYNTH_NETLIST) $(SDC_FILE),\
   2_floorplan.odb 2_floorplan.def,$(FLOORPLAN_SCRIPT)))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl $(LAYOUT_COMMON) $(BUILD)/2_floorplan.odb,\
   3_pdn.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,4_scan_swap,flow/scan_swap.tcl $(LAYOUT_COMMON) $(BUILD)/3_pdn.odb,\
   4_scan_swap.odb,flow/scan_swap.tcl))
-$(eval $(call layout_stage,5_global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(BUILD)/4_scan_swap.odb,\
-  5_global_place.odb,flow/global_place.tcl))
+# a base with spare cells (GLOBAL_PLACE_SCRIPT set) places them in the same
+# stage, after global placement; its scripts are added to the stage's inputs
+GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
+GLOBAL_PLACE_EXTRA ?=
+$(eval $(call layout_stage,5_global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(BUILD)/4_scan_swap.odb$(if $(GLOBAL_PLACE_EXTRA), $(GLOBAL_PLACE_EXTRA)),\
+  5_global_place.odb,$(GLOBAL_PLACE_SCRIPT)))
 $(eval $(call layout_stage,6_scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(BUILD)/5_global_place.odb,\
   6_scan_stitch.odb,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVEL_TARGETS) $(SDC_FILE) $(BUILD)/6_scan_stitch.odb,\
@@ -114,7 +119,9 @@ judge-picture: $(BUILD)/judge/summary.txt
 # clock tree, routing and the final files
 LAYOUT_TIMING = flow/corners.tcl flow/libraries.tcl flow/timing.tcl $(SDC_FILE) $(LAYOUT_KIT_FILES)
 
-ifeq ($(REVISION_START),)
+ifneq ($(METAL_ECO_START),)
+include flow/metal_eco.mk
+else ifeq ($(REVISION_START),)
 $(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.odb,\
   8_cts.odb,flow/cts.tcl))
 $(eval $(call layout_stage,9_route,flow/route.tcl $(LAYOUT_TIMING) $(BUILD)/8_cts.odb,\
