@@ -16,7 +16,12 @@ if {[catch {
   set rows [regexp -all -inline -line \
     {^RESET OUTPUT (\S+) unknown_before (\d) checks (\d+) unknowns (\d+) first (\S+)$} $text]
   set verdict [regexp -all -inline -line {^RESET (PASS|FAIL) after (\d+) vclk cycles$} $text]
-  if {$status != 0 || [llength $rows] != 3 * 6 || [llength $verdict] != 3} {
+  # the revision that clears the key fields is looked at on those too
+  set outputs 3
+  if {[info exists ::env(OWN_PLUSARGS)] && "+cleared_fields" in $::env(OWN_PLUSARGS)} {
+    set outputs 7
+  }
+  if {$status != 0 || [llength $rows] != $outputs * 6 || [llength $verdict] != 3} {
     error "simulation ended with status $status and no complete report, see $log"
   }
 
@@ -33,7 +38,11 @@ if {[catch {
   }
   set cycles [lindex $verdict 2]
   if {[lindex $verdict 1] eq "PASS"} {
-    result $check 1 "key_valid, ahb_hreadyout and ahb_hresp known for $cycles vclk cycles after minimum-length resets\
+    set names {}
+    foreach {line name before checks unknowns first} $rows {
+      lappend names $name
+    }
+    result $check 1 "[join $names {, }] known for $cycles vclk cycles after minimum-length resets\
       (unknown before them: [expr {[llength $from_x] ? [join $from_x {, }] : {none}}])"
   }
   if {![llength $unknown]} {

@@ -2,7 +2,10 @@
 
 module reset_x_tb;
 
-  localparam int OUTPUTS = 3;
+  // the metal-only revision also clears the key's control fields while
+  // key_valid is low (+cleared_fields)
+  localparam int OUTPUTS = 7;
+  int outputs = 3;
   localparam int RUN_CYCLES = 500;
 
   logic vclk = 1'b0;
@@ -49,32 +52,41 @@ module reset_x_tb;
     forever #1.25 hclk = ~hclk;
   end
 
-  string names [OUTPUTS] = '{"key_valid", "ahb_hreadyout", "ahb_hresp"};
+  string names [OUTPUTS] = '{"key_valid", "ahb_hreadyout", "ahb_hresp", "key_alpha", "key_shadow", "key_sof", "key_eol"};
   bit armed [OUTPUTS];
   bit unknown_before [OUTPUTS];
   int checks [OUTPUTS];
   int unknowns [OUTPUTS];
   realtime first_unknown [OUTPUTS];
 
-  function automatic logic output_value(input int index);
+  function automatic bit output_unknown(input int index);
     case (index)
-      0: return key_valid;
-      1: return ahb_hreadyout;
-      default: return ahb_hresp;
+      0: return $isunknown(key_valid);
+      1: return $isunknown(ahb_hreadyout);
+      2: return $isunknown(ahb_hresp);
+      3: return $isunknown(key_alpha);
+      4: return $isunknown(key_shadow);
+      5: return $isunknown(key_sof);
+      default: return $isunknown(key_eol);
     endcase
   endfunction
+
+  initial begin
+    if ($test$plusargs("cleared_fields"))
+      outputs = OUTPUTS;
+  end
 
   // Zero-delay outputs change only at clock edges, so a look 1 ps after
   // every edge of either clock sees each value that they take.
   always @(vclk or hclk) begin
     #0.001;
-    for (int index = 0; index < OUTPUTS; index++) begin
+    for (int index = 0; index < outputs; index++) begin
       if (!armed[index]) begin
-        if ($isunknown(output_value(index)))
+        if (output_unknown(index))
           unknown_before[index] = 1'b1;
       end else begin
         checks[index]++;
-        if ($isunknown(output_value(index))) begin
+        if (output_unknown(index)) begin
           if (unknowns[index] == 0)
             first_unknown[index] = $realtime;
           unknowns[index]++;
@@ -103,6 +115,8 @@ module reset_x_tb;
         repeat (3) @(posedge vclk);
         #0.0005;
         armed[0] = 1'b1;
+        for (int index = 3; index < OUTPUTS; index++)
+          armed[index] = 1'b1;
       end
       begin
         // every hclk register takes its reset value at the edge
@@ -119,7 +133,7 @@ module reset_x_tb;
     repeat (RUN_CYCLES) @(posedge vclk);
     #0.002;
     failed = 0;
-    for (int index = 0; index < OUTPUTS; index++) begin
+    for (int index = 0; index < outputs; index++) begin
       $display("RESET OUTPUT %s unknown_before %0d checks %0d unknowns %0d first %0.3f", names[index],
                unknown_before[index], checks[index], unknowns[index], unknowns[index] ? first_unknown[index] : 0.0);
       if (unknowns[index] != 0 || checks[index] < RUN_CYCLES)
