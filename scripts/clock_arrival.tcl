@@ -6,7 +6,8 @@ foreach library $::env(HANDOFF_LIBS) {
 }
 
 # OpenROAD can't open the router's database format, so a DEF is taken with
-# the kit's LEFs, as sign-off does
+# the kit's LEFs, as sign-off does. A Verilog netlist is linked under the
+# top that HANDOFF_TOP names and timed with the SPEF alone.
 set database $::env(HANDOFF_DB)
 if {[file extension $database] eq ".odb"} {
   read_db $database
@@ -14,7 +15,12 @@ if {[file extension $database] eq ".odb"} {
   foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
   }
-  read_def $database
+  if {[file extension $database] eq ".v"} {
+    read_verilog $database
+    link_design $::env(HANDOFF_TOP)
+  } else {
+    read_def $database
+  }
 }
 
 # project constraints in one mode
@@ -26,7 +32,165 @@ set ::SIGNOFF_MODE $mode
 source $::env(SDC_FILE)
 read_spef $spef
 
+# registers and their clocks
+set port_clock hclk
+set registers [dict create]
+foreach cell [all_registers -cells -edge_triggered] {
+  dict set registers [get_full_name $cell] {}
+}
+set clock_pins [dict create]
+foreach clock [all_clocks] {
+  foreach edge {rise fall} {
+    foreach pin [all_registers -clock_pins -edge_triggered -${edge}_clock $clock] {
+      set name [get_full_name [$pin instance]]
+      dict lappend registers $name "[get_name $clock] $edge"
+      dict set clock_pins $name $pin
+    }
+  }
+}
+
+# registers on the AHB port paths
+# A register counts when a timing path from an AHB input or hrst_n ends at
+# one of its pins, or a path to an AHB output starts at it. A path into a
+# clock gate's enable ends at the gate, so a register behind a gate counts
+# only by its own pins.
+proc port_path_registers {pins} {
+  global registers other_ends
+  set names {}
+  foreach pin $pins {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $registers $name]} {
+      lappend names $name
+    } else {
+      dict set other_ends [get_full_name $pin] {}
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set other_ends [dict create]
+set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set classes [dict create]
+dict set classes "capture AHB input" [port_path_registers [get_fanout -from $ahb_inputs -endpoints_only -flat]]
+dict set classes "capture hrst_n" [port_path_registers [get_fanout -from [get_ports hrst_n] -endpoints_only -flat]]
+dict set classes "launch AHB output" [port_path_registers [get_fanin -to $ahb_outputs -startpoints_only -flat]]
+set union [lsort -unique [concat {*}[dict values $classes]]]
+
+# clocks of the port registers
+# A register that no clock reaches would drop out of the figure unseen, so
+# it fails the script.
+proc on_port_clock {name} {
+  global registers port_clock
+  expr {"$port_clock rise" in [dict get $registers $name]}
+}
+
+set unclocked {}
+set other_clocks [dict create]
+foreach name $union {
+  set clocks [dict get $registers $name]
+  if {$clocks eq {}} {
+    lappend unclocked $name
+  } elseif {"$port_clock fall" in $clocks} {
+    error "$name takes the falling edge of $port_clock, which the figure does not handle"
+  } elseif {![on_port_clock $name]} {
+    dict incr other_clocks [lindex $clocks 0 0]
+  }
+}
+if {$unclocked ne {}} {
+  error "no clock reaches [llength $unclocked] of the registers on the AHB port paths: [join [lrange $unclocked 0 9] {, }]"
+}
+set port_registers [lmap name $union { expr {[on_port_clock $name] ? $name : [continue]} }]
+if {$port_registers eq {}} {
+  error "no $port_clock register on the AHB port paths"
+}
+
+# clock path through a cell other than a buffer or an inverter
+proc gated {pin} {
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq {}} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_lib_cells -of_objects $cell]
+    if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+      return 1
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+# arrival at each port register
+# The figure takes the middle of the early and the late arrival, which the
+# constraints' derates set apart.
+set period [get_property [get_clocks $port_clock] period]
+set register_arrival [dict create]
+set gated_count 0
+foreach name $port_registers {
+  set pin [dict get $clock_pins $name]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || $late > $period} {
+    error "$name has no $port_clock arrival within a period at [get_full_name $pin]"
+  }
+  dict set register_arrival $name [expr {($early + $late) / 2.0}]
+  incr gated_count [gated $pin]
+}
+set sum 0.0
+set earliest [lindex $port_registers 0]
+set latest $earliest
+dict for {name arrival} $register_arrival {
+  set sum [expr {$sum + $arrival}]
+  if {$arrival < [dict get $register_arrival $earliest]} {
+    set earliest $name
+  }
+  if {$arrival > [dict get $register_arrival $latest]} {
+    set latest $name
+  }
+}
+set count [dict size $register_arrival]
+set mean [expr {$sum / $count}]
+set low [dict get $register_arrival $earliest]
+set high [dict get $register_arrival $latest]
+set from_mean [expr {max($high - $mean, $mean - $low)}]
+
+set time_unit [sta::unit_scale_abbrev_suffix time]
+set label "$mode mode"
+if {[info exists ::env(ARRIVAL_CORNER)]} {
+  append label ", $::env(ARRIVAL_CORNER)"
+}
+set counts [dict map {class names} $classes {
+  llength [lmap name $names { expr {[on_port_clock $name] ? $name : [continue]} }]
+}]
+set elsewhere [join [lmap {clock number} $other_clocks { format "%d on %s" $number $clock }] ", "]
+puts "$port_clock port registers, $label: [join [lmap {class number} $counts { format "%s %d" $class $number }] {, }],\
+union $count ($gated_count behind clock gates)[expr {$elsewhere ne {} ? "; $elsewhere" : ""}]"
+if {[dict size $other_ends] > 0} {
+  puts "the AHB port paths also end at [dict size $other_ends] pins off registers, such as [lindex [dict keys $other_ends] 0]"
+}
+puts [format "%s arrival at the port registers, %s: mean %.2f %s, skew %.2f %s from %.2f at %s to %.2f at %s, at most %.2f %s from the mean" \
+  $port_clock $label $mean $time_unit [expr {$high - $low}] $time_unit $low $earliest $high $latest $from_mean $time_unit]
+
+if {[info exists ::env(ARRIVAL_REGISTERS)]} {
+  set file [open $::env(ARRIVAL_REGISTERS) w]
+  puts $file [join [concat register [dict keys $classes] arrival_$time_unit] \t]
+  dict for {name arrival} $register_arrival {
+    set row [list $name]
+    dict for {class names} $classes {
+      lappend row [expr {$name in $names}]
+    }
+    puts $file [join [concat $row [format %.3f $arrival]] \t]
+  }
+  close $file
+}
+
 # mean clock arrival at the registers
+# The port budgets of the signed-off constraints count from this mean, so
+# the hand-off takes it rather than the figure above.
 set arrivals {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
