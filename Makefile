@@ -49,6 +49,8 @@ FAST_BUILD ?= build/$(DESIGN)_fast
 ECO2_BUILD ?= build/$(DESIGN)_eco2
 COMPACT_ECO_BUILD ?= build/$(DESIGN)_compact_eco
 LP_BUILD ?= build/$(DESIGN)_lp
+LP_B0_BUILD ?= build/$(DESIGN)_lp_b0
+LP_B1_BUILD ?= build/$(DESIGN)_lp_b1
 KIT_DIR ?= build/kit
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
 # the reset path ECO on the ECO database: the patched RTL, resynthesized on
@@ -100,6 +102,71 @@ WORKLOAD_MAX_MW := 14.535
 FINAL_PICTURE := doc/images/lp_layout.png
 PICTURE_HIGHLIGHT := *.u_gate*.u_cell
 JUDGE_PICTURE := doc/images/lp_congestion.png
+else ifeq ($(abspath $(BUILD)),$(abspath $(LP_B0_BUILD)))
+# the base B0 of the idle power derivative: the derivative's synthesized
+# netlist, outline, floorplan and kit, laid out again with spare cells
+# placed after global placement (plan, section "Metal-only revision
+# (release 1.5)"); its views carry the derivative's cell name
+LEVEL := lp_b0
+EQUIV_STAGES := 7_place final
+export HRST_BUDGET := ahb
+DESIGN_JSON = design_lp.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_b0.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+SYNTH_NETLIST := $(LP_BUILD)/1_synth.v
+LAYOUT_KIT := $(KIT_DIR)
+FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
+GLOBAL_PLACE_SCRIPT := flow/global_place_spares.tcl
+GLOBAL_PLACE_EXTRA := flow/global_place_spares.tcl flow/spares.tcl scripts/spare_groups.py
+HOLD_MARGIN := 15
+HOLD_ECO_AIM := 12.5
+LEVEL_TARGETS := flow/targets_compact.tcl
+OTHER_BUILD := build/$(DESIGN)
+HANDOFF_NAME := $(DESIGN)_lp
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+HANDOFF_UNCONDITIONED_SHIFT := 1
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_lp_b0/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 14.535
+FINAL_PICTURE := doc/images/lp_b0_layout.png
+PICTURE_HIGHLIGHT := spare_*
+JUDGE_PICTURE := doc/images/lp_b0_congestion.png
+else ifeq ($(abspath $(BUILD)),$(abspath $(LP_B1_BUILD)))
+# the metal-only revision B1 of the base B0: the key field change mapped
+# onto the base's spares and routed on M2 to M4 by the stages of
+# flow/metal_eco.mk; the revision's RTL is synthesized for equivalence only
+LEVEL := lp_b1
+export HRST_BUDGET := ahb
+DESIGN_JSON = design_lp_b1.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_b1.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+METAL_ECO_START := $(LP_B0_BUILD)
+HOLD_MARGIN := 15
+LEVEL_TARGETS := flow/targets_compact.tcl
+HANDOFF_NAME := $(DESIGN)_lp
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+HANDOFF_UNCONDITIONED_SHIFT := 1
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_lp_b1/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 14.535
+FINAL_PICTURE := doc/images/lp_b1_layout.png
+PICTURE_HIGHLIGHT := spare_*
+EQUIV_STAGES := 1_synth final
+OWN_PLUSARGS := +cleared_fields
+OWN_FLOORPLAN_DEF := $(LP_B0_BUILD)/2_floorplan.def
 else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
 # updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets
@@ -191,7 +258,7 @@ include flow/handoff.mk
 include scripts/own_checks.mk
 
 # synthesis
-SYNTH_NETLIST := $(BUILD)/1_synth.v
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl \
   $(if $(SYNTH_LIB_DIR),$(KIT_LIBS_SS) $(KIT_MACRO_LIB))
 
@@ -249,7 +316,7 @@ early: $(EARLY_INPUT)
 # once built: make -j 2 signoff runs two levels' sign-off side by side, each
 # on NUM_CORES threads.
 .PHONY: signoff signoff-start signoff-builds own-checks-eco compact own-checks-compact fast own-checks-fast \
-  eco2 own-checks-eco2 compact-eco own-checks-compact-eco lp own-checks-lp
+  eco2 own-checks-eco2 compact-eco own-checks-compact-eco lp own-checks-lp lp-b0 own-checks-lp-b0 lp-b1 own-checks-lp-b1
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
@@ -257,11 +324,13 @@ FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 COMPACT_ECO_CONFIG := signoff/$(DESIGN)_compact_eco.toml
 LP_CONFIG := signoff/$(DESIGN)_lp.toml
+LP_B0_CONFIG := signoff/$(DESIGN)_lp_b0.toml
+LP_B1_CONFIG := signoff/$(DESIGN)_lp_b1.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 SIGNOFF_MISSES := build/signoff_misses.txt
-SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp
+SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp lp-b0 lp-b1
 
 signoff-start:
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
@@ -273,6 +342,8 @@ signoff-builds: signoff-start
 	$(MAKE) eco2 || echo "eco2 build" >> $(SIGNOFF_MISSES)
 	$(MAKE) compact-eco || echo "compact_eco build" >> $(SIGNOFF_MISSES)
 	$(MAKE) lp || echo "lp build" >> $(SIGNOFF_MISSES)
+	$(MAKE) lp-b0 || echo "lp_b0 build" >> $(SIGNOFF_MISSES)
+	$(MAKE) lp-b1 || echo "lp_b1 build" >> $(SIGNOFF_MISSES)
 
 signoff-frozen: signoff-builds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
@@ -302,6 +373,14 @@ signoff-lp: signoff-builds
 	signoff run $(LP_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-lp || echo "own checks of $(DESIGN)_lp" >> $(SIGNOFF_MISSES)
 
+signoff-lp-b0: signoff-builds
+	signoff run $(LP_B0_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_B0_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-lp-b0 || echo "own checks of $(DESIGN)_lp_b0" >> $(SIGNOFF_MISSES)
+
+signoff-lp-b1: signoff-builds
+	signoff run $(LP_B1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_B1_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-lp-b1 || echo "own checks of $(DESIGN)_lp_b1" >> $(SIGNOFF_MISSES)
+
 signoff-released: signoff-builds
 	$(MAKE) released-unchanged || echo "released levels rebuilt unchanged" >> $(SIGNOFF_MISSES)
 
@@ -311,16 +390,19 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 
 # the released databases rebuild unchanged: the frozen and ECO final DEFs
 # against the sums of release 1.0, the compact one against those of 1.1,
-# the fast grade's against those of 1.2, and the two reset path ECO
-# revisions' against those of 1.3, each built after its start database
+# the fast grade's against those of 1.2, the two reset path ECO revisions'
+# against those of 1.3 and the idle power derivative's against that of 1.4,
+# each built after its start database
 .PHONY: released-unchanged released-unchanged-bad
-RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
+RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
+  runs/release-1.4.sha256
 
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(COMPACT_BUILD) final
 	$(MAKE) BUILD=$(FAST_BUILD) final
 	$(MAKE) BUILD=$(ECO2_BUILD) final
 	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) final
+	$(MAKE) BUILD=$(LP_BUILD) final
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
@@ -380,7 +462,42 @@ lp:
 	$(MAKE) BUILD=$(LP_BUILD) synth final handoff equiv-each
 
 own-checks-lp:
-	$(MAKE) own-checks BUILD=$(LP_BUILD)
+	@failed=; \
+	$(MAKE) own-checks BUILD=$(LP_BUILD) || failed="$$failed own-checks"; \
+	$(MAKE) clock-arrival BUILD=$(LP_BUILD) || failed="$$failed clock-arrival"; \
+	if [ -n "$$failed" ]; then echo "own checks of the derivative failed:$$failed"; exit 1; fi
+
+# the base B0 with spare cells: the derivative's synthesized netlist laid
+# out again to its views
+lp-b0:
+	$(MAKE) BUILD=$(LP_BUILD) synth
+	$(MAKE) BUILD=$(LP_B0_BUILD) final handoff equiv-each
+
+own-checks-lp-b0:
+	@failed=; \
+	$(MAKE) own-checks BUILD=$(LP_B0_BUILD) || failed="$$failed own-checks"; \
+	$(MAKE) clock-arrival BUILD=$(LP_B0_BUILD) || failed="$$failed clock-arrival"; \
+	$(MAKE) hold-buffer-table BUILD=$(LP_B0_BUILD) || failed="$$failed hold-buffer-table"; \
+	if [ -n "$$failed" ]; then echo "own checks of the base failed:$$failed"; exit 1; fi
+
+# the metal-only revision B1: synthesis of the revision's RTL for
+# equivalence, the metal-only ECO on the routed base, its views, and the
+# table of the layers that changed against the base's GDS, with that
+# table's failing input and the unknowns-after-reset check's for the fields
+lp-b1:
+	$(MAKE) lp-b0
+	$(MAKE) BUILD=$(LP_B1_BUILD) synth final handoff equiv-each
+
+own-checks-lp-b1:
+	@failed=; \
+	$(MAKE) own-checks BUILD=$(LP_B1_BUILD) || failed="$$failed own-checks"; \
+	$(MAKE) clock-arrival BUILD=$(LP_B1_BUILD) || failed="$$failed clock-arrival"; \
+	$(MAKE) clock-arrival-bad BUILD=$(LP_B1_BUILD) || failed="$$failed clock-arrival-bad"; \
+	$(MAKE) key-paths BUILD=$(LP_B1_BUILD) || failed="$$failed key-paths"; \
+	$(MAKE) gds-layer-diff || failed="$$failed gds-layer-diff"; \
+	$(MAKE) gds-layer-diff-bad || failed="$$failed gds-layer-diff-bad"; \
+	$(MAKE) x-after-reset-fields-bad || failed="$$failed x-after-reset-fields-bad"; \
+	if [ -n "$$failed" ]; then echo "own checks of the revision failed:$$failed"; exit 1; fi
 
 # The copies are written only when the patch applies exactly: no fuzz, no
 # offset, every hunk taken.
@@ -464,6 +581,68 @@ lp-patch-applies-bad:
 	@cat build/lp_patch_bad.log
 	@echo "the clock gate patch was refused on the released units, as it should be"
 
+# the key outputs' worst setup at SS and hold at FF on a routed level, with
+# the flow's constraints and the final parasitics
+.PHONY: key-paths
+key-paths: $(BUILD)/final.odb $(BUILD)/final.spef
+	@mkdir -p $(BUILD)/key_paths
+	KEY_DB=$(BUILD)/final.odb KEY_SPEF=$(BUILD)/final.spef $(LAYOUT_ENV) $(PNR_CMD) scripts/key_paths.tcl \
+	  > $(BUILD)/key_paths/key_paths.log 2>&1 || { tail -n 20 $(BUILD)/key_paths/key_paths.log; exit 1; }
+	@grep '^key port' $(BUILD)/key_paths/key_paths.log | tee $(BUILD)/key_paths/key_paths.txt
+	@[ $$(grep -c '^key port' $(BUILD)/key_paths/key_paths.txt) -eq 6 ] || { echo "key paths: not every port group was timed"; exit 1; }
+
+# the spare cells of a base or revision, by group, with their state and
+# the standard cells' distance to the nearest group; the table is committed
+# under runs/
+SPARE_TABLE ?= runs/$(notdir $(BUILD))_spares.tsv
+.PHONY: spare-report
+spare-report: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/spares
+	SPARE_DB=$(BUILD)/final.odb SPARE_REPORT=$(SPARE_TABLE) \
+	  SPARE_TITLE="generated by make spare-report BUILD=$(BUILD) (scripts/spare_report.tcl) from the level's final database" \
+	  $(PNR_CMD) scripts/spare_report.tcl > $(BUILD)/spares/report.log 2>&1 || { tail -n 20 $(BUILD)/spares/report.log; exit 1; }
+	@grep -E '^(spares|distance)' $(BUILD)/spares/report.log | tee $(BUILD)/spares/report.txt
+
+# the metal-only revision's RTL: the key field patch, applied after the
+# other two to a copy of the derivative's top (plan, section "Metal-only
+# revision (release 1.5)")
+B1_PATCH_FILE := eco/key_fields.patch
+B1_DIR := build/rtl_lp_b1
+B1_RTL := $(B1_DIR)/bejar_cvk.sv
+B1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_lp_b1.json"))["files"]))')
+apply_b1_patch = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(2) $(1)/rtl/bejar_cvk.sv \
+  && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(B1_PATCH_FILE)
+.PHONY: b1-rtl b1-patch-applies b1-patch-applies-bad
+b1-rtl: $(B1_RTL)
+
+$(B1_RTL): $(B1_PATCH_FILE) $(LP_DIR)/bejar_cvk.sv
+	@mkdir -p $(dir $(B1_DIR))
+	@$(call apply_b1_patch,$(B1_DIR).work,$(LP_DIR)/bejar_cvk.sv) > $(B1_DIR).log 2>&1 \
+	  || { cat $(B1_DIR).log; exit 1; }
+	@if grep -Ei 'offset|fuzz|fail|reject' $(B1_DIR).log; then echo "the key field patch did not apply exactly"; exit 1; fi
+	@mkdir -p $(B1_DIR) && cp $(B1_DIR).work/rtl/bejar_cvk.sv $@ && rm -rf $(B1_DIR).work
+	@echo "revision RTL: $@"
+
+# the key field patch applied to a clean copy of the derivative's top
+b1-patch-applies: $(B1_RTL)
+	@if cmp -s $(LP_DIR)/bejar_cvk.sv $(B1_RTL); then echo "the top is unchanged"; exit 1; fi
+	@rm -rf build/b1_patch_check && $(call apply_b1_patch,build/b1_patch_check,$(LP_DIR)/bejar_cvk.sv) > build/b1_patch_check.log 2>&1 \
+	  || { cat build/b1_patch_check.log; exit 1; }
+	@if grep -Ei 'offset|fuzz|fail|reject' build/b1_patch_check.log; then echo "the key field patch did not apply exactly"; exit 1; fi
+	@cmp build/b1_patch_check/rtl/bejar_cvk.sv $(B1_RTL)
+	@echo "the key field patch applies exactly to a clean copy of the derivative's top"
+
+# the same on the top without the clock gate patch (the released and the
+# patched levels' top): the patch must be refused, since its hunks then
+# land only at an offset
+b1-patch-applies-bad:
+	@rm -rf build/b1_patch_bad
+	@if $(call apply_b1_patch,build/b1_patch_bad,rtl/bejar_cvk.sv) > build/b1_patch_bad.log 2>&1 \
+	  && ! grep -Eqi 'offset|fuzz|fail|reject' build/b1_patch_bad.log; then \
+	  cat build/b1_patch_bad.log; echo "the key field patch applied exactly to the top without the clock gate patch"; exit 1; fi
+	@cat build/b1_patch_bad.log
+	@echo "the key field patch was refused on the top without the clock gate patch, as it should be"
+
 # the derivative's RTL against the patched RTL, each clock gate taken as
 # the load enable of its flip-flops, scan_en held at 0; the units that
 # neither patch touches are compared at their pins
@@ -520,15 +699,16 @@ bus-cone-bad:
 # the AHB response in the hclk cycle in which hrst_n first falls, the one
 # cycle in which the patched RTL differs from the released RTL, and a queue
 # write in the first cycle of a vclk reset alone, by a directed bench run on
-# both with the response of each, and on the idle power derivative's RTL
-# with the patched response (interface specification, section "Resets"); it
-# must fail when the patched RTL is run with the released response
+# both with the response of each, and on the idle power derivative's RTL and
+# the metal-only revision's RTL with the patched response (interface
+# specification, section "Resets"); it must fail when the patched RTL is run
+# with the released response
 .PHONY: reset-cycle reset-cycle-bad
 RESET_CYCLE_FILES = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
   tests/cases/reset_cycle_tb.sv
 RESET_CYCLE = $(SIM_CMD) --threads 4 --top reset_cycle_tb $(RESET_CYCLE_FILES)
 
-reset-cycle: $(PATCHED_RTL) $(LP_RTL)
+reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
 	@mkdir -p $(BUILD)
 	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +variant=released > $(BUILD)/reset_cycle_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_released.log; exit 1; }
@@ -539,7 +719,10 @@ reset-cycle: $(PATCHED_RTL) $(LP_RTL)
 	$(RESET_CYCLE) $(LP_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_lp.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_lp.log; exit 1; }
 	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_lp.log
-	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (fast grade, eco2 and compact_eco) and the derivative's RTL (lp)"
+	$(RESET_CYCLE) $(B1_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_b1.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_b1.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_b1.log
+	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (fast grade, eco2 and compact_eco), the derivative's RTL (lp) and the revision's RTL (lp_b1)"
 
 reset-cycle-bad: $(PATCHED_RTL)
 	@mkdir -p $(BUILD)
@@ -550,7 +733,8 @@ reset-cycle-bad: $(PATCHED_RTL)
 	@echo "the reset cycle bench failed the patched RTL with the released response as it should"
 
 # the vclk end of the sample arm's crossing held clear inside every link
-# hold, on the released, the patched and the derivative's RTL; it must fail
+# hold, on the released, the patched, the derivative's and the metal-only
+# revision's RTL; it must fail
 # on the RTL with mutant 30 of the sign-off draw planted (the clear's
 # constant of sync_q1 inverted in u_clock_ctrl.u_sync_arm), which no port
 # shows
@@ -559,7 +743,7 @@ CROSSING_CLEAR = $(SIM_CMD) --threads 4 --top crossing_clear_tb $(filter-out tes
   tb/crossing_clear_tb.sv
 MUTANT30_RTL_FILES = $(patsubst rtl/cvk_sync.sv,tests/cases/cvk_sync_mutant30.sv,$(RELEASED_RTL_FILES))
 
-crossing-clear: $(PATCHED_RTL) $(LP_RTL)
+crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
 	@mkdir -p $(BUILD)
 	$(CROSSING_CLEAR) $(RELEASED_RTL_FILES) > $(BUILD)/crossing_clear_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_released.log; exit 1; }
@@ -570,9 +754,12 @@ crossing-clear: $(PATCHED_RTL) $(LP_RTL)
 	$(CROSSING_CLEAR) $(LP_RTL_FILES) > $(BUILD)/crossing_clear_lp.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_lp.log; exit 1; }
 	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_lp.log
+	$(CROSSING_CLEAR) $(B1_RTL_FILES) > $(BUILD)/crossing_clear_b1.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_b1.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_b1.log
 	@grep -h '^CROSSING CLEAR:' $(BUILD)/crossing_clear_released.log $(BUILD)/crossing_clear_patched.log \
-	  $(BUILD)/crossing_clear_lp.log
-	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched and the derivative's RTL"
+	  $(BUILD)/crossing_clear_lp.log $(BUILD)/crossing_clear_b1.log
+	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched, the derivative's and the revision's RTL"
 
 crossing-clear-bad:
 	@mkdir -p $(BUILD)
@@ -591,17 +778,18 @@ crossing-clear-bad:
 .PHONY: queue-wrap-reset queue-wrap-reset-bad
 QUEUE_WRAP_RESET = $(SIM_CMD) --threads 4 --top queue_wrap_reset_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
   tests/cases/queue_wrap_reset_tb.sv
-QUEUE_WRAP_RESET_SETS := released patched lp
+QUEUE_WRAP_RESET_SETS := released patched lp b1
 QUEUE_WRAP_RESET_RTL_released = $(RELEASED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_patched = $(PATCHED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_lp = $(LP_RTL_FILES)
+QUEUE_WRAP_RESET_RTL_b1 = $(B1_RTL_FILES)
 queue_wrap_reset_run = $(QUEUE_WRAP_RESET) $(QUEUE_WRAP_RESET_RTL_$(1)) > $(BUILD)/queue_wrap_reset_$(1).log 2>&1 \
   || { tail -n 20 $(BUILD)/queue_wrap_reset_$(1).log; exit 1; }; \
   grep -q '^QUEUE WRAP RESET PASS$$' $(BUILD)/queue_wrap_reset_$(1).log || exit 1;
 KEEP_WRITE_CUT := $(BUILD)/cvk_ahb_regs_keep_write_cut.sv
 KEEP_WRITE_CUT_RTL_FILES = $(patsubst rtl/cvk_ahb_regs.sv,$(KEEP_WRITE_CUT),$(RELEASED_RTL_FILES))
 
-queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL)
+queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
 	@mkdir -p $(BUILD)
 	$(foreach set,$(QUEUE_WRAP_RESET_SETS),$(call queue_wrap_reset_run,$(set)))
 	@grep -h '^QUEUE WRAP RESET:' $(foreach set,$(QUEUE_WRAP_RESET_SETS),$(BUILD)/queue_wrap_reset_$(set).log)
@@ -617,9 +805,23 @@ queue-wrap-reset-bad:
 	@grep -q '^QUEUE WRAP RESET FAIL$$' $(BUILD)/queue_wrap_reset_bad.log
 	@echo "the queue wrap reset bench failed the RTL with keep_write cut as it should"
 
+include scripts/gds_diff.mk
+include eco/revision.mk
+include scripts/hold_table.mk
+
+# the unknowns-after-reset check with the revision's fields, run on the
+# derivative's netlist, whose key registers have no reset: it must fail
+# naming key_alpha
+.PHONY: x-after-reset-fields-bad own-selftest-x-after-reset-fields
+x-after-reset-fields-bad:
+	$(MAKE) --no-print-directory BUILD=$(LP_B1_BUILD) OWN_NETLIST=$(LP_BUILD)/final.v own-selftest-x-after-reset-fields
+
+own-selftest-x-after-reset-fields: $(OWN_CELL_MODELS)
+	$(call own_selftest,x-after-reset,$(call OWN_X_AFTER_RESET,$(OWN_NETLIST),$(OWN_SELFTEST_DIR)/x-after-reset-fields),unknown after reset: key_alpha)
+
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(LP_BUILD) $(PATCHED_DIR) \
-	  $(LP_DIR) $(KIT_DIR)
+	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(LP_BUILD) $(LP_B0_BUILD) \
+	  $(LP_B1_BUILD) $(PATCHED_DIR) $(LP_DIR) $(B1_DIR) $(KIT_DIR)
 
 FORCE:
 

@@ -109,6 +109,21 @@ step lp-function signoff_step "$out/ci-function-lp.log" signoff/bejar_cvk_lp.tom
 step lp-synth make synth BUILD=$lp
 step lp-early signoff_step "$out/ci-early-lp.log" signoff/bejar_cvk_lp.toml --early $lp/1_synth.v -j $jobs --out "$out/ci-early-lp"
 
+# the metal-only revision and its base: the key field patch applied to a
+# clean copy of the derivative's top (refused on the top without the clock
+# gate patch), the bench on the revision's RTL with its failing input on the
+# derivative's, and both levels' early runs on synthesized netlists, the
+# base's being the derivative's
+b1=build/bejar_cvk_lp_b1
+step b1-patch-applies make b1-patch-applies
+step b1-patch-applies-bad make b1-patch-applies-bad
+step cleared-fields make cleared-fields
+step cleared-fields-bad make cleared-fields-bad
+step lp-b1-function signoff_step "$out/ci-function-lp-b1.log" signoff/bejar_cvk_lp_b1.toml --only design,bench -j $jobs --out "$out/ci-function-lp-b1"
+step lp-b0-early signoff_step "$out/ci-early-lp-b0.log" signoff/bejar_cvk_lp_b0.toml --early $lp/1_synth.v -j $jobs --out "$out/ci-early-lp-b0"
+step lp-b1-synth make synth BUILD=$b1
+step lp-b1-early signoff_step "$out/ci-early-lp-b1.log" signoff/bejar_cvk_lp_b1.toml --early $b1/1_synth.v -j $jobs --out "$out/ci-early-lp-b1"
+
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -159,6 +159,40 @@ power-breakdown: $(if $(OWN_STALE_DUMPS),power-breakdown-dumps)
 	  > $(OWN_BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -n 20 $(OWN_BREAKDOWN_DIR)/breakdown.log; exit 1; }
 	@cat $(OWN_BREAKDOWN_DIR)/breakdown.txt
 
+# hclk arrival and skew at the registers on the AHB port paths, in func mode
+# at the slow and the fast corner, a measurement without a limit
+# The bad input is the routed netlist with the clock pin of one such register
+# moved to an undriven net.
+.PHONY: clock-arrival clock-arrival-bad
+ARRIVAL_DIR := $(BUILD)/clock_arrival
+ARRIVAL_BAD_DIR := $(ARRIVAL_DIR)/bad
+ARRIVAL_CUT_REGISTER := u_ahb_regs.lat_data_hi[16]
+ARRIVAL_FIGURE := ^hclk arrival at the port registers, func mode
+clock_arrival_run = $(HANDOFF_ENV) HANDOFF_DB=$(1) HANDOFF_TOP=$(DESIGN) HANDOFF_MODE=func \
+  HANDOFF_LIBS="$(call handoff_mode_libs,func,$(3))" HANDOFF_SPEF=$(HANDOFF_$(3)_SPEF) ARRIVAL_CORNER=$(3) \
+  HANDOFF_ARRIVAL=$(2)/mean_$(3).txt ARRIVAL_REGISTERS=$(2)/registers_$(3).tsv \
+  $(OPENROAD) scripts/clock_arrival.tcl > $(2)/arrival_$(3).log 2>&1
+clock_arrival_corner = $(call clock_arrival_run,$(HANDOFF_DB),$(ARRIVAL_DIR),$(1)) \
+  || { tail -n 20 $(ARRIVAL_DIR)/arrival_$(1).log; exit 1; }; \
+  grep -q '$(ARRIVAL_FIGURE), $(1):' $(ARRIVAL_DIR)/arrival_$(1).log \
+  || { echo "no figure in $(ARRIVAL_DIR)/arrival_$(1).log"; exit 1; }
+
+clock-arrival:
+	@mkdir -p $(ARRIVAL_DIR)
+	@$(call clock_arrival_corner,SS)
+	@$(call clock_arrival_corner,FF)
+	@grep -h '^hclk \|^the AHB port paths \|^mean clock arrival' $(ARRIVAL_DIR)/arrival_SS.log $(ARRIVAL_DIR)/arrival_FF.log
+
+clock-arrival-bad:
+	@mkdir -p $(ARRIVAL_BAD_DIR)
+	tclsh tests/cases/clock_cut.tcl '$(ARRIVAL_CUT_REGISTER)' $(BUILD)/final.v $(ARRIVAL_BAD_DIR)/clock_cut.v
+	@if $(call clock_arrival_run,$(ARRIVAL_BAD_DIR)/clock_cut.v,$(ARRIVAL_BAD_DIR),SS); then \
+	  tail -n 5 $(ARRIVAL_BAD_DIR)/arrival_SS.log; echo "the clock arrival figure passed a netlist with a clock cut"; exit 1; fi
+	@grep -F -q 'no clock reaches 1 of the registers on the AHB port paths: $(ARRIVAL_CUT_REGISTER)' $(ARRIVAL_BAD_DIR)/arrival_SS.log \
+	  || { tail -n 20 $(ARRIVAL_BAD_DIR)/arrival_SS.log; echo "the clock arrival figure did not fail for the cut clock"; exit 1; }
+	@grep -F 'no clock reaches' $(ARRIVAL_BAD_DIR)/arrival_SS.log | head -n 1
+	@echo "the clock arrival figure failed the netlist with the clock of $(ARRIVAL_CUT_REGISTER) cut, as it should"
+
 # aspect ratio and starting utilization
 .PHONY: own-outline own-selftest-outline
 # The level's targets (flow/targets*.tcl) give aspect, utilization and die.
