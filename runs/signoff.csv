@@ -132,3 +132,41 @@ bejar_cvk_lp,setup_slack_ns,0.029712
 bejar_cvk_lp,synth_cells,25229
 bejar_cvk_lp,timed_endpoints,21725
 bejar_cvk_lp,wire_length_um,179173
+bejar_cvk_lp_b0,bench_idle_end_ns,14805
+bejar_cvk_lp_b0,bench_idle_start_ns,11848
+bejar_cvk_lp_b0,bench_keys_per_kcycle,1000
+bejar_cvk_lp_b0,bench_latency_cycles,28
+bejar_cvk_lp_b0,bench_workload_end_ns,16554
+bejar_cvk_lp_b0,bench_workload_start_ns,11857
+bejar_cvk_lp_b0,cell_area_um2,4587.45
+bejar_cvk_lp_b0,core_area_um2,14580
+bejar_cvk_lp_b0,die_area_um2,15109.5
+bejar_cvk_lp_b0,excepted_endpoints,3338
+bejar_cvk_lp_b0,exceptions,20
+bejar_cvk_lp_b0,hold_slack_ns,0.012486
+bejar_cvk_lp_b0,max_delays_ns,13.409
+bejar_cvk_lp_b0,period_ns,0.909
+bejar_cvk_lp_b0,power_mw,54.8567
+bejar_cvk_lp_b0,setup_slack_ns,0.031991
+bejar_cvk_lp_b0,synth_cells,25229
+bejar_cvk_lp_b0,timed_endpoints,21725
+bejar_cvk_lp_b0,wire_length_um,179814
+bejar_cvk_lp_b1,bench_idle_end_ns,14805
+bejar_cvk_lp_b1,bench_idle_start_ns,11848
+bejar_cvk_lp_b1,bench_keys_per_kcycle,1000
+bejar_cvk_lp_b1,bench_latency_cycles,28
+bejar_cvk_lp_b1,bench_workload_end_ns,16554
+bejar_cvk_lp_b1,bench_workload_start_ns,11857
+bejar_cvk_lp_b1,cell_area_um2,4587.45
+bejar_cvk_lp_b1,core_area_um2,14580
+bejar_cvk_lp_b1,die_area_um2,15109.5
+bejar_cvk_lp_b1,excepted_endpoints,3338
+bejar_cvk_lp_b1,exceptions,20
+bejar_cvk_lp_b1,hold_slack_ns,0.012528
+bejar_cvk_lp_b1,max_delays_ns,13.409
+bejar_cvk_lp_b1,period_ns,0.909
+bejar_cvk_lp_b1,power_mw,54.8604
+bejar_cvk_lp_b1,setup_slack_ns,0.031992
+bejar_cvk_lp_b1,synth_cells,25234
+bejar_cvk_lp_b1,timed_endpoints,21725
+bejar_cvk_lp_b1,wire_length_um,180772
