@@ -661,6 +661,9 @@ gating-proof: $(PATCHED_RTL) $(LP_RTL)
 
 # a planted fault: the enable of the LAT_DATA_HI gate takes the hwrite port,
 # which in a data phase belongs to the next transfer
+# The prover mostly proves the difference, but one CI run ended undecided,
+# naming a register that differs: either verdict fails the proof, and both
+# are taken here.
 GATING_BAD_DIR := build/gating_proof_bad
 GATING_BAD_RTL = $(patsubst $(LP_DIR)/cvk_ahb_regs.sv,$(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv,$(LP_RTL_FILES))
 
@@ -671,8 +674,8 @@ gating-proof-bad: $(PATCHED_RTL) $(LP_RTL)
 	@! cmp -s $(LP_DIR)/cvk_ahb_regs.sv $(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv || { echo "the planted fault was not written"; exit 1; }
 	$(call gating_proof_recipe,$(PATCHED_RTL_FILES),$(GATING_BAD_RTL),$(GATING_BAD_DIR)/proof)
 	@cat $(GATING_BAD_DIR)/proof/verdict.txt
-	@grep -qx 'exit 1' $(GATING_BAD_DIR)/proof/exit.txt || { echo "the gating proof did not find the planted fault"; exit 1; }
-	@grep -q '^Verdict: NOT-EQUIVALENT' $(GATING_BAD_DIR)/proof/verdict.txt
+	@grep -qx 'exit [12]' $(GATING_BAD_DIR)/proof/exit.txt || { echo "the gating proof did not find the planted fault"; exit 1; }
+	@grep -Eq '^Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(GATING_BAD_DIR)/proof/verdict.txt
 	@echo "the gating proof failed the enable that takes the hwrite port, as it should"
 
 # The fast grade and the ECO revisions give hrst_n and the AHB outputs

@@ -167,8 +167,10 @@ set settings 0
 foreach script [glob flow/*.tcl] {
   set text [read [set file [open $script]]]
   close $file
+  # the metal-only ECO routes its changed nets on fewer layers, within the
+  # same range
   foreach {line layers} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
-    if {$layers ne "M$lowest-M$highest"} {
+    if {![regexp {^M([0-9]+)-M([0-9]+)$} $layers -> bottom top] || $bottom < $lowest || $top > $highest || $bottom > $top} {
       lappend wrong "$script sets $layers"
     }
     incr settings

@@ -88,24 +88,27 @@ step eco-early signoff_step "$out/ci-early-eco.log" signoff/bejar_cvk_eco.toml -
 step kit-check make kit-check
 step kit-check-bad make kit-check-bad
 
-# the reset path ECO revisions: the bench on the patched RTL at the standard
-# grade, and each revision's synthesized netlist, whose routed databases CI
-# does not build
-step eco2-function signoff_step "$out/ci-function-eco2.log" signoff/bejar_cvk_eco2.toml --only design,bench -j $jobs --out "$out/ci-function-eco2"
+# the reset path ECO revisions' synthesized netlists, whose routed databases
+# CI does not build
+# Their bench on the patched RTL at the standard grade left CI in release
+# 1.5 to keep it within 20 minutes: the fast grade's step above runs the
+# same RTL at 841 ps, and make signoff runs it at both revisions.
 for level in eco2 compact_eco; do
     step $level-synth make synth BUILD=build/bejar_cvk_$level
     step $level-early signoff_step "$out/ci-early-$level.log" signoff/bejar_cvk_$level.toml --early build/bejar_cvk_$level/1_synth.v -j $jobs --out "$out/ci-early-$level"
 done
 
 # the idle power derivative: its RTL from the clock gate patch (refused on
-# the released units), the gating proof against the patched RTL, the bench
-# on its RTL, and its synthesized netlist
+# the released units), the gating proof against the patched RTL, and its
+# synthesized netlist
+# Its bench left CI in release 1.5: the revision's bench below runs the
+# derivative's RTL with the four field gates added, and make signoff runs it
+# at the derivative and at the base.
 lp=build/bejar_cvk_lp
 step lp-patch-applies make lp-patch-applies
 step lp-patch-applies-bad make lp-patch-applies-bad
 step gating-proof make gating-proof
 step gating-proof-bad make gating-proof-bad
-step lp-function signoff_step "$out/ci-function-lp.log" signoff/bejar_cvk_lp.toml --only design,bench -j $jobs --out "$out/ci-function-lp"
 step lp-synth make synth BUILD=$lp
 step lp-early signoff_step "$out/ci-early-lp.log" signoff/bejar_cvk_lp.toml --early $lp/1_synth.v -j $jobs --out "$out/ci-early-lp"
 
