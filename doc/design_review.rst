@@ -821,3 +821,79 @@ hclk period at SS, hold on the enable paths at FF, the resets with the reset
 term in the enable, the queue crossing behind the Gray write pointer, scan
 with every gate open in ``shift``, and the area of the gates in the compact
 outline.
+
+Metal-only revision (release 1.5)
+---------------------------------
+
+The plan of the base B0 and its metal-only revision B1 (plan, section
+"Metal-only revision (release 1.5)") was reviewed. The design review record
+of the release gave three findings, all taken. The results of the covering
+checks stand in the run record r26.
+
+Findings of the review record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - J1
+     - The plan aimed at no change above M4, but the locked limits kept only
+       the ports, base layers, clock tree, pins, pin order and outline.
+       Routing the ``key_valid`` net (24 new AND inputs along about 100 um
+       of the east strip) and 48 reconnected key nets with the router alone
+       moves neighbouring wires and clock trunks, possibly on M5 to M7.
+       Sign-off would then pass with up to 17 masks remade, and a moved trunk
+       of an output branch shifts clock arrivals where hold has 12.3 ps.
+     - serious
+     - Taken: the locked limits of ``bejar_cvk_lp_b1`` also hold the wires
+       and vias of V4 to M9. The ECO routes the changed nets with every
+       other net held, in a session started from the mapped DEF in which
+       every other signal net is a special net with its wires as special
+       wires. Only the changed nets' wiring is spliced back.
+     - sign-off's frozen check on B1; ``make gds-layer-diff``, with
+       ``gds-layer-diff-bad`` adding a square on M6, which must show M6
+       changed
+     - taken, r26: no change on V4 to M9; changed layers M2, V1, V2, M3,
+       V3 and M4
+   * - J2
+     - With every spare protected from sizing and repair, the 57 spare
+       flip-flops stop the base's build, because the tree builder halts on a
+       protected flip-flop. With their clocks tied low instead, a later
+       revision that needs a flop must connect its clock, which adds a sink
+       that the clock tree check of a metal revision refuses.
+     - moderate
+     - Taken: only the combinational spares and the tie cells are
+       protected. Each spare flip-flop's clock is connected in the base to
+       the nearest leaf of its region's clock, so the tree builder balances
+       it. Its data is tied low, its output left open, and it is on no scan
+       chain.
+     - the base's clock tree; sign-off's frozen clock tree check on B1
+     - taken, r26: 4,009 vclk and 1,125 hclk sinks, the spare flip-flops
+       among them; no clock tree change in B1
+   * - J3
+     - The plan gave the fields as 0 from the first vclk edge of a
+       ``vrst_n`` reset. When ``vrst_n`` falls just before an edge, the
+       asynchronously asserted synchronizer output reaches the valid chain's
+       synchronous reset too late for that edge, so ``key_valid`` and the
+       fields stay live one cycle more.
+     - minor
+     - Taken: the interface states the behaviour from the first vclk edge
+       at which the synchronized reset is seen. The synchronizer has two
+       plain stages after its three asynchronous ones, so that edge is the
+       third after ``vrst_n`` falls, or the fourth when the first plain
+       stage misses a late fall.
+     - the bench's check with ``+cleared_fields`` that ``key_valid`` and
+       the fields are 0 at the third edge after each fall of ``vrst_n``,
+       which sign-off runs on the revision's RTL and netlists in all 12 of
+       its runs; three falls in the resets test, 1 ps after an edge, within
+       the period and 1 ps before the next edge; ``make cleared-fields``,
+       with ``cleared-fields-bad`` seeing it fail on the derivative's RTL
+     - taken, r26: all 12 runs pass on B1's RTL and netlists, and every
+       run fails on the derivative's RTL

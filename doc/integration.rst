@@ -11,9 +11,13 @@ ECO views. Release 1.1 adds the compact derivative ``bejar_cvk_compact``, the
 same design in an 18% smaller outline, built with the updated kit from
 synthesis on. Release 1.2 adds the fast speed grade ``bejar_cvk_fast``, with
 vclk at 841 ps in the outline of release 1.0, also built with the updated
-kit. Their sections at the end give what differs. The figures below
-come from the sign-off runs that the README names. Where the two databases
-of release 1.0 differ, both are given.
+kit. Release 1.3 revises the ECO and compact databases so that ``hrst_n``
+may take the AHB budget, and release 1.4 adds the low-power derivative
+``bejar_cvk_lp``. Release 1.5 hands that derivative over again at two
+levels, a base B0 with spare cells (``bejar_cvk_lp_b0``) and a metal-only
+revision B1 of it (``bejar_cvk_lp_b1``). Their sections at the end give what
+differs. The figures below come from the sign-off runs that the README names.
+Where the two databases of release 1.0 differ, both are given.
 
 Views
 -----
@@ -710,8 +714,10 @@ on the clock gates' arcs in section "Scan" applies to these gates as well.
      - +25.9 ps, +11.9 ps
      - +29.7 ps, +12.3 ps
 
-The insertion delay is the mean clock arrival at the port registers, as
-sign-off measures it, and the views carry it. ``hclk`` reaches the
+The insertion delay is the mean clock arrival over every register of the
+clock, as sign-off measures it, and the views carry it. Over the 770 hclk
+port registers alone (``make clock-arrival``) it differs by less than
+0.3 ps. ``hclk`` reaches the
 derivative's registers later, since every gated branch holds a gate and the
 ungated leaves are balanced to the gated branches. A chip that puts ``bejar_cvk_lp`` in place of a compact cell must
 therefore rebalance hclk at the block's pin, by 61 ps at SS and 33 ps at FF.
@@ -724,3 +730,136 @@ cell for a chip whose hclk tree is already balanced to the compact views.
 
 ``make own-checks-lp`` runs the hand-off timing check and the other own
 checks on the derivative's views.
+
+Metal-only revision (release 1.5)
+---------------------------------
+
+Release 1.5 hands over ``bejar_cvk_lp`` at two levels, the base B0 and its
+metal-only revision B1. B0 is the derivative of release 1.4 laid out again
+with spare cells. It takes the same synthesized netlist (both patches), the
+updated kit, the compact outline and floorplan, vclk at 909 ps and the hold
+ECO stage, and ``hrst_n`` keeps the AHB budget of 1,250 ps. B1 changes the
+wiring of B0 alone, to clear four key fields between keys. Both are signed
+off as the module ``bejar_cvk`` and handed over under the cell name
+``bejar_cvk_lp`` (GDS top cell, LEF macro, Liberty cell, netlist module,
+SPEF and the SDC of each mode). Like the other views of the updated kit,
+they must be used with that kit only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Built by
+     - Its views
+   * - ``bejar_cvk_lp_b0``
+     - base B0
+     - ``make lp-b0``
+     - ``build/bejar_cvk_lp_b0/views``
+   * - ``bejar_cvk_lp_b1``
+     - B1, metal-only revision of B0
+     - ``make lp-b1``
+     - ``build/bejar_cvk_lp_b1/views``
+
+B0's views can take the place of release 1.4's ``bejar_cvk_lp`` in pins, pin
+order, outline and function, but the layout is new. Its Liberty, SPEF and
+insertion delays are therefore its own, and a chip that moves to B0 takes
+them from B0's views. Sign-off gives B0 a worst setup slack of +32.0 ps at
+SS and a worst hold slack of +12.5 ps at FF, and B1 the same to within
+0.1 ps (r26).
+
+B1 shares B0's cells, places and base layers, so a chip built with B0 can
+take B1 by remaking seven metal masks or fewer. B1 remakes six: M2, M3, M4,
+V1, V2 and V3. Its M1 shapes were redrawn, but the M1 mask is identical.
+Sign-off's frozen check on B1 found no change of ports, base layers, clock
+tree, pins, pin order or outline, and none on V4 to M9, and
+``make gds-layer-diff`` gives the table of changed layers (r26).
+
+What B1 changes at the ports:
+
+- Function: ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are 0
+  in every vclk cycle in which ``key_valid`` is 0, where B0 and every
+  earlier level leave them undefined (interface specification, section
+  "Cleared key fields"). ``key_fg`` and ``key_valid`` are unchanged, and so
+  are the latency and every key value while ``key_valid`` is 1. A mixer that
+  qualifies every field by ``key_valid`` sees no difference between B0 and
+  B1.
+- Structure: each of the 24 field bits leaves its register through a spare
+  gate ahead of its output buffer, an AND2 or a NAND2 and an inverter.
+  ``key_valid`` reaches the 24 gates through a spare ``BUFx4`` near its
+  driver, so the port keeps its own load.
+- Timing: the fields arrive about 215 ps later at SS than in B0, which
+  leaves about 100 ps of the 410 ps key budget. Hold at the key ports rises.
+
+.. list-table:: Key port paths, routed levels with the flow's constraints and final parasitics (r26)
+   :header-rows: 1
+
+   * - Path
+     - B0
+     - B1
+   * - ``key_alpha``, ``key_shadow``, ``key_sof``, ``key_eol``, worst setup
+       slack at SS
+     - 313.9 ps (``key_shadow[0]``)
+     - 99.8 ps (``key_alpha[8]``, through a NAND2 and inverter 18.7 um
+       from its output buffer)
+   * - ``key_valid``, setup slack at SS
+     - 325.3 ps
+     - 309.0 ps
+   * - the four fields, worst hold slack at FF
+     - 33.9 ps
+     - 54.0 ps
+
+B0 holds 684 spare cells in 57 groups, placed after global placement by the
+density of the placed cells. Each group has 12 LVT cells (two ``INVx1``,
+``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``, two ``AND2x2``, ``OR2x2``,
+``AO21x1``, ``OA21x2`` and ``DFFHQNx1``) and a ``TIELOx1`` cell that ties
+their inputs low. Their outputs are open. Every standard cell lies within
+15 um of a group centre, 4.7 um on average and 12.9 um at most on the routed
+base (r26). Each spare flip-flop is a sink of the clock tree, on the leaf of
+the nearest register's clock (49 on the three gated vclk branches, 8 on the
+ungated hclk net), with its data tied low and on no scan chain. The scan
+chains keep their count, domains and port mapping.
+
+B1 uses 32 spares, all in nine groups of the east output strip (groups 02,
+03, 08, 09, 19, 37, 43, 44 and 49): 17 ``AND2x2``, 7 ``NAND2x1`` and
+``INVx1`` pairs and one ``BUFx4``. 652 spares are left free, and every one
+of the 57 groups keeps some.
+
+.. list-table:: Spares by kind
+   :header-rows: 1
+
+   * - Kind
+     - In B0
+     - Free after B1
+   * - ``AND2x2``
+     - 114
+     - 97
+   * - ``NAND2x1``
+     - 57
+     - 50
+   * - ``INVx1``
+     - 114
+     - 107
+   * - ``BUFx2``, ``BUFx4``
+     - 57, 57
+     - 57, 56
+   * - ``NOR2x1``, ``OR2x2``, ``AO21x1``, ``OA21x2``
+     - 57 each
+     - 57 each
+   * - ``DFFHQNx1``
+     - 57
+     - 57
+   * - all spares
+     - 684
+     - 652
+
+``runs/bejar_cvk_lp_b0_spares.tsv`` and ``runs/bejar_cvk_lp_b1_spares.tsv``
+list every spare and tie cell with its group, master, place and state, as
+``make spare-report`` writes them from each level's final database. A
+further metal-only revision can use only the spares that the table of its
+start lists as free.
+
+``make own-checks-lp-b0`` and ``make own-checks-lp-b1`` run the hand-off
+timing check and the other own checks on each level's views. For B1 they
+also run the table of changed layers and the unknowns-after-reset check on
+the fields, each with its failing input.

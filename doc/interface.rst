@@ -162,7 +162,8 @@ pixels, inside a line as well as between lines.
 While the keyer is running, each accepted pixel gives exactly one key 28 vclk
 cycles later: a pixel sampled at rising edge *n* is sampled by the mixer with
 ``key_valid`` at edge *n* + 28. ``key_alpha``, ``key_fg``, ``key_shadow``,
-``key_sof`` and ``key_eol`` hold no defined value while ``key_valid`` is 0.
+``key_sof`` and ``key_eol`` hold no defined value while ``key_valid`` is 0,
+except in the revision ``bejar_cvk_lp_b1`` (section "Cleared key fields").
 The key stream always begins with a pixel that has ``key_sof``, so the mixer
 receives whole frames unless the source itself stops inside a frame.
 
@@ -181,6 +182,37 @@ or may not be the first one that the change acts on.
 After a vclk reset the keyer does not start until a commit has completed
 (``STATUS.RELOAD`` reads 1 until then), because the reset returns the vclk
 copies of the parameters to their reset values.
+
+Cleared key fields
+~~~~~~~~~~~~~~~~~~
+
+The revision ``bejar_cvk_lp_b1`` of release 1.5 clears the key's control
+fields between keys, for a mixer that does not qualify them by
+``key_valid``. ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are
+0 in every vclk cycle in which ``key_valid`` is 0. This holds in gaps of the
+stream, while the keyer is stopped and its gates are closed, and in a vclk
+reset from the first vclk edge at which the synchronized reset is seen
+(section "Resets" gives that edge). ``key_fg`` still holds no defined value
+while ``key_valid`` is 0. The latency of 28 cycles, the throughput and every
+key value while ``key_valid`` is 1 are those of the other levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``key_alpha``, ``key_shadow``, ``key_sof``, ``key_eol`` while
+       ``key_valid`` is 0
+     - ``key_fg`` while ``key_valid`` is 0
+   * - ``bejar_cvk_lp_b1`` (revision B1)
+     - 0
+     - undefined
+   * - ``bejar_cvk_lp_b0`` (base B0) and every earlier level
+     - undefined, holding whatever the pipeline left
+     - undefined
+
+``hrst_n`` alone does not act on ``key_valid`` or on the fields, which stay
+0 whenever ``key_valid`` is 0. In scan shift the outputs are not defined, on
+every level.
 
 AHB-Lite slave
 --------------
@@ -517,7 +549,11 @@ handshake clears the crossings between them.
    * - ``vrst_n`` alone
      - low for one vclk period
      - Asserted asynchronously, released 5 vclk edges after ``vrst_n`` rises.
-       ``key_valid`` falls within 3 vclk edges of ``vrst_n`` falling. The vclk
+       ``key_valid`` is 0 from the third vclk edge after ``vrst_n`` falls,
+       the first at which the synchronized reset is seen, or from the fourth
+       when ``vrst_n`` falls so close before an edge that the synchronizer's
+       first plain stage misses it. A zero-delay simulation always gives the
+       third. The vclk
        copies of the parameters take their reset values, the keyer stops and
        RELOAD is set. In hclk, ``CTRL.ENABLE`` is cleared, a pending commit is
        cancelled, queue entries not yet applied are lost and a sample in

@@ -1220,10 +1220,16 @@ one flop (see below).
 Port registers and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gated registers are port registers, as the address phase registers are.
-They capture ``ahb_hwdata`` in their data phase and take ``hrst_n`` through
-their reset term, and those that are read back launch ``ahb_hrdata``. Bit 0
-of ``ahb_hwdata`` reaches registers behind each of the 36 gates.
+Most gated registers are port registers, as the address phase registers
+are. They capture ``ahb_hwdata`` in their data phase and take ``hrst_n``
+through their reset term, and those that are read back launch
+``ahb_hrdata``. Bit 0 of ``ahb_hwdata`` reaches registers behind each of the
+36 gates. The exception is 344 bits of the queue entries (bits 0 to 31 and
+64 to 74 of each entry), which load from the staging registers alone. In
+the compact revision their load enable took ``hrst_n``, which made them
+port registers. Behind a gate that enable ends at the gate's enable pin, so
+they are not, and the derivative has 770 hclk port registers against the
+compact revision's 1,114.
 
 The hclk tree is built through the gates. The gated branches are balanced
 against the ungated leaves at SS and at FF, so that the skew at the port
@@ -1389,3 +1395,189 @@ testbench instantiates. Its hand-off views (GDS top cell, LEF macro, Liberty
 cell, netlist module, SPEF and SDC design) carry the name ``bejar_cvk_lp``,
 so that a chip library can hold it beside ``bejar_cvk_compact``. The own
 checks renamed-gds and handoff-timing judge them.
+
+Metal-only revision (release 1.5)
+---------------------------------
+
+A keyer that is built sixteen times on the chip must be mendable after its
+base layers are made, by a change of wiring alone. None of the seven
+released levels can be, since every cell in them is used and a functional
+change needs new cells. Release 1.5 adds two levels of the low-power
+derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration and locked limits
+     - Hand-off cell name
+   * - ``bejar_cvk_lp_b0``, base B0
+     - ``signoff/bejar_cvk_lp_b0.toml``, ``signoff/bejar_cvk_lp_b0.limits.toml``
+     - ``bejar_cvk_lp``
+   * - ``bejar_cvk_lp_b1``, revision B1
+     - ``signoff/bejar_cvk_lp_b1.toml``, ``signoff/bejar_cvk_lp_b1.limits.toml``
+     - ``bejar_cvk_lp``
+
+B0 is the derivative laid out again with spare cells. It takes the
+derivative's synthesized netlist unchanged (both patches), the updated kit,
+the compact outline and floorplan, vclk at 909 ps, the repair margin of
+15 ps and the hold ECO stage, and every target of ``bejar_cvk_lp``. B1 is a
+metal-only revision of B0 that makes one functional change with the spares
+and changes no cell, place or base layer. Its locked limits add a
+``[frozen]`` table that keeps the ports, base layers, clock tree, pins, pin
+order and outline of B0 and the wires and vias of V4 to M9, and its
+configuration names B0's final layout as the start.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are placed in groups after global placement
+(``flow/spares.tcl``, sourced by ``flow/global_place_spares.tcl`` in the
+global placement stage). The group centres follow the placed-cell density,
+not the area, so that the output strip, the band between the macro rows and
+the AHB corner each get groups in proportion to their logic
+(``scripts/spare_groups.py``). The globally placed cells are cut into 50
+runs of equal cell area along a serpentine of 10 um bands. Each group
+starts at its run's centre, and Lloyd's iterations, weighted by cell area,
+move it to the centre of the cells nearest it. Where a cell lies more than
+15 um from every group, a group is added at the furthest cell and the
+iterations run again. On B0 this ends at 57 groups, with every cell within
+14.6 um of a group centre.
+
+The macros leave 8,962 um2 of the core to standard cells, which the
+derivative's 29,600 placed cells fill to half (4,509 um2). 57 groups give
+one group to about 157 um2 of that area, a pitch of about 12.5 um. A group
+with its tie cell takes 1.2 um2, and all groups 70 um2, 1.5% of the
+derivative's cell area.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every spare input of the group low
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inversions, and an AND or OR from a NAND or NOR
+   * - ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 1 each
+     - a new load on a net that is already loaded
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 1 each
+     - two-input functions, with an inverter any of the others
+   * - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - qualifying a signal, the commonest small change
+   * - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - 
+   * - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - 1 each
+     - a multiplexer leg or a gated term in one cell
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - a register stage
+
+B0 therefore holds 684 spares and 57 tie cells, 2.3% of the derivative's
+placed cells. The spares are LVT, as the flops are. Outputs are left open.
+The combinational spares, the tie cells and the tie nets are set
+``dont_touch``, so that repair neither sizes them nor buffers the ties. The
+spare flip-flops are left free, because the tree builder stops on a
+protected flip-flop. Each one's data is tied low, and its clock pin is
+connected to the leaf of the nearest register's clock. That is one of the
+three gated vclk branches or, where the nearest register takes hclk, the
+ungated hclk net, never an hclk gate's branch. The tree builder then
+balances it as a sink, and a later revision can use it without a new clock
+tap. The stitch takes scan flops only, so no spare is on a chain. The chains
+keep their count, domains and port mapping.
+
+A spare draws leakage only, and a spare flip-flop also the clocking of one
+flop while its branch runs. For 684 spares that is a few microwatts at TT,
+within the derivative's idle margin of 0.21 mW.
+
+``make spare-report BUILD=...`` lists every spare with its group, master,
+place and state, and the standard cells' distance to the nearest group. The
+base's table is committed in runs/ before the change below was mapped, and
+the change uses only what it lists.
+
+The base is judged at placement against the derivative (r24): no
+global-route overflow, congestion in the band no worse than the
+derivative's 22.3% of map cells at 80% or more, and the placed timing.
+
+The change
+~~~~~~~~~~
+
+A mixer that takes the key without qualifying it by ``key_valid`` needs the
+key's control fields at 0 between keys. In B1, ``key_alpha``,
+``key_shadow``, ``key_sof`` and ``key_eol`` are ANDed with ``key_valid``
+after their registers (interface specification, section "Pixels and
+keys"). ``key_fg`` is left as it is, since the mixer scales it by alpha.
+The change needs no register and no reset, and puts one gate between the
+key registers and the east-edge pins. The 24 gates load ``key_valid``,
+which a spare buffer beside its driver takes, so that the port keeps its
+own load.
+
+The change is a third patch, ``eco/key_fields.patch``, which make applies
+after the other two to a copy of the derivative's top in
+``build/rtl_lp_b1/``. ``design_lp_b1.json`` names that copy, and its bench
+entries add ``+cleared_fields``, which turns on the bench's check of the
+cleared fields. ``make b1-patch-applies`` checks that the patch applies
+exactly, and ``make b1-patch-applies-bad`` that it is refused on the top
+without the clock gate patch. The derivative's RTL and netlists do not
+change, and the reference model stays as it is.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO is a set of stages on B0's routed database (``flow/metal_eco.mk``).
+Synthesis of the revision's RTL serves equivalence only.
+
+1. ``flow/metal_map.tcl`` finds the free spares by query, a spare being
+   free while each of its inputs is on its group's tie net. For each field
+   bit it takes the nearest free AND2, or the nearest NAND2 and inverter of
+   one group where that pair is more than 3 um nearer. The gate goes between
+   the bit's register side and its output buffer. ``key_valid`` reaches the
+   gates through the free ``BUFx4`` nearest its driver. The used inputs
+   leave their tie nets, and the changed nets lose their wires. The stage
+   fails if a changed net had wiring above M4.
+2. ``flow/metal_route.tcl`` routes the changed nets alone. The router moves
+   neighbouring wires and clock trunks even when they are fixed, so this
+   session reads the mapped DEF and turns every other signal net into a
+   special net whose shapes are special wires. The changed nets are routed
+   on M2 to M4. A session that starts from the database crashes here,
+   hence the DEF.
+3. ``scripts/splice_nets.py`` puts the changed nets' wiring, and nothing
+   else, into the mapped DEF. It fails on wiring or vias outside M1 to M4
+   and V1 to V3, and on a net that connects differently.
+4. The final stage, the GDS and the views are the flow's own.
+
+No cell is added, removed, moved or resized, fill included. The base layers
+are every layer through V0, and the metal masks are M1 to M9 and V1 to V8,
+so at most seven masks (M1 to M4, V1 to V3) are remade. Sign-off's frozen
+check judges the metal-only rule and the held layers on B1.
+``make gds-layer-diff`` compares B0's and B1's GDS layer by layer and fails
+when a layer outside M1 to M4 and V1 to V3 changed. ``make
+gds-layer-diff-bad`` adds a square on M6 and must see M6 changed.
+
+Verification
+~~~~~~~~~~~~
+
+With ``+cleared_fields`` the testbench checks in every vclk cycle in which
+``key_valid`` is 0 that the four fields are 0, and at the third vclk edge
+after each fall of ``vrst_n`` that ``key_valid`` and the fields are 0. It
+counts the checked cycles in gaps, with the keyer stopped and its gates
+closed, in a vclk reset and in ``hrst_n`` alone. Sign-off runs every test
+with it on the revision's RTL and netlists. ``make cleared-fields`` runs it
+on the revision's RTL, and ``make cleared-fields-bad`` must see it fail on
+the derivative's. The directed benches of releases 1.3 and 1.4 run on the
+revision's RTL too. The unknowns-after-reset check adds the four fields on
+the revision, and ``make x-after-reset-fields-bad`` runs it on the
+derivative's netlist, whose key registers have no reset, and must see it
+fail.
+
+Equivalence compares B0's netlists with the derivative's RTL and B1's final
+netlist with the revision's RTL. The released levels, ``bejar_cvk_lp``
+among them, must rebuild with final DEFs byte-identical to their releases.

@@ -263,3 +263,17 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 0
      - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco, lp)
+   * - `r26 <r26_spares_and_metal_eco.rst>`_
+     - 982f644 (working tree, flow committed in d969e0e)
+     - base ``bejar_cvk_lp_b0`` with 684 spares in 57 groups (three group
+       arrangements judged at placement, the first kept) and its metal-only
+       revision ``bejar_cvk_lp_b1``: 32 spares used, 66 nets rerouted on M2
+       to M4, layers M2 V1 V2 M3 V3 M4 changed; two mappings of the
+       ``key_valid`` buffer, the second kept; SIGNOFF PASS with ``--record``
+       at both levels and every own check
+     - +32.0, +32.0 (sign-off)
+     - 0
+     - +12.5, +12.5 (sign-off, FF)
+     - 0 (placed, attempt 1)
+     - 0 (router)
+     - 14,580.0

@@ -1,0 +1,223 @@
+Building Bejar-CVK
+==================
+
+The project needs the ASAP7 platform of OpenROAD-flow-scripts in
+``$FLOW_HOME``, OpenROAD with OpenSTA, KLayout, Verilator, Python 3, the four
+tools that `Tools <../tools/README.rst>`_ lists, and the ``signoff`` command, which is the
+project's sign-off. A level is signed off only when ``signoff`` reports
+SIGNOFF PASS for it. build/ holds every result and is not committed.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the landing checks, as CI runs them (the test command)
+   * - ``make place``
+     - synthesis to a placed and scan-stitched database
+   * - ``make equiv``
+     - equivalence of the latest netlist of the flow with the RTL
+   * - ``make final handoff``
+     - clock tree, routing, GDS and the frozen hand-off views
+   * - ``make kit kit-check``
+     - the updated kit copy in build/kit, and its check against the installed
+       kit
+   * - ``make eco eco-handoff``
+     - the ECO on the frozen routed database, its path reports, GDS and
+       hand-off views
+   * - ``make compact``
+     - the compact derivative in build/bejar_cvk_compact: synthesis on the
+       updated kit, its own floorplan, layout, GDS and the views renamed
+       ``bejar_cvk_compact``
+   * - ``make place place-judge BUILD=build/bejar_cvk_compact``
+     - the derivative through placement, and the judgement of its floorplan:
+       global-route overflow, congestion map and placed timing
+   * - ``make fast``
+     - the fast speed grade in build/bejar_cvk_fast: the grade's RTL
+       (design_fast.json) synthesized at 841 ps on the updated kit, the
+       release 1.0 floorplan, layout, GDS, the views renamed
+       ``bejar_cvk_fast``, and equivalence of each netlist with the grade's
+       RTL
+   * - ``make place place-judge BUILD=build/bejar_cvk_fast``
+     - the grade through placement and its judgement, with the endpoints under
+       50 ps tabulated by unit and stage
+   * - ``make routed-paths BUILD=...``
+     - a routed level's worst setup and hold by path class, the lattice halves
+       apart
+   * - ``make patched-rtl``, ``make patch-applies``
+     - the patched RTL of the fast grade and the 1.3 revisions in
+       build/rtl_patched, from ``eco/hrst_path.patch`` applied to a copy of
+       the released units, and the check that it applies exactly to a clean
+       copy
+   * - ``make eco2``, ``make compact-eco``
+     - the reset path ECO revisions: synthesis of the patched RTL on the
+       updated kit, the ECO's stages on the routed ECO or compact database
+       (cone copy with proof, edit, proof of the edited database, repair and
+       route, final files, GDS), the views under ``bejar_cvk`` or
+       ``bejar_cvk_compact``, and equivalence of the synthesized and final
+       netlists with the patched RTL
+   * - ``make feco-cones BUILD=...``, ``make feco-hrst BUILD=...``
+     - a revision's changed points and copied cone, and its ``hrst_n`` paths
+       at 1.25 ns on the start and the final database
+   * - ``make lp``
+     - the idle power derivative in build/bejar_cvk_lp: synthesis of the
+       derivative's RTL (design_lp.json) on the updated kit, the compact
+       outline and floorplan, layout with a hold ECO on the detailed routes,
+       GDS, the views renamed ``bejar_cvk_lp``, and equivalence of each
+       netlist with the derivative's RTL
+   * - ``make lp-rtl``, ``make lp-patch-applies``
+     - the derivative's RTL in build/rtl_lp, from ``eco/hclk_gating.patch``
+       applied after ``eco/hrst_path.patch`` to copies of the patched units
+       and the top, and the check that it applies exactly to a clean copy
+       (``lp-patch-applies-bad``: it must be refused on the released units)
+   * - ``make gating-proof``
+     - the proof that the derivative's RTL equals the patched RTL register by
+       register, with ``scan_en`` at 0, each clock gate taken as the load
+       enable of its flip-flops and the units that neither patch touches
+       compared at their pins; ``gating-proof-bad`` ANDs the ``LAT_DATA_HI``
+       gate's enable with ``hwrite`` and must see the proof fail
+   * - ``make power-breakdown BUILD=...``
+     - a routed level's standard-cell power in the idle and full-load windows
+       of the idle power check, by group, clock domain, unit and hclk register
+       group, in build/LEVEL/own/power-breakdown/breakdown.txt
+   * - ``make queue-wrap-reset``
+     - a directed bench of ``hrst_n`` alone with a wrapped queue, in which no
+       stale lattice entry may be applied, on the released, the patched, the
+       derivative's and the revision's RTL; ``queue-wrap-reset-bad`` cuts
+       ``keep_write`` and must see it fail
+   * - ``make bus-cone``, ``make reset-cycle``, ``make crossing-clear``
+     - the proof that no AHB output of the patched RTL depends combinationally
+       on ``hrst_n`` or an AHB input; a directed bench of the cycle in which
+       ``hrst_n`` first falls and of a queue write in the first cycle of a
+       vclk reset; a directed bench of the arm synchronizer held clear inside
+       every link hold; both benches on the released, the patched, the
+       derivative's and the revision's RTL, and each check with its failing
+       input
+   * - ``make lp-b0``
+     - the base B0 in build/bejar_cvk_lp_b0: the derivative's synthesized
+       netlist, its outline, floorplan and kit, the spare groups placed in
+       the global placement stage, layout with the hold ECO stage, GDS, the
+       views renamed ``bejar_cvk_lp``, and equivalence of the placed and
+       final netlists with the derivative's RTL
+   * - ``make lp-b1``
+     - the metal-only revision B1 in build/bejar_cvk_lp_b1, after B0:
+       synthesis of the revision's RTL for equivalence only, the metal-only
+       ECO's stages on B0's final database (``1_map``, ``2_route``,
+       ``3_splice``, ``final``), GDS, the views renamed ``bejar_cvk_lp``, and
+       equivalence of the synthesized and final netlists with the revision's
+       RTL
+   * - ``make metal-map BUILD=build/bejar_cvk_lp_b1``
+     - the metal-only ECO's mapping stage alone, and its table of the spares
+       that each changed signal takes, with their group and distance
+   * - ``make spare-report BUILD=...``
+     - every spare and tie cell of a routed base or revision with its group,
+       master, place and state, and the standard cells' distance to the
+       nearest group centre, written under runs/ by the folder's name (for
+       B0 runs/bejar_cvk_lp_b0_spares.tsv)
+   * - ``make b1-rtl``, ``make b1-patch-applies``
+     - the revision's RTL in build/rtl_lp_b1, from ``eco/key_fields.patch``
+       applied to a copy of the derivative's top, and the check that it
+       applies exactly to a clean copy (``b1-patch-applies-bad``: it must be
+       refused on the top without the clock gate patch)
+   * - ``make cleared-fields``
+     - the testbench with ``+cleared_fields`` on the revision's RTL in the
+       tests ``resets``, ``enable``, ``blanking`` and ``workload``, each of
+       which must pass and count checked cycles in the situations it is
+       there for; ``cleared-fields-bad`` runs them on the derivative's RTL
+       and must see every run fail on a cleared field and on nothing else
+   * - ``make gds-layer-diff``
+     - B0's and B1's GDS compared layer by layer, with the table in
+       build/bejar_cvk_lp_b1/layer_diff.rst; it fails when a layer outside
+       M1 to M4 and V1 to V3 changed (``gds-layer-diff-bad`` adds a 0.5 um
+       square on M6 to B0's GDS and must see M6 alone changed and the check
+       fail)
+   * - ``make hold-buffer-table BUILD=...``
+     - a routed level's hold buffers by the pin they protect and by the
+       modes and corners at which their ends would fall under the repair
+       margin, from the final files as they stand, in
+       build/LEVEL/hold_buffers; ``hold-buffer-table-bad`` must see it fail
+       on the placed database, on a SPEF cut after its first net and on a
+       missing SPEF
+   * - ``make key-paths BUILD=...``
+     - the worst setup at SS and hold at FF of each key port group of a
+       routed level, with the flow's constraints and the final parasitics
+   * - ``make clock-arrival BUILD=...``
+     - the registers on the AHB port paths and their mean hclk arrival and
+       skew in func mode at SS and FF, a measurement without a limit;
+       ``clock-arrival-bad`` moves the clock pin of one such register to an
+       undriven net and must see it fail
+   * - ``make x-after-reset-fields-bad``
+     - the unknowns-after-reset check with the revision's four fields, run
+       on the derivative's netlist, whose key registers have no reset; it
+       must fail on ``key_alpha``
+   * - ``make signoff``
+     - the nine levels from a clean checkout, then the whole sign-off of
+       each, the project's own checks, and the check that the released
+       databases rebuilt unchanged (``make -n signoff`` prints the steps;
+       ``make -j 2 signoff`` runs two levels side by side)
+   * - ``make own-checks``, ``own-checks-eco``, ``own-checks-compact``,
+       ``own-checks-fast``, ``own-checks-eco2``, ``own-checks-compact-eco``,
+       ``own-checks-lp``
+     - scan shift, unknowns after reset, SLVT share, idle power, outline,
+       banned instances and hand-off timing; for the ECO levels the unchanged
+       share (for ``bejar_cvk_eco2`` against the ECO and the frozen database),
+       for the levels with their own cell name the renamed GDS
+   * - ``make own-checks-lp-b0``, ``own-checks-lp-b1``
+     - the own checks and the clock arrival on B0 or B1, as ``own-checks-lp``
+       runs them on the derivative; for B0 also the hold buffer table, for B1
+       also the clock arrival's failing input, the key paths, the table of
+       changed layers with its failing input and
+       ``x-after-reset-fields-bad`` (on B1 the unknowns-after-reset check
+       covers the four cleared fields)
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command that CI runs. It runs the following checks:
+
+- ``signoff run --only lock,design,bench,coverage,mutants``
+- the flow through placement, which fails on an unconstrained endpoint, an
+  SDC line that matches nothing, an illegal macro or an unconnected supply,
+  equivalence of the placed netlist with the RTL, ``signoff run --early`` on
+  the placed DEF, and the layout check with its bad input
+- the same for the compact derivative
+- the fast grade's bench, coverage and mutants at 0.841 ns
+- the bus cone proof and the reset-cycle bench, with their failing inputs
+- the fast grade through placement with equivalence, ``--early`` and its
+  layout checks
+- each level's layout and outline checks on another level's layout, which
+  must fail
+- ``signoff run --early`` on the ECO level's netlist
+- the kit check with its bad input
+- the crossing-clear bench with its mutant, and the queue-wrap-reset bench
+  with its failing input
+- the patch applied to a clean copy and to an edited one
+- synthesis and ``signoff run --early`` of both 1.3 revisions
+- for the derivative, the clock gate patch applied to a clean copy and
+  refused on the released units, the gating proof with its failing input,
+  and its synthesis and ``signoff run --early``
+- for release 1.5, the key field patch applied to a clean copy of the
+  derivative's top and refused on the top without the clock gate patch,
+  ``make cleared-fields`` and its failing input, the bench on the revision's
+  RTL, ``signoff run --early`` of B0 on the derivative's synthesized
+  netlist, and the revision's synthesis and ``signoff run --early``.
+
+It ends with a line ``N passed, N failed``. Sign-off's runs in CI take 14
+jobs. On a clean clone of dc354c6 with an empty HOME it ran 47 checks in
+19 min 22 s (run r25). With the eight steps of release 1.5 it took 21 min
+54 s (r27), so two benches left CI, each of which runs there on the same RTL
+in another form and in ``make signoff`` as it is:
+
+- the bench on the patched RTL at the standard grade (``eco2-function``):
+  the fast grade's bench runs the same RTL at 841 ps in CI, and the
+  sign-off of ``bejar_cvk_eco2`` and ``bejar_cvk_compact_eco`` at 909 ps;
+- the bench on the derivative's RTL (``lp-function``): the revision's bench
+  runs it with the four field gates added in CI, and the sign-off of
+  ``bejar_cvk_lp`` and ``bejar_cvk_lp_b0`` as it is.
+
+Without them CI ran 53 checks in 19 min 54 s on a clean clone of 37059b4
+with an empty HOME (r27).

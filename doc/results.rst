@@ -1,0 +1,564 @@
+Bejar-CVK results
+=================
+
+Bejar-CVK is handed over at nine levels, each named as its sign-off
+configuration. ``bejar_cvk`` is the frozen database with the installed kit
+and ``bejar_cvk_eco`` the ECO database after the kit update, both of release
+1.0. ``bejar_cvk_compact`` is the compact derivative (1.1) and
+``bejar_cvk_fast`` the fast speed grade (1.2). ``bejar_cvk_eco2`` and
+``bejar_cvk_compact_eco`` are the reset path revisions of the ECO and compact
+databases (1.3), and ``bejar_cvk_lp`` is the low-power derivative (1.4).
+Release 1.5 adds two levels of the derivative. ``bejar_cvk_lp_b0`` is the
+base B0, laid out again with 684 spare cells in 57 groups and 57 tie cells,
+and ``bejar_cvk_lp_b1`` is its metal-only revision B1, in which
+``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are 0 while
+``key_valid`` is 0. Both are handed over under the cell name
+``bejar_cvk_lp``.
+
+The first seven levels were built and judged by ``make signoff`` from a
+clean checkout of commit dc03484 (run r25). That run also showed the frozen
+and ECO final DEFs byte-identical to those of release 1.0 (commit b8178c6),
+the compact one to that of release 1.1 (commit 9d4c489), the fast grade's to
+that of release 1.2 (commit acdbbf8) and the revisions' to those of release
+1.3 (commit 3f3b4a2). The release run of sign-off on the seven
+configurations is in r25 as well. The revisions' ECO is recorded in r21, the
+derivative's work in r23 and r24. The fast grade's figures are from r19 and
+r20.
+
+The figures of B0 and B1 are from r26, which built both levels and judged
+them by sign-off and the own checks. Sign-off passed B0 on 28 checks, with
+the frozen check not applicable, and B1 on 29. The release runs of sign-off
+on these two configurations and the clean rebuild of all nine levels by
+``make signoff`` are not part of r26 and are to be recorded in r27.
+
+Figures marked (est.) rest on the macros' abstract, typical-only timing view
+or on their assumed power of 3 mW each, and are estimates.
+
+Each table gives the specification first and then one row per level, in
+release order. A cell that reads "the same" repeats the level above it.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``vclk`` at SS, 5% OCV, 27 ps uncertainty
+     - Hold at FF, 8 ps uncertainty
+     - ``hclk``, scan shift
+   * - Specification
+     - 909 ps (fast: 841 ps), slack >= 0
+     - slack >= 0 (aimed at 10 ps for the ECO, compact and fast levels)
+     - 2.5 ns, 10 ns
+   * - ``bejar_cvk`` (1.0)
+     - +28.2 ps (est., the lattice read crosses the macros)
+     - +7.3 ps
+     - met; shift setup +225 ps at SS
+   * - ``bejar_cvk_eco`` (1.0)
+     - +25.7 ps (est.)
+     - +9.7 ps
+     - met; shift setup +221 ps at SS
+   * - ``bejar_cvk_compact`` (1.1)
+     - +25.9 ps (est.)
+     - +11.3 ps
+     - met; shift setup +221.5 ps at SS
+   * - ``bejar_cvk_fast`` (1.2)
+     - +19.8 ps at 841 ps (est.); lattice read half +39.6 ps, address half
+       +105.5 ps (r19)
+     - +12.6 ps, 1,630 hold buffers at a repair margin of 15 ps (r19)
+     - met; shift setup +186.9 ps at SS
+   * - ``bejar_cvk_eco2`` (1.3)
+     - +25.7 ps (est.)
+     - +11.7 ps; the ECO added 222 hold buffers, aiming at 12.5 ps in the flow
+       (r21)
+     - met; shift setup +220.9 ps at SS
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - +25.9 ps (est.)
+     - +11.9 ps; 4 hold buffers (r21)
+     - met; shift setup +193.5 ps at SS
+   * - ``bejar_cvk_lp`` (1.4)
+     - +29.7 ps (est.)
+     - +12.3 ps; 2,597 hold buffers, 5 of them from the hold ECO stage at an
+       aim of 12.5 ps (r24)
+     - met; shift setup +273.7 ps at SS
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - +32.0 ps (est.)
+     - +12.5 ps; 2,551 hold buffers at a repair margin of 15 ps, 3 of them
+       from the hold ECO stage at an aim of 12.5 ps (r26)
+     - met; shift setup +258.6 ps at SS
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - +32.0 ps (est.)
+     - +12.5 ps; no buffer added
+     - met; shift setup +258.6 ps at SS
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Port budgets at the mean clock arrival
+   * - Specification
+     - pix 365 ps in, key 410 ps out, AHB 1.25 ns; ``hrst_n`` 1.0 ns (fast,
+       the 1.3 revisions and the low-power levels: 1.25 ns)
+   * - ``bejar_cvk`` (1.0)
+     - sign-off sdc check passes; port skew 6.6 ps; ``hrst_n`` at 1.25 ns
+       would miss by 170.0 ps (r18)
+   * - ``bejar_cvk_eco`` (1.0)
+     - passes; port skew 6.9 ps; 1.25 ns: -170.3 ps
+   * - ``bejar_cvk_compact`` (1.1)
+     - passes; port skew 5.3 ps; 1.25 ns: -165.7 ps
+   * - ``bejar_cvk_fast`` (1.2)
+     - passes at 1.25 ns; port skew 9.2 ps
+   * - ``bejar_cvk_eco2`` (1.3)
+     - passes with ``hrst_n`` at 1.25 ns: +416.4 ps, no path from ``hrst_n``
+       to an AHB output (r21)
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - passes at 1.25 ns: ``hrst_n`` +488.0 ps (r21)
+   * - ``bejar_cvk_lp`` (1.4)
+     - passes at 1.25 ns; port skew 8.2 ps; mean hclk arrival at the port
+       registers 170.2 ps at SS against 109.4 ps in the compact revision (r24)
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - passes at 1.25 ns; 770 hclk port registers by ``make clock-arrival``
+       (741 capture an AHB input, 493 capture ``hrst_n``, 500 launch an AHB
+       output, 715 sit behind clock gates), their mean hclk arrival 169.47 ps
+       at SS and 97.43 ps at FF, skew 11.27 ps at SS and 6.68 ps at FF (r26)
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - passes at 1.25 ns; hclk port registers, arrival and skew as in B0; key
+       fields' worst output setup slack at SS +99.8 ps against +313.9 ps in
+       B0, ``key_valid`` +309.0 ps against +325.3 ps (``make key-paths``)
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pixel-to-key latency
+     - Throughput
+   * - Specification
+     - constant, at most 38 cycles (fast: exactly 28)
+     - one key a cycle
+   * - ``bejar_cvk`` (1.0)
+     - 28 cycles
+     - 1000 keys per 1000 cycles
+   * - ``bejar_cvk_eco`` (1.0)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_compact`` (1.1)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_fast`` (1.2)
+     - 28 cycles
+     - the same, bench at 0.841 ns
+   * - ``bejar_cvk_eco2`` (1.3)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_lp`` (1.4)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - 28 cycles
+     - the same
+
+Verification
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Coverage
+     - Mutants
+     - Resets
+   * - Specification
+     - 90% of lines and branches
+     - 85% of 30, 70% of 20 in control
+     - minimum lengths, alone and together, from a random start
+   * - ``bejar_cvk`` (1.0)
+     - 99.8% lines, 98.6% branches
+     - 28 of 30 and 20 of 20 (default draw), 28 of 30 and 18 of 20 (seed 2),
+       r06
+     - 4 random starts pass (r10)
+   * - ``bejar_cvk_eco`` (1.0)
+     - the same RTL and bench
+     - the same
+     - the same
+   * - ``bejar_cvk_compact`` (1.1)
+     - the same
+     - the same
+     - the same
+   * - ``bejar_cvk_fast`` (1.2)
+     - 99.8% lines, 98.6% branches on the grade's RTL at 0.841 ns (r19)
+     - 29 of 30 and 20 of 20 (default draw); survivor 30 as in r06, listed in
+       tb/pending
+     - the same at 0.841 ns; the first cycle of ``hrst_n`` by a directed bench
+       (``make reset-cycle``)
+   * - ``bejar_cvk_eco2`` (1.3)
+     - 99.8% lines, 98.6% branches on the patched RTL
+     - 29 of 30 and 20 of 20; survivor 30 in tb/pending, killed by ``make
+       crossing-clear`` outside sign-off's draw
+     - the same on the patched RTL; ``make reset-cycle`` with the patched
+       response, ``make crossing-clear``
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - the same
+     - the same
+     - the same
+   * - ``bejar_cvk_lp`` (1.4)
+     - 99.8% lines, 98.6% branches on the derivative's RTL
+     - 29 of 30 and 20 of 20; survivor 30 in tb/pending
+     - the same on the derivative's RTL; ``make reset-cycle``,
+       ``crossing-clear`` and ``queue-wrap-reset`` on it
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - 99.8% lines, 98.6% branches on the derivative's RTL (r26)
+     - 29 of 30 and 20 of 20; survivor 30 in tb/pending
+     - the same as the derivative
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - 99.8% lines, 98.6% branches on the revision's RTL
+     - 29 of 30 and 20 of 20; survivor 31, the same mutant drawn under
+       another number, in tb/pending
+     - the same as the derivative, the directed benches on the revision's
+       RTL; the bench's ``+cleared_fields`` check at the third vclk edge
+       after each fall of ``vrst_n``
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SLVT share
+     - Idle standard-cell power
+     - Static IR drop
+   * - Specification
+     - at most 32% of cells
+     - at most 15% of full load (``bejar_cvk_lp`` and the levels of 1.5: at
+       most 1.39 mW and 10%, full load at most 14.535 mW)
+     - at most 3% per rail
+   * - ``bejar_cvk`` (1.0)
+     - 19.3%
+     - 13.1% (1.863 of 14.221 mW, TT, extracted)
+     - 1.32% (est.)
+   * - ``bejar_cvk_eco`` (1.0)
+     - 19.3%
+     - 13.1% (1.876 of 14.329 mW)
+     - 1.32% (est.)
+   * - ``bejar_cvk_compact`` (1.1)
+     - 19.0%
+     - 12.8% (1.854 of 14.534 mW)
+     - 1.23% (est.)
+   * - ``bejar_cvk_fast`` (1.2)
+     - 27.5%
+     - 12.6% (1.986 of 15.791 mW, at 841 ps)
+     - 1.40% (est.)
+   * - ``bejar_cvk_eco2`` (1.3)
+     - 19.1%
+     - 13.1% (1.882 of 14.355 mW)
+     - 1.32% (est.)
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - 19.0%
+     - 12.8% (1.854 of 14.535 mW)
+     - 1.23% (est.)
+   * - ``bejar_cvk_lp`` (1.4)
+     - 21.0%
+     - 8.6% (1.183 of 13.729 mW), within the level's 1.39 mW, 10% and 14.535
+       mW (r24)
+     - 1.24% (est.)
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - 21.3%
+     - 8.8% (1.220 of 13.795 mW), within 1.39 mW, 10% and 14.535 mW (r26)
+     - 1.11% (est.)
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - 21.3%
+     - 8.8% (1.221 of 13.807 mW), within the same limits
+     - 1.11% (est.)
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Routing layers
+     - DRC, LVS
+     - Size
+   * - Specification
+     - 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0, and
+       the fast grade's outline), at most 15,120 um2 at 65% (compact)
+     - signals M1 to M7, power on M8 and M9
+     - no error beyond a stock block's
+     - about 30,000 placed cells (the first estimate of 50,000, corrected by
+       the first synthesis), at most 60,000
+   * - ``bejar_cvk`` (1.0)
+     - 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan
+     - sign-off routing check passes
+     - 0 violations, LVS pass
+     - 29,558 placed, 26,870 synthesized (r01)
+   * - ``bejar_cvk_eco`` (1.0)
+     - the same
+     - passes
+     - 0 violations, LVS pass
+     - 29,571 placed
+   * - ``bejar_cvk_compact`` (1.1)
+     - 137.160 x 110.160 um (15,109.5 um2), 1.2451:1, 65.0% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 30,773 placed, 26,870 synthesized on the updated kit (r15)
+   * - ``bejar_cvk_fast`` (1.2)
+     - the outline of 1.0, 53.3% at floorplan (reported)
+     - passes
+     - 0 violations, LVS pass
+     - 31,728 placed, 27,580 synthesized at 841 ps (r19)
+   * - ``bejar_cvk_eco2`` (1.3)
+     - the outline of 1.0, 53.0% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 29,788 placed: 247 cells added and 30 removed by the ECO; 26,898
+       synthesized from the patched RTL
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - the compact outline, 65.0% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 30,772 placed: 26 added, 27 removed; 26,898 synthesized
+   * - ``bejar_cvk_lp`` (1.4)
+     - the compact outline, 64.1% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 29,600 placed; 25,229 synthesized from the derivative's RTL, 39 clock
+       gates
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - the compact outline, 64.1% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 30,221 placed, of them 684 spares and 57 tie cells; the derivative's
+       synthesized netlist of 25,229 cells (r26)
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - the compact outline, 64.1% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 30,221 placed, those of B0; the revision's RTL synthesized to 25,234
+       cells for equivalence only
+
+Kit update and hand-off views
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banned instances
+     - Instances on their frozen master and place
+     - Hand-off views timed alone
+   * - Specification
+     - none after the kit update
+     - at least 95%
+     - within a few ps of sign-off
+   * - ``bejar_cvk`` (1.0)
+     - 0 of 89 banned cells
+     - n/a
+     - within 0.1 ps
+   * - ``bejar_cvk_eco`` (1.0)
+     - 0
+     - 100% (29,566 of 29,566; 13 buffers added)
+     - within 0.2 ps
+   * - ``bejar_cvk_compact`` (1.1)
+     - 0
+     - n/a (new layout)
+     - equal to sign-off on the views renamed ``bejar_cvk_compact`` (shift
+       hold read 13.5 ps until the check took unconditioned clock-gate arcs,
+       r19); renamed GDS equal to the signed-off one
+   * - ``bejar_cvk_fast`` (1.2)
+     - 0
+     - n/a (new layout)
+     - equal to sign-off on the views renamed ``bejar_cvk_fast``; renamed GDS
+       equal to the signed-off one
+   * - ``bejar_cvk_eco2`` (1.3)
+     - 0
+     - 99.90% of the ECO database's 29,579 and of the frozen database's 29,566
+     - equal to sign-off (setup 25.7, hold 11.7 ps), under the name
+       ``bejar_cvk``
+   * - ``bejar_cvk_compact_eco`` (1.3)
+     - 0
+     - 99.91% of the compact database's 30,781
+     - within 1.1 ps of sign-off on the views renamed ``bejar_cvk_compact``
+       (hold 13.0 against 11.9 ps); renamed GDS equal to the signed-off one
+   * - ``bejar_cvk_lp`` (1.4)
+     - 0
+     - n/a (new layout)
+     - equal to sign-off on the views renamed ``bejar_cvk_lp`` (setup 29.7,
+       hold 12.3 ps); renamed GDS equal to the signed-off one
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - 0
+     - n/a (new layout)
+     - equal to sign-off on the views renamed ``bejar_cvk_lp`` (setup 32.0,
+       hold 12.5 ps); renamed GDS equal to the signed-off one (r26)
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - 0
+     - 100% of B0's, with no cell added, removed, moved or resized and 66 nets
+       rerouted (sign-off's frozen check, V4 to M9 unchanged); M2, V1, V2,
+       M3, V3 and M4 changed (``make gds-layer-diff``)
+     - the same
+
+Layouts of the derived levels
+-----------------------------
+
+The signed-off block ``bejar_cvk`` is pictured in the README. The pictures
+below show the fast grade, the compact revision, the low-power derivative
+and its base B0, the last with its congestion at the placement judgement.
+
+.. figure:: images/fast_layout.png
+   :alt: layout of the fast speed grade: eight macros in two rows, logic
+         around them
+
+   The fast speed grade ``bejar_cvk_fast``, with the eight macros in two
+   rows and the logic around them.
+
+.. figure:: images/compact_eco_layout.png
+   :alt: the compact revision, with the 26 cells that its ECO added
+         highlighted beside the AHB pins on the south edge, near its west end
+
+   The compact revision ``bejar_cvk_compact_eco``, with the 26 cells that
+   its ECO added highlighted beside the AHB pins on the south edge, near its
+   west end.
+
+.. figure:: images/lp_layout.png
+   :alt: the low-power derivative in the compact outline, with its 36 hclk
+         clock gates highlighted among their registers in the band between
+         the macro rows
+
+   The low-power derivative ``bejar_cvk_lp`` in the compact outline, with
+   its 36 hclk clock gates highlighted among their registers in the band
+   between the macro rows.
+
+.. figure:: images/lp_b0_layout.png
+   :alt: the base B0 in the compact outline, with its 741 spare and tie
+         cells highlighted in 57 groups spread by placed-cell density
+
+   The base B0 ``bejar_cvk_lp_b0`` in the compact outline, with its 741
+   spare and tie cells highlighted, in 57 groups spread by the density of
+   the placed cells (r26).
+
+.. figure:: images/lp_b0_congestion.png
+   :alt: global-route congestion map of the base B0 at its placement
+         judgement
+
+   Global-route congestion map of B0 at its placement judgement (r26).
+
+Closed work
+-----------
+
+The README names each closed item in a line. These three are given in full.
+
+Reset path ECO (release 1.3)
+   One patch serves the fast grade and both revisions. It is proved by
+   ``make bus-cone`` and exercised by the directed benches
+   ``make reset-cycle`` and ``make crossing-clear``. The cone was copied
+   into the routed ECO and compact databases with every point proved, six
+   AHB outputs changed and 22 gates copied. ``hrst_n`` at 1.25 ns is met by
+   +416.4 and +488.0 ps where it missed by 170.7 and 166.4 ps, hold at FF is
+   11.7 and 11.9 ps, and 99.90% and 99.91% of instances are unchanged (r21).
+
+Low-power derivative ``bejar_cvk_lp`` (release 1.4)
+   The 36 clock gates on the host-written hclk registers come as a second
+   patch. It is proved equal to the patched RTL with each gate taken as a
+   load enable (``make gating-proof``, which fails an enable that takes
+   ``hwrite``). Idle standard-cell power is 1.183 mW against 1.854 mW, 8.6%
+   of a full load of 13.729 mW. Setup is +29.7 ps at SS and hold +12.3 ps
+   at FF after a hold ECO stage of 5 buffers, and the hclk port skew is
+   5.5 ps at SS (r23, r24).
+
+Finding G4 of the case review
+   A stale queue entry after ``hrst_n`` with a wrapped queue is covered by
+   the directed bench ``make queue-wrap-reset`` on the released, patched and
+   derivative RTL, which fails when ``keep_write`` is cut.
+
+Open items
+----------
+
+The README names each open item in a line. These are given in full.
+
+``hrst_n`` on the views of releases 1.0 and 1.1
+   Views of release 1.0 (frozen, ECO) and 1.1 (compact) still in use need
+   ``hrst_n`` within 1.0 ns. At 1.25 ns six AHB outputs miss by up to
+   170.3 ps (r18). The revisions of release 1.3 replace the ECO and compact
+   views. The frozen database of the installed kit is not revised.
+
+Mutant 30
+   Mutant 30 survives sign-off's mutant run in the released and the patched
+   RTL. It changes only the arm synchronizer inside a link hold, which no
+   port shows within the specification, and sign-off's bench may not reach
+   inside the design. It stands in tb/pending for the fast grade, both
+   revisions, the derivative and its base B0, and for B1, whose draw numbers
+   the same mutant 31. The directed bench ``make crossing-clear`` kills it
+   on the released, the patched and the derivative's RTL outside that run.
+   Two mutants of the default draw and four of the draw with seed 2 survive
+   in the released RTL (r06).
+
+Worst hold of the compact revision's views
+   The compact revision's views read its worst hold, an AHB input path,
+   2.0 ps better than sign-off (13.0 against 11.9 ps, within the check's
+   5 ps). The stand-alone SDC takes the input delay from the mean clock
+   arrival at FF, sign-off from a reference register's arrival (integration
+   notes, section "Reset path ECO revisions (release 1.3)"). The other
+   levels' worst holds are register paths and agree to 0.1 ps.
+
+Directed reset benches on RTL only
+   The directed reset benches run on RTL only, since they look inside the
+   design. The netlists of the revisions, the derivative, B0 and B1 are
+   covered by their equivalence with their RTL, not by these benches. The queue-wrap bench
+   also holds one flop of the request synchronizer for one edge to model a
+   late synchronizer, since a zero-delay run brings both crossings in on the
+   same edge.
+
+Band congestion of the base B0
+   At its placement judgement the base has 22.4% of the band's map cells at
+   80% or more, against the derivative's 22.3%, and misses that target by
+   0.1 point. Three arrangements of the groups' cells were tried, and the
+   one kept came closest and has no global-route overflow (r26).
+
+hclk arrival in the low-power derivative
+   The derivative's mean hclk arrival at the port registers is 170.2 ps at
+   SS and 98.0 ps at FF, 61 and 33 ps later than the compact revision's,
+   since every gated branch holds a gate. The skew stays at 5.5 ps. A chip
+   that puts ``bejar_cvk_lp`` in place of a compact cell must rebalance hclk
+   at the block's pin (integration notes, section "Idle power derivative
+   (release 1.4)"). B0 and B1 share this, with 169.5 ps at SS and
+   97.4 ps at FF over their 770 port registers (r26).
+
+   Sign-off counts 770 hclk port registers in the derivative, B0 and B1
+   against 1,114 in the compact revision, and the project's own figure
+   (``make clock-arrival``) gives the same count. The 344 that left are
+   bits 0 to 31 and 64 to 74 of the eight queue entries, which load from
+   the staging registers alone. In the compact revision their load enable
+   took ``hrst_n``, so they captured it. In the derivative that enable is
+   the gate's, and a path into a gate's enable ends at the gate, so they
+   capture no port. The 741 registers that capture an AHB input and the
+   500 that launch an AHB output are the same in both designs; those that
+   capture ``hrst_n`` fall from 1,093 to 493, and 715 of the 770 sit behind
+   a gate. Sign-off's mean arrival, and the views', is taken over every
+   hclk register, which differs from the port registers' mean by under
+   0.3 ps.
+
+Clock arrival in the shift SDC files
+   The released levels' shift SDC files take the mean vclk arrival from a
+   session with the clock gates' arcs conditioned, 3 to 5 ps off sign-off's
+   (integration notes, section "Scan"). The revisions' take it
+   unconditioned.
+
+Order of the plan reviews
+   The plans of the compact derivative and of the fast grade were reviewed
+   by cases after their first layouts, and the fast grade's after its RTL
+   change, not before. Release 1.3's plan was reviewed before the ECO's
+   stages and the patch were written (design review).
