@@ -1500,8 +1500,8 @@ within the derivative's idle margin of 0.21 mW.
 
 ``make spare-report BUILD=...`` lists every spare with its group, master,
 place and state, and the standard cells' distance to the nearest group. The
-base's table is committed in runs/ before the change below was mapped, and
-the change uses only what it lists.
+base's table is committed in runs/ ahead of the change below, which uses
+only the spares that it lists as free.
 
 The base is judged at placement against the derivative (r24): no
 global-route overflow, congestion in the band no worse than the

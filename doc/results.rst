@@ -15,21 +15,21 @@ and ``bejar_cvk_lp_b1`` is its metal-only revision B1, in which
 ``key_valid`` is 0. Both are handed over under the cell name
 ``bejar_cvk_lp``.
 
-The first seven levels were built and judged by ``make signoff`` from a
-clean checkout of commit dc03484 (run r25). That run also showed the frozen
-and ECO final DEFs byte-identical to those of release 1.0 (commit b8178c6),
-the compact one to that of release 1.1 (commit 9d4c489), the fast grade's to
-that of release 1.2 (commit acdbbf8) and the revisions' to those of release
-1.3 (commit 3f3b4a2). The release run of sign-off on the seven
-configurations is in r25 as well. The revisions' ECO is recorded in r21, the
-derivative's work in r23 and r24. The fast grade's figures are from r19 and
-r20.
+All nine levels were built and judged by ``make signoff`` from a clean
+checkout of commit 693cba8 (run r27), which gave SIGNOFF PASS at each and
+showed the final DEFs of the seven released levels byte-identical to those
+of releases 1.0 to 1.4: the frozen and ECO DEFs to release 1.0 (commit
+b8178c6), the compact one to release 1.1 (commit 9d4c489), the fast grade's
+to release 1.2 (commit acdbbf8), the revisions' to release 1.3 (commit
+3f3b4a2) and the derivative's to release 1.4 (commit dc03484). The release
+runs of sign-off on the nine configurations are in r27 as well. The
+figures of the first seven levels are those of r25 and earlier, which r27
+repeated. The revisions' ECO is recorded in r21, the derivative's work in
+r23 and r24, and the fast grade's figures are from r19 and r20.
 
 The figures of B0 and B1 are from r26, which built both levels and judged
-them by sign-off and the own checks. Sign-off passed B0 on 28 checks, with
-the frozen check not applicable, and B1 on 29. The release runs of sign-off
-on these two configurations and the clean rebuild of all nine levels by
-``make signoff`` are not part of r26 and are to be recorded in r27.
+them by sign-off and the own checks, and r27 repeated them. Sign-off passed
+B0 on 29 checks, with the frozen check not applicable, and B1 on 30.
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.

@@ -277,3 +277,19 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0 (placed, attempt 1)
      - 0 (router)
      - 14,580.0
+   * - `r27 <r27_nine_levels.rst>`_
+     - 693cba8
+     - the nine levels from a clean checkout (``make -j 2 signoff``, 146
+       minutes): SIGNOFF PASS at each, all 73 own checks, the seven released
+       final DEFs unchanged; release runs of the nine configurations; CI on
+       clean clones (21 min 54 s with four misses, then 19 min 54 s)
+     - +28.2 frozen, +25.7 ECO, +25.9 compact, +19.8 fast (841 ps),
+       +25.7 eco2, +25.9 compact_eco, +29.7 lp, +32.0 lp_b0, +32.0 lp_b1
+       (sign-off)
+     - 0
+     - +7.3, +9.7, +11.3, +12.6, +11.7, +11.9, +12.3, +12.5, +12.5
+       (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco,
+       lp, lp_b0, lp_b1)

@@ -30,7 +30,9 @@ among them, and built the tree through them.
 
 ``make spare-report BUILD=build/bejar_cvk_lp_b0`` wrote the positions of
 every spare in the routed base to ``runs/bejar_cvk_lp_b0_spares.tsv``,
-committed in 73c1fe6 before the change was mapped::
+committed in 73c1fe6 ahead of the change's commits. The report ran after
+the first trial mapping, on the same final database that the mapping
+reads, and the mapping took only spares that it lists as free::
 
    spares: 684 in 57 groups, 29480 standard cells
    distance to the nearest group centre: mean 4.7 um, most 12.9 um (_29791_)

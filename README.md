@@ -28,8 +28,8 @@ each named as its sign-off configuration.
 
 ## Targets and results
 
-All seven levels were built and judged by `make signoff` from a clean
-checkout of commit dc03484 (run r25). The fast grade's figures are from r19
+All nine levels were built and judged by `make signoff` from a clean
+checkout of commit 693cba8 (run r27). The fast grade's figures are from r19
 and r20. Figures marked (est.) rest on the macros' abstract, typical-only
 timing view or on their assumed power of 3 mW each, and are estimates.
 [Bejar-CVK results](doc/results.rst) gives every target for every level with
@@ -66,17 +66,17 @@ the run behind each figure, and the pictures of the other layouts.
 | `bejar_cvk_eco2` | +25.7 ps (est.) | +11.7 ps | 1.882 mW, 13.1% | 19.1% | 29,788 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 | `bejar_cvk_compact_eco` | +25.9 ps (est.) | +11.9 ps | 1.854 mW, 12.8% | 19.0% | 30,772 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 | `bejar_cvk_lp` | +29.7 ps (est.) | +12.3 ps | 1.183 mW, 8.6% | 21.0% | 29,600 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 28 checks |
-| `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 
 ## Status
 
-Release 1.4 is built from commit dc03484, and the commits after it change
-only the CI script, documents and records. `make -j 2 signoff` from a clean
-checkout of dc03484 gave SIGNOFF PASS for all seven levels, and all 57 own
-checks passed. The final DEFs of the six released levels were byte-identical
-to those of releases 1.0 to 1.3, and `signoff run --release` then passed on
-the seven configurations (r25).
+Release 1.5 is built from commit 693cba8, and the commits after it change
+only records and documents. `make -j 2 signoff` from a clean checkout of
+693cba8 gave SIGNOFF PASS for all nine levels, and all 73 own checks
+passed. The final DEFs of the seven released levels were byte-identical to
+those of releases 1.0 to 1.4, and `signoff run --release` then passed on the
+nine configurations (r27). The base and the revision are recorded in r26.
 
 | Release | Commit | Records |
 |---|---|---|
@@ -85,13 +85,16 @@ the seven configurations (r25).
 | 1.2 | acdbbf8 | r20 |
 | 1.3 | 3f3b4a2 (build inputs of c7346d9) | r21, r22 |
 | 1.4 | dc03484 | r23 (baseline), r24, r25 |
+| 1.5 | 693cba8 | r26, r27 |
 
 The released RTL is frozen at commit 50bf8be. Since then only its assertions
 changed (commit aa5a789), and the netlist is the same. The fast grade and both
 revisions of release 1.3 take the released RTL with the one patch
 `eco/hrst_path.patch` applied by make (plan, section "Reset path ECO (release
 1.3)"). The low-power derivative takes `eco/hclk_gating.patch` after it (plan,
-section "Idle power recovery (release 1.4)").
+section "Idle power recovery (release 1.4)"). The metal-only revision B1
+takes `eco/key_fields.patch` after both (plan, section "Metal-only revision
+(release 1.5)").
 
 Closed (the longer items in full in [Bejar-CVK results](doc/results.rst),
 section "Closed work"):
@@ -99,7 +102,7 @@ section "Closed work"):
 - the specification, reference model, RTL and testbench at full size, with
   the resets tested from random starts
 - constraints by mode, speed grade and `hrst_n` budget, the flow from
-  synthesis to GDS, and the hand-off views of the seven levels, with SDC
+  synthesis to GDS, and the hand-off views of the nine levels, with SDC
   files that stand alone
 - the kit update, its check, and the ECO on the frozen routed database
 - the compact derivative (release 1.1)
@@ -108,8 +111,16 @@ section "Closed work"):
   revisions (r21)
 - the low-power derivative `bejar_cvk_lp` of release 1.4, idle power 1.183 mW
   against 1.854 mW (r23, r24)
+- the base `bejar_cvk_lp_b0` with 684 spares in 57 groups and its
+  metal-only revision `bejar_cvk_lp_b1` of release 1.5: the key fields
+  cleared while `key_valid` is 0, made with 32 spares and 66 rerouted nets,
+  six masks changed (M2, M3, M4, V1, V2, V3), no cell or held layer changed
+  (r26, r27)
+- sign-off's 770 hclk port registers in the derivative against 1,114 in the
+  compact revision, explained in [Bejar-CVK results](doc/results.rst), and
+  the own clock arrival figure over every port register
 - the case review's finding G4, by the directed bench `make queue-wrap-reset`
-- the whole sign-off of the seven levels in both modes at SS, TT and FF, and
+- the whole sign-off of the nine levels in both modes at SS, TT and FF, and
   the own checks
 - coverage and mutants in CI, for the released RTL and the patched RTL
 
@@ -120,14 +131,27 @@ Open (the longer items in full in the same document, section "Open items"):
   revision `bejar_cvk_eco2` that replaces the ECO views has 11.7 ps.
 - Views of releases 1.0 and 1.1 still in use need `hrst_n` within 1.0 ns
   (r18). The frozen database of the installed kit is not revised.
-- Mutant 30 survives sign-off's mutant run and stands in tb/pending.
+- Mutant 30 (31 in B1's draw) survives sign-off's mutant run and stands in
+  tb/pending.
   `make crossing-clear` kills it outside that run.
 - The compact revision's views read its worst hold 2.0 ps better than
   sign-off.
 - The directed reset benches, the queue-wrap bench among them, run on RTL
   only.
 - The derivative's hclk arrives 61 ps later at SS than the compact
-  revision's, so a chip must rebalance hclk at the block's pin.
+  revision's, so a chip must rebalance hclk at the block's pin. B0 and B1
+  share this.
+- The base's band congestion at its placement judgement is 22.4% of map
+  cells at 80% or more, 0.1 point above the derivative's 22.3%, after three
+  arrangements of the spare groups; there is no overflow (r26).
+- B1's key fields keep 99.8 ps of their 410 ps budget at SS, against
+  313.9 ps in B0, since `key_valid` reaches the 24 gates over the east
+  strip (r26).
+- The hold buffer table by mode and corner is an estimate from the final
+  timing, not from the repair itself.
+- CI no longer runs the benches of the patched RTL at the standard grade
+  and of the derivative's RTL, to stay within 20 minutes; `make signoff`
+  runs both (doc/building.rst).
 - The released levels' shift SDC files take the mean vclk arrival 3 to 5 ps
   off sign-off's.
 - DRC was judged on 42 of the die's 208 windows in release 1.0 and on 36 of
@@ -147,9 +171,9 @@ Open (the longer items in full in the same document, section "Open items"):
 The build needs the ASAP7 platform of OpenROAD-flow-scripts, the tools that
 tools/README.rst names, and the `signoff` command, which is the project's
 sign-off tool. A level is signed off only when `signoff` reports SIGNOFF PASS.
-`make ci` is the test command that CI runs, `make signoff` builds the seven
-levels from a clean checkout and signs each off, and `make lp` builds the
-low-power derivative. [Building Bejar-CVK](doc/building.rst) lists every
+`make ci` is the test command that CI runs, `make signoff` builds the nine
+levels from a clean checkout and signs each off, `make lp` builds the
+low-power derivative, and `make lp-b1` its base and metal-only revision. [Building Bejar-CVK](doc/building.rst) lists every
 command and what CI checks.
 
 ## Documents
@@ -158,7 +182,7 @@ command and what CI checks.
   clocking, floorplan, budgets).
 - doc/interface.rst: ports, registers, errors, request ordering and resets.
 - doc/integration.rst: outline, pins, power, clocks, budgets, scan and the
-  differences between the views of the seven levels, for chip integration,
+  differences between the views of the nine levels, for chip integration,
   which revision of each cell name takes `hrst_n` at 1.25 ns, and what the
   idle power derivative `bejar_cvk_lp` changes and when to choose it.
 - doc/results.rst: every target against the measured result of each level,
