@@ -54,8 +54,9 @@ foreach clock [all_clocks] {
 # one of its pins, or a path to an AHB output starts at it. A path into a
 # clock gate's enable ends at the gate, so a register behind a gate counts
 # only by its own pins.
-proc port_path_registers {pins} {
-  global registers other_ends
+proc port_path_registers {pins ends} {
+  global registers
+  upvar $ends other_ends
   set names {}
   foreach pin $pins {
     if {[$pin is_top_level_port]} {
@@ -75,9 +76,9 @@ set other_ends [dict create]
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set classes [dict create]
-dict set classes "capture AHB input" [port_path_registers [get_fanout -from $ahb_inputs -endpoints_only -flat]]
-dict set classes "capture hrst_n" [port_path_registers [get_fanout -from [get_ports hrst_n] -endpoints_only -flat]]
-dict set classes "launch AHB output" [port_path_registers [get_fanin -to $ahb_outputs -startpoints_only -flat]]
+dict set classes "capture AHB input" [port_path_registers [get_fanout -from $ahb_inputs -endpoints_only -flat] other_ends]
+dict set classes "capture hrst_n" [port_path_registers [get_fanout -from [get_ports hrst_n] -endpoints_only -flat] other_ends]
+dict set classes "launch AHB output" [port_path_registers [get_fanin -to $ahb_outputs -startpoints_only -flat] other_ends]
 set union [lsort -unique [concat {*}[dict values $classes]]]
 
 # clocks of the port registers
@@ -124,21 +125,26 @@ proc gated {pin} {
   }
 }
 
-# arrival at each port register
+# arrival at a register
 # The figure takes the middle of the early and the late arrival, which the
 # constraints' derates set apart.
-set period [get_property [get_clocks $port_clock] period]
-set register_arrival [dict create]
-set gated_count 0
-foreach name $port_registers {
+proc register_arrival {name clock} {
+  global clock_pins
   set pin [dict get $clock_pins $name]
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
+  set period [get_property [get_clocks $clock] period]
   if {![string is double -strict $early] || ![string is double -strict $late] || $late > $period} {
-    error "$name has no $port_clock arrival within a period at [get_full_name $pin]"
+    error "$name has no $clock arrival within a period at [get_full_name $pin]"
   }
-  dict set register_arrival $name [expr {($early + $late) / 2.0}]
-  incr gated_count [gated $pin]
+  expr {($early + $late) / 2.0}
+}
+
+set register_arrival [dict create]
+set gated_count 0
+foreach name $port_registers {
+  dict set register_arrival $name [register_arrival $name $port_clock]
+  incr gated_count [gated [dict get $clock_pins $name]]
 }
 set sum 0.0
 set earliest [lindex $port_registers 0]
@@ -184,6 +190,69 @@ if {[info exists ::env(ARRIVAL_REGISTERS)]} {
       lappend row [expr {$name in $names}]
     }
     puts $file [join [concat $row [format %.3f $arrival]] \t]
+  }
+  close $file
+}
+
+# port register groups
+# The pixel and key groups take vclk, the AHB groups split the hclk port
+# registers by direction, with hrst_n among the inputs. Each group keeps the
+# registers on the rising edge of its clock, and fails the script as the
+# figure above does on an unclocked register or when it is empty.
+set pixel_ends [dict create]
+set key_ends [dict create]
+set pixel_inputs [get_ports -filter "direction == input" pix_*]
+set key_outputs [get_ports -filter "direction == output" key_*]
+set groups [list \
+  pixel_input vclk "pixel input" [port_path_registers [get_fanout -from $pixel_inputs -endpoints_only -flat] pixel_ends] \
+  key_output vclk "key output" [port_path_registers [get_fanin -to $key_outputs -startpoints_only -flat] key_ends] \
+  ahb_input hclk "AHB input" [lsort -unique [concat [dict get $classes "capture AHB input"] [dict get $classes "capture hrst_n"]]] \
+  ahb_output hclk "AHB output" [dict get $classes "launch AHB output"]]
+
+set group_rows {}
+foreach {group clock title names} $groups {
+  set unclocked {}
+  set members {}
+  set elsewhere [dict create]
+  foreach name $names {
+    set clocks [dict get $registers $name]
+    if {$clocks eq {}} {
+      lappend unclocked $name
+    } elseif {"$clock fall" in $clocks} {
+      error "$name takes the falling edge of $clock, which the figure does not handle"
+    } elseif {"$clock rise" in $clocks} {
+      lappend members $name
+    } else {
+      dict incr elsewhere [lindex $clocks 0 0]
+    }
+  }
+  if {$unclocked ne {}} {
+    error "no clock reaches [llength $unclocked] of the $title registers: [join [lrange $unclocked 0 9] {, }]"
+  }
+  if {$members eq {}} {
+    error "no $clock register on the $title paths"
+  }
+
+  set group_arrivals [lmap name $members { register_arrival $name $clock }]
+  set mean [expr {[tcl::mathop::+ {*}$group_arrivals] / [llength $group_arrivals]}]
+  set low [tcl::mathfunc::min {*}$group_arrivals]
+  set high [tcl::mathfunc::max {*}$group_arrivals]
+  set others [join [lmap {other number} $elsewhere { format "%d on %s" $number $other }] ", "]
+  puts [format "%s arrival at the %s registers, %s: %d registers, mean %.2f %s, from %.2f to %.2f %s%s" \
+    $clock $title $label [llength $members] $mean $time_unit $low $high $time_unit [expr {$others ne {} ? "; $others" : ""}]]
+  lappend group_rows [list $group $clock [llength $members] [format %.3f $mean] [format %.3f $low] [format %.3f $high]]
+}
+foreach {title ends} [list "pixel input" $pixel_ends "key output" $key_ends] {
+  if {[dict size $ends] > 0} {
+    puts "the $title paths also end at [dict size $ends] pins off registers, such as [lindex [dict keys $ends] 0]"
+  }
+}
+
+if {[info exists ::env(ARRIVAL_GROUPS)]} {
+  set file [open $::env(ARRIVAL_GROUPS) w]
+  puts $file [join [list group clock count mean_$time_unit min_$time_unit max_$time_unit] \t]
+  foreach row $group_rows {
+    puts $file [join $row \t]
   }
   close $file
 }

@@ -159,8 +159,10 @@ power-breakdown: $(if $(OWN_STALE_DUMPS),power-breakdown-dumps)
 	  > $(OWN_BREAKDOWN_DIR)/breakdown.log 2>&1 || { tail -n 20 $(OWN_BREAKDOWN_DIR)/breakdown.log; exit 1; }
 	@cat $(OWN_BREAKDOWN_DIR)/breakdown.txt
 
-# hclk arrival and skew at the registers on the AHB port paths, in func mode
-# at the slow and the fast corner, a measurement without a limit
+# hclk arrival and skew at the registers on the AHB port paths, and the mean
+# arrival of the port register groups (vclk at the pixel input and key output
+# registers, hclk at the AHB input and output registers), in func mode at the
+# slow and the fast corner, a measurement without a limit
 # The bad input is the routed netlist with the clock pin of one such register
 # moved to an undriven net.
 .PHONY: clock-arrival clock-arrival-bad
@@ -170,18 +172,19 @@ ARRIVAL_CUT_REGISTER := u_ahb_regs.lat_data_hi[16]
 ARRIVAL_FIGURE := ^hclk arrival at the port registers, func mode
 clock_arrival_run = $(HANDOFF_ENV) HANDOFF_DB=$(1) HANDOFF_TOP=$(DESIGN) HANDOFF_MODE=func \
   HANDOFF_LIBS="$(call handoff_mode_libs,func,$(3))" HANDOFF_SPEF=$(HANDOFF_$(3)_SPEF) ARRIVAL_CORNER=$(3) \
-  HANDOFF_ARRIVAL=$(2)/mean_$(3).txt ARRIVAL_REGISTERS=$(2)/registers_$(3).tsv \
+  HANDOFF_ARRIVAL=$(2)/mean_$(3).txt ARRIVAL_REGISTERS=$(2)/registers_$(3).tsv ARRIVAL_GROUPS=$(2)/groups_$(3).tsv \
   $(OPENROAD) scripts/clock_arrival.tcl > $(2)/arrival_$(3).log 2>&1
 clock_arrival_corner = $(call clock_arrival_run,$(HANDOFF_DB),$(ARRIVAL_DIR),$(1)) \
   || { tail -n 20 $(ARRIVAL_DIR)/arrival_$(1).log; exit 1; }; \
   grep -q '$(ARRIVAL_FIGURE), $(1):' $(ARRIVAL_DIR)/arrival_$(1).log \
-  || { echo "no figure in $(ARRIVAL_DIR)/arrival_$(1).log"; exit 1; }
+  || { echo "no figure in $(ARRIVAL_DIR)/arrival_$(1).log"; exit 1; }; \
+  [ -s $(ARRIVAL_DIR)/groups_$(1).tsv ] || { echo "no group table $(ARRIVAL_DIR)/groups_$(1).tsv"; exit 1; }
 
 clock-arrival:
 	@mkdir -p $(ARRIVAL_DIR)
 	@$(call clock_arrival_corner,SS)
 	@$(call clock_arrival_corner,FF)
-	@grep -h '^hclk \|^the AHB port paths \|^mean clock arrival' $(ARRIVAL_DIR)/arrival_SS.log $(ARRIVAL_DIR)/arrival_FF.log
+	@grep -h -E '^(hclk|vclk) |^the .* paths also end |^mean clock arrival' $(ARRIVAL_DIR)/arrival_SS.log $(ARRIVAL_DIR)/arrival_FF.log
 
 clock-arrival-bad:
 	@mkdir -p $(ARRIVAL_BAD_DIR)
@@ -192,6 +195,60 @@ clock-arrival-bad:
 	  || { tail -n 20 $(ARRIVAL_BAD_DIR)/arrival_SS.log; echo "the clock arrival figure did not fail for the cut clock"; exit 1; }
 	@grep -F 'no clock reaches' $(ARRIVAL_BAD_DIR)/arrival_SS.log | head -n 1
 	@echo "the clock arrival figure failed the netlist with the clock of $(ARRIVAL_CUT_REGISTER) cut, as it should"
+
+# the figure's tables, run again only when an input has changed since they
+# were written
+.PHONY: clock-arrival-tables
+ARRIVAL_INPUTS = scripts/clock_arrival.tcl $(SDC_FILE) $(wildcard $(SIGNOFF_HOME)/sdc.tcl) $(HANDOFF_DB) \
+  $(if $(filter %.def,$(HANDOFF_DB)),$(HANDOFF_LEFS)) $(HANDOFF_SS_SPEF) $(HANDOFF_FF_SPEF) \
+  $(call handoff_mode_libs,func,SS) $(call handoff_mode_libs,func,FF)
+
+clock-arrival-tables:
+	@mkdir -p $(ARRIVAL_DIR)
+	@sums=$$(sha256sum $(ARRIVAL_INPUTS)) || exit 1; \
+	printf '%s\n%s\n' "$$sums" 'HRST_BUDGET=$(HRST_BUDGET) SPEED_GRADE=$(SPEED_GRADE)' > $(ARRIVAL_DIR)/inputs.sum.$$$$; \
+	if cmp -s $(ARRIVAL_DIR)/inputs.sum.$$$$ $(ARRIVAL_DIR)/inputs.sum \
+	  && [ -s $(ARRIVAL_DIR)/groups_SS.tsv ] && [ -s $(ARRIVAL_DIR)/groups_FF.tsv ]; then \
+	  rm $(ARRIVAL_DIR)/inputs.sum.$$$$; echo "clock arrival tables of $(BUILD) are current in $(ARRIVAL_DIR)"; \
+	else \
+	  rm -f $(ARRIVAL_DIR)/inputs.sum; \
+	  $(MAKE) --no-print-directory clock-arrival BUILD=$(BUILD) ARRIVAL_DIR=$(ARRIVAL_DIR) || exit 1; \
+	  mv $(ARRIVAL_DIR)/inputs.sum.$$$$ $(ARRIVAL_DIR)/inputs.sum; \
+	fi
+
+# mean arrival of the port register groups against a reference level, for a
+# level that must drop in for it
+# The bad input is the level's routed netlist with four buffers put between
+# the hclk port and its tree, which must fail both hclk groups at both
+# corners and leave the vclk groups within range.
+.PHONY: clock-arrival-dropin clock-arrival-dropin-bad
+ARRIVAL_REFERENCE ?= build/$(DESIGN)_lp_b0
+ARRIVAL_REFERENCE_DIR ?= $(ARRIVAL_REFERENCE)/clock_arrival
+ARRIVAL_DROPIN_BAD_DIR := $(ARRIVAL_DIR)/dropin_bad
+ARRIVAL_DELAY_BUFFERS := 4
+clock_arrival_delayed = $(call clock_arrival_run,$(ARRIVAL_DROPIN_BAD_DIR)/clock_delay.v,$(ARRIVAL_DROPIN_BAD_DIR),$(1)) \
+  || { tail -n 20 $(ARRIVAL_DROPIN_BAD_DIR)/arrival_$(1).log; exit 1; }
+
+clock-arrival-dropin:
+	$(if $(filter $(abspath $(ARRIVAL_REFERENCE)),$(abspath $(BUILD))),$(error $(BUILD) is its own reference))
+	@$(MAKE) --no-print-directory clock-arrival-tables BUILD=$(ARRIVAL_REFERENCE) ARRIVAL_DIR=$(ARRIVAL_REFERENCE_DIR)
+	@$(MAKE) --no-print-directory clock-arrival-tables BUILD=$(BUILD) ARRIVAL_DIR=$(ARRIVAL_DIR)
+	@python3 scripts/arrival_compare.py $(ARRIVAL_REFERENCE_DIR) $(ARRIVAL_DIR)
+
+clock-arrival-dropin-bad:
+	@mkdir -p $(ARRIVAL_DROPIN_BAD_DIR)
+	tclsh tests/cases/clock_delay.tcl hclk $(ARRIVAL_DELAY_BUFFERS) $(BUILD)/final.v $(ARRIVAL_DROPIN_BAD_DIR)/clock_delay.v
+	@$(MAKE) --no-print-directory clock-arrival-tables BUILD=$(ARRIVAL_REFERENCE) ARRIVAL_DIR=$(ARRIVAL_REFERENCE_DIR)
+	@$(call clock_arrival_delayed,SS)
+	@$(call clock_arrival_delayed,FF)
+	@if python3 scripts/arrival_compare.py $(ARRIVAL_REFERENCE_DIR) $(ARRIVAL_DROPIN_BAD_DIR) > $(ARRIVAL_DROPIN_BAD_DIR)/compare.txt; then \
+	  cat $(ARRIVAL_DROPIN_BAD_DIR)/compare.txt; echo "the drop-in check passed the netlist with hclk delayed"; exit 1; fi
+	@cat $(ARRIVAL_DROPIN_BAD_DIR)/compare.txt
+	@failed=$$(grep -E -c '^ahb_(input|output) +(SS|FF) .* fail$$' $(ARRIVAL_DROPIN_BAD_DIR)/compare.txt); \
+	passed=$$(grep -E -c '^(pixel_input|key_output) +(SS|FF) .* pass$$' $(ARRIVAL_DROPIN_BAD_DIR)/compare.txt); \
+	grep -q '^clock arrival drop-in .*: FAIL' $(ARRIVAL_DROPIN_BAD_DIR)/compare.txt && [ "$$failed" -eq 4 ] && [ "$$passed" -eq 4 ] \
+	  || { echo "the drop-in check did not fail exactly the hclk groups of the netlist with hclk delayed"; exit 1; }
+	@echo "the drop-in check failed the netlist with hclk delayed by $(ARRIVAL_DELAY_BUFFERS) buffers on its hclk groups, as it should"
 
 # aspect ratio and starting utilization
 .PHONY: own-outline own-selftest-outline
