@@ -51,6 +51,7 @@ COMPACT_ECO_BUILD ?= build/$(DESIGN)_compact_eco
 LP_BUILD ?= build/$(DESIGN)_lp
 LP_B0_BUILD ?= build/$(DESIGN)_lp_b0
 LP_B1_BUILD ?= build/$(DESIGN)_lp_b1
+LP_C0_BUILD ?= build/$(DESIGN)_lp_c0
 KIT_DIR ?= build/kit
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
 # the reset path ECO on the ECO database: the patched RTL, resynthesized on
@@ -167,6 +168,51 @@ PICTURE_HIGHLIGHT := spare_*
 EQUIV_STAGES := 1_synth final
 OWN_PLUSARGS := +cleared_fields
 OWN_FLOORPLAN_DEF := $(LP_B0_BUILD)/2_floorplan.def
+else ifeq ($(abspath $(BUILD)),$(abspath $(LP_C0_BUILD)))
+# the all-layer revision C0: the revision's synthesized netlist laid out
+# anew in the base's floorplan with its spare plan, eight single-clock scan
+# chains ordered again after the tree, and hold cells in the hold repair
+# (plan, section "Scan and hold recovery, revision C0 (release 1.6)"); its
+# views carry the derivative's cell name
+LEVEL := lp_c0
+EQUIV_STAGES := 7_place final
+export HRST_BUDGET := ahb
+export SCAN_MAP := c0
+DESIGN_JSON = design_lp_b1.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_c0.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+SYNTH_NETLIST := $(LP_B1_BUILD)/1_synth.v
+LAYOUT_KIT := $(KIT_DIR)
+FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
+GLOBAL_PLACE_SCRIPT := flow/global_place_spares.tcl
+GLOBAL_PLACE_EXTRA := flow/global_place_spares.tcl flow/spares.tcl scripts/spare_groups.py
+SCAN_STITCH_SCRIPT := flow/scan_stitch_chains.tcl
+SCAN_CHAINS := flow/chains_c0.tcl
+SCAN_WINDOW := 6
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+HOLD_MARGIN := 12.5
+HOLD_MARGIN_SI := 12
+HOLD_ECO_AIM := 10
+HOLD_ECO_CELL := HB1xp67_ASAP7_75t_R
+LEVEL_TARGETS := flow/targets_compact.tcl
+OTHER_BUILD := build/$(DESIGN)
+HANDOFF_NAME := $(DESIGN)_lp
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+HANDOFF_UNCONDITIONED_SHIFT := 1
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_lp_c0/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 13.795
+OWN_PLUSARGS := +cleared_fields
+FINAL_PICTURE := doc/images/lp_c0_layout.png
+PICTURE_HIGHLIGHT := spare_*
+JUDGE_PICTURE := doc/images/lp_c0_congestion.png
 else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
 # updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets

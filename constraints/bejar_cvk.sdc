@@ -146,17 +146,42 @@ set hrst_budget [expr {$hrst_setting eq "ahb" ? $ahb_budget : $hclk_budget}]
 set_input_delay {*}$hclk_edge -max $hrst_budget [get_ports hrst_n]
 set_input_delay {*}$hclk_edge -min 0 [get_ports hrst_n]
 
-# scan, chains 0 to 6 on vclk and chain 7 on hclk
-set vclk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set vclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan map, as the level's sign-off configuration or the flow sets it
+# The released levels shift chains 0 to 6 on vclk and chain 7 on hclk. The
+# revision C0 shifts chains 6 and 7 on hclk (plan, section "Scan and hold
+# recovery, revision C0 (release 1.6)").
+if {[info exists ::SCAN_MAP]} {
+    set scan_map $::SCAN_MAP
+} elseif {[info exists ::env(SCAN_MAP)]} {
+    set scan_map $::env(SCAN_MAP)
+} else {
+    set scan_map released
+}
+if {$scan_map ni {released c0}} {
+    error "bejar_cvk.sdc: unknown scan map $scan_map, expected released or c0"
+}
+set hclk_chains [expr {$scan_map eq "c0" ? {6 7} : {7}}]
+set vclk_scan_in {}
+set vclk_scan_out {}
+set hclk_scan_in {}
+set hclk_scan_out {}
+for {set scan_chain 0} {$scan_chain < 8} {incr scan_chain} {
+    set scan_clock [expr {$scan_chain in $hclk_chains ? "hclk" : "vclk"}]
+    lappend ${scan_clock}_scan_in "scan_in\[$scan_chain\]"
+    lappend ${scan_clock}_scan_out "scan_out\[$scan_chain\]"
+}
+
+# scan ports
+set vclk_scan_in [get_ports $vclk_scan_in]
+set vclk_scan_out [get_ports $vclk_scan_out]
 set_input_delay {*}$vclk_edge -max $vclk_budget [concat $vclk_scan_in [get_ports {test_mode scan_en}]]
 set_input_delay {*}$vclk_edge -min 0 [concat $vclk_scan_in [get_ports {test_mode scan_en}]]
 set_output_delay {*}$vclk_edge -max $vclk_budget $vclk_scan_out
 set_output_delay {*}$vclk_edge -min 0 $vclk_scan_out
-set_input_delay {*}$hclk_edge -max $hclk_budget [get_ports {scan_in[7]}]
-set_input_delay {*}$hclk_edge -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$hclk_edge -max $hclk_budget [get_ports {scan_out[7]}]
-set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$hclk_edge -max $hclk_budget [get_ports $hclk_scan_in]
+set_input_delay {*}$hclk_edge -min 0 [get_ports $hclk_scan_in]
+set_output_delay {*}$hclk_edge -max $hclk_budget [get_ports $hclk_scan_out]
+set_output_delay {*}$hclk_edge -min 0 [get_ports $hclk_scan_out]
 
 # crossings and the asynchronous reset, bounded by one functional vclk
 # period of the level, in both modes

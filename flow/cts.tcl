@@ -82,11 +82,18 @@ read_constraints
 estimate_parasitics -placement
 timing_summary tree
 
+# scan chain order by clock arrival, for a level that names the window
+if {[info exists ::env(SCAN_WINDOW)]} {
+  source flow/scan_reorder.tcl
+  estimate_parasitics -placement
+  timing_summary reordered
+}
+
 # repair
 repair_design
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 global_connect

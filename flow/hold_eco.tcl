@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # margin leaves a few ends short of the aim after detailed routing, and a
 # buffer at each of these costs less than a wider margin on every path.
 set hold_aim $::env(HOLD_ECO_AIM)
+set hold_cell BUFx2_ASAP7_75t_L
+if {[info exists ::env(HOLD_ECO_CELL)]} {
+  set hold_cell $::env(HOLD_ECO_CELL)
+}
 
 set start {}
 foreach inst [$block getInsts] {
@@ -79,7 +83,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set old_net [[$load findITerm $mterm] getNet]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_property $path endpoint] \
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_property $path endpoint] \
       -buffer_name hold_eco_${round}_$index -net_name hold_eco_net_${round}_$index
     set new_net [[$load findITerm $mterm] getNet]
     set buffer NULL

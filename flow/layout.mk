@@ -14,7 +14,9 @@ LAYOUT_KIT ?=
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
-  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))$(if $(HOLD_ECO_AIM), HOLD_ECO_AIM=$(HOLD_ECO_AIM))
+  DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))$(if $(HOLD_ECO_AIM), HOLD_ECO_AIM=$(HOLD_ECO_AIM))$(if $(HOLD_ECO_CELL), HOLD_ECO_CELL=$(HOLD_ECO_CELL))\
+  $(if $(SCAN_CHAINS), SCAN_CHAINS=$(SCAN_CHAINS))$(if $(SCAN_WINDOW), SCAN_WINDOW=$(SCAN_WINDOW))$(if $(SCAN_MAP), SCAN_MAP=$(SCAN_MAP))\
+  $(if $(HOLD_CELLS), HOLD_CELLS="$(HOLD_CELLS)")$(if $(HOLD_MARGIN_SI), HOLD_MARGIN_SI=$(HOLD_MARGIN_SI))
 LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
@@ -53,8 +55,10 @@ GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 GLOBAL_PLACE_EXTRA ?=
 $(eval $(call layout_stage,5_global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(BUILD)/4_scan_swap.odb$(if $(GLOBAL_PLACE_EXTRA), $(GLOBAL_PLACE_EXTRA)),\
   5_global_place.odb,$(GLOBAL_PLACE_SCRIPT)))
-$(eval $(call layout_stage,6_scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(BUILD)/5_global_place.odb,\
-  6_scan_stitch.odb,flow/scan_stitch.tcl))
+# a level with a chain table of its own (SCAN_CHAINS) stitches by it
+SCAN_STITCH_SCRIPT ?= flow/scan_stitch.tcl
+$(eval $(call layout_stage,6_scan_stitch,$(SCAN_STITCH_SCRIPT) $(LAYOUT_COMMON) $(BUILD)/5_global_place.odb$(if $(SCAN_CHAINS), $(SCAN_CHAINS)),\
+  6_scan_stitch.odb,$(SCAN_STITCH_SCRIPT)))
 $(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVEL_TARGETS) $(SDC_FILE) $(BUILD)/6_scan_stitch.odb,\
   7_place.odb 7_place.def 7_place.v,flow/detail_place.tcl))
 
@@ -70,7 +74,7 @@ place: $(BUILD)/7_place.odb
 FORCE:
 
 # layout check
-LAYOUT_CHECK = FLOORPLAN_DEF=$(BUILD)/2_floorplan.def LEVEL_TARGETS=$(LEVEL_TARGETS) $(OPENROAD) scripts/check_layout.tcl
+LAYOUT_CHECK = FLOORPLAN_DEF=$(BUILD)/2_floorplan.def LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(SCAN_CHAINS), SCAN_CHAINS=$(SCAN_CHAINS)) $(OPENROAD) scripts/check_layout.tcl
 
 layout-check: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
 	PLACED_DEF=$(PLACED_DEF) $(LAYOUT_CHECK)
@@ -122,7 +126,9 @@ LAYOUT_TIMING = flow/corners.tcl flow/libraries.tcl flow/timing.tcl $(SDC_FILE) 
 ifneq ($(METAL_ECO_START),)
 include flow/metal_eco.mk
 else ifeq ($(REVISION_START),)
-$(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.odb,\
+# a level that sets SCAN_WINDOW orders its chains again after the tree
+CTS_EXTRA := $(if $(SCAN_WINDOW), flow/scan_reorder.tcl scripts/chain_order.py $(SCAN_CHAINS))
+$(eval $(call layout_stage,8_cts,flow/cts.tcl $(LAYOUT_TIMING) $(BUILD)/7_place.odb$(CTS_EXTRA),\
   8_cts.odb,flow/cts.tcl))
 $(eval $(call layout_stage,9_route,flow/route.tcl $(LAYOUT_TIMING) $(BUILD)/8_cts.odb,\
   9_route.odb,flow/route.tcl))

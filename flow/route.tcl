@@ -22,7 +22,7 @@ timing_summary global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -6,6 +6,32 @@ if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
   set hold_margin $::env(HOLD_MARGIN)
 }
 
+# hold repair
+# A level that names HOLD_CELLS lets the hold repair, and nothing else, use
+# those delay cells. One that sets HOLD_MARGIN_SI repairs the scan inputs to
+# a margin of their own, with the other class's checks switched off in each
+# pass so that each pass sees only its own ends.
+proc repair_hold {} {
+  global hold_margin
+  if {[info exists ::env(HOLD_CELLS)]} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
+  if {[info exists ::env(HOLD_MARGIN_SI)]} {
+    set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+    set_disable_timing -from CLK -to SI $scan_flops
+    repair_timing -hold -hold_margin $hold_margin
+    unset_disable_timing -from CLK -to SI $scan_flops
+    set_disable_timing -from CLK -to D $scan_flops
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_SI)
+    unset_disable_timing -from CLK -to D $scan_flops
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {[info exists ::env(HOLD_CELLS)]} {
+    set_dont_use $::env(HOLD_CELLS)
+  }
+}
+
 # constraints of the flow
 # scan_en is left free, so that hold repair also sees the shift paths that
 # sign-off times in its own mode. scan_en itself is constant in both of

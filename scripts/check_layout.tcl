@@ -271,13 +271,27 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# the level's chain table names each chain's clock and the length rules
+set chain_table [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : "flow/chains.tcl"}]
+source $chain_table
+source scripts/chain_rules.tcl
+
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  return [um [expr {abs([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2
+                    + abs([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]]
+}
+
 set on_chains 0
 set lengths {}
 set wrong {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set clock [expr {$chain < 7 ? "vclk" : "hclk"}]
+set link_length 0.0
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set previous $bterm
   set length 0
   set ended 0
   while {$net ne "NULL" && $length <= $scan_flops} {
@@ -290,22 +304,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[set port [clock_port $flop]] ne $clock} {
       lappend wrong "chain $chain holds [$flop getName] of '$port'"
     }
+    set link_length [expr {$link_length + [distance $previous $flop]}]
+    set previous $flop
     set net [[$flop findITerm QN] getNet]
   }
   if {!$ended || $length == 0} {
     lappend wrong "chain $chain is broken after $length flops"
+  } else {
+    set link_length [expr {$link_length + [distance $previous [$block findBTerm "scan_out\[$chain\]"]]}]
   }
   lappend lengths $length
   incr on_chains $length
 }
 rule "scan chains" [expr {![llength $wrong] && $on_chains == $scan_flops}] \
-  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "8 chains of one clock each, $on_chains of $scan_flops scan flops, lengths $lengths"}]
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "[llength $lengths] chains of one clock each as $chain_table maps them, $on_chains of $scan_flops scan flops, lengths $lengths, links [format %.0f $link_length] um from pin to pin"}]
 
-set vclk_lengths [lrange $lengths 0 6]
-set shortest [tcl::mathfunc::min {*}$vclk_lengths]
-set longest [tcl::mathfunc::max {*}$vclk_lengths]
-rule "vclk chain balance" [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] \
-  "$shortest to $longest flops, at most 10% apart"
+set misses [chain_rule_misses $lengths]
+rule "chain lengths" [expr {![llength $misses] && [tcl::mathfunc::min {*}$lengths] > 0}] \
+  [expr {[llength $misses] ? [join $misses ", "] : [chain_summary $lengths]}]
 
 if {$failed} {
   puts "$failed layout rules failed"
