@@ -191,8 +191,8 @@ SCAN_CHAINS := flow/chains_c0.tcl
 SCAN_WINDOW := 6
 HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-HOLD_MARGIN := 12.5
-HOLD_MARGIN_SI := 12
+HOLD_MARGIN := 12
+HOLD_MARGIN_SI := 12.5
 HOLD_ECO_AIM := 10
 HOLD_ECO_CELL := HB1xp67_ASAP7_75t_R
 LEVEL_TARGETS := flow/targets_compact.tcl
@@ -362,7 +362,8 @@ early: $(EARLY_INPUT)
 # once built: make -j 2 signoff runs two levels' sign-off side by side, each
 # on NUM_CORES threads.
 .PHONY: signoff signoff-start signoff-builds own-checks-eco compact own-checks-compact fast own-checks-fast \
-  eco2 own-checks-eco2 compact-eco own-checks-compact-eco lp own-checks-lp lp-b0 own-checks-lp-b0 lp-b1 own-checks-lp-b1
+  eco2 own-checks-eco2 compact-eco own-checks-compact-eco lp own-checks-lp lp-b0 own-checks-lp-b0 lp-b1 own-checks-lp-b1 \
+  lp-c0 own-checks-lp-c0
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
@@ -372,11 +373,12 @@ COMPACT_ECO_CONFIG := signoff/$(DESIGN)_compact_eco.toml
 LP_CONFIG := signoff/$(DESIGN)_lp.toml
 LP_B0_CONFIG := signoff/$(DESIGN)_lp_b0.toml
 LP_B1_CONFIG := signoff/$(DESIGN)_lp_b1.toml
+LP_C0_CONFIG := signoff/$(DESIGN)_lp_c0.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 SIGNOFF_MISSES := build/signoff_misses.txt
-SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp lp-b0 lp-b1
+SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp lp-b0 lp-b1 lp-c0
 
 signoff-start:
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
@@ -390,6 +392,7 @@ signoff-builds: signoff-start
 	$(MAKE) lp || echo "lp build" >> $(SIGNOFF_MISSES)
 	$(MAKE) lp-b0 || echo "lp_b0 build" >> $(SIGNOFF_MISSES)
 	$(MAKE) lp-b1 || echo "lp_b1 build" >> $(SIGNOFF_MISSES)
+	$(MAKE) lp-c0 || echo "lp_c0 build" >> $(SIGNOFF_MISSES)
 
 signoff-frozen: signoff-builds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
@@ -427,6 +430,10 @@ signoff-lp-b1: signoff-builds
 	signoff run $(LP_B1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_B1_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-lp-b1 || echo "own checks of $(DESIGN)_lp_b1" >> $(SIGNOFF_MISSES)
 
+signoff-lp-c0: signoff-builds
+	signoff run $(LP_C0_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_C0_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-lp-c0 || echo "own checks of $(DESIGN)_lp_c0" >> $(SIGNOFF_MISSES)
+
 signoff-released: signoff-builds
 	$(MAKE) released-unchanged || echo "released levels rebuilt unchanged" >> $(SIGNOFF_MISSES)
 
@@ -437,11 +444,12 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 # the released databases rebuild unchanged: the frozen and ECO final DEFs
 # against the sums of release 1.0, the compact one against those of 1.1,
 # the fast grade's against those of 1.2, the two reset path ECO revisions'
-# against those of 1.3 and the idle power derivative's against that of 1.4,
-# each built after its start database
+# against those of 1.3, the idle power derivative's against that of 1.4 and
+# the base and its metal-only revision against those of 1.5, each built
+# after its start database
 .PHONY: released-unchanged released-unchanged-bad
 RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
-  runs/release-1.4.sha256
+  runs/release-1.4.sha256 runs/release-1.5.sha256
 
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(COMPACT_BUILD) final
@@ -449,6 +457,8 @@ released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(ECO2_BUILD) final
 	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) final
 	$(MAKE) BUILD=$(LP_BUILD) final
+	$(MAKE) BUILD=$(LP_B0_BUILD) final
+	$(MAKE) BUILD=$(LP_B1_BUILD) final
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
@@ -545,6 +555,28 @@ own-checks-lp-b1:
 	$(MAKE) x-after-reset-fields-bad || failed="$$failed x-after-reset-fields-bad"; \
 	if [ -n "$$failed" ]; then echo "own checks of the revision failed:$$failed"; exit 1; fi
 
+# the all-layer revision C0: the revision's RTL synthesized as for B1, laid
+# out anew to its views; its own checks add the chain table's failing input,
+# the clock arrival against the base's with its failing input, the hold
+# buffer table and the key paths
+lp-c0:
+	$(MAKE) BUILD=$(LP_B1_BUILD) synth
+	$(MAKE) lp-b0
+	$(MAKE) BUILD=$(LP_C0_BUILD) final handoff equiv-each
+
+own-checks-lp-c0:
+	@failed=; \
+	$(MAKE) own-checks BUILD=$(LP_C0_BUILD) || failed="$$failed own-checks"; \
+	$(MAKE) own-selftest-scan-chains BUILD=$(LP_C0_BUILD) || failed="$$failed own-selftest-scan-chains"; \
+	$(MAKE) clock-arrival BUILD=$(LP_C0_BUILD) || failed="$$failed clock-arrival"; \
+	$(MAKE) clock-arrival-dropin BUILD=$(LP_C0_BUILD) ARRIVAL_REFERENCE=$(LP_B0_BUILD) || failed="$$failed clock-arrival-dropin"; \
+	$(MAKE) clock-arrival-dropin-bad BUILD=$(LP_C0_BUILD) ARRIVAL_REFERENCE=$(LP_B0_BUILD) || failed="$$failed clock-arrival-dropin-bad"; \
+	$(MAKE) hold-buffer-table BUILD=$(LP_C0_BUILD) || failed="$$failed hold-buffer-table"; \
+	$(MAKE) key-paths BUILD=$(LP_C0_BUILD) || failed="$$failed key-paths"; \
+	$(MAKE) views-diff BUILD=$(LP_C0_BUILD) || failed="$$failed views-diff"; \
+	$(MAKE) views-diff-bad BUILD=$(LP_C0_BUILD) || failed="$$failed views-diff-bad"; \
+	if [ -n "$$failed" ]; then echo "own checks of the revision C0 failed:$$failed"; exit 1; fi
+
 # The copies are written only when the patch applies exactly: no fuzz, no
 # offset, every hunk taken.
 .PHONY: patched-rtl patch-applies patch-applies-bad
@@ -629,6 +661,28 @@ lp-patch-applies-bad:
 
 # the key outputs' worst setup at SS and hold at FF on a routed level, with
 # the flow's constraints and the final parasitics
+# port arcs of the level's timing views against another level's
+# (VIEWS_REFERENCE), where they differ by more than 3 ps at SS or FF; the
+# bad input is the abstract, which holds no arc
+.PHONY: views-diff views-diff-bad
+VIEWS_REFERENCE ?= $(LP_B1_BUILD)
+VIEWS_DIFF_DIR = $(BUILD)/views_diff
+
+views-diff:
+	@mkdir -p $(VIEWS_DIFF_DIR)
+	@for corner in ss ff; do \
+	  python3 scripts/lib_arc_diff.py $(VIEWS_REFERENCE)/views/$(HANDOFF_NAME)_$$corner.lib \
+	    $(BUILD)/views/$(HANDOFF_NAME)_$$corner.lib 3 > $(VIEWS_DIFF_DIR)/$$corner.txt || exit 1; \
+	  echo "$$corner: $$(head -n 1 $(VIEWS_DIFF_DIR)/$$corner.txt)"; \
+	done
+
+views-diff-bad:
+	@mkdir -p $(VIEWS_DIFF_DIR)
+	@if python3 scripts/lib_arc_diff.py $(VIEWS_REFERENCE)/views/$(HANDOFF_NAME)_ss.lib $(BUILD)/views/$(HANDOFF_NAME).lef 3 \
+	  > $(VIEWS_DIFF_DIR)/bad.txt 2>&1; then cat $(VIEWS_DIFF_DIR)/bad.txt; echo "the views were compared with an abstract"; exit 1; fi
+	@grep 'no timing arc read' $(VIEWS_DIFF_DIR)/bad.txt
+	@echo "the view comparison failed the abstract as it should"
+
 .PHONY: key-paths
 key-paths: $(BUILD)/final.odb $(BUILD)/final.spef
 	@mkdir -p $(BUILD)/key_paths
@@ -857,6 +911,7 @@ queue-wrap-reset-bad:
 include scripts/gds_diff.mk
 include eco/revision.mk
 include scripts/hold_table.mk
+include scripts/hold_gap.mk
 
 # the unknowns-after-reset check with the revision's fields, run on the
 # derivative's netlist, whose key registers have no reset: it must fail
@@ -870,7 +925,7 @@ own-selftest-x-after-reset-fields: $(OWN_CELL_MODELS)
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(LP_BUILD) $(LP_B0_BUILD) \
-	  $(LP_B1_BUILD) $(PATCHED_DIR) $(LP_DIR) $(B1_DIR) $(KIT_DIR)
+	  $(LP_B1_BUILD) $(LP_C0_BUILD) $(PATCHED_DIR) $(LP_DIR) $(B1_DIR) $(KIT_DIR)
 
 FORCE:
 

@@ -64,7 +64,7 @@ $(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVE
 
 endif
 
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-other layout-picture layout-picture-final judge-picture FORCE
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-chains-bad layout-check-other layout-picture layout-picture-final judge-picture FORCE
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
@@ -90,6 +90,20 @@ layout-check-bad: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
 	@grep -q '^FAIL macro orientation' $(BUILD)/check/bad_place.log
 	@grep -q '^FAIL pin sides' $(BUILD)/check/bad_place.log
 	@echo "layout check failed the bad layout as it should"
+
+# the level's placed layout judged by the other chain table, the released
+# one for a level with a table of its own and C0's for the others, must fail
+# on the chains' clocks and lengths
+layout-check-chains-bad: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
+	@mkdir -p $(BUILD)/check
+	@if PLACED_DEF=$(PLACED_DEF) FLOORPLAN_DEF=$(BUILD)/2_floorplan.def LEVEL_TARGETS=$(LEVEL_TARGETS) \
+	  SCAN_CHAINS=$(if $(SCAN_CHAINS),flow/chains.tcl,flow/chains_c0.tcl) $(OPENROAD) scripts/check_layout.tcl \
+	  > $(BUILD)/check/other_chains.log 2>&1; then \
+	  cat $(BUILD)/check/other_chains.log; echo "layout check passed the chains by the other table"; exit 1; fi
+	@grep -E '^FAIL (scan chains|chain lengths)' $(BUILD)/check/other_chains.log
+	@grep -q '^FAIL scan chains: chain 6 holds' $(BUILD)/check/other_chains.log
+	@grep -q '^FAIL chain lengths' $(BUILD)/check/other_chains.log
+	@echo "layout check failed the chains by the other table as it should"
 
 # the check with this level's targets on the other level's placed layout
 # must fail on the macro orientation and the floorplan utilization

@@ -80,7 +80,8 @@ own-checks-selftest:
 
 # scan shift through every chain
 .PHONY: own-scan-shift own-selftest-scan-shift
-OWN_SCAN_SHIFT = $(OWN_SIM_ENV) OWN_NETLIST=$(1) OWN_WORK=$(2) $(OPENROAD) scripts/scan_shift.tcl
+OWN_SCAN_SHIFT = $(OWN_SIM_ENV) SCAN_CHAINS=$(or $(3),$(SCAN_CHAINS),flow/chains.tcl) OWN_NETLIST=$(1) OWN_WORK=$(2) \
+  $(OPENROAD) scripts/scan_shift.tcl
 OWN_SCAN_SHIFT_BAD = tclsh tests/cases/scan_enable_cut.tcl $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/scan_enable_cut.v \
   && $(call OWN_SCAN_SHIFT,$(OWN_SELFTEST_DIR)/scan_enable_cut.v,$(OWN_SELFTEST_DIR)/scan-shift)
 
@@ -89,6 +90,14 @@ own-scan-shift: $(OWN_CELL_MODELS)
 
 own-selftest-scan-shift: $(OWN_CELL_MODELS)
 	$(call own_selftest,scan-shift,$(OWN_SCAN_SHIFT_BAD),mismatches at scan_out)
+
+# the level's netlist judged by the other chain table, the released one for
+# a level with a table of its own and C0's for the others, must fail on the
+# chain lengths
+OTHER_CHAINS = $(if $(SCAN_CHAINS),flow/chains.tcl,flow/chains_c0.tcl)
+.PHONY: own-selftest-scan-chains
+own-selftest-scan-chains: $(OWN_CELL_MODELS)
+	$(call own_selftest,scan-shift,$(call OWN_SCAN_SHIFT,$(OWN_NETLIST),$(OWN_SELFTEST_DIR)/scan-chains,$(OTHER_CHAINS)),chain lengths against)
 
 # control outputs known after minimum-length resets
 .PHONY: own-x-after-reset own-selftest-x-after-reset

@@ -55,6 +55,12 @@ if {[catch {
   set lengths {}
   set plusargs {}
   set on_chains {}
+  set chain_table [input_file SCAN_CHAINS]
+  source $chain_table
+  source scripts/chain_rules.tcl
+  if {[llength $chain_clocks] != 8} {
+    error "$chain_table maps [llength $chain_clocks] chains, the design has 8"
+  }
   for {set chain 0} {$chain < 8} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL"} {
@@ -84,6 +90,11 @@ if {[catch {
     lappend lengths $length
     lappend plusargs +length$chain=$length +invert$chain=[expr {$inversions % 2}]
     puts "chain $chain: $length flops, $inversions inversions"
+  }
+
+  set misses [chain_rule_misses $lengths]
+  if {[llength $misses]} {
+    result $check 0 "chain lengths against $chain_table: [join $misses {, }]"
   }
 
   set scan_flops 0
@@ -126,7 +137,7 @@ if {[catch {
   }
   set chains "8 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
   if {[lindex $verdict 1] eq "PASS"} {
-    result $check 1 "$chains hold all $scan_flops scan flops and shift without a mismatch"
+    result $check 1 "$chains hold all $scan_flops scan flops and shift without a mismatch; [chain_summary $lengths]"
   }
   if {![llength $failing]} {
     error "the simulation failed with no mismatch, see $log"
