@@ -76,23 +76,6 @@ set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
 clock_tree_synthesis -max_skew 30 -no_gate_clones
 report_cts
 
-# a level that names clocks in CLOCK_ROOT_AT_PORT moves their root buffer
-# beside the port, so that the port's wire is short and the root drives the
-# distance instead
-if {[info exists ::env(CLOCK_ROOT_AT_PORT)]} {
-  foreach clock $::env(CLOCK_ROOT_AT_PORT) {
-    set root [$block findInst clkbuf_0_$clock]
-    if {$root eq "NULL"} {
-      utl::error FLW 51 "no root buffer clkbuf_0_$clock"
-    }
-    set port_box [[$block findBTerm $clock] getBBox]
-    $root setLocation [expr {max([$port_box xMin], [[$block getCoreArea] xMin])}] [[$block getCoreArea] yMin]
-    $root setPlacementStatus PLACED
-    puts "clock root clkbuf_0_$clock moved beside its port"
-  }
-  detailed_placement
-}
-
 # port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
