@@ -76,6 +76,29 @@ set_cts_config -root_buf BUFx16f_ASAP7_75t_L \
 clock_tree_synthesis -max_skew 30 -no_gate_clones
 report_cts
 
+# a level that names clocks in CLOCK_TRUNK_SLVT takes their root buffer and
+# the buffers that it drives in SLVT, which moves every sink's arrival
+# earlier by the same amount and leaves the skew as built
+if {[info exists ::env(CLOCK_TRUNK_SLVT)]} {
+  foreach clock $::env(CLOCK_TRUNK_SLVT) {
+    set root [$block findInst clkbuf_0_$clock]
+    if {$root eq "NULL"} {
+      utl::error FLW 51 "no root buffer clkbuf_0_$clock"
+    }
+    set trunk [list $root]
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend trunk [$iterm getInst]
+      }
+    }
+    foreach buffer $trunk {
+      set slvt [regsub {_L$} [[$buffer getMaster] getName] _SL]
+      $buffer swapMaster [[ord::get_db] findMaster $slvt]
+      puts "clock trunk [$buffer getName]: $slvt"
+    }
+  }
+}
+
 # port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

@@ -16,7 +16,7 @@ LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
   DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))$(if $(HOLD_ECO_AIM), HOLD_ECO_AIM=$(HOLD_ECO_AIM))$(if $(HOLD_ECO_CELL), HOLD_ECO_CELL=$(HOLD_ECO_CELL))\
   $(if $(SCAN_CHAINS), SCAN_CHAINS=$(SCAN_CHAINS))$(if $(SCAN_WINDOW), SCAN_WINDOW=$(SCAN_WINDOW))$(if $(SCAN_MAP), SCAN_MAP=$(SCAN_MAP))\
-  $(if $(HOLD_CELLS), HOLD_CELLS="$(HOLD_CELLS)")$(if $(HOLD_MARGIN_SI), HOLD_MARGIN_SI=$(HOLD_MARGIN_SI))
+  $(if $(HOLD_CELLS), HOLD_CELLS="$(HOLD_CELLS)")$(if $(HOLD_MARGIN_SI), HOLD_MARGIN_SI=$(HOLD_MARGIN_SI))$(if $(SEED_BUILD), SEED_BUILD=$(SEED_BUILD))$(if $(CLOCK_TRUNK_SLVT), CLOCK_TRUNK_SLVT=$(CLOCK_TRUNK_SLVT))
 LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
@@ -51,6 +51,10 @@ $(eval $(call layout_stage,4_scan_swap,flow/scan_swap.tcl $(LAYOUT_COMMON) $(BUI
   4_scan_swap.odb,flow/scan_swap.tcl))
 # a base with spare cells (GLOBAL_PLACE_SCRIPT set) places them in the same
 # stage, after global placement; its scripts are added to the stage's inputs
+# a level that names SEED_BUILD starts from that level's global placement
+ifneq ($(SEED_BUILD),)
+$(eval $(call layout_stage,5_seed,flow/seed_dump.tcl $(SEED_BUILD)/5_global_place.odb,5_seed.tsv,flow/seed_dump.tcl))
+endif
 GLOBAL_PLACE_SCRIPT ?= flow/global_place.tcl
 GLOBAL_PLACE_EXTRA ?=
 $(eval $(call layout_stage,5_global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(SDC_FILE) $(BUILD)/4_scan_swap.odb$(if $(GLOBAL_PLACE_EXTRA), $(GLOBAL_PLACE_EXTRA)),\
