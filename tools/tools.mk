@@ -50,6 +50,11 @@ endef
 # candidate is lowered to gate cells, and the clock gates in it stand for
 # the load enables of their flip-flops. $(1): golden RTL, $(2): candidate
 # RTL, $(3): work folder.
+# two jobs on the same inputs: gating_proof.yaml pairs the registers and
+# counts its budget in steps, so its end does not move with load. On a real
+# fault it can still end undecided, because its search for a trace from
+# power-up runs on a share of time, so gating_trace.yaml compares from reset
+# with the registers free, a weaker claim whose differences come with a trace.
 define gating_proof_recipe
 rm -rf $(3)
 mkdir -p $(3)/in
@@ -63,10 +68,23 @@ cmp $(3)/in/golden.v.boxes $(3)/candidate_ref.v.boxes
 CELL_STUBS=scripts/cell_stubs.sv REFERENCE=$(3)/candidate_ref.v REFERENCE_BOXES=$(3)/candidate_ref.v.boxes \
 	LOWERED=$(3)/in/candidate.v DESIGN_NAME=$(DESIGN) yosys -q -c scripts/lower_reference.tcl > $(3)/lower.log 2>&1 \
 	|| { tail -n 20 $(3)/lower.log; exit 1; }
-sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBS) | tr ' ' ,)|" tools/gating_proof.yaml > $(3)/job.yaml
-cd -P $(3) && { $(EQUIV_CMD) --config job.yaml > eqcheck.log 2>&1; echo "exit $$?" > exit.txt; }
-grep -o 'Verdict: .*' $(3)/eqcheck.log > $(3)/verdict.txt || echo "Verdict: none" > $(3)/verdict.txt
+$(call gating_job,$(3),gating_proof)
+$(call gating_job,$(3),gating_trace)
 endef
+
+# $(1): work folder, $(2): job
+define gating_job
+sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBS) | tr ' ' ,)|" tools/$(2).yaml > $(1)/$(2).yaml
+cd -P $(1) && { $(EQUIV_CMD) --config $(2).yaml > $(2).log 2>&1; echo "exit $$?" > $(2).exit; }
+endef
+
+# verdicts
+# a fault must be refuted from reset by a trace to an output, and the paired
+# job may name no differing register outside the planted group
+gating_proved = python3 tools/gating_verdict.py equal $(1) gating_proof \
+	&& python3 tools/gating_verdict.py equal $(1) gating_trace
+gating_refuted = python3 tools/gating_verdict.py located $(1) gating_proof $(2) \
+	&& python3 tools/gating_verdict.py refuted $(1) gating_trace
 
 # the main testbench on RTL, outside sign-off: $(1) its top, $(2) its timescale
 bench_sim = $(SIM_CMD) --threads 4 --timescale $(2) --top $(1)
