@@ -756,16 +756,14 @@ GATING_PROOF_DIR := build/gating_proof
 
 gating-proof: $(PATCHED_RTL) $(LP_RTL)
 	$(call gating_proof_recipe,$(PATCHED_RTL_FILES),$(LP_RTL_FILES),$(GATING_PROOF_DIR))
-	@cat $(GATING_PROOF_DIR)/verdict.txt
-	@grep -qx 'exit 0' $(GATING_PROOF_DIR)/exit.txt
-	@grep -q '^Verdict: EQUIVALENT' $(GATING_PROOF_DIR)/verdict.txt
+	@$(call gating_proved,$(GATING_PROOF_DIR))
 	@echo "the derivative's RTL equals the patched RTL with each clock gate as a load enable"
 
 # a planted fault: the enable of the LAT_DATA_HI gate takes the hwrite port,
 # which in a data phase belongs to the next transfer
-# The prover mostly proves the difference, but one CI run ended undecided,
-# naming a register that differs: either verdict fails the proof, and both
-# are taken here.
+# passes only on a counterexample: the job from reset must end not
+# equivalent, with a trace to an output; the paired job must fail too,
+# naming no register outside lat_data_hi; an undecided verdict fails
 GATING_BAD_DIR := build/gating_proof_bad
 GATING_BAD_RTL = $(patsubst $(LP_DIR)/cvk_ahb_regs.sv,$(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv,$(LP_RTL_FILES))
 
@@ -775,9 +773,7 @@ gating-proof-bad: $(PATCHED_RTL) $(LP_RTL)
 	  $(LP_DIR)/cvk_ahb_regs.sv > $(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv
 	@! cmp -s $(LP_DIR)/cvk_ahb_regs.sv $(GATING_BAD_DIR)/rtl/cvk_ahb_regs.sv || { echo "the planted fault was not written"; exit 1; }
 	$(call gating_proof_recipe,$(PATCHED_RTL_FILES),$(GATING_BAD_RTL),$(GATING_BAD_DIR)/proof)
-	@cat $(GATING_BAD_DIR)/proof/verdict.txt
-	@grep -qx 'exit [12]' $(GATING_BAD_DIR)/proof/exit.txt || { echo "the gating proof did not find the planted fault"; exit 1; }
-	@grep -Eq '^Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(GATING_BAD_DIR)/proof/verdict.txt
+	@$(call gating_refuted,$(GATING_BAD_DIR)/proof,lat_data_hi) || { echo "the gating proof did not find the planted fault"; exit 1; }
 	@echo "the gating proof failed the enable that takes the hwrite port, as it should"
 
 # The fast grade and the ECO revisions give hrst_n and the AHB outputs
