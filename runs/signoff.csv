@@ -170,3 +170,22 @@ bejar_cvk_lp_b1,setup_slack_ns,0.031992
 bejar_cvk_lp_b1,synth_cells,25234
 bejar_cvk_lp_b1,timed_endpoints,21725
 bejar_cvk_lp_b1,wire_length_um,180772
+bejar_cvk_lp_c0,bench_idle_end_ns,14805
+bejar_cvk_lp_c0,bench_idle_start_ns,11848
+bejar_cvk_lp_c0,bench_keys_per_kcycle,1000
+bejar_cvk_lp_c0,bench_latency_cycles,28
+bejar_cvk_lp_c0,bench_workload_end_ns,16554
+bejar_cvk_lp_c0,bench_workload_start_ns,11857
+bejar_cvk_lp_c0,cell_area_um2,4387.78
+bejar_cvk_lp_c0,core_area_um2,14580
+bejar_cvk_lp_c0,die_area_um2,15109.5
+bejar_cvk_lp_c0,excepted_endpoints,3338
+bejar_cvk_lp_c0,exceptions,20
+bejar_cvk_lp_c0,hold_slack_ns,0.010861
+bejar_cvk_lp_c0,max_delays_ns,13.409
+bejar_cvk_lp_c0,period_ns,0.909
+bejar_cvk_lp_c0,power_mw,54.734
+bejar_cvk_lp_c0,setup_slack_ns,0.030916
+bejar_cvk_lp_c0,synth_cells,25234
+bejar_cvk_lp_c0,timed_endpoints,21725
+bejar_cvk_lp_c0,wire_length_um,183514

@@ -87,6 +87,7 @@ if {[catch {
   set out_dir [setting HOLD_TABLE_DIR]
   set level [setting HOLD_LEVEL]
   set margin $hold_margin
+  set si_margin [expr {[info exists ::env(HOLD_MARGIN_SI)] ? $::env(HOLD_MARGIN_SI) : $margin}]
   if {![string is double -strict $margin] || $margin <= 0} {
     error "HOLD_MARGIN is '$margin', expected a positive number of ps"
   }
@@ -321,8 +322,9 @@ if {[catch {
     set details {}
     dict for {end_name end} [dict get $chain ends] {
       lassign [dict get $end kind] kind detail
+      set end_margin [expr {$kind eq "SI" ? $si_margin : $margin}]
       foreach scene $scenes {
-        if {[dict exists $end $scene] && [lindex [dict get $end $scene] 2] < $margin} {
+        if {[dict exists $end $scene] && [lindex [dict get $end $scene] 2] < $end_margin} {
           dict set asked $scene 1
           if {$kind ni $asking_kinds} {
             lappend asking_kinds $kind
@@ -424,8 +426,8 @@ if {[catch {
     with scan_en at 1), each at FF and SS, with %s and %s. The chain's delay on the end's worst hold path through it, from\
     the arrival at its root's input to that at its last output on the path, is taken off the path's slack. The\
     chain is counted as asked for by every mode and corner in which the slack without it falls below the repair\
-    margin of %s ps, and under none where no end falls below. The driver's larger load without the chain is not\
-    counted.\n" $sdc [file tail $spef] $margin]
+    margin of %s ps (%s ps at an SI pin), and under none where no end falls below. The driver's larger load without\
+    the chain is not counted.\n" $sdc [file tail $spef] $margin $si_margin]
   puts $rst "This is an estimate from the final timing, not from the repair's own log. The repair ran at the clock\
     tree and routing stages with scan_en free, so that the functional and the shift paths were repaired in one\
     session, and the hold ECO stage buffered the ends still short of its aim at FF.\n"
@@ -437,7 +439,32 @@ if {[catch {
   puts $rst "[rst_table {pin mode corner chains buffers "area (um2)"} $scene_rows]\n"
   puts $rst "By the modes and corners that ask\n---------------------------------\n"
   puts $rst "Each chain is counted once.\n"
-  puts $rst [rst_table {pin "asked by" chains buffers "area (um2)"} $asker_rows]
+  puts $rst "[rst_table {pin "asked by" chains buffers "area (um2)"} $asker_rows]\n"
+
+  # cells used, by the pin kind of their chain
+  set used [dict create]
+  dict for {root chain} $chains {
+    dict for {master count} [dict get $chain masters] {
+      dict incr used [list $master [dict get $chain kind]] $count
+    }
+  }
+  set cell_rows {}
+  foreach master [lsort -unique [lmap key [dict keys $used] {lindex $key 0}]] {
+    set row [list $master]
+    set total 0
+    foreach kind {D SI other mixed} {
+      set count [expr {[dict exists $used [list $master $kind]] ? [dict get $used [list $master $kind]] : 0}]
+      lappend row $count
+      incr total $count
+    }
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    lappend row $total [format %.2f [expr {$total * double($width) * $height / ($dbu * $dbu)}]]
+    lappend cell_rows $row
+  }
+  puts $rst "By cell\n-------\n"
+  puts $rst "Each buffer is counted under the pin kind of its chain.\n"
+  puts $rst [rst_table {cell D SI other mixed buffers "area (um2)"} $cell_rows]
   close $rst
 
   # one row a chain, with the end that is worst without it in each scene
