@@ -897,3 +897,122 @@ Findings of the review record
        with ``cleared-fields-bad`` seeing it fail on the derivative's RTL
      - taken, r26: all 12 runs pass on B1's RTL and netlists, and every
        run fails on the derivative's RTL
+
+Finding after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - J4
+     - ``gating-proof-bad`` passed when the proof on the planted fault (the
+       ``LAT_DATA_HI`` gate's enable ANDed with ``hwrite``) ended undecided,
+       as one CI run of release 1.5 did. An undecided proof does not show
+       that the fault is found, and the same cause could leave the good
+       proof undecided. The cause was not load or the time limit: each run
+       took about 10 s of its 1,200 s. The register-by-register proof finds
+       the differing ``lat_data_hi`` bits but cannot pair the clock gates,
+       so its verdict rested on a search for a trace from power-up that gets
+       a share of time and found one in one CI run of three and in none of
+       more than ten later runs.
+     - moderate
+     - Taken: the proof runs two jobs. The register-by-register job is
+       budgeted in steps on 4 threads, so its end no longer depends on load,
+       and must prove the derivative. A second job compares the designs from
+       reset with the registers free and refutes the fault with a trace to
+       ``ahb_hrdata``. ``gating-proof-bad`` requires that refutation with
+       its counterexample and differing registers only in ``lat_data_hi``,
+       and fails on an undecided verdict.
+     - ``make gating-proof`` and ``gating-proof-bad``, in CI; the failing
+       input seen to fail with the second job's time cut to 15 s
+     - taken, r28: three runs of each, one under load, all decided
+       (counterexample at ``ahb_hrdata[11]``)
+
+Scan and hold recovery, revision C0 (release 1.6)
+-------------------------------------------------
+
+The plan of the revision C0 (plan, section "Scan and hold recovery, revision
+C0 (release 1.6)") was reviewed. The design review record of the release gave
+four findings, all taken. The results of the covering checks stand in the run
+record r28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - K1
+     - A chip wired and timed for B1 shifts chain 6 on vclk. In C0
+       ``scan_in[6]`` and ``scan_out[6]`` belong to hclk flip-flops, whose
+       mean arrival at FF is about 98 ps against vclk's 123 ps, so
+       ``scan_out[6]`` changes about 25 ps earlier than a vclk-balanced
+       capture expects, and with separate shift clocks the link is an
+       untimed crossing. The plan called C0 a drop-in and kept release
+       1.4's rule that the chains keep their domains and port mapping, which
+       the layout check hard-coded.
+     - serious
+     - Taken: C0 is a drop-in for the abstract and functional timing, not
+       for scan. Its chain table replaces both chain rules for C0, the SDC
+       times chain 6 against hclk in ``shift`` when ``SCAN_MAP`` is ``c0``,
+       the layout and scan shift checks read the level's table, and the
+       integration notes tell a chip to move chain 6 to its hclk shift
+       source and its patterns to the new map.
+     - ``make own-scan-shift`` on C0's final netlist with its table, and
+       ``own-selftest-scan-chains`` failing it with the released one;
+       ``layout-check-chains-bad``; sign-off's ``shift`` timing
+     - taken, r28
+   * - K2
+     - A rule that a flip-flop's SI must come from one whose clock arrives
+       no earlier forces each chain to visit its leaves in arrival order,
+       unrelated to position, with hops of tens of um on functional ``QN``
+       nets. Stitching only after the tree would also leave the scan nets
+       out of the placement judgement.
+     - moderate
+     - Taken: a link may come from a flip-flop whose clock arrives at most a
+       window W earlier, W derived from the library, the uncertainty and the
+       derate (6 ps), and within W the order follows location. The flip-flops
+       of one clock leaf form one stretch of a chain. Chains are stitched at
+       placement and only reordered after the tree.
+     - C0's placement judgement; the scan link length of the layout check
+       and of the reorder; the hold buffer table
+     - taken, r28
+   * - K3
+     - C0's vclk could reach the pixel registers 10 ps later at FF than
+       B0's, which a plain 10 ps tolerance allows. The released levels keep
+       10.0 to 12.3 ps of hold at FF at the AHB and pixel inputs, and flat
+       timing reads hold a few ps worse than the block alone, so the chip's
+       hold at ``pix_rgb`` would fall to about zero, which the block's own
+       sign-off cannot see.
+     - moderate
+     - Taken: at FF the mean arrival at the input port registers is no
+       later than B0's and at most 10 ps earlier; every other mean arrival
+       at the port registers is within 10 ps of B0's at SS and FF.
+     - ``make clock-arrival-dropin`` on C0 against B0, for both clocks, and
+       ``clock-arrival-dropin-bad`` with hclk delayed by four buffers
+     - taken, r28
+   * - K4
+     - The plan faulted B0 for missing the 10% balance and then gave a
+       split of 658 against 559 flip-flops, 15% apart.
+     - minor
+     - Taken: for C0 the 660 maximum replaces the 10% balance, and the
+       chains of one clock are balanced within two flip-flops.
+     - the chain table (``flow/chains_c0.tcl``) in the layout and scan
+       shift checks
+     - taken, r28: 658 or 659 on vclk, 558 and 559 on hclk
+
+The review also found sound the split of 3,949 vclk flip-flops into six
+chains and 1,117 hclk flip-flops into two, and a cell area of about
+4,487 um2 against the goal of 4,520 um2 if the hold repair area falls to
+100 um2.

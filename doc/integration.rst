@@ -863,3 +863,172 @@ start lists as free.
 timing check and the other own checks on each level's views. For B1 they
 also run the table of changed layers and the unknowns-after-reset check on
 the fields, each with its failing input.
+
+All-layer revision C0 (release 1.6)
+-----------------------------------
+
+Release 1.6 hands over ``bejar_cvk_lp`` at one more level, the revision C0.
+It has B1's function and replaces B1 on the chip with the same abstract: the
+outline, ports, pins and pin order of B0, which sign-off's frozen check holds
+against B0's final layout. Its cells, places, wires and clock tree are new.
+It is signed off as the module ``bejar_cvk`` and handed over under the cell
+name ``bejar_cvk_lp``, with the updated kit only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Built by
+     - Its views
+   * - ``bejar_cvk_lp_c0``
+     - C0, all-layer revision after B1
+     - ``make lp-c0``
+     - ``build/bejar_cvk_lp_c0/views``
+
+C0's views take the place of B1's: GDS, abstract LEF, Liberty at SS, TT and
+FF, netlist, SPEF and one SDC for each mode. The abstract is B1's, so the
+chip's floorplan and routing stay. The Liberty, SPEF and insertion delays are
+C0's own, and a chip takes them from C0's views. Sign-off gives C0 a worst
+setup slack of +30.9 ps at SS and a worst hold slack of +10.9 ps at FF
+(r28).
+
+Scan
+~~~~
+
+C0 is not a drop-in for scan. Its chains are new, and chain 6 shifts on hclk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - B1 (and every earlier level)
+     - C0
+   * - 0 to 5
+     - vclk, 564 or 565 flip-flops
+     - vclk, 658 or 659 flip-flops
+   * - 6
+     - vclk, 565 flip-flops
+     - hclk, 558 flip-flops
+   * - 7
+     - hclk, 1,117 flip-flops
+     - hclk, 559 flip-flops
+   * - one load
+     - 1,117 shift cycles, 11.17 us at 10 ns
+     - 659 shift cycles, 6.59 us at 10 ns
+
+A chip that takes C0 must move ``scan_in[6]`` and ``scan_out[6]`` to its
+hclk shift source, where C0's ``shift`` SDC times them, and make its test
+patterns again from C0's netlist, since the order within every chain is new.
+With chain 6 left on a vclk shift source, the link to and from it is an
+untimed crossing.
+
+Port timing against B1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the port registers stays close to B0's and B1's,
+as the project's clock arrival figure measures it on extracted wires (``make
+clock-arrival-dropin``, r28). At FF the input port registers' clocks arrive
+no later than in B1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - B1 at SS
+     - C0 at SS
+     - B1 at FF
+     - C0 at FF
+   * - pixel inputs (120)
+     - vclk
+     - 212.14 ps
+     - 207.26 ps
+     - 123.22 ps
+     - 118.97 ps
+   * - key outputs (61)
+     - vclk
+     - 204.28 ps
+     - 203.86 ps
+     - 125.21 ps
+     - 125.58 ps
+   * - AHB inputs and ``hrst_n`` (767)
+     - hclk
+     - 169.46 ps
+     - 162.00 ps
+     - 97.43 ps
+     - 96.62 ps
+   * - AHB outputs (500)
+     - hclk
+     - 169.54 ps
+     - 162.71 ps
+     - 97.41 ps
+     - 96.96 ps
+
+The port arcs themselves moved, because every path from a port to its
+register is laid out anew. ``make views-diff BUILD=build/bejar_cvk_lp_c0``
+compares C0's views with B1's at the index points a chip meets (transitions
+up to 80 ps, loads up to 23 fF) and lists each arc that moved by more than
+3 ps. The largest moves, by port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - At SS
+     - At FF
+   * - ``key_alpha``, ``key_shadow``, ``key_sof``, ``key_eol``
+     - clock to output
+     - 58 to 113 ps earlier
+     - 17 to 81 ps earlier
+   * - ``key_alpha``, ``key_eol``
+     - output transition
+     - 41 to 59 ps slower
+     - 20 to 24 ps slower
+   * - ``key_valid``, ``key_fg``
+     - clock to output
+     - within 8 ps
+     - within 6 ps
+   * - ``pix_rgb``
+     - setup / hold
+     - -44 to +33 / -30 to +39 ps
+     - -27 to +22 / -20 to +23 ps
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``
+     - setup / hold
+     - -21 to -4 / +11 to +19 ps
+     - -9 to +8 / -4 to +8 ps
+   * - ``ahb_hwdata``, ``ahb_haddr``, ``ahb_hsize``, ``ahb_hwrite``
+     - setup / hold
+     - -110 to +89 / -67 to +43 ps
+     - -58 to +44 / -26 to +19 ps
+   * - ``ahb_hrdata``
+     - clock to output
+     - -84 to +97 ps
+     - -31 to +55 ps
+   * - ``scan_in``, ``scan_out``
+     - setup, hold, clock to output
+     - -132 to +51 ps
+     - -53 to +25 ps
+
+The key fields no longer pass a spare gate on the east strip, so they leave
+C0 sooner than B1's but with a weaker final stage. Every arc stays within the
+port budgets that sign-off checks (pixel inputs 365 ps, keys 410 ps, AHB
+1.25 ns, each with a hold budget of 0 ps at the mean arrival). A chip that
+timed a port against B1's views with less margin than these budgets must
+time it again with C0's views. The hand-off timing check times C0's views
+alone and compares them with sign-off.
+
+Spares
+~~~~~~
+
+C0 holds the spare plan of B0 by the same scripts: 684 spares in 57 groups
+and 57 tie cells, every standard cell within 15 um of a group centre (4.7 um
+on average and 11.9 um at most on the routed revision). All 684 are free.
+``runs/bejar_cvk_lp_c0_spares.tsv`` lists them as ``make spare-report``
+writes them.
+
+``make own-checks-lp-c0`` runs the hand-off timing check and the other own
+checks on C0's views, the scan shift check with C0's chain table, the clock
+arrival against B0, the hold buffer table, the key port paths and the port
+arcs against B1.

@@ -146,9 +146,9 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - vclk (bits 0 to 6), hclk (bit 7)
+     - vclk (bits 0 to 6), hclk (bit 7); C0: vclk (0 to 5), hclk (6, 7)
      - south
-     - one scan chain a bit
+     - one scan chain a bit (section "Scan chains")
 
 Pixels and keys
 ---------------
@@ -163,7 +163,8 @@ While the keyer is running, each accepted pixel gives exactly one key 28 vclk
 cycles later: a pixel sampled at rising edge *n* is sampled by the mixer with
 ``key_valid`` at edge *n* + 28. ``key_alpha``, ``key_fg``, ``key_shadow``,
 ``key_sof`` and ``key_eol`` hold no defined value while ``key_valid`` is 0,
-except in the revision ``bejar_cvk_lp_b1`` (section "Cleared key fields").
+except in the revisions ``bejar_cvk_lp_b1`` and ``bejar_cvk_lp_c0`` (section
+"Cleared key fields").
 The key stream always begins with a pixel that has ``key_sof``, so the mixer
 receives whole frames unless the source itself stops inside a frame.
 
@@ -186,7 +187,8 @@ copies of the parameters to their reset values.
 Cleared key fields
 ~~~~~~~~~~~~~~~~~~
 
-The revision ``bejar_cvk_lp_b1`` of release 1.5 clears the key's control
+The revision ``bejar_cvk_lp_b1`` of release 1.5, and the revision
+``bejar_cvk_lp_c0`` of release 1.6 that follows it, clear the key's control
 fields between keys, for a mixer that does not qualify them by
 ``key_valid``. ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are
 0 in every vclk cycle in which ``key_valid`` is 0. This holds in gaps of the
@@ -203,7 +205,7 @@ key value while ``key_valid`` is 1 are those of the other levels.
      - ``key_alpha``, ``key_shadow``, ``key_sof``, ``key_eol`` while
        ``key_valid`` is 0
      - ``key_fg`` while ``key_valid`` is 0
-   * - ``bejar_cvk_lp_b1`` (revision B1)
+   * - ``bejar_cvk_lp_b1`` (revision B1), ``bejar_cvk_lp_c0`` (revision C0)
      - 0
      - undefined
    * - ``bejar_cvk_lp_b0`` (base B0) and every earlier level
@@ -213,6 +215,34 @@ key value while ``key_valid`` is 1 are those of the other levels.
 ``hrst_n`` alone does not act on ``key_valid`` or on the fields, which stay
 0 whenever ``key_valid`` is 0. In scan shift the outputs are not defined, on
 every level.
+
+Scan chains
+-----------
+
+With ``test_mode`` and ``scan_en`` at 1, each ``scan_in`` bit feeds one chain
+and each ``scan_out`` bit ends it, at a 10 ns shift period. ASAP7's scan
+flip-flop has only an inverted output, so a bit leaves a chain inverted once
+for every stage it passed. Each chain shifts on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - Chains on vclk
+     - Chains on hclk
+     - Longest chain
+   * - every level through release 1.5, B0 and B1 among them
+     - 0 to 6, 564 or 565 flip-flops each
+     - 7, 1,117 flip-flops
+     - 1,117 flip-flops, 11.17 us a load
+   * - ``bejar_cvk_lp_c0`` (revision C0)
+     - 0 to 5, 658 or 659 flip-flops each
+     - 6 and 7, 558 and 559 flip-flops
+     - 659 flip-flops, 6.59 us a load
+
+Chain 6 therefore shifts on vclk in B1 and on hclk in C0. The order of the
+flip-flops within a chain follows each level's layout, so test patterns are
+made for each level from its netlist.
 
 AHB-Lite slave
 --------------

@@ -500,7 +500,12 @@ number of chains, their clock domains, their lengths and their port mapping
 are the same in all three levels; the order within a chain follows each
 level's placement.
 The three reset synchronizer flops stay out of the chains. ASAP7's scan flop
-has only an inverted output, so a chain inverts at each stage.
+has only an inverted output, so a chain inverts at each stage. The revision
+C0 of release 1.6 has its own chain table, which replaces the 10% balance and
+the fixed domains and port mapping for C0 alone (section "Scan and hold
+recovery, revision C0 (release 1.6)"). Each level's table is a file of the
+flow (``flow/chains.tcl`` for the released levels, ``flow/chains_c0.tcl``),
+which the layout check and the scan shift check read.
 
 Compact derivative (release 1.1)
 --------------------------------
@@ -1581,3 +1586,218 @@ fail.
 Equivalence compares B0's netlists with the derivative's RTL and B1's final
 netlist with the revision's RTL. The released levels, ``bejar_cvk_lp``
 among them, must rebuild with final DEFs byte-identical to their releases.
+
+Scan and hold recovery, revision C0 (release 1.6)
+-------------------------------------------------
+
+The base B0 carries 2,551 hold buffers in 2,115 chains, 203 um2 or 4.4% of
+its cell area, and 2,230 of them (177 um2) delay scan inputs. The chains are
+stitched by location before the clock tree exists, so a flip-flop's SI is
+often fed from a neighbour on another leaf whose clock arrives earlier, and
+the repair may use only ordinary buffers, since the flow bars every
+sub-unit-drive cell. Chain 7 holds all 1,117 hclk flip-flops against 564 or
+565 in each vclk chain, so one load takes 1,117 shift cycles.
+
+Release 1.6 adds the level ``bejar_cvk_lp_c0``, the all-layer revision C0 of
+the cell ``bejar_cvk_lp``, which follows B1 on the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration and locked limits
+     - Hand-off cell name
+   * - ``bejar_cvk_lp_c0``, revision C0
+     - ``signoff/bejar_cvk_lp_c0.toml``, ``signoff/bejar_cvk_lp_c0.limits.toml``
+     - ``bejar_cvk_lp``
+
+C0 takes B1's function: the revision's RTL with the key field patch, whose
+synthesized netlist (``build/bejar_cvk_lp_b1/1_synth.v``) it lays out anew.
+It keeps the updated kit, the compact outline, B0's floorplan and pins, vclk
+at 909 ps, the spare plan of B0 by the same scripts, the hold ECO stage and
+every limit of ``bejar_cvk_lp``. Its locked limits add a cell area goal of
+4,520 um2 and a ``[frozen]`` table that keeps B0's ports, pins, pin order and
+outline, against B0's final layout as the start.
+
+Chains
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Ports
+   * - 0 to 5
+     - vclk
+     - 658 (chain 5: 659)
+     - ``scan_in[0..5]``, ``scan_out[0..5]``
+   * - 6, 7
+     - hclk
+     - 558, 559
+     - ``scan_in[6..7]``, ``scan_out[6..7]``
+
+Each chain stays in one clock domain, so no lockup latch is needed. No chain
+holds more than 660 flip-flops, so one load takes 659 shift cycles (6.59 us at
+10 ns) against B0's 1,117, and the chains of one clock differ by at most two.
+For C0 this table replaces the 10% balance of the section "Scan" and the rule
+of release 1.4 that the chains keep their domains and port mapping. Chain 6
+now shifts on hclk, and the SDC times ``scan_in[6]`` and ``scan_out[6]``
+against hclk when the level sets ``SCAN_MAP=c0``. The released levels keep
+their own table. The reset synchronizer flip-flops and the spare flip-flops
+stay out of the chains, and the clock gates' test enables stay on
+``scan_en``.
+
+Stitch and order
+~~~~~~~~~~~~~~~~
+
+The chains are stitched after global placement (``flow/scan_stitch_chains.tcl``),
+as in the released levels but by the level's table, so the placement
+judgement sees the scan nets. After the tree is built, the clock tree stage
+orders each chain again (``flow/scan_reorder.tcl``, ``scripts/chain_order.py``)
+and keeps its flip-flops. The flip-flops of one clock leaf follow each other
+as one stretch, because a link between leaves loses the derate on their
+unshared branches. A flip-flop's clock arrival is the mean of its leaf's at
+FF, from which it differs by the leaf net's wire alone (0.8 ps at the median,
+6 ps at most). A link may come from a flip-flop whose clock arrives at most a
+window W earlier than its own. Within that rule the next leaf is the nearest
+one from which the rest of the chain can still be ordered, and the flip-flops
+of a leaf are taken nearest first. The last flip-flop of a chain is never a
+synchronizer's first stage. Buffers and inverter pairs that placement put
+between two chain stages are passed, and removed where they drive nothing
+after the new order.
+
+W is set so that a link at the window still meets the hold aim of 10 ps at FF
+without a buffer::
+
+    W = 0.95 t_cq - t_hold - u_hold - a - d
+      = 0.95 x 32.6 - 3.5 - 8 - 10 - 3.5 = 6.0 ps
+
+with the clock-to-QN delay of ``SDFHx1`` at FF (falling, 20 ps clock slew,
+1.44 fF) and the 5% early derate on it, the SI hold time for a falling SI
+(+3.5 ps, the larger of the two edges), the hold uncertainty of 8 ps, the aim
+a, and d for the 5% derate on about 35 ps of unshared clock path on each
+side. A first estimate of about 10 ps took the rising edge's hold
+time (-3 ps) and no unshared path. Before repair, links within a leaf kept at
+least 12.4 ps at FF, and links between leaves at equal arrival had 9.8 ps at
+the median, so each change of leaf usually takes one hold cell. C0's chains
+change leaf 278 times.
+
+Hold cells and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair and the hold ECO stage may use ``HB1xp67`` to ``HB4xp67``,
+LVT or RVT (``HOLD_CELLS``, ``HOLD_ECO_CELL``); synthesis and every other
+repair keep the exclusion of sub-unit-drive cells, which the repair sets again
+after each hold pass. A repair buffer is placed at the load it delays and
+legalized there. The repair runs in two passes, the scan inputs' hold checks
+switched off in the first and the D inputs' in the second, so that each class
+is repaired to its own margin.
+
+The margins come from ``make hold-gap``, which times hold at FF in both
+sign-off modes on B0's routed database before the hold ECO, once on the
+repair's estimate of the wires and once extracted, and compares both with
+sign-off. An end that the repair leaves at its margin is the one that must
+still meet the aim after extraction, so the margin is the aim plus the largest
+gap among the ends within 2 ps above B0's margin of 15 ps.
+
+.. list-table:: Gap of the repair's estimate to sign-off at FF, B0 (r28)
+   :header-rows: 1
+
+   * - Class
+     - Ends near the margin
+     - Largest gap
+     - Margin
+     - All ends below 60 ps, 99th percentile
+   * - D
+     - 71
+     - 1.86 ps
+     - 12.0 ps
+     - 6.8 ps
+   * - SI
+     - 1,135
+     - 2.30 ps
+     - 12.5 ps
+     - 6.2 ps
+
+The gap grows with the wire, so the ends far above the margin, which the
+repair does not touch, have larger gaps than those near it. The two modes
+give the same figures to within 0.1 ps. The hold ECO stage aims at 10 ps on
+the detailed routes with ``HB1xp67_ASAP7_75t_R``.
+
+Drop-in for B1
+~~~~~~~~~~~~~~
+
+C0 replaces B1 without a change to the abstract or to functional timing:
+sign-off's frozen check holds B0's outline, ports, pins and pin order, and the
+project's clock arrival figure (``make clock-arrival-dropin``) compares the
+mean arrival at four groups of port registers with B0's on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Registers
+     - At FF
+     - At SS
+   * - pixel input registers
+     - vclk
+     - 120
+     - no later than B0's, at most 10 ps earlier
+     - within 10 ps of B0's
+   * - key output registers
+     - vclk
+     - 61
+     - within 10 ps of B0's
+     - within 10 ps of B0's
+   * - AHB input registers (``hrst_n`` with them)
+     - hclk
+     - 767
+     - no later than B0's, at most 10 ps earlier
+     - within 10 ps of B0's
+   * - AHB output registers
+     - hclk
+     - 500
+     - within 10 ps of B0's
+     - within 10 ps of B0's
+
+The ports of the released levels keep only 10 to 12 ps of hold at FF, so an
+input register's clock may not arrive later than B0's. A tree of C0's own
+placement met every group but the AHB input registers at FF, which it missed
+by 1.64 ps while its hclk arrived 7.9 ps early at SS, because its root stood
+beside the port where B0's stands 18 um away. C0 therefore places its
+flip-flops and clock gates where B0's global placement has them and places
+the rest around them (``flow/global_place_seeded.tcl``), and its hclk root
+buffer and the five buffers it drives are SLVT (``CLOCK_TRUNK_SLVT``), which
+moves every hclk sink earlier by the same amount and leaves the skew as built.
+
+Targets
+~~~~~~~
+
+Measured on the routed C0:
+
+- the longest chain at most 660 flip-flops, the chains of one clock within a
+  few, each chain shifted on the final netlist by ``make own-scan-shift``;
+- hold repair cells at most 100 um2 (B0: 203 um2), tabulated by pin, mode,
+  corner and cell (``make hold-buffer-table``);
+- cell area at most 4,520 um2, the locked goal (B0: 4,587 um2);
+- standard-cell power at TT with the released windows: full load at most
+  13.795 mW (B0's), idle at most 1.39 mW and at most 10% of full load;
+- every limit of ``bejar_cvk_lp``, hold aimed at 10 ps at FF in both modes,
+  the key outputs within 410 ps at SS, SLVT at most 32%;
+- the clock arrival rule above;
+- spares as B0, and no global-route overflow at the placement judgement.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is locked for this work and runs with ``+cleared_fields`` on
+C0's RTL and netlists. Equivalence compares C0's placed and final netlists
+with B1's RTL. The layout check reads ``flow/chains_c0.tcl`` and
+``layout-check-chains-bad`` must see it fail on C0's placement with the
+released table; the scan shift check does the same on the final netlist
+(``own-selftest-scan-chains``). ``make views-diff`` lists the port arcs of
+C0's views that differ from B1's by more than 3 ps. The released levels, B0
+and B1 among them, rebuild with final DEFs byte-identical to their releases.

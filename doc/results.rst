@@ -1,7 +1,7 @@
 Bejar-CVK results
 =================
 
-Bejar-CVK is handed over at nine levels, each named as its sign-off
+Bejar-CVK is handed over at ten levels, each named as its sign-off
 configuration. ``bejar_cvk`` is the frozen database with the installed kit
 and ``bejar_cvk_eco`` the ECO database after the kit update, both of release
 1.0. ``bejar_cvk_compact`` is the compact derivative (1.1) and
@@ -13,7 +13,9 @@ base B0, laid out again with 684 spare cells in 57 groups and 57 tie cells,
 and ``bejar_cvk_lp_b1`` is its metal-only revision B1, in which
 ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are 0 while
 ``key_valid`` is 0. Both are handed over under the cell name
-``bejar_cvk_lp``.
+``bejar_cvk_lp``. Release 1.6 adds ``bejar_cvk_lp_c0``, the all-layer
+revision C0 of the same cell, with B1's function, eight single-clock scan
+chains of at most 659 flip-flops and hold cells in the hold repair.
 
 All nine levels were built and judged by ``make signoff`` from a clean
 checkout of commit 693cba8 (run r27), which gave SIGNOFF PASS at each and
@@ -30,6 +32,10 @@ r23 and r24, and the fast grade's figures are from r19 and r20.
 The figures of B0 and B1 are from r26, which built both levels and judged
 them by sign-off and the own checks, and r27 repeated them. Sign-off passed
 B0 on 29 checks, with the frozen check not applicable, and B1 on 30.
+
+The figures of C0 are from r28, which built the level, judged it by
+sign-off with ``--record`` (29 checks passed, the frozen check among them)
+and by its own checks.
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.
@@ -91,6 +97,12 @@ Timing
      - +32.0 ps (est.)
      - +12.5 ps; no buffer added
      - met; shift setup +258.6 ps at SS
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - +30.9 ps (est.)
+     - +10.9 ps in both modes, aimed at 10 ps; 370 hold buffers (23.1 um2),
+       1 of them from the hold ECO stage, at repair margins of 12 ps (D)
+       and 12.5 ps (SI) (r28)
+     - met; shift setup +247.2 ps at SS
 
 Port budgets
 ------------
@@ -129,6 +141,12 @@ Port budgets
      - passes at 1.25 ns; hclk port registers, arrival and skew as in B0; key
        fields' worst output setup slack at SS +99.8 ps against +313.9 ps in
        B0, ``key_valid`` +309.0 ps against +325.3 ps (``make key-paths``)
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - passes at 1.25 ns; port skew 9.0 ps; key fields' worst output setup
+       slack at SS +196.3 ps, ``key_valid`` +317.9 ps (``make key-paths``); mean arrival against B0's at the
+       pixel input, key output, AHB input and AHB output registers -4.25,
+       +0.39, -0.81 and -0.45 ps at FF and -4.88, -0.35, -7.46 and -6.83 ps
+       at SS (``make clock-arrival-dropin``, r28)
 
 Latency and throughput
 ----------------------
@@ -167,6 +185,9 @@ Latency and throughput
      - 28 cycles
      - the same
    * - ``bejar_cvk_lp_b1`` (1.5)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_lp_c0`` (1.6)
      - 28 cycles
      - the same
 
@@ -229,6 +250,10 @@ Verification
      - the same as the derivative, the directed benches on the revision's
        RTL; the bench's ``+cleared_fields`` check at the third vclk edge
        after each fall of ``vrst_n``
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - 99.8% lines, 98.6% branches on the revision's RTL
+     - 29 of 30 and 20 of 20; survivor 31 in tb/pending, as in B1
+     - the same as B1, on C0's netlists
 
 Power
 -----
@@ -282,6 +307,11 @@ Power
      - 21.3%
      - 8.8% (1.221 of 13.807 mW), within the same limits
      - 1.11% (est.)
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - 25.2%
+     - 8.7% (1.176 of 13.484 mW), within 1.39 mW, 10% and B0's 13.795 mW
+       (r28)
+     - 1.10% (est.)
 
 Layout
 ------
@@ -350,6 +380,13 @@ Layout
      - 0 violations, LVS pass
      - 30,221 placed, those of B0; the revision's RTL synthesized to 25,234
        cells for equivalence only
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - the compact outline, 64.0% at floorplan
+     - passes
+     - 0 violations, LVS pass
+     - 28,135 placed, of them 684 spares and 57 tie cells; cell area
+       4,387.8 um2 against the goal of 4,520 um2; the revision's netlist of
+       25,234 cells
 
 Kit update and hand-off views
 -----------------------------
@@ -410,6 +447,12 @@ Kit update and hand-off views
        rerouted (sign-off's frozen check, V4 to M9 unchanged); M2, V1, V2,
        M3, V3 and M4 changed (``make gds-layer-diff``)
      - the same
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - 0
+     - n/a (new layout); B0's outline, ports, pins and pin order (sign-off's
+       frozen check)
+     - equal to sign-off on the views renamed ``bejar_cvk_lp`` (setup 30.9,
+       hold 10.9 ps); renamed GDS equal to the signed-off one (r28)
 
 Layouts of the derived levels
 -----------------------------
