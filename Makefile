@@ -558,9 +558,10 @@ own-checks-lp-b1:
 	if [ -n "$$failed" ]; then echo "own checks of the revision failed:$$failed"; exit 1; fi
 
 # the all-layer revision C0: the revision's RTL synthesized as for B1, laid
-# out anew to its views; its own checks add the chain table's failing input,
-# the clock arrival against the base's with its failing input, the hold
-# buffer table and the key paths
+# out anew to its views; its own checks add the chain table's failing
+# inputs on the netlist and the placement, the layout check, the clock
+# arrival against the base's with its failing input, the hold buffer table,
+# the key paths and the port arcs against B1
 lp-c0:
 	$(MAKE) BUILD=$(LP_B1_BUILD) synth
 	$(MAKE) lp-b0
@@ -570,6 +571,8 @@ own-checks-lp-c0:
 	@failed=; \
 	$(MAKE) own-checks BUILD=$(LP_C0_BUILD) || failed="$$failed own-checks"; \
 	$(MAKE) own-selftest-scan-chains BUILD=$(LP_C0_BUILD) || failed="$$failed own-selftest-scan-chains"; \
+	$(MAKE) layout-check BUILD=$(LP_C0_BUILD) || failed="$$failed layout-check"; \
+	$(MAKE) layout-check-chains-bad BUILD=$(LP_C0_BUILD) || failed="$$failed layout-check-chains-bad"; \
 	$(MAKE) clock-arrival BUILD=$(LP_C0_BUILD) || failed="$$failed clock-arrival"; \
 	$(MAKE) clock-arrival-dropin BUILD=$(LP_C0_BUILD) ARRIVAL_REFERENCE=$(LP_B0_BUILD) || failed="$$failed clock-arrival-dropin"; \
 	$(MAKE) clock-arrival-dropin-bad BUILD=$(LP_C0_BUILD) ARRIVAL_REFERENCE=$(LP_B0_BUILD) || failed="$$failed clock-arrival-dropin-bad"; \

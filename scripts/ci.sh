@@ -127,14 +127,12 @@ step lp-b0-early signoff_step "$out/ci-early-lp-b0.log" signoff/bejar_cvk_lp_b0.
 step lp-b1-synth make synth BUILD=$b1
 step lp-b1-early signoff_step "$out/ci-early-lp-b1.log" signoff/bejar_cvk_lp_b1.toml --early $b1/1_synth.v -j $jobs --out "$out/ci-early-lp-b1"
 
-# the all-layer revision C0 through placement on the revision's synthesized
-# netlist: its early run, the layout check with its chain table, and that
-# check's failing input with the released table
-c0=build/bejar_cvk_lp_c0
-step lp-c0-place make place BUILD=$c0
-step lp-c0-early signoff_step "$out/ci-early-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --early $c0/7_place.def -j $jobs --out "$out/ci-early-lp-c0"
-step lp-c0-layout-check make layout-check BUILD=$c0
-step lp-c0-layout-check-chains-bad make layout-check-chains-bad BUILD=$c0
+# the all-layer revision C0 on the revision's synthesized netlist, which it
+# lays out anew
+# Its placement needs B0's global placement first, and with the layout
+# check and its failing input that took CI past 20 minutes, so they run in
+# make signoff's own checks of C0 instead.
+step lp-c0-early signoff_step "$out/ci-early-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --early $b1/1_synth.v -j $jobs --out "$out/ci-early-lp-c0"
 
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"
