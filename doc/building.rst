@@ -78,8 +78,13 @@ Commands
      - the proof that the derivative's RTL equals the patched RTL register by
        register, with ``scan_en`` at 0, each clock gate taken as the load
        enable of its flip-flops and the units that neither patch touches
-       compared at their pins; ``gating-proof-bad`` ANDs the ``LAT_DATA_HI``
-       gate's enable with ``hwrite`` and must see the proof fail
+       compared at their pins, in a job budgeted in steps, and a second job
+       that compares both from reset with the registers free; both must
+       prove equivalence. ``gating-proof-bad`` ANDs the ``LAT_DATA_HI``
+       gate's enable with ``hwrite`` and passes only when the second job
+       refutes it with a counterexample at an output and the first names no
+       differing register outside ``lat_data_hi``; an undecided verdict
+       fails it
    * - ``make power-breakdown BUILD=...``
      - a routed level's standard-cell power in the idle and full-load windows
        of the idle power check, by group, clock domain, unit and hclk register
@@ -150,12 +155,41 @@ Commands
        skew in func mode at SS and FF, a measurement without a limit;
        ``clock-arrival-bad`` moves the clock pin of one such register to an
        undriven net and must see it fail
+   * - ``make lp-c0``
+     - the all-layer revision C0 in build/bejar_cvk_lp_c0, after B0 and the
+       revision's synthesis: the revision's synthesized netlist in B0's
+       floorplan, its flip-flops and clock gates at B0's global places, the
+       spare groups, eight chains by ``flow/chains_c0.tcl`` ordered again
+       after the tree, the hclk trunk in SLVT, hold cells in the repair and
+       the hold ECO stage, GDS, the views renamed ``bejar_cvk_lp``, and
+       equivalence of the placed and final netlists with the revision's RTL
+   * - ``make clock-arrival-dropin BUILD=... ARRIVAL_REFERENCE=...``
+     - the mean clock arrival at four groups of port registers (pixel
+       inputs and key outputs on vclk, AHB inputs and outputs on hclk) at
+       SS and FF against the reference level's, by the drop-in rule of C0;
+       ``clock-arrival-dropin-bad`` puts four buffers ahead of the hclk tree
+       and must see the hclk groups fail
+   * - ``make hold-gap BUILD=...``
+     - hold at FF in both modes on a routed database before the hold ECO,
+       on the repair's estimate of the wires and extracted, by class of end
+       (D, SI, other), against sign-off where its reports exist, in
+       build/hold_gap/LEVEL; ``hold-gap-bad`` must see a wrong mode fail
+   * - ``make views-diff BUILD=... VIEWS_REFERENCE=...``
+     - the port arcs of a level's timing views at SS and FF that differ
+       from another level's by more than 3 ps, at the transitions and loads
+       a chip meets, with the moves summed by port; ``views-diff-bad`` must
+       see it fail on the abstract
+   * - ``make layout-check-chains-bad BUILD=...``
+     - the layout check with the other chain table (the released one for C0,
+       C0's for the others), which must fail on the chains' clocks and
+       lengths; ``own-selftest-scan-chains`` does the same for the scan
+       shift check on the final netlist
    * - ``make x-after-reset-fields-bad``
      - the unknowns-after-reset check with the revision's four fields, run
        on the derivative's netlist, whose key registers have no reset; it
        must fail on ``key_alpha``
    * - ``make signoff``
-     - the nine levels from a clean checkout, then the whole sign-off of
+     - the ten levels from a clean checkout, then the whole sign-off of
        each, the project's own checks, and the check that the released
        databases rebuilt unchanged (``make -n signoff`` prints the steps;
        ``make -j 2 signoff`` runs two levels side by side)
@@ -173,6 +207,12 @@ Commands
        changed layers with its failing input and
        ``x-after-reset-fields-bad`` (on B1 the unknowns-after-reset check
        covers the four cleared fields)
+   * - ``make own-checks-lp-c0``
+     - the own checks on C0, the scan shift check by C0's chain table, the
+       chain tables' failing inputs on the netlist and the placement, the
+       layout check, the clock arrival and the drop-in comparison with B0
+       with its failing input, the hold buffer table, the key paths and the
+       port arcs against B1
 
 Continuous integration
 ----------------------
@@ -204,7 +244,9 @@ Continuous integration
   derivative's top and refused on the top without the clock gate patch,
   ``make cleared-fields`` and its failing input, the bench on the revision's
   RTL, ``signoff run --early`` of B0 on the derivative's synthesized
-  netlist, and the revision's synthesis and ``signoff run --early``.
+  netlist, and the revision's synthesis and ``signoff run --early``
+- for release 1.6, ``signoff run --early`` of C0 on the revision's
+  synthesized netlist, which C0 lays out anew.
 
 It ends with a line ``N passed, N failed``. Sign-off's runs in CI take 14
 jobs. On a clean clone of dc354c6 with an empty HOME it ran 47 checks in
@@ -221,3 +263,9 @@ in another form and in ``make signoff`` as it is:
 
 Without them CI ran 53 checks in 19 min 54 s on a clean clone of 37059b4
 with an empty HOME (r27).
+
+Release 1.6 adds C0's early run, and the gating proof's second job adds
+about a minute. C0's placement needs B0's global placement first (about
+45 s) and its own (about 65 s), so C0's placement, its layout check with
+C0's chain table and that check's failing input run in ``make signoff``
+(``own-checks-lp-c0``) and not in CI.

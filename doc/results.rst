@@ -458,8 +458,10 @@ Layouts of the derived levels
 -----------------------------
 
 The signed-off block ``bejar_cvk`` is pictured in the README. The pictures
-below show the fast grade, the compact revision, the low-power derivative
-and its base B0, the last with its congestion at the placement judgement.
+below show the fast grade, the compact revision, the low-power derivative,
+its base B0 and the revision C0, the last two with their congestion at the
+placement judgement. Each is written by ``make layout-picture-final`` or
+``make judge-picture`` for its level.
 
 .. figure:: images/fast_layout.png
    :alt: layout of the fast speed grade: eight macros in two rows, logic
@@ -499,10 +501,25 @@ and its base B0, the last with its congestion at the placement judgement.
 
    Global-route congestion map of B0 at its placement judgement (r26).
 
+.. figure:: images/lp_c0_layout.png
+   :alt: the revision C0 in the compact outline, with its 741 spare and tie
+         cells highlighted in 57 groups
+
+   The revision C0 ``bejar_cvk_lp_c0`` in the compact outline, with its 741
+   spare and tie cells highlighted (r28).
+
+.. figure:: images/lp_c0_congestion.png
+   :alt: global-route congestion map of the revision C0 at its placement
+         judgement
+
+   Global-route congestion map of C0 at its placement judgement, with one
+   track of overflow on one M2 edge in the band between the macro rows
+   (r28).
+
 Closed work
 -----------
 
-The README names each closed item in a line. These three are given in full.
+The README names each closed item in a line. These four are given in full.
 
 Reset path ECO (release 1.3)
    One patch serves the fast grade and both revisions. It is proved by
@@ -526,6 +543,18 @@ Finding G4 of the case review
    A stale queue entry after ``hrst_n`` with a wrapped queue is covered by
    the directed bench ``make queue-wrap-reset`` on the released, patched and
    derivative RTL, which fails when ``keep_write`` is cut.
+
+Revision C0 ``bejar_cvk_lp_c0`` (release 1.6)
+   Eight single-clock chains, six on vclk of 658 or 659 flip-flops and two
+   on hclk of 558 and 559, ordered after the tree with each clock leaf as
+   one stretch and a window of 6 ps, load in 659 shift cycles against
+   1,117. The hold repair, with the kit's hold cells and margins of 12 ps
+   (D) and 12.5 ps (SI) set from the measured gap, placed 370 cells of
+   23.1 um2 against B0's 2,551 of 203.1 um2, and the cell area is
+   4,387.8 um2 against the goal of 4,520 um2. Setup is +30.9 ps at SS and
+   hold +10.9 ps at FF. Idle power is 1.176 mW, 8.7% of 13.484 mW. The mean
+   arrival at the four groups of port registers meets the drop-in rule
+   against B0 (r28).
 
 Open items
 ----------
@@ -593,6 +622,24 @@ hclk arrival in the low-power derivative
    a gate. Sign-off's mean arrival, and the views', is taken over every
    hclk register, which differs from the port registers' mean by under
    0.3 ps.
+
+Placement judgement of C0
+   C0 keeps B0's flip-flops and clock gates at B0's global places, so that
+   its hclk tree meets the drop-in rule (run record r28 gives the four
+   layouts). At its placement judgement this leaves one track of
+   global-route overflow on one M2 edge in the band between the macro rows,
+   and 22.9% of the band's map cells at 80% or more against B0's 22.4%. The
+   routed stages have no overflow and detailed routing ends clean. C0's own
+   placement had no overflow and 16.3%, but missed the rule by 1.64 ps at
+   the AHB input registers at FF.
+
+Port timing of C0 against B1
+   C0's hclk reaches the AHB input registers 0.81 ps earlier than B0's at
+   FF, within the rule with little room. Its port arcs moved against B1's
+   views by up to about 100 ps at SS and 60 ps at FF, within sign-off's port
+   budgets; the key fields leave it sooner with a weaker final stage
+   (integration notes, section "All-layer revision C0 (release 1.6)").
+   Its scan links measure 11,008 um against B0's 9,570 um.
 
 Clock arrival in the shift SDC files
    The released levels' shift SDC files take the mean vclk arrival from a

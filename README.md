@@ -21,6 +21,7 @@ each named as its sign-off configuration.
 | `bejar_cvk_lp` | 1.4 | `bejar_cvk_lp` | the low-power derivative of the compact revision, whose host-written hclk registers sit behind 36 clock gates, so that a disabled keyer draws 36% less |
 | `bejar_cvk_lp_b0` | 1.5 | `bejar_cvk_lp` | base B0 of the low-power derivative, laid out again with 684 spare cells in 57 groups, so that it can be mended by its metal layers alone |
 | `bejar_cvk_lp_b1` | 1.5 | `bejar_cvk_lp` | metal-only revision B1 of the base: `key_alpha`, `key_shadow`, `key_sof` and `key_eol` are 0 while `key_valid` is 0, made with 32 of the base's spares on M2 to M4 and V1 to V3 |
+| `bejar_cvk_lp_c0` | 1.6 | `bejar_cvk_lp` | all-layer revision C0 after B1, with B1's function and abstract: eight single-clock scan chains of at most 659 flip-flops ordered by clock arrival, and hold cells in the repair, which cut the hold repair from 203 to 23 um2 |
 
 <p align="center">
 <img src="doc/images/layout.png" width="320" alt="layout of the signed-off block: eight macros in two rows, logic around them">
@@ -44,12 +45,14 @@ the run behind each figure, and the pictures of the other layouts.
 | pixel-to-key latency | constant, at most 38 cycles (fast: exactly 28) |
 | throughput | one key a cycle |
 | SLVT share | at most 32% of cells |
-| idle standard-cell power | at most 15% of full load (`bejar_cvk_lp` and its revisions B0 and B1: at most 1.39 mW and 10%, full load at most 14.535 mW) |
+| idle standard-cell power | at most 15% of full load (`bejar_cvk_lp` and its revisions B0, B1 and C0: at most 1.39 mW and 10%, full load at most 14.535 mW, for C0 at most B0's 13.795 mW) |
 | static IR drop | at most 3% per rail |
 | outline | 1.25:1; die at most 18,471 um2 at 53% starting utilization (1.0, and the fast grade's outline), at most 15,120 um2 at 65% (compact) |
 | routing layers | signals M1 to M7, power on M8 and M9 |
 | DRC, LVS | no error beyond a stock block's |
-| size | about 30,000 placed cells, at most 60,000 |
+| size | about 30,000 placed cells, at most 60,000; C0: cell area at most 4,520 um2 |
+| scan | C0: longest chain at most 660 flip-flops, the chains of one clock within a few; hold repair cells at most 100 um2 |
+| clock arrival at the port registers (C0) | at FF the input registers' mean no later than B0's and at most 10 ps earlier, every other mean within 10 ps of B0's at SS and FF |
 | coverage | 90% of lines and branches |
 | mutants | 85% of 30, 70% of 20 in control |
 | resets | minimum lengths, alone and together, from a random start |
@@ -68,6 +71,7 @@ the run behind each figure, and the pictures of the other layouts.
 | `bejar_cvk_lp` | +29.7 ps (est.) | +12.3 ps | 1.183 mW, 8.6% | 21.0% | 29,600 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 30 checks |
+| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,135 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 
 ## Status
 
@@ -116,11 +120,19 @@ section "Closed work"):
   cleared while `key_valid` is 0, made with 32 spares and 66 rerouted nets,
   six masks changed (M2, M3, M4, V1, V2, V3), no cell or held layer changed
   (r26, r27)
+- the all-layer revision `bejar_cvk_lp_c0` of release 1.6: six vclk chains
+  of 658 or 659 flip-flops and two hclk chains of 558 and 559, one load in
+  6.59 us against 11.17 us, hold repair of 370 cells and 23.1 um2 against
+  B0's 2,551 and 203.1 um2, cell area 4,387.8 um2 against the goal of
+  4,520 um2, and the mean clock arrival at every group of port registers
+  within the drop-in rule against B0 (r28)
+- the gating proof's failing input, which now requires a refutation with a
+  counterexample and fails on an undecided verdict (review finding J4)
 - sign-off's 770 hclk port registers in the derivative against 1,114 in the
   compact revision, explained in [Bejar-CVK results](doc/results.rst), and
   the own clock arrival figure over every port register
 - the case review's finding G4, by the directed bench `make queue-wrap-reset`
-- the whole sign-off of the nine levels in both modes at SS, TT and FF, and
+- the whole sign-off of the ten levels in both modes at SS, TT and FF, and
   the own checks
 - coverage and mutants in CI, for the released RTL and the patched RTL
 
@@ -131,7 +143,7 @@ Open (the longer items in full in the same document, section "Open items"):
   revision `bejar_cvk_eco2` that replaces the ECO views has 11.7 ps.
 - Views of releases 1.0 and 1.1 still in use need `hrst_n` within 1.0 ns
   (r18). The frozen database of the installed kit is not revised.
-- Mutant 30 (31 in B1's draw) survives sign-off's mutant run and stands in
+- Mutant 30 (31 in B1's and C0's draw) survives sign-off's mutant run and stands in
   tb/pending.
   `make crossing-clear` kills it outside that run.
 - The compact revision's views read its worst hold 2.0 ps better than
@@ -160,9 +172,23 @@ Open (the longer items in full in the same document, section "Open items"):
   typical-only views and are estimates.
 - The IR figure assumes every M9 supply pin is fed along its length
   (integration notes, section "Power").
-- Scan chain 7 (hclk) holds 1,117 flip-flops against 564 or 565 in the vclk
-  chains, since the hclk registers share one chain, and sets the shift time
-  (11.17 us a load at 10 ns).
+- In every level through B1, scan chain 7 (hclk) holds 1,117 flip-flops
+  against 564 or 565 in the vclk chains and sets the shift time (11.17 us a
+  load at 10 ns). C0 has its own chains.
+- C0's placement judgement leaves one track of global-route overflow on one
+  M2 edge, and 22.9% of the band's map cells at 80% or more against B0's
+  22.4%; the routed stages have none (r28). C0's own placement had neither,
+  but its hclk arrived 1.64 ps later than B0's at the AHB input registers
+  at FF, against the drop-in rule.
+- C0's hclk reaches the AHB input registers 0.81 ps earlier than B0's at FF,
+  within the drop-in rule but with little room, and its port arcs moved
+  against B1's views by up to about 100 ps at SS, within sign-off's port
+  budgets (integration notes, section "All-layer revision C0 (release
+  1.6)").
+- C0's scan links are 11,008 um long against B0's 9,570 um, on functional
+  nets.
+- C0's placement and its layout check with the chain table run in `make
+  signoff`, not in CI, to keep CI near 20 minutes.
 - The plans of the compact derivative and of the fast grade were reviewed by
   cases after their first layouts, not before.
 
@@ -171,9 +197,10 @@ Open (the longer items in full in the same document, section "Open items"):
 The build needs the ASAP7 platform of OpenROAD-flow-scripts, the tools that
 tools/README.rst names, and the `signoff` command, which is the project's
 sign-off tool. A level is signed off only when `signoff` reports SIGNOFF PASS.
-`make ci` is the test command that CI runs, `make signoff` builds the nine
+`make ci` is the test command that CI runs, `make signoff` builds the ten
 levels from a clean checkout and signs each off, `make lp` builds the
-low-power derivative, and `make lp-b1` its base and metal-only revision. [Building Bejar-CVK](doc/building.rst) lists every
+low-power derivative, `make lp-b1` its base and metal-only revision, and
+`make lp-c0` the all-layer revision C0. [Building Bejar-CVK](doc/building.rst) lists every
 command and what CI checks.
 
 ## Documents
@@ -182,7 +209,7 @@ command and what CI checks.
   clocking, floorplan, budgets).
 - doc/interface.rst: ports, registers, errors, request ordering and resets.
 - doc/integration.rst: outline, pins, power, clocks, budgets, scan and the
-  differences between the views of the nine levels, for chip integration,
+  differences between the views of the ten levels, for chip integration,
   which revision of each cell name takes `hrst_n` at 1.25 ns, and what the
   idle power derivative `bejar_cvk_lp` changes and when to choose it.
 - doc/results.rst: every target against the measured result of each level,
