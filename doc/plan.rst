@@ -497,8 +497,8 @@ are balanced within 10% of each other (564 or 565 flip-flops each), but chain 7
 holds all 1,117 hclk flip-flops, about twice as many, so it sets the shift
 time: 1,117 shift cycles at the 10 ns shift period, 11.17 us a load. The
 number of chains, their clock domains, their lengths and their port mapping
-are the same in all three levels; the order within a chain follows each
-level's placement.
+are the same in every level through release 1.5; the order within a chain
+follows each level's placement.
 The three reset synchronizer flops stay out of the chains. ASAP7's scan flop
 has only an inverted output, so a chain inverts at each stage. The revision
 C0 of release 1.6 has its own chain table, which replaces the 10% balance and
@@ -1181,7 +1181,9 @@ would apply a stale entry.
 
 Each gate's test enable is ``scan_en``, so every register shifts in
 ``shift``. The chains keep their count, clock domains, lengths and port
-mapping, with all 1,117 hclk flops in chain 7. Synthesis inserts no gates of
+mapping, with all 1,117 hclk flops in chain 7. This holds for the
+derivative, B0 and B1; the revision C0 has its own chain table (section
+"Scan and hold recovery, revision C0 (release 1.6)"). Synthesis inserts no gates of
 its own, since it may not use the library's clock gate cells and keeps the
 instantiated ones. Its record must count 39 clock gates, the three vclk root
 gates and the 36 new ones.
