@@ -293,3 +293,16 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco,
        lp, lp_b0, lp_b1)
+   * - `r28 <r28_scan_and_hold_recovery.rst>`_
+     - f8533e8 (a), eea5062 (b, c), e559e7f (d, kept)
+     - the all-layer revision ``bejar_cvk_lp_c0``: eight single-clock chains
+       ordered after the tree by clock leaf within a 6 ps window, hold cells
+       at margins of 12 ps (D) and 12.5 ps (SI); four layouts judged by the
+       drop-in clock arrival rule, the fourth kept; SIGNOFF PASS with
+       ``--record`` and every own check; 370 hold cells, 23.1 um2
+     - +30.9 (sign-off)
+     - 0
+     - +10.9 (sign-off, FF)
+     - 1 (placed, d), 0 routed
+     - 0 (router)
+     - 14,580.0
