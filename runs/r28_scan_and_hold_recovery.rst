@@ -277,6 +277,12 @@ at FF in both modes, and the cell area 4,387.8 um2 against the goal of
 4,520 um2. Layout a had passed the same checks but the record (setup
 +27.2 ps, hold +11.3 ps, margins 12.5 ps for D and 12 ps for SI).
 
+``make equiv-each BUILD=build/bejar_cvk_lp_c0`` proved C0's placed and
+final netlists equal to B1's RTL (``EQUIVALENT (exit 0)``, 12 and 13 s),
+with ``scan_en`` at 0 and the scan outputs left out. ``make
+own-checks-lp-c0`` passed every check, each failing input failing as it
+should.
+
 Not met or not checked
 ----------------------
 
