@@ -199,56 +199,59 @@ if {[info exists ::env(ARRIVAL_REGISTERS)]} {
 # registers by direction, with hrst_n among the inputs. Each group keeps the
 # registers on the rising edge of its clock, and fails the script as the
 # figure above does on an unclocked register or when it is empty.
-set pixel_ends [dict create]
-set key_ends [dict create]
-set pixel_inputs [get_ports -filter "direction == input" pix_*]
-set key_outputs [get_ports -filter "direction == output" key_*]
-set groups [list \
-  pixel_input vclk "pixel input" [port_path_registers [get_fanout -from $pixel_inputs -endpoints_only -flat] pixel_ends] \
-  key_output vclk "key output" [port_path_registers [get_fanin -to $key_outputs -startpoints_only -flat] key_ends] \
-  ahb_input hclk "AHB input" [lsort -unique [concat [dict get $classes "capture AHB input"] [dict get $classes "capture hrst_n"]]] \
-  ahb_output hclk "AHB output" [dict get $classes "launch AHB output"]]
+# They are taken for the own check alone (ARRIVAL_GROUPS set): the hand-off
+# runs the figure in shift mode too, where the released levels' root gates
+# pass no edge in the timer and the vclk groups would have no arrival.
+if {[info exists ::env(ARRIVAL_GROUPS)]} {
+  set pixel_ends [dict create]
+  set key_ends [dict create]
+  set pixel_inputs [get_ports -filter "direction == input" pix_*]
+  set key_outputs [get_ports -filter "direction == output" key_*]
+  set groups [list \
+    pixel_input vclk "pixel input" [port_path_registers [get_fanout -from $pixel_inputs -endpoints_only -flat] pixel_ends] \
+    key_output vclk "key output" [port_path_registers [get_fanin -to $key_outputs -startpoints_only -flat] key_ends] \
+    ahb_input hclk "AHB input" [lsort -unique [concat [dict get $classes "capture AHB input"] [dict get $classes "capture hrst_n"]]] \
+    ahb_output hclk "AHB output" [dict get $classes "launch AHB output"]]
 
-set group_rows {}
-foreach {group clock title names} $groups {
-  set unclocked {}
-  set members {}
-  set elsewhere [dict create]
-  foreach name $names {
-    set clocks [dict get $registers $name]
-    if {$clocks eq {}} {
-      lappend unclocked $name
-    } elseif {"$clock fall" in $clocks} {
-      error "$name takes the falling edge of $clock, which the figure does not handle"
-    } elseif {"$clock rise" in $clocks} {
-      lappend members $name
-    } else {
-      dict incr elsewhere [lindex $clocks 0 0]
+  set group_rows {}
+  foreach {group clock title names} $groups {
+    set unclocked {}
+    set members {}
+    set elsewhere [dict create]
+    foreach name $names {
+      set clocks [dict get $registers $name]
+      if {$clocks eq {}} {
+        lappend unclocked $name
+      } elseif {"$clock fall" in $clocks} {
+        error "$name takes the falling edge of $clock, which the figure does not handle"
+      } elseif {"$clock rise" in $clocks} {
+        lappend members $name
+      } else {
+        dict incr elsewhere [lindex $clocks 0 0]
+      }
+    }
+    if {$unclocked ne {}} {
+      error "no clock reaches [llength $unclocked] of the $title registers: [join [lrange $unclocked 0 9] {, }]"
+    }
+    if {$members eq {}} {
+      error "no $clock register on the $title paths"
+    }
+
+    set group_arrivals [lmap name $members { register_arrival $name $clock }]
+    set mean [expr {[tcl::mathop::+ {*}$group_arrivals] / [llength $group_arrivals]}]
+    set low [tcl::mathfunc::min {*}$group_arrivals]
+    set high [tcl::mathfunc::max {*}$group_arrivals]
+    set others [join [lmap {other number} $elsewhere { format "%d on %s" $number $other }] ", "]
+    puts [format "%s arrival at the %s registers, %s: %d registers, mean %.2f %s, from %.2f to %.2f %s%s" \
+      $clock $title $label [llength $members] $mean $time_unit $low $high $time_unit [expr {$others ne {} ? "; $others" : ""}]]
+    lappend group_rows [list $group $clock [llength $members] [format %.3f $mean] [format %.3f $low] [format %.3f $high]]
+  }
+  foreach {title ends} [list "pixel input" $pixel_ends "key output" $key_ends] {
+    if {[dict size $ends] > 0} {
+      puts "the $title paths also end at [dict size $ends] pins off registers, such as [lindex [dict keys $ends] 0]"
     }
   }
-  if {$unclocked ne {}} {
-    error "no clock reaches [llength $unclocked] of the $title registers: [join [lrange $unclocked 0 9] {, }]"
-  }
-  if {$members eq {}} {
-    error "no $clock register on the $title paths"
-  }
 
-  set group_arrivals [lmap name $members { register_arrival $name $clock }]
-  set mean [expr {[tcl::mathop::+ {*}$group_arrivals] / [llength $group_arrivals]}]
-  set low [tcl::mathfunc::min {*}$group_arrivals]
-  set high [tcl::mathfunc::max {*}$group_arrivals]
-  set others [join [lmap {other number} $elsewhere { format "%d on %s" $number $other }] ", "]
-  puts [format "%s arrival at the %s registers, %s: %d registers, mean %.2f %s, from %.2f to %.2f %s%s" \
-    $clock $title $label [llength $members] $mean $time_unit $low $high $time_unit [expr {$others ne {} ? "; $others" : ""}]]
-  lappend group_rows [list $group $clock [llength $members] [format %.3f $mean] [format %.3f $low] [format %.3f $high]]
-}
-foreach {title ends} [list "pixel input" $pixel_ends "key output" $key_ends] {
-  if {[dict size $ends] > 0} {
-    puts "the $title paths also end at [dict size $ends] pins off registers, such as [lindex [dict keys $ends] 0]"
-  }
-}
-
-if {[info exists ::env(ARRIVAL_GROUPS)]} {
   set file [open $::env(ARRIVAL_GROUPS) w]
   puts $file [join [list group clock count mean_$time_unit min_$time_unit max_$time_unit] \t]
   foreach row $group_rows {
