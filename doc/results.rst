@@ -17,25 +17,26 @@ and ``bejar_cvk_lp_b1`` is its metal-only revision B1, in which
 revision C0 of the same cell, with B1's function, eight single-clock scan
 chains of at most 659 flip-flops and hold cells in the hold repair.
 
-All nine levels were built and judged by ``make signoff`` from a clean
-checkout of commit 693cba8 (run r27), which gave SIGNOFF PASS at each and
-showed the final DEFs of the seven released levels byte-identical to those
-of releases 1.0 to 1.4: the frozen and ECO DEFs to release 1.0 (commit
+All ten levels were built and judged by ``make signoff`` from a clean
+checkout of commit 155d02d (run r29), which gave SIGNOFF PASS at each and
+showed the final DEFs of the nine released levels byte-identical to those
+of releases 1.0 to 1.5: the frozen and ECO DEFs to release 1.0 (commit
 b8178c6), the compact one to release 1.1 (commit 9d4c489), the fast grade's
 to release 1.2 (commit acdbbf8), the revisions' to release 1.3 (commit
-3f3b4a2) and the derivative's to release 1.4 (commit dc03484). The release
-runs of sign-off on the nine configurations are in r27 as well. The
-figures of the first seven levels are those of r25 and earlier, which r27
-repeated. The revisions' ECO is recorded in r21, the derivative's work in
-r23 and r24, and the fast grade's figures are from r19 and r20.
+3f3b4a2), the derivative's to release 1.4 (commit dc03484) and B0's and
+B1's to release 1.5 (commit 693cba8). The release runs of sign-off on the
+ten configurations are in r29 as well. The figures of the first seven
+levels are those of r25 and earlier, which r27 and r29 repeated. The
+revisions' ECO is recorded in r21, the derivative's work in r23 and r24,
+and the fast grade's figures are from r19 and r20.
 
 The figures of B0 and B1 are from r26, which built both levels and judged
-them by sign-off and the own checks, and r27 repeated them. Sign-off passed
+them by sign-off and the own checks, and r27 and r29 repeated them. Sign-off passed
 B0 on 29 checks, with the frozen check not applicable, and B1 on 30.
 
 The figures of C0 are from r28, which built the level, judged it by
 sign-off with ``--record`` (29 checks passed, the frozen check among them)
-and by its own checks.
+and by its own checks, and r29 repeated them on a byte-identical rebuild.
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.

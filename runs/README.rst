@@ -306,3 +306,19 @@ record of each run gives the reports' lines, the cause and the fix.
      - 1 (placed, d), 0 routed
      - 0 (router)
      - 14,580.0
+   * - `r29 <r29_ten_levels.rst>`_
+     - 155d02d
+     - the ten levels from a clean checkout (``make -j 2 signoff``, 174
+       minutes): SIGNOFF PASS at each, all 81 own checks, the nine released
+       final DEFs unchanged, C0 byte-identical to r28; release runs of the
+       ten configurations; CI on a clean clone (20 min 5 s)
+     - +28.2 frozen, +25.7 ECO, +25.9 compact, +19.8 fast (841 ps),
+       +25.7 eco2, +25.9 compact_eco, +29.7 lp, +32.0 lp_b0, +32.0 lp_b1,
+       +30.9 lp_c0 (sign-off)
+     - 0
+     - +7.3, +9.7, +11.3, +12.6, +11.7, +11.9, +12.3, +12.5, +12.5, +10.9
+       (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco,
+       lp, lp_b0, lp_b1, lp_c0)

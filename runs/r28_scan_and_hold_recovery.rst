@@ -195,6 +195,10 @@ Hold repair
      - 370
      - 23.1 um2
 
+Each of C0's hold cells lies beside the pin it delays: the nearest load is
+0.51 um away at the median, 0.78 um at the 90th percentile and 5.0 um at
+most (measured on the final database by cell centres).
+
 B0's were ``BUFx2`` (1,963) and ``BUFx4`` (588). C0's are ``HB1xp67_R``
 (303), ``HB2xp67_R`` (22), ``HB4xp67_R`` (17), ``HB3xp67_R`` (4) and 24
 ordinary buffers that the setup repair placed for hold. In both levels the

@@ -29,12 +29,13 @@ each named as its sign-off configuration.
 
 ## Targets and results
 
-All nine levels were built and judged by `make signoff` from a clean
-checkout of commit 693cba8 (run r27). The fast grade's figures are from r19
-and r20. Figures marked (est.) rest on the macros' abstract, typical-only
-timing view or on their assumed power of 3 mW each, and are estimates.
-[Bejar-CVK results](doc/results.rst) gives every target for every level with
-the run behind each figure, and the pictures of the other layouts.
+All ten levels were built and judged by `make signoff` from a clean
+checkout of commit 155d02d (run r29). The fast grade's figures are from r19
+and r20, C0's from r28. Figures marked (est.) rest on the macros' abstract,
+typical-only timing view or on their assumed power of 3 mW each, and are
+estimates. [Bejar-CVK results](doc/results.rst) gives every target for every
+level with the run behind each figure, and the pictures of the other
+layouts.
 
 | Target | Specification |
 |---|---|
@@ -75,12 +76,12 @@ the run behind each figure, and the pictures of the other layouts.
 
 ## Status
 
-Release 1.5 is built from commit 693cba8, and the commits after it change
+Release 1.6 is built from commit 155d02d, and the commits after it change
 only records and documents. `make -j 2 signoff` from a clean checkout of
-693cba8 gave SIGNOFF PASS for all nine levels, and all 73 own checks
-passed. The final DEFs of the seven released levels were byte-identical to
-those of releases 1.0 to 1.4, and `signoff run --release` then passed on the
-nine configurations (r27). The base and the revision are recorded in r26.
+155d02d gave SIGNOFF PASS for all ten levels, and all 81 own checks
+passed. The final DEFs of the nine released levels were byte-identical to
+those of releases 1.0 to 1.5, and `signoff run --release` then passed on the
+ten configurations (r29). The revision C0 is recorded in r28.
 
 | Release | Commit | Records |
 |---|---|---|
@@ -90,6 +91,7 @@ nine configurations (r27). The base and the revision are recorded in r26.
 | 1.3 | 3f3b4a2 (build inputs of c7346d9) | r21, r22 |
 | 1.4 | dc03484 | r23 (baseline), r24, r25 |
 | 1.5 | 693cba8 | r26, r27 |
+| 1.6 | 155d02d | r28, r29 |
 
 The released RTL is frozen at commit 50bf8be. Since then only its assertions
 changed (commit aa5a789), and the netlist is the same. The fast grade and both
@@ -98,7 +100,8 @@ revisions of release 1.3 take the released RTL with the one patch
 1.3)"). The low-power derivative takes `eco/hclk_gating.patch` after it (plan,
 section "Idle power recovery (release 1.4)"). The metal-only revision B1
 takes `eco/key_fields.patch` after both (plan, section "Metal-only revision
-(release 1.5)").
+(release 1.5)"), and the all-layer revision C0 takes B1's RTL (plan, section
+"Scan and hold recovery, revision C0 (release 1.6)").
 
 Closed (the longer items in full in [Bejar-CVK results](doc/results.rst),
 section "Closed work"):
@@ -106,7 +109,7 @@ section "Closed work"):
 - the specification, reference model, RTL and testbench at full size, with
   the resets tested from random starts
 - constraints by mode, speed grade and `hrst_n` budget, the flow from
-  synthesis to GDS, and the hand-off views of the nine levels, with SDC
+  synthesis to GDS, and the hand-off views of the ten levels, with SDC
   files that stand alone
 - the kit update, its check, and the ECO on the frozen routed database
 - the compact derivative (release 1.1)
