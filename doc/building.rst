@@ -214,6 +214,37 @@ Commands
        with its failing input, the hold buffer table, the key paths and the
        port arcs against B1
 
+RTL of the levels
+-----------------
+
+The released RTL is frozen at commit 50bf8be. Only its assertions have
+changed since (commit aa5a789), and its netlist is the same. The later
+levels take patches from eco/, which make applies to copies of the released
+units in the order below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels
+     - RTL
+     - Made by
+   * - ``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact``
+     - the released RTL
+     -
+   * - ``bejar_cvk_fast``, ``bejar_cvk_eco2``, ``bejar_cvk_compact_eco``
+     - the released RTL with ``eco/hrst_path.patch`` (Bejar-CVK
+       specification, section "Reset path ECO (release 1.3)")
+     - ``make patched-rtl``
+   * - ``bejar_cvk_lp``, ``bejar_cvk_lp_b0``
+     - the patched RTL with ``eco/hclk_gating.patch`` after it (section
+       "Idle power recovery (release 1.4)")
+     - ``make lp-rtl``
+   * - ``bejar_cvk_lp_b1``, ``bejar_cvk_lp_c0``
+     - the derivative's RTL with ``eco/key_fields.patch`` after both
+       (section "Metal-only revision (release 1.5)"). C0 takes B1's RTL as
+       it is (section "Scan and hold recovery, revision C0 (release 1.6)").
+     - ``make b1-rtl``
+
 Continuous integration
 ----------------------
 

@@ -3,32 +3,43 @@ Bejar-CVK results
 
 Bejar-CVK is handed over at ten levels, each named as its sign-off
 configuration. ``bejar_cvk`` is the frozen database with the installed kit
-and ``bejar_cvk_eco`` the ECO database after the kit update, both of release
-1.0. ``bejar_cvk_compact`` is the compact derivative (1.1) and
-``bejar_cvk_fast`` the fast speed grade (1.2). ``bejar_cvk_eco2`` and
-``bejar_cvk_compact_eco`` are the reset path revisions of the ECO and compact
-databases (1.3), and ``bejar_cvk_lp`` is the low-power derivative (1.4).
-Release 1.5 adds two levels of the derivative. ``bejar_cvk_lp_b0`` is the
-base B0, laid out again with 684 spare cells in 57 groups and 57 tie cells,
-and ``bejar_cvk_lp_b1`` is its metal-only revision B1, in which
-``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are 0 while
-``key_valid`` is 0. Both are handed over under the cell name
-``bejar_cvk_lp``. Release 1.6 adds ``bejar_cvk_lp_c0``, the all-layer
-revision C0 of the same cell, with B1's function, eight single-clock scan
-chains of at most 659 flip-flops and hold cells in the hold repair.
+and ``bejar_cvk_eco`` the ECO database after the kit update, which raises
+wire capacitance and bans some cells. Both are of release 1.0 and carry the
+cell name ``bejar_cvk``. ``bejar_cvk_compact`` is the compact derivative
+(1.1), the same design in an 18% smaller outline, built with the updated
+kit from synthesis on. ``bejar_cvk_fast`` is the fast speed grade (1.2),
+with vclk at 841 ps (1.189 GHz) in the outline of release 1.0, also built
+with the updated kit. ``bejar_cvk_eco2`` and ``bejar_cvk_compact_eco`` are
+the reset path revisions of the ECO and compact databases (1.3), under the
+cell names ``bejar_cvk`` and ``bejar_cvk_compact``. Their functional ECO
+lets the fabric release ``hrst_n`` within the AHB budget of 1.25 ns.
+``bejar_cvk_lp`` is the low-power derivative of the compact revision (1.4),
+whose host-written hclk registers sit behind 36 clock gates, so that a
+disabled keyer draws 36% less. Release 1.5 adds two levels of the
+derivative. ``bejar_cvk_lp_b0`` is the base B0, laid out again with 684
+spare cells in 57 groups and 57 tie cells, so that it can be mended by its
+metal layers alone. ``bejar_cvk_lp_b1`` is its metal-only revision B1, in
+which ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are 0 while
+``key_valid`` is 0, made with 32 of the base's spares on M2 to M4 and V1 to
+V3. Both are handed over under the cell name ``bejar_cvk_lp``. Release 1.6
+adds ``bejar_cvk_lp_c0``, the all-layer revision C0 of the same cell, with
+B1's function and abstract, eight single-clock scan chains of at most 659
+flip-flops ordered by clock arrival, and hold cells in the hold repair,
+which cut the repair from 203 to 23 um2.
 
-All ten levels were built and judged by ``make signoff`` from a clean
-checkout of commit 155d02d (run r29), which gave SIGNOFF PASS at each and
-showed the final DEFs of the nine released levels byte-identical to those
-of releases 1.0 to 1.5: the frozen and ECO DEFs to release 1.0 (commit
-b8178c6), the compact one to release 1.1 (commit 9d4c489), the fast grade's
-to release 1.2 (commit acdbbf8), the revisions' to release 1.3 (commit
-3f3b4a2), the derivative's to release 1.4 (commit dc03484) and B0's and
-B1's to release 1.5 (commit 693cba8). The release runs of sign-off on the
-ten configurations are in r29 as well. The figures of the first seven
+Release 1.6 is built from commit 155d02d, and the commits after it change only
+records and documents. ``make -j 2 signoff`` built and judged all ten levels
+from a clean checkout of that commit (run r29). It gave SIGNOFF PASS at each,
+all 81 own checks passed, and the final DEFs of the nine released levels were
+byte-identical to those of releases 1.0 to 1.5: the frozen and ECO DEFs to
+release 1.0 (commit b8178c6), the compact one to release 1.1 (commit 9d4c489),
+the fast grade's to release 1.2 (commit acdbbf8), the revisions' to release
+1.3 (commit 3f3b4a2), the derivative's to release 1.4 (commit dc03484) and
+B0's and B1's to release 1.5 (commit 693cba8). The release runs of sign-off on
+the ten configurations are in r29 as well. The figures of the first seven
 levels are those of r25 and earlier, which r27 and r29 repeated. The
-revisions' ECO is recorded in r21, the derivative's work in r23 and r24,
-and the fast grade's figures are from r19 and r20.
+revisions' ECO is recorded in r21, the derivative's work in r23 and r24, and
+the fast grade's figures are from r19 and r20.
 
 The figures of B0 and B1 are from r26, which built both levels and judged
 them by sign-off and the own checks, and r27 and r29 repeated them. Sign-off passed
@@ -105,6 +116,37 @@ Timing
        and 12.5 ps (SI) (r28)
      - met; shift setup +247.2 ps at SS
 
+Scan chains and hold repair
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Scan chains
+     - Hold repair cells
+   * - Specification
+     - C0: longest chain at most 660 flip-flops, the chains of one clock
+       within a few
+     - C0: at most 100 um2
+   * - ``bejar_cvk`` (1.0)
+     - chains 0 to 6 on vclk with 564 or 565 flip-flops, chain 7 on hclk with
+       1,117; one load 11.17 us at 10 ns
+     - no limit
+   * - ``bejar_cvk_eco`` (1.0) to ``bejar_cvk_lp`` (1.4)
+     - the same
+     - no limit
+   * - ``bejar_cvk_lp_b0`` (1.5)
+     - the same
+     - no limit; 2,551 cells, 203.1 um2
+   * - ``bejar_cvk_lp_b1`` (1.5)
+     - the same
+     - those of B0
+   * - ``bejar_cvk_lp_c0`` (1.6)
+     - six vclk chains of 658 or 659 flip-flops, two hclk chains of 558 and
+       559; one load 6.59 us at 10 ns (r28)
+     - 370 cells, 23.1 um2 (r28)
+
 Port budgets
 ------------
 
@@ -115,7 +157,10 @@ Port budgets
      - Port budgets at the mean clock arrival
    * - Specification
      - pix 365 ps in, key 410 ps out, AHB 1.25 ns; ``hrst_n`` 1.0 ns (fast,
-       the 1.3 revisions and the low-power levels: 1.25 ns)
+       the 1.3 revisions and the low-power levels: 1.25 ns). C0's mean
+       clock arrival at the port registers against B0's: at FF the input
+       registers' no later and at most 10 ps earlier, every other group
+       within 10 ps at SS and FF (the drop-in rule)
    * - ``bejar_cvk`` (1.0)
      - sign-off sdc check passes; port skew 6.6 ps; ``hrst_n`` at 1.25 ns
        would miss by 170.0 ps (r18)
@@ -268,8 +313,9 @@ Power
      - Static IR drop
    * - Specification
      - at most 32% of cells
-     - at most 15% of full load (``bejar_cvk_lp`` and the levels of 1.5: at
-       most 1.39 mW and 10%, full load at most 14.535 mW)
+     - at most 15% of full load (``bejar_cvk_lp`` and its revisions B0, B1
+       and C0: at most 1.39 mW and 10%, full load at most 14.535 mW, for C0
+       at most B0's 13.795 mW)
      - at most 3% per rail
    * - ``bejar_cvk`` (1.0)
      - 19.3%
@@ -331,7 +377,7 @@ Layout
      - signals M1 to M7, power on M8 and M9
      - no error beyond a stock block's
      - about 30,000 placed cells (the first estimate of 50,000, corrected by
-       the first synthesis), at most 60,000
+       the first synthesis), at most 60,000; C0: cell area at most 4,520 um2
    * - ``bejar_cvk`` (1.0)
      - 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan
      - sign-off routing check passes
@@ -401,7 +447,8 @@ Kit update and hand-off views
      - Hand-off views timed alone
    * - Specification
      - none after the kit update
-     - at least 95%
+     - at least 95% (B1: every cell of B0 on its master and place, no layer
+       from V4 up changed)
      - within a few ps of sign-off
    * - ``bejar_cvk`` (1.0)
      - 0 of 89 banned cells
@@ -520,7 +567,31 @@ placement judgement. Each is written by ``make layout-picture-final`` or
 Closed work
 -----------
 
-The README names each closed item in a line. These four are given in full.
+Four closed items are given in full below. The rest of the closed work is
+the following:
+
+- the specification, reference model, RTL and testbench at full size, with
+  the resets tested from random starts
+- constraints by mode, speed grade and ``hrst_n`` budget, the flow from
+  synthesis to GDS, and the hand-off views of the ten levels, with SDC files
+  that stand alone
+- the kit update, its check, and the ECO on the frozen routed database
+- the compact derivative (release 1.1)
+- the fast speed grade at 841 ps (r17, r19, r20)
+- the base ``bejar_cvk_lp_b0`` with 684 spares in 57 groups and its
+  metal-only revision ``bejar_cvk_lp_b1`` of release 1.5, in which the key
+  fields are cleared while ``key_valid`` is 0, made with 32 spares and 66
+  rerouted nets, with six masks changed (M2, M3, M4, V1, V2, V3) and no cell
+  or held layer changed (r26, r27)
+- the gating proof's failing input, which now requires a refutation with a
+  counterexample and fails on an undecided verdict (review finding J4)
+- sign-off's 770 hclk port registers in the derivative against 1,114 in the
+  compact revision, explained under "hclk arrival in the low-power
+  derivative" in the open items, and the own clock arrival figure over every
+  port register
+- the whole sign-off of the ten levels in both modes at SS, TT and FF, and
+  the own checks
+- coverage and mutants in CI, for the released RTL and the patched RTL
 
 Reset path ECO (release 1.3)
    One patch serves the fast grade and both revisions. It is proved by
@@ -546,21 +617,26 @@ Finding G4 of the case review
    derivative RTL, which fails when ``keep_write`` is cut.
 
 Revision C0 ``bejar_cvk_lp_c0`` (release 1.6)
-   Eight single-clock chains, six on vclk of 658 or 659 flip-flops and two
-   on hclk of 558 and 559, ordered after the tree with each clock leaf as
-   one stretch and a window of 6 ps, load in 659 shift cycles against
-   1,117. The hold repair, with the kit's hold cells and margins of 12 ps
-   (D) and 12.5 ps (SI) set from the measured gap, placed 370 cells of
-   23.1 um2 against B0's 2,551 of 203.1 um2, and the cell area is
-   4,387.8 um2 against the goal of 4,520 um2. Setup is +30.9 ps at SS and
-   hold +10.9 ps at FF. Idle power is 1.176 mW, 8.7% of 13.484 mW. The mean
-   arrival at the four groups of port registers meets the drop-in rule
-   against B0 (r28).
+   Eight single-clock chains, six on vclk of 658 or 659 flip-flops and two on
+   hclk of 558 and 559, ordered after the tree with each clock leaf as one
+   stretch and a window of 6 ps, load in 659 shift cycles (6.59 us) against
+   1,117 (11.17 us). The hold repair, with the kit's hold cells and margins of
+   12 ps (D) and 12.5 ps (SI) set from the measured gap, placed 370 cells of
+   23.1 um2 against B0's 2,551 of 203.1 um2, and the cell area is 4,387.8 um2
+   against the goal of 4,520 um2. Setup is +30.9 ps at SS and hold +10.9 ps at
+   FF. Idle power is 1.176 mW, 8.7% of 13.484 mW. The mean arrival at the four
+   groups of port registers meets the drop-in rule against B0 (r28).
 
 Open items
 ----------
 
-The README names each open item in a line. These are given in full.
+Every open item is given here. The README repeats those that matter to a
+chip.
+
+Hold margin of the frozen and ECO databases
+   Hold at FF has 9.7 ps of margin in the ECO database and 7.3 ps in the
+   frozen one, under the 10 ps aimed at for flat timing at the top. The
+   revision ``bejar_cvk_eco2``, which replaces the ECO views, has 11.7 ps.
 
 ``hrst_n`` on the views of releases 1.0 and 1.1
    Views of release 1.0 (frozen, ECO) and 1.1 (compact) still in use need
@@ -570,14 +646,14 @@ The README names each open item in a line. These are given in full.
 
 Mutant 30
    Mutant 30 survives sign-off's mutant run in the released and the patched
-   RTL. It changes only the arm synchronizer inside a link hold, which no
-   port shows within the specification, and sign-off's bench may not reach
-   inside the design. It stands in tb/pending for the fast grade, both
-   revisions, the derivative and its base B0, and for B1, whose draw numbers
-   the same mutant 31. The directed bench ``make crossing-clear`` kills it
-   on the released, the patched and the derivative's RTL outside that run.
-   Two mutants of the default draw and four of the draw with seed 2 survive
-   in the released RTL (r06).
+   RTL. It changes only the arm synchronizer inside a link hold, which no port
+   shows within the specification, and sign-off's bench may not reach inside
+   the design. It stands in tb/pending for the fast grade, both revisions, the
+   derivative and its base B0, and for B1 and C0, whose draw numbers the same
+   mutant 31. The directed bench ``make crossing-clear`` kills it on the
+   released, the patched and the derivative's RTL outside that run. Two
+   mutants of the default draw and four of the draw with seed 2 survive in the
+   released RTL (r06).
 
 Worst hold of the compact revision's views
    The compact revision's views read its worst hold, an AHB input path,
@@ -600,6 +676,15 @@ Band congestion of the base B0
    80% or more, against the derivative's 22.3%, and misses that target by
    0.1 point. Three arrangements of the groups' cells were tried, and the
    one kept came closest and has no global-route overflow (r26).
+
+Key fields of B1
+   B1's key fields keep 99.8 ps of their 410 ps budget at SS, against
+   313.9 ps in B0, since ``key_valid`` reaches the 24 gates over the east
+   strip (r26).
+
+Hold buffer table
+   The hold buffer table by mode and corner is an estimate from the final
+   timing, not from the repair itself.
 
 hclk arrival in the low-power derivative
    The derivative's mean hclk arrival at the port registers is 170.2 ps at
@@ -641,6 +726,28 @@ Port timing of C0 against B1
    budgets; the key fields leave it sooner with a weaker final stage
    (integration notes, section "All-layer revision C0 (release 1.6)").
    Its scan links measure 11,008 um against B0's 9,570 um.
+
+Scan chain 7 in the levels through B1
+   In every level through B1, scan chain 7 (hclk) holds 1,117 flip-flops
+   against 564 or 565 in the vclk chains and sets the shift time (11.17 us a
+   load at 10 ns). C0 has its own chains and is not a drop-in for scan
+   (integration notes, section "All-layer revision C0 (release 1.6)").
+
+Benches and checks outside CI
+   To keep CI near 20 minutes, it no longer runs the benches of the patched
+   RTL at the standard grade and of the derivative's RTL, and C0's placement
+   and its layout check with the chain table run in ``make signoff`` only.
+   ``make signoff`` runs all of them (Building Bejar-CVK, section
+   "Continuous integration").
+
+DRC windows
+   DRC was judged on 42 of the die's 208 windows in release 1.0 and on 36 of
+   168 in the compact derivative, as sign-off draws them.
+
+Estimates that involve the macros
+   Timing, power and IR drop that involve the macros rest on their abstract,
+   typical-only views and are estimates. The IR figure assumes every M9
+   supply pin is fed along its length (integration notes, section "Power").
 
 Clock arrival in the shift SDC files
    The released levels' shift SDC files take the mean vclk arrival from a
