@@ -30,7 +30,11 @@ foreach vt {LVT SLVT} {
 }
 lappend libs [kit_lib asap7sc7p5t_SEQ_LVT_SS_nldm_220123]
 lappend libs [kit_lib asap7sc7p5t_INVBUF_RVT_SS_nldm_220122]
-lappend libs [kit_lib fakeram_256x64]
+if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+    lappend libs [kit_lib $::env(LATTICE_MACRO)]
+} else {
+    lappend libs [kit_lib fakeram_256x64]
+}
 read_liberty $libs
 
 # platform exclusions, flops without a scan twin so that every flop maps to

@@ -12,8 +12,9 @@ EQUIV_DIR = $(BUILD)/equiv
 
 # every threshold voltage at the slow corner, since repair may bring in any
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS := $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
-EQUIV_LIBS += $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+# and the level's lattice macro, which the level's settings name later
+EQUIV_CELL_LIBS := $(filter-out %_FAKE.lib,$(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+EQUIV_LIBS = $(EQUIV_CELL_LIBS) $(ASAP7_LIB_DIR)/$(or $(LATTICE_MACRO),fakeram_256x64).lib
 
 # synthesis
 # The SDC reader of gatesyn is confined and can't resolve the signoff command,
