@@ -80,9 +80,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The lattice macros have a typical view only, so they carry 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# The lattice macros have a typical view only, so they carry 10%. The
+# level's configuration or the flow names the macro when it isn't the
+# 64-bit one.
+if {[info exists ::LATTICE_MACRO]} {
+    set lattice_macro $::LATTICE_MACRO
+} elseif {[info exists ::env(LATTICE_MACRO)]} {
+    set lattice_macro $::env(LATTICE_MACRO)
+} else {
+    set lattice_macro fakeram_256x64
+}
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$lattice_macro]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$lattice_macro]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

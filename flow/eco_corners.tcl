@@ -1,4 +1,8 @@
 set kit_dir $::env(KIT_DIR)
+set lattice_macro fakeram_256x64
+if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+  set lattice_macro $::env(LATTICE_MACRO)
+}
 
 set_thread_count $::env(NUM_CORES)
 
@@ -8,7 +12,7 @@ set lef_files [list \
   $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $kit_dir/lef/fakeram_256x64.lef]
+  $kit_dir/lef/$lattice_macro.lef]
 
 # setup at the slow corner, hold at the fast one, from the updated libraries
 if {![info exists corners]} {
@@ -27,7 +31,7 @@ foreach corner $corners {
       read_liberty -corner $corner [lindex $files 0]
     }
   }
-  read_liberty -corner $corner $kit_dir/lib/fakeram_256x64.lib
+  read_liberty -corner $corner $kit_dir/lib/$lattice_macro.lib
 }
 
 # the frozen flow's exclusions

@@ -9,8 +9,12 @@ if {$::env(PATHS_KIT) eq "updated"} {
   source flow/corners.tcl
   set kit_dir $platform_dir
   set lef_files {}
-  foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-               asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+  set lattice_macro fakeram_256x64
+  if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+    set lattice_macro $::env(LATTICE_MACRO)
+  }
+  foreach lef "asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+               asap7sc7p5t_28_SL_1x_220121a.lef $lattice_macro.lef" {
     lappend lef_files $platform_dir/lef/$lef
   }
 }

@@ -6,7 +6,7 @@ FECO_START_DB := $(REVISION_START)/final.odb
 FECO_LOGS = $(BUILD)/logs
 FECO_ENV = RESULTS_DIR=$(BUILD) KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC_FILE) DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) \
   FECO_START_DB=$(FECO_START_DB) HRST_BUDGET=$(HRST_BUDGET)
-FECO_LIBERTY = $(sort $(wildcard $(KIT_DIR)/lib/*_SS_*.lib)) $(KIT_DIR)/lib/fakeram_256x64.lib
+FECO_LIBERTY = $(sort $(wildcard $(KIT_DIR)/lib/*_SS_*.lib)) $(KIT_DIR)/lib/$(LATTICE_MACRO).lib
 FECO_POINTS := eco/hrst_path.points
 
 # a stage reruns when the content of its inputs changes
@@ -55,7 +55,7 @@ feco-repair: $(BUILD)/3_repair.odb
 # the hrst_n paths at the AHB budget of 1.25 ns, on the start database and on
 # the revision, timed at SS with the sign-off extraction of the final DEF
 FECO_HRST_LIBS = $(FECO_LIBERTY)
-FECO_HRST = HRST_LEFS="$(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)" \
+FECO_HRST = HRST_LEFS="$(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(LATTICE_MACRO).lef)" \
   HRST_LIBS="$(FECO_HRST_LIBS)" SDC_FILE=$(SDC_FILE) HRST_DELAY=1250 env -u HRST_BUDGET $(OPENROAD) scripts/hrst_budget.tcl
 .PHONY: feco-hrst
 feco-hrst: $(BUILD)/final.def $(BUILD)/final.spef

@@ -72,7 +72,7 @@ proc lattice_banks {} {
   set banks {}
   foreach inst $macros {
     set name [$inst getName]
-    if {[$inst getMaster] ne [[ord::get_db] findMaster fakeram_256x64] || ![regexp {^u_lattice[./]} $name]} {
+    if {[$inst getMaster] ne [[ord::get_db] findMaster $::lattice_macro] || ![regexp {^u_lattice[./]} $name]} {
       continue
     }
     set numbers [lsort -unique -integer [regexp -all -inline {[0-9]+} [string range $name 9 end]]]

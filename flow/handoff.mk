@@ -18,7 +18,7 @@ HANDOFF_SS_SPEF ?= $(HANDOFF)/$(DESIGN)_ss.spef
 HANDOFF_FF_SPEF ?= $(HANDOFF)/$(DESIGN)_ff.spef
 HANDOFF_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_LEFS ?= $(addprefix $(HANDOFF_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(LATTICE_MACRO).lef)
 
 # the kit's Liberty of one corner, as the layout reads it
 # A library is taken as .lib where that exists, else as .lib.gz, since the
@@ -27,7 +27,7 @@ HANDOFF_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 handoff_lib = $(or $(wildcard $(HANDOFF_LIB_DIR)/$(1).lib),$(HANDOFF_LIB_DIR)/$(1).lib.gz)
 handoff_libs = $(foreach vt,RVT LVT SLVT,$(foreach name,AO_$(vt)_$(1)_nldm_211120 OA_$(vt)_$(1)_nldm_211120 \
   SIMPLE_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 SEQ_$(vt)_$(1)_nldm_220123,\
-  $(call handoff_lib,asap7sc7p5t_$(name)))) $(call handoff_lib,fakeram_256x64)
+  $(call handoff_lib,asap7sc7p5t_$(name)))) $(call handoff_lib,$(LATTICE_MACRO))
 HANDOFF_SS_LIBS ?= $(call handoff_libs,SS)
 HANDOFF_FF_LIBS ?= $(call handoff_libs,FF)
 

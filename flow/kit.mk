@@ -16,11 +16,14 @@ kit_libraries = $(foreach vt,$(2),$(addprefix $(1)/asap7sc7p5t_,AO_$(vt)_$(3)_nl
 
 KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_CELL_LEFS := $(foreach flavour,R L SL SRAM,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-KIT_MACRO_LEF := $(KIT_DIR)/lef/fakeram_256x64.lef
+# the lattice macros of every level: 64 bits a word, and 32 in the derivative
+# with sixteen macros
+KIT_LATTICE_MACROS := fakeram_256x64 fakeram7_256x32
+KIT_MACRO_LEF := $(patsubst %,$(KIT_DIR)/lef/%.lef,$(KIT_LATTICE_MACROS))
 KIT_LIBS_SS := $(call kit_libraries,$(KIT_DIR)/lib,$(KIT_VTS),SS)
 KIT_LIBS_TT := $(call kit_libraries,$(KIT_DIR)/lib,$(KIT_VTS),TT)
 KIT_LIBS_FF := $(call kit_libraries,$(KIT_DIR)/lib,$(KIT_VTS),FF)
-KIT_MACRO_LIB := $(KIT_DIR)/lib/fakeram_256x64.lib
+KIT_MACRO_LIB := $(patsubst %,$(KIT_DIR)/lib/%.lib,$(KIT_LATTICE_MACROS))
 KIT_RULES := $(KIT_DIR)/rcx_patterns.rules
 KIT_SETRC := $(KIT_DIR)/setRC.tcl
 KIT_DONT_USE := $(KIT_DIR)/dont_use.txt

@@ -14,18 +14,24 @@ set lef_dir $kit_dir/lef
 set setrc_file $kit_dir/setRC.tcl
 set rules_file $kit_dir/rcx_patterns.rules
 
+# the lattice macro of the level
+set lattice_macro fakeram_256x64
+if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+  set lattice_macro $::env(LATTICE_MACRO)
+}
+
 set lef_files [list \
   $lef_dir/asap7_tech_1x_201209.lef \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $lef_dir/fakeram_256x64.lef]
+  $lef_dir/$lattice_macro.lef]
 
 # one corner's Liberty files, every threshold voltage and the macro last
 # A library is found as .lib or .lib.gz, since the installed kit compresses
 # most of them and the updated copy none.
 proc kit_liberty {corner} {
-  global lib_dir
+  global lib_dir lattice_macro
   set suffix [string toupper $corner]
   set names {}
   foreach vt {RVT LVT SLVT} {
@@ -33,7 +39,7 @@ proc kit_liberty {corner} {
       asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120 asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122 \
       asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123
   }
-  lappend names fakeram_256x64
+  lappend names $lattice_macro
   set files {}
   foreach name $names {
     set found [glob -nocomplain $lib_dir/$name.lib $lib_dir/$name.lib.gz]

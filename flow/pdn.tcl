@@ -30,8 +30,14 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lattice macros
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.7 -offset 1.0
+# MACRO_STRAP_PITCH sets the M5 pitch over a narrower macro from the
+# estimate of its drop
+set macro_strap_pitch 2.7
+if {[info exists ::env(MACRO_STRAP_PITCH)]} {
+  set macro_strap_pitch $::env(MACRO_STRAP_PITCH)
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $lattice_macro -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch $macro_strap_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -14,7 +14,7 @@ lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x64.lef")]
+    os.environ.get("LATTICE_MACRO", "fakeram_256x64") + ".lef")]
 cell_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
 # The LEF paths of the platform's .lyt count from the folder of the DEF, so

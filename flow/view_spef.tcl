@@ -6,8 +6,12 @@ if {[info exists ::env(KIT_DIR)] && $::env(KIT_DIR) ne ""} {
 } else {
   set kit_dir $::env(FLOW_HOME)/platforms/asap7
 }
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+set lattice_macro fakeram_256x64
+if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+  set lattice_macro $::env(LATTICE_MACRO)
+}
+foreach lef "asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef $lattice_macro.lef" {
   read_lef $kit_dir/lef/$lef
 }
 read_def $::env(VIEW_DEF)

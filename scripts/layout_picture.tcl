@@ -1,6 +1,10 @@
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+set lattice_macro fakeram_256x64
+if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+  set lattice_macro $::env(LATTICE_MACRO)
+}
+foreach lef "asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef $lattice_macro.lef" {
   read_lef $lef_dir/$lef
 }
 read_def $::env(LAYOUT_DEF)

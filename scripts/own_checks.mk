@@ -28,7 +28,7 @@ OWN_BENCH_FILES ?= $(shell python3 -c 'import json; design = json.load(open("$(o
   print(" ".join([name for name in design["files"] if name.endswith("_pkg.sv")] + design["bench"]["files"]))')
 
 OWN_CELL_MODELS := $(OWN_DIR)/cells.v
-OWN_MODELS = $(OWN_CELL_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv
+OWN_MODELS = $(OWN_CELL_MODELS) tb/models/ICGx2_ASAP7_75t_L.sv tb/models/$(LATTICE_MACRO).sv
 OWN_SIM_ENV = OWN_SIM_RUN='$(OWN_SIM_RUN)' OWN_MODELS='$(OWN_MODELS)' OWN_PLUSARGS='$(OWN_PLUSARGS)'
 
 $(OWN_CELL_MODELS): $(OWN_CELL_LIBS) tools/own_checks.mk
@@ -282,6 +282,19 @@ outline-other:
 	$(call own_selftest,outline,$(call OWN_OUTLINE,$(OTHER_BUILD)/7_place.def,$(OTHER_BUILD)/2_floorplan.def),off:)
 
 # instances that the kit update would ban
+# derates on library cells: each must match an instance of the level.
+# The bad input names the other lattice macro in the SDC, whose library is
+# read too, so its derate matches a library cell but no instance.
+.PHONY: own-derate own-selftest-derate
+OWN_DERATE = OWN_NETLIST=$(1) OWN_SDC=$(SDC_FILE) OWN_MACROS="$(KIT_LATTICE_MACROS)" $(2) $(OPENROAD) scripts/derate_check.tcl
+DERATE_OTHER_MACRO = $(firstword $(filter-out $(LATTICE_MACRO),$(KIT_LATTICE_MACROS)))
+
+own-derate:
+	$(call own_run,derate,$(call OWN_DERATE,$(OWN_NETLIST)))
+
+own-selftest-derate:
+	$(call own_selftest,derate,$(call OWN_DERATE,$(OWN_NETLIST),DERATE_MACRO=$(DERATE_OTHER_MACRO)),derate on $(DERATE_OTHER_MACRO) matches no instance)
+
 .PHONY: own-kit-ban own-selftest-kit-ban
 OWN_KIT_BAN = KIT_BANNED=$(KIT_BANNED) OWN_NETLIST=$(1) $(OPENROAD) scripts/kit_ban.tcl
 OWN_KIT_BAN_BAD = tclsh tests/cases/banned_cells.tcl $(OWN_NETLIST) $(OWN_SELFTEST_DIR)/banned.v \

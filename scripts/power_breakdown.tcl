@@ -165,7 +165,7 @@ if {[catch {
       read_liberty [lindex $files 0]
     }
   }
-  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/$::lattice_macro.lib
   read_def $def
   set SIGNOFF_MODE func
   read_sdc $sdc

@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_compact_eco.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
+include = ["signoff/bejar_cvk_compact_eco.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
 design = "design_eco.json"
 
 # the reset path ECO on the compact database of release 1.1: the patched RTL, resynthesized on the

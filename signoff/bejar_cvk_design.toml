@@ -1,11 +1,8 @@
-# macros, scan, crossings and the extra bench, the same at every level;
-# the modes are the level's, since the speed grade sets the SDC's clocks,
-# and so are the host-written words that cross to vclk, whose register
-# names the derivative's clock gates change
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+# scan, crossings and the extra bench, the same at every level; the
+# lattice macro, the modes and the host-written words that cross to vclk
+# are the level's, since the derivative with sixteen macros has its own,
+# the speed grade sets the SDC's clocks and the derivative's clock gates
+# change the words' register names
 
 # the resets run from random register values, each reset at its minimum length
 [[extra_bench]]

@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_eco2.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
+include = ["signoff/bejar_cvk_eco2.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
 design = "design_eco.json"
 
 # the reset path ECO on the ECO database of the kit update: the patched RTL, resynthesized on the

@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_lp_c0.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lp_held_words.toml"]
+include = ["signoff/bejar_cvk_lp_c0.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml"]
 design = "design_lp_b1.json"
 
 # the all-layer revision C0: the revision's synthesized netlist laid out
