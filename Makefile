@@ -52,6 +52,7 @@ LP_BUILD ?= build/$(DESIGN)_lp
 LP_B0_BUILD ?= build/$(DESIGN)_lp_b0
 LP_B1_BUILD ?= build/$(DESIGN)_lp_b1
 LP_C0_BUILD ?= build/$(DESIGN)_lp_c0
+M32_BUILD ?= build/$(DESIGN)_m32
 KIT_DIR ?= build/kit
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
 # the reset path ECO on the ECO database: the patched RTL, resynthesized on
@@ -215,6 +216,52 @@ OWN_PLUSARGS := +cleared_fields
 FINAL_PICTURE := doc/images/lp_c0_layout.png
 PICTURE_HIGHLIGHT := spare_*
 JUDGE_PICTURE := doc/images/lp_c0_congestion.png
+else ifeq ($(abspath $(BUILD)),$(abspath $(M32_BUILD)))
+# the derivative with the lattice in sixteen 32-bit macros: C0's RTL with
+# the lattice patch, synthesized anew and laid out in C0's outline with
+# C0's pins, two macros a bank across one pin channel (plan, section
+# "Lattice in 32-bit macros, derivative bejar_cvk_m32 (release 1.7)")
+LEVEL := m32
+export HRST_BUDGET := ahb
+export SCAN_MAP := c0
+export LATTICE_MACRO := fakeram7_256x32
+DESIGN_JSON = design_m32.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_m32.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+FLOORPLAN_SCRIPT := flow/m32_floorplan.tcl
+MACRO_STRAP_PITCH := 1.35
+GLOBAL_PLACE_SCRIPT := flow/global_place_spares.tcl
+GLOBAL_PLACE_EXTRA := flow/global_place_spares.tcl flow/spares.tcl scripts/spare_groups.py
+SCAN_STITCH_SCRIPT := flow/scan_stitch_chains.tcl
+SCAN_CHAINS := flow/chains_c0.tcl
+SCAN_WINDOW := 6
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+HOLD_MARGIN := 12
+HOLD_MARGIN_SI := 12.5
+HOLD_ECO_AIM := 10
+HOLD_ECO_CELL := HB1xp67_ASAP7_75t_R
+HOLD_ECO_REMOVE := 1
+HOLD_ECO_PORT_AIM := 12.5
+LEVEL_TARGETS := flow/targets_m32.tcl
+OTHER_BUILD := $(LP_C0_BUILD)
+HANDOFF_NAME := $(DESIGN)_m32
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+HANDOFF_UNCONDITIONED_SHIFT := 1
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_m32/report.json
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds derate
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 13.795
+OWN_PLUSARGS := +cleared_fields
+FINAL_PICTURE := doc/images/m32_layout.png
+PICTURE_HIGHLIGHT := *.u_macro
+JUDGE_PICTURE := doc/images/m32_congestion.png
 else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
 # updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets
@@ -271,6 +318,12 @@ LEVEL_TARGETS := flow/targets.tcl
 OTHER_BUILD := $(COMPACT_BUILD)
 endif
 
+# the lattice macro of every level but the derivative with sixteen macros,
+# set here too because a make of another level may start from its recipes
+ifneq ($(LEVEL),m32)
+LATTICE_MACRO := fakeram_256x64
+endif
+
 # settings that both reset path ECO revisions share: standard grade, hrst_n
 # at the AHB budget, the updated kit, sign-off's report of the level
 ifneq ($(filter $(LEVEL),eco2 compact_eco),)
@@ -313,7 +366,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILE) $(SYNTH_FILES) $(SIGNOFF_HOME)/sdc.tcl 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST).sha256: $(SYNTH_INPUTS) FORCE
-	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET)))
+	$(call update_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(SYNTH_CMD)$(if $(SYNTH_LIB_DIR), $(SYNTH_LIB_DIR))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))$(if $(filter-out fakeram_256x64,$(LATTICE_MACRO)), LATTICE_MACRO=$(LATTICE_MACRO)))
 
 $(SYNTH_NETLIST): $(SYNTH_NETLIST).sha256
 	$(synth_recipe)
@@ -365,7 +418,7 @@ early: $(EARLY_INPUT)
 # on NUM_CORES threads.
 .PHONY: signoff signoff-start signoff-builds own-checks-eco compact own-checks-compact fast own-checks-fast \
   eco2 own-checks-eco2 compact-eco own-checks-compact-eco lp own-checks-lp lp-b0 own-checks-lp-b0 lp-b1 own-checks-lp-b1 \
-  lp-c0 own-checks-lp-c0
+  lp-c0 own-checks-lp-c0 m32 own-checks-m32
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
@@ -376,11 +429,12 @@ LP_CONFIG := signoff/$(DESIGN)_lp.toml
 LP_B0_CONFIG := signoff/$(DESIGN)_lp_b0.toml
 LP_B1_CONFIG := signoff/$(DESIGN)_lp_b1.toml
 LP_C0_CONFIG := signoff/$(DESIGN)_lp_c0.toml
+M32_CONFIG := signoff/$(DESIGN)_m32.toml
 ECO_OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing unchanged-share
 ECO_OWN_SETTINGS = BUILD=$(ECO_BUILD) OWN_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def OWN_FROZEN_DEF=$(BUILD)/final.def \
   OWN_LIB_DIR=$(KIT_DIR)/lib OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_HANDOFF_SETTINGS)
 SIGNOFF_MISSES := build/signoff_misses.txt
-SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp lp-b0 lp-b1 lp-c0
+SIGNOFF_LEVELS := frozen eco compact fast eco2 compact-eco lp lp-b0 lp-b1 lp-c0 m32
 
 signoff-start:
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
@@ -395,6 +449,7 @@ signoff-builds: signoff-start
 	$(MAKE) lp-b0 || echo "lp_b0 build" >> $(SIGNOFF_MISSES)
 	$(MAKE) lp-b1 || echo "lp_b1 build" >> $(SIGNOFF_MISSES)
 	$(MAKE) lp-c0 || echo "lp_c0 build" >> $(SIGNOFF_MISSES)
+	$(MAKE) m32 || echo "m32 build" >> $(SIGNOFF_MISSES)
 
 signoff-frozen: signoff-builds
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_MISSES)
@@ -435,6 +490,10 @@ signoff-lp-b1: signoff-builds
 signoff-lp-c0: signoff-builds
 	signoff run $(LP_C0_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(LP_C0_CONFIG)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own-checks-lp-c0 || echo "own checks of $(DESIGN)_lp_c0" >> $(SIGNOFF_MISSES)
+
+signoff-m32: signoff-builds
+	signoff run $(M32_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || echo "sign-off of $(M32_CONFIG)" >> $(SIGNOFF_MISSES)
+	$(MAKE) own-checks-m32 || echo "own checks of $(DESIGN)_m32" >> $(SIGNOFF_MISSES)
 
 signoff-released: signoff-builds
 	$(MAKE) released-unchanged || echo "released levels rebuilt unchanged" >> $(SIGNOFF_MISSES)
@@ -582,6 +641,40 @@ own-checks-lp-c0:
 	$(MAKE) views-diff-bad BUILD=$(LP_C0_BUILD) || failed="$$failed views-diff-bad"; \
 	if [ -n "$$failed" ]; then echo "own checks of the revision C0 failed:$$failed"; exit 1; fi
 
+# the derivative with sixteen 32-bit macros: its RTL synthesized and laid
+# out anew after C0, whose final layout holds the pins and outline that
+# sign-off compares; its own checks add the chain table's failing input,
+# the hold buffer table, the key paths, the port arcs against C0's views,
+# the macro enables and the derate check with their failing inputs
+m32:
+	$(MAKE) lp-c0
+	$(MAKE) BUILD=$(M32_BUILD) final handoff equiv-each
+
+M32_OWN_ENABLES = M32_ENABLE_FILES="rtl/cvk_pkg.sv $(M32_BUILD)/final.v" \
+  M32_ENABLE_MODELS="$(M32_BUILD)/own/cells.v tb/models/ICGx2_ASAP7_75t_L.sv" MACRO_ENABLES_DIR=$(M32_BUILD)/own/enables
+
+own-checks-m32:
+	@failed=; \
+	$(MAKE) own-checks BUILD=$(M32_BUILD) || failed="$$failed own-checks"; \
+	$(MAKE) own-selftest-derate BUILD=$(M32_BUILD) || failed="$$failed own-selftest-derate"; \
+	$(MAKE) own-selftest-scan-chains BUILD=$(M32_BUILD) || failed="$$failed own-selftest-scan-chains"; \
+	$(MAKE) macro-enables $(M32_OWN_ENABLES) || failed="$$failed macro-enables"; \
+	$(MAKE) macro-enables-c0 || failed="$$failed macro-enables-c0"; \
+	$(MAKE) macro-enables-bad || failed="$$failed macro-enables-bad"; \
+	$(MAKE) lattice-bench || failed="$$failed lattice-bench"; \
+	$(MAKE) lattice-bench-bad || failed="$$failed lattice-bench-bad"; \
+	$(MAKE) m32-rtl-equiv || failed="$$failed m32-rtl-equiv"; \
+	$(MAKE) m32-rtl-equiv-bad || failed="$$failed m32-rtl-equiv-bad"; \
+	$(MAKE) layout-check BUILD=$(M32_BUILD) || failed="$$failed layout-check"; \
+	$(MAKE) layout-check-bad BUILD=$(M32_BUILD) || failed="$$failed layout-check-bad"; \
+	$(MAKE) layout-check-supplies-bad BUILD=$(M32_BUILD) || failed="$$failed layout-check-supplies-bad"; \
+	$(MAKE) slvt-breakdown BUILD=$(M32_BUILD) SLVT_REFERENCE=$(LP_C0_BUILD) || failed="$$failed slvt-breakdown"; \
+	$(MAKE) hold-buffer-table BUILD=$(M32_BUILD) || failed="$$failed hold-buffer-table"; \
+	$(MAKE) key-paths BUILD=$(M32_BUILD) || failed="$$failed key-paths"; \
+	$(MAKE) views-diff BUILD=$(M32_BUILD) VIEWS_REFERENCE=$(LP_C0_BUILD) VIEWS_REFERENCE_NAME=$(DESIGN)_lp || failed="$$failed views-diff"; \
+	$(MAKE) views-diff-bad BUILD=$(M32_BUILD) VIEWS_REFERENCE=$(LP_C0_BUILD) VIEWS_REFERENCE_NAME=$(DESIGN)_lp || failed="$$failed views-diff-bad"; \
+	if [ -n "$$failed" ]; then echo "own checks of the derivative with sixteen macros failed:$$failed"; exit 1; fi
+
 # The copies are written only when the patch applies exactly: no fuzz, no
 # offset, every hunk taken.
 .PHONY: patched-rtl patch-applies patch-applies-bad
@@ -671,19 +764,20 @@ lp-patch-applies-bad:
 # bad input is the abstract, which holds no arc
 .PHONY: views-diff views-diff-bad
 VIEWS_REFERENCE ?= $(LP_B1_BUILD)
+VIEWS_REFERENCE_NAME ?= $(HANDOFF_NAME)
 VIEWS_DIFF_DIR = $(BUILD)/views_diff
 
 views-diff:
 	@mkdir -p $(VIEWS_DIFF_DIR)
 	@for corner in ss ff; do \
-	  python3 scripts/lib_arc_diff.py $(VIEWS_REFERENCE)/views/$(HANDOFF_NAME)_$$corner.lib \
+	  python3 scripts/lib_arc_diff.py $(VIEWS_REFERENCE)/views/$(VIEWS_REFERENCE_NAME)_$$corner.lib \
 	    $(BUILD)/views/$(HANDOFF_NAME)_$$corner.lib 3 > $(VIEWS_DIFF_DIR)/$$corner.txt || exit 1; \
 	  echo "$$corner: $$(head -n 1 $(VIEWS_DIFF_DIR)/$$corner.txt)"; \
 	done
 
 views-diff-bad:
 	@mkdir -p $(VIEWS_DIFF_DIR)
-	@if python3 scripts/lib_arc_diff.py $(VIEWS_REFERENCE)/views/$(HANDOFF_NAME)_ss.lib $(BUILD)/views/$(HANDOFF_NAME).lef 3 \
+	@if python3 scripts/lib_arc_diff.py $(VIEWS_REFERENCE)/views/$(VIEWS_REFERENCE_NAME)_ss.lib $(BUILD)/views/$(HANDOFF_NAME).lef 3 \
 	  > $(VIEWS_DIFF_DIR)/bad.txt 2>&1; then cat $(VIEWS_DIFF_DIR)/bad.txt; echo "the views were compared with an abstract"; exit 1; fi
 	@grep 'no timing arc read' $(VIEWS_DIFF_DIR)/bad.txt
 	@echo "the view comparison failed the abstract as it should"
@@ -913,6 +1007,8 @@ include scripts/gds_diff.mk
 include eco/revision.mk
 include scripts/hold_table.mk
 include scripts/hold_gap.mk
+include eco/m32.mk
+include scripts/slvt_breakdown.mk
 
 # the unknowns-after-reset check with the revision's fields, run on the
 # derivative's netlist, whose key registers have no reset: it must fail
@@ -926,7 +1022,7 @@ own-selftest-x-after-reset-fields: $(OWN_CELL_MODELS)
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(COMPACT_BUILD) $(FAST_BUILD) $(ECO2_BUILD) $(COMPACT_ECO_BUILD) $(LP_BUILD) $(LP_B0_BUILD) \
-	  $(LP_B1_BUILD) $(LP_C0_BUILD) $(PATCHED_DIR) $(LP_DIR) $(B1_DIR) $(KIT_DIR)
+	  $(LP_B1_BUILD) $(LP_C0_BUILD) $(M32_BUILD) $(PATCHED_DIR) $(LP_DIR) $(B1_DIR) build/rtl_m32 $(KIT_DIR)
 
 FORCE:
 

@@ -151,3 +151,31 @@ macro-enables-bad: $(M32_RTL) $(B1_RTL) $(LP_RTL)
 	@[ "$$(tail -n 1 $(call macro_enables_log,bad,,workload))" = "MACRO ENABLES FAIL" ] \
 	  || { echo "the macro enable check passed both macros enabled on lookups"; exit 1; }
 	@echo "the macro enable check failed the lattice with both macros enabled on lookups, as it should"
+
+# the derivative's RTL against the revision's with cvk_lattice a black box
+# on both sides, by the clock gate proof's two jobs; as there, the datapath
+# units are boxed too, since their files are the same on both sides and
+# the paired job leaves their points undecided otherwise; the bad input
+# inverts the half bit at the lattice's pins in the derivative's top, which
+# only the box's pins can show
+.PHONY: m32-rtl-equiv m32-rtl-equiv-bad
+M32_EQUIV_DIR := build/m32_rtl_equiv
+M32_EQUIV_BAD_DIR := build/m32_rtl_equiv_bad
+M32_EQUIV_BAD_TOP := $(M32_EQUIV_BAD_DIR)/rtl/bejar_cvk.sv
+
+
+m32-rtl-equiv: $(M32_RTL) $(B1_RTL) $(LP_RTL)
+	$(call gating_proof_recipe,$(B1_RTL_FILES),$(M32_RTL_FILES),$(M32_EQUIV_DIR))
+	@$(call gating_proved,$(M32_EQUIV_DIR))
+	@echo "the derivative's RTL equals the revision's with cvk_lattice a black box on both sides"
+
+m32-rtl-equiv-bad: $(M32_RTL) $(B1_RTL) $(LP_RTL)
+	@rm -rf $(M32_EQUIV_BAD_DIR).rtl && mkdir -p $(M32_EQUIV_BAD_DIR).rtl
+	@sed '/^  ) u_lattice ($$/,/^  );$$/ s/^    \.bank_half  (bank_half),$$/    .bank_half  (~bank_half),/' $(B1_RTL) > $(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv
+	@[ "$$(diff $(B1_RTL) $(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv | grep -c '^>')" = 1 ] || { echo "the planted fault was not written"; exit 1; }
+	$(call gating_proof_recipe,$(B1_RTL_FILES),$(patsubst $(B1_RTL),$(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv,$(M32_RTL_FILES)),$(M32_EQUIV_BAD_DIR))
+	@if $(call gating_proved,$(M32_EQUIV_BAD_DIR)) > $(M32_EQUIV_BAD_DIR)/verdict.txt 2>&1; then \
+	  cat $(M32_EQUIV_BAD_DIR)/verdict.txt; echo "the proof passed the inverted half bit"; exit 1; fi
+	@python3 tools/gating_verdict.py located $(M32_EQUIV_BAD_DIR) gating_proof u_lattice.bank_half
+	@python3 tools/gating_verdict.py located $(M32_EQUIV_BAD_DIR) gating_trace u_lattice.bank_half
+	@echo "the proof refuted the inverted half bit at the lattice's pins, as it should"

@@ -64,6 +64,10 @@ foreach macro $macros {
     }
   }
   set wanted [expr {[llength $bank] == 1 && [dict exists $target_orientations $bank] ? [dict get $target_orientations $bank] : "none"}]
+  # a bank of two macros gives the upper one's orientation, then the lower one's
+  if {[llength $wanted] == 2} {
+    set wanted [lindex $wanted [string match *_lower* $name]]
+  }
   if {[$macro getOrient] ne $wanted} {
     lappend failures "macro $name is [$macro getOrient], not $wanted"
   }

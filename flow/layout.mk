@@ -16,7 +16,7 @@ LEVEL_TARGETS ?= flow/targets.tcl
 LAYOUT_ENV = RESULTS_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FILE) \
   DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) LEVEL_TARGETS=$(LEVEL_TARGETS)$(if $(LAYOUT_KIT), LAYOUT_KIT_DIR=$(LAYOUT_KIT))$(if $(HOLD_MARGIN), HOLD_MARGIN=$(HOLD_MARGIN))$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(HRST_BUDGET), HRST_BUDGET=$(HRST_BUDGET))$(if $(HOLD_ECO_AIM), HOLD_ECO_AIM=$(HOLD_ECO_AIM))$(if $(HOLD_ECO_CELL), HOLD_ECO_CELL=$(HOLD_ECO_CELL))\
   $(if $(SCAN_CHAINS), SCAN_CHAINS=$(SCAN_CHAINS))$(if $(SCAN_WINDOW), SCAN_WINDOW=$(SCAN_WINDOW))$(if $(SCAN_MAP), SCAN_MAP=$(SCAN_MAP))\
-  $(if $(HOLD_CELLS), HOLD_CELLS="$(HOLD_CELLS)")$(if $(HOLD_MARGIN_SI), HOLD_MARGIN_SI=$(HOLD_MARGIN_SI))$(if $(SEED_BUILD), SEED_BUILD=$(SEED_BUILD))$(if $(CLOCK_TRUNK_SLVT), CLOCK_TRUNK_SLVT=$(CLOCK_TRUNK_SLVT))
+  $(if $(HOLD_CELLS), HOLD_CELLS="$(HOLD_CELLS)")$(if $(HOLD_MARGIN_SI), HOLD_MARGIN_SI=$(HOLD_MARGIN_SI))$(if $(SEED_BUILD), SEED_BUILD=$(SEED_BUILD))$(if $(CLOCK_TRUNK_SLVT), CLOCK_TRUNK_SLVT=$(CLOCK_TRUNK_SLVT))$(if $(filter-out fakeram_256x64,$(LATTICE_MACRO)), LATTICE_MACRO=$(LATTICE_MACRO))$(if $(MACRO_STRAP_PITCH), MACRO_STRAP_PITCH=$(MACRO_STRAP_PITCH))$(if $(HOLD_ECO_REMOVE), HOLD_ECO_REMOVE=$(HOLD_ECO_REMOVE))$(if $(HOLD_ECO_PORT_AIM), HOLD_ECO_PORT_AIM=$(HOLD_ECO_PORT_AIM))
 LAYOUT_KIT_FILES := $(if $(LAYOUT_KIT),$(KIT_FILES))
 
 # a stage reruns when the content of its inputs changes. Its .sum file
@@ -68,7 +68,7 @@ $(eval $(call layout_stage,7_place,flow/detail_place.tcl $(LAYOUT_COMMON) $(LEVE
 
 endif
 
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-chains-bad layout-check-other layout-picture layout-picture-final judge-picture FORCE
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place layout-check layout-check-bad layout-check-supplies-bad layout-check-chains-bad layout-check-other layout-picture layout-picture-final judge-picture FORCE
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
@@ -94,6 +94,17 @@ layout-check-bad: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
 	@grep -q '^FAIL macro orientation' $(BUILD)/check/bad_place.log
 	@grep -q '^FAIL pin sides' $(BUILD)/check/bad_place.log
 	@echo "layout check failed the bad layout as it should"
+
+# for a level with two macros a bank, the check must fail on a placed DEF
+# without the VDD straps over the pin channel of bank 2
+layout-check-supplies-bad: $(BUILD)/7_place.def $(BUILD)/2_floorplan.def
+	@mkdir -p $(BUILD)/check
+	tclsh tests/cases/unsupplied_channel_def.tcl $(LEVEL_TARGETS) $(BUILD)/7_place.def $(BUILD)/check/unsupplied_place.def
+	@if PLACED_DEF=$(BUILD)/check/unsupplied_place.def $(LAYOUT_CHECK) > $(BUILD)/check/unsupplied_place.log 2>&1; then \
+	  cat $(BUILD)/check/unsupplied_place.log; echo "layout check passed a channel without VDD"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/check/unsupplied_place.log
+	@grep -q '^FAIL channel supplies: bank 2 rows [^(]* VDD none .*without VDD' $(BUILD)/check/unsupplied_place.log
+	@echo "layout check failed the channel without VDD as it should"
 
 # the level's placed layout judged by the other chain table, the released
 # one for a level with a table of its own and C0's for the others, must fail

@@ -1,6 +1,10 @@
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
-             asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef} {
+set lattice_macro fakeram_256x64
+if {[info exists ::env(LATTICE_MACRO)] && $::env(LATTICE_MACRO) ne ""} {
+  set lattice_macro $::env(LATTICE_MACRO)
+}
+foreach lef "asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef
+             asap7sc7p5t_28_SL_1x_220121a.lef $lattice_macro.lef" {
   read_lef $lef_dir/$lef
 }
 
@@ -45,6 +49,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # lattice macros
+# targets with a pair of orientations a bank are those of a level with an
+# upper and a lower macro in each bank
+set split [expr {[llength [lindex $target_orientations 1]] == 2}]
 set banks {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -60,74 +67,217 @@ foreach inst [$block getInsts] {
     }
   }
   if {[regexp {^u_lattice[./]} $name] && [llength $index] == 1} {
-    dict set banks $index $inst
-  }
-}
-rule "lattice banks" [expr {[dict size $banks] == 8 && [llength $macros] == 8}] \
-  "[dict size $banks] banks ([lsort -integer [dict keys $banks]]) among [llength $macros] macros"
-
-set wrong {}
-dict for {index inst} $banks {
-  if {[$inst getOrient] ne [dict get $target_orientations $index]} {
-    lappend wrong "bank $index [$inst getOrient] for [dict get $target_orientations $index]"
-  }
-}
-rule "macro orientation" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
-  [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-7 $target_orientations"}]
-
-# macro rows, each against its edge and in bank order from west to east
-set wrong {}
-set edge_gap 1.0
-foreach index [dict keys $banks] {
-  set box [[dict get $banks $index] getBBox]
-  if {$index < 4} {
-    set against [expr {[um [expr {[$core yMax] - [$box yMax]}]] <= $edge_gap}]
-  } else {
-    set against [expr {[um [expr {[$box yMin] - [$core yMin]}]] <= $edge_gap}]
-  }
-  if {!$against} {
-    lappend wrong "bank $index off its edge"
-  }
-  if {$index % 4 && [dict exists $banks [expr {$index - 1}]]} {
-    set west [[dict get $banks [expr {$index - 1}]] getBBox]
-    if {[$west xMax] > [$box xMin] || [$west yMin] != [$box yMin]} {
-      lappend wrong "bank $index not east of bank [expr {$index - 1}]"
+    if {!$split} {
+      dict set banks $index $inst
+    } elseif {[regexp {_(upper|lower)[./]} $name -> half]} {
+      dict set banks $index $half $inst
     }
   }
 }
-rule "macro rows" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
-  [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-3 on the north edge, 4-7 on the south edge"}]
 
-# a soft keep-out over the pin channel on each macro's pin side, which is
-# west as N or FS and east as FN or S
-set channel [expr {round($target_channel * [$block getDbUnitsPerMicron])}]
-set tolerance 10
-set open {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$inst getOrient] in {R0 MX}} {
-    set from [expr {[$box xMin] - $channel}]
-    set to [$box xMin]
-  } else {
-    set from [$box xMax]
-    set to [expr {[$box xMax] + $channel}]
-  }
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set keepout [$blockage getBBox]
-    if {[$blockage isSoft]
-        && [$keepout xMin] <= $from + $tolerance && [$keepout xMax] >= $to - $tolerance
-        && [$keepout yMin] <= [$box yMin] + $tolerance && [$keepout yMax] >= [$box yMax] - $tolerance} {
-      set covered 1
+if {!$split} {
+  rule "lattice banks" [expr {[dict size $banks] == 8 && [llength $macros] == 8}] \
+    "[dict size $banks] banks ([lsort -integer [dict keys $banks]]) among [llength $macros] macros"
+
+  set wrong {}
+  dict for {index inst} $banks {
+    if {[$inst getOrient] ne [dict get $target_orientations $index]} {
+      lappend wrong "bank $index [$inst getOrient] for [dict get $target_orientations $index]"
     }
   }
-  if {!$covered} {
-    lappend open [$inst getName]
+  rule "macro orientation" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-7 $target_orientations"}]
+
+  # macro rows, each against its edge and in bank order from west to east
+  set wrong {}
+  set edge_gap 1.0
+  foreach index [dict keys $banks] {
+    set box [[dict get $banks $index] getBBox]
+    if {$index < 4} {
+      set against [expr {[um [expr {[$core yMax] - [$box yMax]}]] <= $edge_gap}]
+    } else {
+      set against [expr {[um [expr {[$box yMin] - [$core yMin]}]] <= $edge_gap}]
+    }
+    if {!$against} {
+      lappend wrong "bank $index off its edge"
+    }
+    if {$index % 4 && [dict exists $banks [expr {$index - 1}]]} {
+      set west [[dict get $banks [expr {$index - 1}]] getBBox]
+      if {[$west xMax] > [$box xMin] || [$west yMin] != [$box yMin]} {
+        lappend wrong "bank $index not east of bank [expr {$index - 1}]"
+      }
+    }
   }
+  rule "macro rows" [expr {[dict size $banks] == 8 && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-3 on the north edge, 4-7 on the south edge"}]
+
+  # a soft keep-out over the pin channel on each macro's pin side, which is
+  # west as N or FS and east as FN or S
+  set channel [expr {round($target_channel * [$block getDbUnitsPerMicron])}]
+  set tolerance 10
+  set open {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set from [expr {[$box xMin] - $channel}]
+      set to [$box xMin]
+    } else {
+      set from [$box xMax]
+      set to [expr {[$box xMax] + $channel}]
+    }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set keepout [$blockage getBBox]
+      if {[$blockage isSoft]
+          && [$keepout xMin] <= $from + $tolerance && [$keepout xMax] >= $to - $tolerance
+          && [$keepout yMin] <= [$box yMin] + $tolerance && [$keepout yMax] >= [$box yMax] - $tolerance} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend open [$inst getName]
+    }
+  }
+  rule "channel keep-outs" [expr {[llength $macros] && ![llength $open]}] \
+    [expr {[llength $open] ? "no soft keep-out of $target_channel um on the pin side of $open" \
+       : "soft keep-outs of $target_channel um on the pin side of all [llength $macros] macros"}]
+} else {
+  set banks [lsort -integer -stride 2 $banks]
+  set halves 0
+  dict for {index pair} $banks {
+    incr halves [dict size $pair]
+  }
+  set complete [expr {[dict size $banks] == 8 && $halves == 16 && [llength $macros] == 16}]
+  rule "lattice banks" $complete \
+    "[dict size $banks] banks ([lsort -integer [dict keys $banks]]) of $halves upper and lower macros among [llength $macros] macros"
+
+  set wrong {}
+  dict for {index pair} $banks {
+    foreach half {upper lower} wanted [dict get $target_orientations $index] {
+      if {[dict exists $pair $half] && [[dict get $pair $half] getOrient] ne $wanted} {
+        lappend wrong "bank $index $half [[dict get $pair $half] getOrient] for $wanted"
+      }
+    }
+  }
+  rule "macro orientation" [expr {$complete && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "upper and lower macros of banks 0-7 $target_orientations"}]
+
+  # macro rows: each macro against its edge, the upper one west of the lower
+  # one across the pin channel, banks in order from west to east
+  set wrong {}
+  set edge_gap 1.0
+  set channel [expr {round($target_channel * [$block getDbUnitsPerMicron])}]
+  dict for {index pair} $banks {
+    dict for {half inst} $pair {
+      set box [$inst getBBox]
+      if {$index < 4} {
+        set against [expr {[um [expr {[$core yMax] - [$box yMax]}]] <= $edge_gap}]
+      } else {
+        set against [expr {[um [expr {[$box yMin] - [$core yMin]}]] <= $edge_gap}]
+      }
+      if {!$against} {
+        lappend wrong "bank $index $half off its edge"
+      }
+    }
+    if {[dict size $pair] == 2} {
+      set upper [[dict get $pair upper] getBBox]
+      set lower [[dict get $pair lower] getBBox]
+      if {[$lower xMin] - [$upper xMax] != $channel} {
+        lappend wrong [format "bank %d lower macro %.3f um east of the upper one" $index [um [expr {[$lower xMin] - [$upper xMax]}]]]
+      }
+      if {[$lower yMin] != [$upper yMin]} {
+        lappend wrong "bank $index halves not level"
+      }
+    }
+    set previous [expr {$index - 1}]
+    if {$index % 4 && [dict exists $banks $previous lower] && [dict exists $pair upper]} {
+      set west [[dict get $banks $previous lower] getBBox]
+      set box [[dict get $pair upper] getBBox]
+      if {[$west xMax] > [$box xMin] || [$west yMin] != [$box yMin]} {
+        lappend wrong "bank $index not east of bank $previous"
+      }
+    }
+  }
+  rule "macro rows" [expr {$complete && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "banks 0-3 on the north edge, 4-7 on the south edge, each upper macro $target_channel um west of its lower one"}]
+
+  # channel supplies
+  # The channels carry no keep-out, because each bank's select and read
+  # registers are placed there, so every row in a channel must be crossed by
+  # an M5 strap of each supply.
+  set straps {}
+  foreach supply {VDD VSS} {
+    dict set straps $supply {}
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+          dict lappend straps $supply [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+  }
+  set wrong {}
+  set channels {}
+  dict for {index pair} $banks {
+    if {[dict size $pair] != 2} {
+      continue
+    }
+    set upper [[dict get $pair upper] getBBox]
+    set west [$upper xMax]
+    set east [[[dict get $pair lower] getBBox] xMin]
+    set rows {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] < [$upper yMax] && [$box yMax] > [$upper yMin]} {
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {![llength $rows]} {
+      lappend wrong "bank $index no rows in its channel"
+      continue
+    }
+    set row_west [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
+    set row_east [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
+    set line [format "bank %d rows %.3f to %.3f um" $index [um $row_west] [um $row_east]]
+    set misses {}
+    foreach supply {VDD VSS} {
+      set positions {}
+      set bare 0
+      foreach row $rows {
+        lassign $row row_llx row_lly row_urx row_ury
+        set crossed 0
+        foreach strap [dict get $straps $supply] {
+          lassign $strap llx lly urx ury
+          if {$llx >= $row_llx && $urx <= $row_urx && $lly < $row_ury && $ury > $row_lly} {
+            set crossed 1
+            lappend positions [expr {$llx + $urx}]
+          }
+        }
+        if {!$crossed} {
+          incr bare
+        }
+      }
+      set positions [lmap position [lsort -unique -integer $positions] {format %.3f [um [expr {$position / 2.0}]]}]
+      if {![llength $positions]} {
+        set positions none
+      }
+      append line " $supply [join $positions]"
+      if {$bare} {
+        lappend misses "$bare of [llength $rows] rows without $supply"
+      }
+    }
+    if {[llength $misses]} {
+      lappend wrong "$line ([join $misses ", "])"
+    }
+    lappend channels $line
+  }
+  rule "channel supplies" [expr {$complete && ![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : [join $channels ", "]}]
 }
-rule "channel keep-outs" [expr {[llength $macros] && ![llength $open]}] \
-  [expr {[llength $open] ? "no soft keep-out of $target_channel um on the pin side of $open" \
-     : "soft keep-outs of $target_channel um on the pin side of all [llength $macros] macros"}]
 
 # pins
 set wrong {}

@@ -3,8 +3,9 @@
 Reads the map that OpenROAD's dump_heatmap writes (x0,y0,x1,y1,value in
 percent) and the placed DEF, leaves out the cells of the map that overlap a
 block (the macros, whose lower layers are blocked), and prints the share of
-the remaining cells at or above 80, 90 and 100 percent, for the whole core
-and for the band between the macro rows.
+the remaining cells at or above 80, 90 and 100 percent, for the whole core,
+the band between the macro rows, the pin channels between the macros of a
+row and the strip east of the rows.
 
 usage: congestion_summary.py MAP.csv PLACED.def
 """
@@ -31,15 +32,25 @@ def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
     map_path, def_path = sys.argv[1:]
-    boxes = macro_boxes(def_path, {"fakeram_256x64": (16.72, 42.0)})
-    if len(boxes) != 8:
-        sys.exit(f"expected 8 macros in {def_path}, found {len(boxes)}")
+    boxes = macro_boxes(def_path, {"fakeram_256x64": (16.72, 42.0), "fakeram7_256x32": (8.36, 42.0)})
+    if len(boxes) not in (8, 16):
+        sys.exit(f"expected 8 or 16 macros in {def_path}, found {len(boxes)}")
     rows = list(csv.reader(open(map_path)))
     if not rows or not rows[0][0].startswith("x0"):
         sys.exit(f"{map_path} is not a heat map dump")
     band_low = max(b[3] for b in boxes if b[1] < 50)
     band_high = min(b[1] for b in boxes if b[1] > 50)
-    cells = {"core": [], "band": []}
+    # pin channels: the gaps of at most 12 um between the macros of a row
+    channels = []
+    for row_boxes in ([b for b in boxes if b[1] < 50], [b for b in boxes if b[1] > 50]):
+        row_boxes.sort()
+        for west, east in zip(row_boxes, row_boxes[1:]):
+            if 0 < east[0] - west[2] <= 12.0:
+                channels.append((west[2], west[1], east[0], west[3]))
+    if not channels:
+        sys.exit(f"no pin channels between the macros in {def_path}")
+    east_edge = max(b[2] for b in boxes)
+    cells = {"core": [], "band": [], "channels": [], "east strip": []}
     for row in rows[1:]:
         x0, y0, x1, y1, value = map(float, row)
         if any(x0 < b[2] and b[0] < x1 and y0 < b[3] and b[1] < y1 for b in boxes):
@@ -47,6 +58,10 @@ def main():
         cells["core"].append(value)
         if y0 >= band_low and y1 <= band_high:
             cells["band"].append(value)
+        if any(x0 >= c[0] and x1 <= c[2] and y0 >= c[1] and y1 <= c[3] for c in channels):
+            cells["channels"].append(value)
+        if x0 >= east_edge:
+            cells["east strip"].append(value)
     for region, values in cells.items():
         if not values:
             sys.exit(f"no map cells in the {region}")

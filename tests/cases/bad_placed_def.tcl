@@ -3,7 +3,7 @@ set file [open $source]
 set text [read $file]
 close $file
 
-if {![regsub {(fakeram_256x64 \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \)) N ;} $text {\1 FN ;} text]} {
+if {![regsub {(fakeram\w* \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \)) N ;} $text {\1 FN ;} text]} {
   error "no macro placed N in $source"
 }
 set pattern {(- key_valid \+ NET key_valid [^;]*?\+ LAYER \S+ \( (-?\d+) -?\d+ \) \( -?\d+ -?\d+ \)\s+\+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))}

@@ -1,0 +1,103 @@
+include = ["signoff/bejar_cvk_m32.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice32.toml", "signoff/bejar_cvk_lp_held_words.toml"]
+design = "design_m32.json"
+
+# the derivative with the lattice in sixteen 32-bit macros: C0's RTL with
+# the lattice patch, synthesized and laid out anew in C0's outline
+[files]
+synth = "build/bejar_cvk_m32/1_synth.v"
+def = "build/bejar_cvk_m32/final.def"
+gds = "build/bejar_cvk_m32/final.gds"
+
+# the limits' [frozen] table holds the abstract; the start is C0's final
+# layout
+[frozen]
+start = "build/bejar_cvk_lp_c0/final.def"
+
+# the SDC at the standard speed grade, hrst_n at the AHB budget, chains 6
+# and 7 shifted on hclk, and the narrower macro's derate
+[[mode]]
+name = "func"
+sdc = ["constraints/bejar_cvk.sdc"]
+vars = { HRST_BUDGET = "ahb", SCAN_MAP = "c0", LATTICE_MACRO = "fakeram7_256x32" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bejar_cvk.sdc"]
+vars = { HRST_BUDGET = "ahb", SCAN_MAP = "c0", LATTICE_MACRO = "fakeram7_256x32" }
+
+# the updated kit's libraries and extraction rules at each locked corner
+[[corner]]
+name = "SS"
+lib = [
+  "build/kit/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = [
+  "build/kit/lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = [
+  "build/kit/lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+  "build/kit/lib/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib",
+  "build/kit/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib",
+  "build/kit/lib/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
+]
+rcx = "build/kit/rcx_patterns.rules"
+
+# the updated kit's views, technology first
+[platform]
+lef = [
+  "build/kit/lef/asap7_tech_1x_201209.lef",
+  "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef",
+  "build/kit/lef/fakeram7_256x32.lef",
+  # C0's macro, whose final DEF the frozen check reads as the start
+  "build/kit/lef/fakeram_256x64.lef",
+]
