@@ -57,11 +57,25 @@ proc extracted {results round} {
   }
 }
 
+# HOLD_ECO_PORT_AIM raises the aim of paths from input ports, whose
+# external delay the flow takes from its own mean clock arrival
+set port_aim $hold_aim
+if {[info exists ::env(HOLD_ECO_PORT_AIM)]} {
+  set port_aim $::env(HOLD_ECO_PORT_AIM)
+}
+
+proc path_aim {path aim} {
+  if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+    return [expr {max($aim, $::port_aim)}]
+  }
+  return $aim
+}
+
 proc short_holds {aim} {
   set short {}
   foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $aim] {
-    if {[get_property $path slack] < $aim} {
+                  -slack_max [expr {max($aim, $::port_aim)}]] {
+    if {[get_property $path slack] < [path_aim $path $aim]} {
       lappend short $path
     }
   }
@@ -114,7 +128,7 @@ if {$removal} {
         }
         if {$entry ne "" && $leave ne ""} {
           lappend ends [list $scene [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-            [expr {$leave - $entry}]]
+            [expr {$leave - $entry}] [path_aim $path $hold_aim]]
         }
       }
     }
@@ -131,8 +145,8 @@ if {$removal} {
     lassign $candidate name alone ends
     set worst ""
     foreach end $ends {
-      lassign $end scene pin slack delay
-      set left [expr {$slack - $delay}]
+      lassign $end scene pin slack delay end_aim
+      set left [expr {$slack - $delay - $end_aim + $hold_aim}]
       if {[dict exists $charged [list $scene $pin]]} {
         set left [expr {$left - [dict get $charged [list $scene $pin]]}]
       }
@@ -144,7 +158,7 @@ if {$removal} {
       continue
     }
     foreach end $ends {
-      lassign $end scene pin slack delay
+      lassign $end scene pin slack delay end_aim
       set key [list $scene $pin]
       dict set charged $key [expr {([dict exists $charged $key] ? [dict get $charged $key] : 0.0) + $delay}]
     }
@@ -291,8 +305,8 @@ if {$removal && $round < 3} {
   puts [format "hold eco: worst hold slack at FF after removal %.1f ps in func, %.1f ps in shift" {*}$worst]
   set shift_short 0
   foreach path [find_timing_paths -path_delay min -scenes shift_ff -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $hold_aim] {
-    if {[get_property $path slack] < $hold_aim} {
+                  -slack_max [expr {max($hold_aim, $port_aim)}]] {
+    if {[get_property $path slack] < [path_aim $path $hold_aim]} {
       puts [format "hold eco: shift mode, %s at %.1f ps" [get_full_name [get_property $path endpoint]] \
         [get_property $path slack]]
       incr shift_short
