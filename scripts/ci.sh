@@ -134,6 +134,21 @@ step lp-b1-early signoff_step "$out/ci-early-lp-b1.log" signoff/bejar_cvk_lp_b1.
 # make signoff's own checks of C0 instead.
 step lp-c0-early signoff_step "$out/ci-early-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --early $b1/1_synth.v -j $jobs --out "$out/ci-early-lp-c0"
 
+# the derivative with sixteen 32-bit macros: its lattice patch (refused on
+# an edited copy), the lattice bench against the wide lattice with its
+# failing input, its synthesized netlist's early run, and the derate
+# check's failing input on that netlist, whose SDC names the other macro
+# Its placement, layout check and further own checks run in make signoff.
+m32=build/bejar_cvk_m32
+step m32-patch-applies make m32-patch-applies
+step m32-patch-applies-bad make m32-patch-applies-bad
+step lattice-bench make lattice-bench
+step lattice-bench-bad make lattice-bench-bad
+step m32-synth make synth BUILD=$m32
+step m32-early signoff_step "$out/ci-early-m32.log" signoff/bejar_cvk_m32.toml --early $m32/1_synth.v -j $jobs --out "$out/ci-early-m32"
+step m32-derate make own-derate BUILD=$m32 OWN_NETLIST=$m32/1_synth.v
+step m32-derate-bad make own-selftest-derate BUILD=$m32 OWN_NETLIST=$m32/1_synth.v
+
 echo "CI failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
