@@ -100,6 +100,14 @@ foreach bank [lsort -integer [dict keys $halves]] {
 
 place_taps
 
+# pin channels, kept for the macro pins' wires, the selects and hold cells
+# Left open, the placer filled them with about 1,300 unrelated flip-flops,
+# whose clock leaves along eight narrow strips took 120 more tree buffers
+# and 0.54 mW more at full load than C0's tree.
+dict for {bank box} $channels {
+  create_blockage -soft -region $box
+}
+
 # supplies of the channel rows, from the core grid's M5 straps (flow/pdn.tcl:
 # VDD at 0.3 um from the core's west edge and every 5.4 um, VSS 2.7 um after)
 dict for {bank box} $channels {
