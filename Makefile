@@ -505,12 +505,12 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 # the released databases rebuild unchanged: the frozen and ECO final DEFs
 # against the sums of release 1.0, the compact one against those of 1.1,
 # the fast grade's against those of 1.2, the two reset path ECO revisions'
-# against those of 1.3, the idle power derivative's against that of 1.4 and
-# the base and its metal-only revision against those of 1.5, each built
-# after its start database
+# against those of 1.3, the idle power derivative's against that of 1.4,
+# the base and its metal-only revision against those of 1.5 and the
+# revision C0 against that of 1.6, each built after its start database
 .PHONY: released-unchanged released-unchanged-bad
 RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
-  runs/release-1.4.sha256 runs/release-1.5.sha256
+  runs/release-1.4.sha256 runs/release-1.5.sha256 runs/release-1.6.sha256
 
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(COMPACT_BUILD) final
@@ -520,6 +520,7 @@ released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(LP_BUILD) final
 	$(MAKE) BUILD=$(LP_B0_BUILD) final
 	$(MAKE) BUILD=$(LP_B1_BUILD) final
+	$(MAKE) BUILD=$(LP_C0_BUILD) final
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
@@ -1009,6 +1010,7 @@ include scripts/hold_table.mk
 include scripts/hold_gap.mk
 include eco/m32.mk
 include scripts/slvt_breakdown.mk
+include scripts/ir_estimate.mk
 
 # the unknowns-after-reset check with the revision's fields, run on the
 # derivative's netlist, whose key registers have no reset: it must fail
