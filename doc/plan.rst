@@ -250,7 +250,9 @@ Lattice memories and the read cycle
 Each bank is one ``fakeram_256x64`` (16.72 x 42 um, every pin on the west edge
 on M4) inside the wrapper ``cvk_sram_256x64``, which is the only module that
 names the macro. The macros have no write mask, so a write always replaces a
-whole word.
+whole word. The derivative of release 1.7 holds each bank in two 32-bit
+macros instead (section "Lattice in 32-bit macros, derivative bejar_cvk_m32
+(release 1.7)").
 
 The read takes one cycle: address register on the rising edge of the lattice
 clock, macro on the falling edge, half-word select and read register on the
@@ -502,10 +504,11 @@ follows each level's placement.
 The three reset synchronizer flops stay out of the chains. ASAP7's scan flop
 has only an inverted output, so a chain inverts at each stage. The revision
 C0 of release 1.6 has its own chain table, which replaces the 10% balance and
-the fixed domains and port mapping for C0 alone (section "Scan and hold
-recovery, revision C0 (release 1.6)"). Each level's table is a file of the
-flow (``flow/chains.tcl`` for the released levels, ``flow/chains_c0.tcl``),
-which the layout check and the scan shift check read.
+the fixed domains and port mapping for C0 and for the derivative of release
+1.7, which keeps it (section "Scan and hold recovery, revision C0 (release
+1.6)"). Each level's table is a file of the flow (``flow/chains.tcl`` for the
+levels through release 1.5, ``flow/chains_c0.tcl`` for the other two), which
+the layout check and the scan shift check read.
 
 Compact derivative (release 1.1)
 --------------------------------
@@ -1803,3 +1806,316 @@ released table; the scan shift check does the same on the final netlist
 (``own-selftest-scan-chains``). ``make views-diff`` lists the port arcs of
 C0's views that differ from B1's by more than 3 ps. The released levels, B0
 and B1 among them, rebuild with final DEFs byte-identical to their releases.
+
+Lattice in 32-bit macros, derivative bejar_cvk_m32 (release 1.7)
+----------------------------------------------------------------
+
+A lattice node is 32 bits, and each ``fakeram_256x64`` (16.72 x 42 um, 139
+signal pins on the west edge on M4) holds two nodes in a word. A lookup
+therefore reads 512 bits from the eight macros and discards half of them at
+the half-word selects. The kit's ``fakeram7_256x32`` is 8.36 x 42 um, holds
+256 words of 32 bits and has 75 signal pins, all on the west edge on M4. Its
+abstract timing is that of the wide macro (218 ps access, 50 ps setup and
+hold, 25 fF on the clock pin). With two of them in a bank, one node a word,
+a lookup enables only the macro that holds its node.
+
+Release 1.7 adds the derivative ``bejar_cvk_m32``, which keeps the lattice
+in sixteen such macros. Its function, outline, ports, pins and pin order are
+those of the revision C0, so a chip can place either ``bejar_cvk_lp`` or
+``bejar_cvk_m32`` in the same slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Configuration and locked limits
+     - Hand-off cell name
+   * - ``bejar_cvk_m32``
+     - ``signoff/bejar_cvk_m32.toml``, ``signoff/bejar_cvk_m32.limits.toml``
+     - ``bejar_cvk_m32``
+
+The derivative takes C0's RTL with ``cvk_lattice`` changed, and is
+synthesized and laid out anew with the updated kit at vclk 909 ps. Its locked
+limits keep every limit of ``bejar_cvk_lp`` and C0's cell area goal, and
+their ``[frozen]`` table keeps C0's ports, pins, pin order and outline against
+C0's final layout as the start. Sign-off judges the derivative under the
+module name ``bejar_cvk``, which the locked testbench instantiates.
+
+Banks
+~~~~~
+
+Each bank keeps its 256-word address and its half bit s[1] (``bank_half`` in
+the RTL), which now selects a macro instead of a half-word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Holds the nodes with
+     - Bits of the host word
+   * - lower
+     - ``u_lattice.u_bank<N>_lower``
+     - s[1] = 0
+     - 31:0
+   * - upper
+     - ``u_lattice.u_bank<N>_upper``
+     - s[1] = 1
+     - 63:32
+
+The wrapper ``cvk_sram_256x32`` is the only module that names
+``fakeram7_256x32``. The change lies inside ``cvk_lattice``, whose ports stay
+as they are. It is one more patch, ``eco/lattice_m32.patch``, which make
+applies after C0's three patches to a copy of the unit in ``build/rtl_m32/``.
+``make m32-patch-applies`` checks that it applies exactly and leaves the
+ports unchanged, and ``m32-patch-applies-bad`` that it is refused on an
+edited copy of the unit.
+
+Macro enables
+~~~~~~~~~~~~~
+
+The enables of a bank's two macros are formed from the registered enable,
+write enable and half bit of the address stage::
+
+   lower_ce = bank_ce & (bank_we | ~bank_half)
+   upper_ce = bank_ce & (bank_we | bank_half)
+
+They reach the macros, which are clocked on the falling edge, in the same
+first half period as the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of a bank
+     - Lower macro
+     - Upper macro
+   * - host word write at address a
+     - enabled, written with bits 31:0
+     - enabled, written with bits 63:32
+   * - lookup with s[1] = 0
+     - enabled, read
+     - idle
+   * - lookup with s[1] = 1
+     - idle
+     - enabled, read
+   * - keyer stopped without writes, blanking, reset
+     - idle
+     - idle
+
+The half-word select becomes a select between the two macros' outputs by
+the same registered half bit, and its result enters the read register on the
+next rising edge.
+
+The kit's Liberty charges each macro its clock energy of 1.345 pJ on every
+edge, enabled or not, and 129 uW of leakage, so a power estimate of the
+macros cannot show the halved reads. The project counts macro enables
+instead, with the bench's models of the macros (``make macro-enables``).
+
+.. list-table:: Macro enables
+   :header-rows: 1
+
+   * - Run
+     - C0
+     - ``bejar_cvk_m32``
+   * - workload
+     - 38,912 (36,864 in lookups, 2,048 in writes)
+     - 40,960 (36,864 in lookups, 4,096 in writes)
+   * - random, seed 1
+     - 22,665 (20,608 in lookups, 2,057 in writes)
+     - 24,722 (20,608 in lookups, 4,114 in writes)
+
+The writes double, because each host word write enables both macros of its
+bank. The lookups enable as many macros as in C0, each of 32 bits instead of
+64. The two halves are used unevenly, about 64% lower and 36% upper in the
+workload and about 13% and 87% in the random run.
+
+Read cycle
+~~~~~~~~~~
+
+The narrow macro has the wide one's abstract timing, so the read cycle budget
+of the section "Lattice memories and the read cycle" holds unchanged. That
+includes the 10% derate of the typical-only view in the second half, which
+the SDC now applies to the level's lattice macro. Each level names that macro
+once (``LATTICE_MACRO``, the 64-bit macro unless the level sets another), and
+sign-off's configuration passes it to the SDC as a variable. The half period
+still covers the macros' hold time, so their inputs need no hold cells.
+
+Floorplan
+~~~~~~~~~
+
+The outline is the compact one (die 137.16 x 110.16 um, 15,109.5 um2). C0's
+pins are placed by the same pin script, and the south pins end 1 um west of
+the macro rows at 25.164 um, where C0's rows start.
+``flow/m32_floorplan.tcl`` finds the macros by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - west, as in C0
+     - pixel inputs, matrix, CORDIC, vclk root and its gates; the fabric and
+       test pins on the south edge west of the macro rows
+   * - north and south edges, from 25.164 to 122.284 um
+     - four banks in a row against each edge, banks 0 to 3 (l[0] = 0) north
+       and 4 to 7 south, in bank order from west to east, so that banks that
+       differ only in s[0] are neighbours
+   * - middle band between the rows
+     - lattice index, interpolation, cluster distance
+   * - east, 13.80 um wide (C0: 24.04 um)
+     - combine, spill, output registers against the east pins
+
+Each bank is 24.28 um wide. Its upper macro stands mirrored with its pins
+east, then comes a pin channel of 7.56 um, and then its lower macro with its
+pins west. In the north row the upper macro is MY and the lower one R0, in
+the south row the upper R180 and the lower MX, so that the read data pins of
+every macro face the band between the rows.
+
+The channel is as narrow as the supply of its rows allows. Rows in a channel
+lose the tap halo of 1 um on each side. The core grid's M5 straps are
+0.12 um wide, with VDD every 5.4 um from 0.3 um off the core's west edge and
+VSS 2.7 um after VDD. A row is crossed by both supplies, whatever their
+phase, when it is at least one strap pitch plus a strap width wide::
+
+   channel = 5.4 + 0.12 + 2 x 1.0 = 7.52 um
+           = 7.56 um, rounded up to whole sites of 0.054 um (140 sites)
+
+The channel rows are 5.56 um wide. The floorplan script prints the VDD and
+VSS strap positions inside the rows of each channel and stops when a channel
+lacks either supply. All eight channels are crossed by one VDD and one VSS
+strap (bank 0: rows from 34.524 to 40.084 um, VDD at 39.180 um, VSS at
+36.480 um).
+
+Each channel serves 150 macro pins, 75 from each side, against about 278 in
+each of C0's four 10 um channels. Its 157 M5 tracks at 0.048 um pitch and
+210 M3 tracks at 0.036 um pitch carry the wires out of it. Soft blockages
+keep the global placement out of the channels, as in C0, so the selects and
+read registers stand at the channel mouths in the band, with the hold and
+repair cells that detailed placement puts into the channels. Left open, the
+channels took 1,361 flip-flops of other units, and the clock leaves along
+eight narrow strips cost 83 more tree buffers than C0's tree. Full load then
+rose to 14.084 mW, over the limit of 13.795 mW (run record r30). The wider banks leave an
+east strip of 13.80 um against C0's 24.04 um, and the placement judgement
+checks it against the density of its cells.
+
+A partial placement blockage at 50% density, 5 um wide, stands east of the
+three vclk root clock gates at the west edge. Until the tree is built, the
+gates' outputs carry the gated vclk branches of about 1,500 sinks each, and
+the enable registers crowded beside them overflowed one M2 edge by one track
+at the first placement judgement. With the blockage the judgement showed no
+overflow.
+
+Macro grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lattice macro's M4 rails are joined by M5 straps 0.12 um wide, with a
+halo of 0.5 um. At C0's pitch of 2.7 um a 16.72 um macro has 6 VDD and 6 VSS
+straps, but an 8.36 um macro only 3 of each. A narrow macro draws about as
+much as a wide one in the IR analysis, about 3.06 mW of Liberty power and the
+3 mW that sign-off adds to each macro, about 6 mW in all. The derivative
+therefore sets the pitch over its macros to 1.35 um (``MACRO_STRAP_PITCH``),
+which gives each narrow macro 6 straps of each supply.
+
+In the IR analysis the sixteen macros draw about 97 mW against C0's 48.5 mW,
+and the block about 103 mW against 54.7 mW. Scaled by current, C0's static
+drop of 1.10% becomes about 2.1%, and more locally at the macros. ``make
+ir-estimate`` estimates the drop before the grid is kept. Its table, from the
+run record r30, "Derivative with sixteen 32-bit macros", follows.
+
+[[FIGURE]]
+
+Scan, clock and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps C0's chain table (``flow/chains_c0.tcl``, six vclk
+chains of 658 or 659 flip-flops and two hclk chains of 558 and 559, scan map
+``c0``), the stitch at placement and the order after the tree within
+W = 6 ps. The hold repair keeps the cells ``HB1xp67`` to ``HB4xp67`` and the
+margins of 12 ps on D and 12.5 ps on SI, and the hold ECO stage aims at
+10 ps at FF. The spare plan is C0's, with 684 spares in 57 groups by the
+density of the placed cells and each cell within about 15 um of a group,
+placed at global placement as for B0.
+
+Sign-off's frozen table keeps only C0's ports, pins, pin order and outline,
+and no rule holds the clock arrival at the port registers to C0's. The
+derivative therefore does not place its flip-flops and clock gates where
+B0's global placement has them, as C0 does (section "Drop-in for B1").
+
+C0's hold buffer table (run record r28) holds 79 D and 16 SI cells that no
+mode or corner of the final timing asks for. Most of them were placed by the
+routing stage's hold pass, which pads ends that already meet its margin.
+Rerun with only the ends that miss it, the pass inserts 12 of its 107
+cells. Another 16 cells serve ends that were short only at the repair's
+estimate before routing, and for those ends the median difference between
+the estimate and the extracted timing was +3.3 ps.
+
+For this level the hold ECO stage first removes each hold cell of the repair
+whose end keeps the aim of 10 ps at FF in ``func`` and ``shift`` without it,
+with a guard of 2 ps, and checks every end after the removal
+(``HOLD_ECO_REMOVE``).
+
+Targets
+~~~~~~~
+
+Measured on the routed derivative:
+
+- every limit of ``bejar_cvk_lp`` at SS, TT and FF in ``func`` and
+  ``shift``, hold aimed at 10 ps at FF in both modes, the key outputs within
+  410 ps at SS;
+- C0's outline, ports, pins and pin order, held by sign-off's frozen check,
+  and a die of at most 15,120 um2;
+- cell area at most 4,520 um2;
+- static IR drop within 3% on each rail;
+- SLVT at most 32% of the cells;
+- a latency of 28 cycles, one key a cycle;
+- standard-cell power at TT: full load at most 13.795 mW, idle at most
+  1.39 mW and at most 10% of full load;
+- one macro of each bank enabled in each lookup cycle and both in each host
+  word write, none while the keyer is stopped without writes, counted on the
+  final netlist over the bench's workload and random run;
+- the longest chain at most 660 flip-flops;
+- hold repair cells at most 100 um2;
+- no global-route overflow at the placement judgement.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench is locked for this work and runs with ``+cleared_fields`` on
+the derivative's RTL and netlists, as sign-off runs it. ``make m32-function``
+runs the workload, AHB and random tests on the derivative's RTL. Equivalence
+compares the derivative's netlists with its RTL. The checks below are
+specific to the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Failing input
+   * - ``make lattice-bench``
+     - the derivative's ``cvk_lattice`` matches the wide lattice on the same
+       stimulus, with every word of every bank written and every node read
+       through both halves
+     - the two halves exchanged (``lattice-bench-bad``)
+   * - ``make macro-enables``, on the final netlist
+     - the macro enables of the targets
+     - both macros enabled on lookups (``macro-enables-bad``)
+   * - ``make m32-rtl-equiv``
+     - the derivative's RTL equals B1's with ``cvk_lattice`` a black box on
+       both sides; the datapath units whose files are the same on both sides
+       are boxed too, as in the clock gate proof
+     - the half bit inverted at the lattice's pins (``m32-rtl-equiv-bad``)
+   * - own check derate
+     - every derate on library cells matches an instance
+     - a derate that names the other macro (``own-selftest-derate``)
+   * - layout check, rule "channel supplies"
+     - each channel row is crossed by a VDD and a VSS strap
+     - the VDD straps of one channel removed (``layout-check-supplies-bad``)
+
+The locked testbench does not catch a write that leaves out the lower macro
+when the half bit is 1. Its workload writes with the half bit at 0, and the
+random run reads back few of those words. The lattice bench and the macro
+enable check catch such a write.
+
+The released levels, C0 among them, rebuild with final DEFs byte-identical
+to their releases.
