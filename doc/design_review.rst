@@ -1016,3 +1016,73 @@ The review also found sound the split of 3,949 vclk flip-flops into six
 chains and 1,117 hclk flip-flops into two, and a cell area of about
 4,487 um2 against the goal of 4,520 um2 if the hold repair area falls to
 100 um2.
+
+Lattice in 32-bit macros, derivative bejar_cvk_m32 (release 1.7)
+----------------------------------------------------------------
+
+The plan of the derivative (plan, section "Lattice in 32-bit macros,
+derivative bejar_cvk_m32 (release 1.7)") was reviewed. The design review
+record of the release gave three findings, all taken. The results of the
+covering checks stand in the run record r30, "Derivative with sixteen 32-bit
+macros".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 14 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - L1
+     - The plan put the sixteen macros at 48 mW in the IR analysis, about
+       C0's figure for eight. Sign-off adds 3 mW to each macro's own Liberty
+       power of about 3.06 mW, so sixteen macros draw about 97 mW and the
+       block about 103 mW against C0's 54.7 mW. Scaled by current, C0's drop
+       of 1.10% becomes about 2.1%, and more locally, because with C0's
+       macro grid of 2.7 um pitch each narrow macro's current passes through
+       half as many M5 straps as a wide macro's. The drops of a chip's levels
+       add.
+     - serious
+     - Taken: the plan gives the corrected figures, and the M5 pitch over the
+       narrow macros is set from an estimate of the drop before the grid is
+       kept (1.35 um). The integration notes give the supply current against
+       C0's.
+     - sign-off's IR check on the derivative; ``make ir-estimate``; the
+       integration notes
+     - taken, r30: sign-off's IR drop 1.94% (VDD) and 1.85% (VSS) against the estimate's 1.94% and 1.78% scaled from C0; the estimate gave 2.23% and 1.89% at 2.7 um
+   * - L2
+     - The M5 straps stand at 5.4 um pitch with VSS 2.7 um after VDD, and
+       rows lose a tap halo of 1 um on each side of a channel. A channel of
+       5 um, which keeps C0's row of 86.88 um from its west end at 25.16 um,
+       leaves rows of 3 um that VSS straps cross and VDD straps miss. The
+       channel pitch of 21.72 um lies within 0.12 um of four strap pitches,
+       so all eight channels miss VDD alike.
+     - moderate
+     - Taken: the channel is derived from the strap pitch and phase and the
+       tap halo (7.56 um), and each channel row is crossed by both supplies,
+       which the floorplan script and the layout check's rule "channel
+       supplies" check. The placement judgement checks the narrower east
+       strip against the density of its cells.
+     - sign-off's power grid check; the layout check, with
+       ``layout-check-supplies-bad`` removing the VDD straps of one channel;
+       the placement judgement
+     - taken, r30: all eight channels crossed by VDD and VSS, the layout check passes and fails its bad input, sign-off's grid check passes; no overflow at the placement judgement, east strip 0.4% of its map cells at 80% or more
+   * - L3
+     - Files outside ``cvk_lattice`` named the wide macro: the SDC's derate
+       (``get_lib_cells */fakeram_256x64``), the macro grid, the floorplan's
+       bank query, the libraries, the updated kit's copy and sign-off's
+       design file. In the derivative the macro grid would match no
+       instance. With the wide macro's library still loaded, the derate
+       would match a library cell but no instance, and the read's second
+       half would be timed with 229 ps of access instead of 240 ps, up to
+       11 ps short.
+     - moderate
+     - Taken: each names the level's lattice macro once
+       (``LATTICE_MACRO``) or finds it by query. A derate that matches no
+       instance fails the own check derate.
+     - the own check derate, with ``own-selftest-derate`` naming the other
+       macro; the released levels' byte-identical rebuild
+     - taken, r30: the derate check passes on the derivative's netlists (32 macro matches) and fails when the SDC names the 64-bit macro; the released levels' rebuild is in run record r31

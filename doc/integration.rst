@@ -15,8 +15,11 @@ kit. Release 1.3 revises the ECO and compact databases so that ``hrst_n``
 may take the AHB budget, and release 1.4 adds the low-power derivative
 ``bejar_cvk_lp``. Release 1.5 hands that derivative over again at two
 levels, a base B0 with spare cells (``bejar_cvk_lp_b0``) and a metal-only
-revision B1 of it (``bejar_cvk_lp_b1``). Their sections at the end give what
-differs. The figures below come from the sign-off runs that the README names.
+revision B1 of it (``bejar_cvk_lp_b1``), and release 1.6 its all-layer
+revision C0 (``bejar_cvk_lp_c0``). Release 1.7 adds the derivative
+``bejar_cvk_m32``, which holds the lattice in sixteen ``fakeram7_256x32``
+macros. Their sections at the end give what differs. The figures below come
+from the sign-off runs that the README names.
 Where the two databases of release 1.0 differ, both are given.
 
 Views
@@ -1032,3 +1035,127 @@ writes them.
 checks on C0's views, the scan shift check with C0's chain table, the clock
 arrival against B0, the hold buffer table, the key port paths and the port
 arcs against B1.
+
+Derivative with 32-bit lattice macros (release 1.7)
+---------------------------------------------------
+
+``bejar_cvk_m32`` is the revision C0 with each lattice bank in two
+``fakeram7_256x32`` macros instead of one ``fakeram_256x64``, sixteen macros
+in all. A lookup enables only the macro that holds its node (plan, section
+"Lattice in 32-bit macros, derivative bejar_cvk_m32 (release 1.7)"). It has
+C0's function, outline, ports, pins and pin order, which sign-off's frozen
+check holds against C0's final layout, so it takes the slot of
+``bejar_cvk_lp`` on the chip and a chip can place either cell there. Its
+macros, cells, places, wires and clock tree are new. It is signed off as the
+module ``bejar_cvk`` and handed over under the cell name ``bejar_cvk_m32``,
+with the updated kit only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Design
+     - Built by
+     - Its views
+   * - ``bejar_cvk_m32``
+     - C0 with the lattice in 32-bit macros
+     - ``make m32``
+     - ``build/bejar_cvk_m32/views``
+
+The views are a GDS, an abstract LEF, Liberty at SS, TT and FF, a netlist,
+SPEF and one SDC for each mode, each carrying ``bejar_cvk_m32`` as its cell,
+module or design name. The abstract has C0's outline and pins, so the chip's
+floorplan and routing stay when it places the derivative. The Liberty, SPEF
+and insertion delays are the derivative's own, and a chip takes them from its
+views. Sign-off gives the derivative a worst setup slack of +24.2 ps at SS
+and a worst hold slack of +11.6 ps at FF (run record r30, "Derivative with
+sixteen 32-bit macros").
+
+Macros in the GDS
+~~~~~~~~~~~~~~~~~
+
+The kit has no layout of ``fakeram7_256x32``, as it has none of
+``fakeram_256x64``. The block's GDS therefore holds each lattice macro as
+the pins of its LEF, and the chip's GDS merge must supply the layout of
+``fakeram7_256x32`` beside that of ``fakeram_256x64``. Section "Estimates"
+applies to the narrow macro as to the wide one. Its timing view is
+typical-only and carries the 10% derate, and the parent should time its
+paths with characterized views when these exist.
+
+Scan
+~~~~
+
+The scan map is C0's (section "All-layer revision C0 (release 1.6)"), with
+chain 6 on hclk and every chain at most 659 flip-flops long. The order within
+each chain follows the derivative's placement, so test patterns are made
+from its netlist.
+
+Power
+~~~~~
+
+The kit's Liberty charges each macro its clock energy on every edge, enabled
+or not, and sign-off adds 3 mW to each macro. A 32-bit macro therefore
+counts about as much as a 64-bit one in sign-off's power figures, and the
+block's power, and with it the supply current, nearly doubles against C0's.
+The plan estimates about 103 mW against C0's 54.7 mW. Sign-off gives
+103.4 mW at TT in the workload, 97.0 mW of it to the macros (run record
+r30, "Derivative with sixteen 32-bit macros"), against C0's 54.7 mW and
+48.5 mW. At 0.7 V that is about 148 mA against C0's 78 mA. A chip that places the
+derivative must rerun its share of the static drop with this current,
+because the drop of its own grid adds to the block's. Inside the block, each
+macro's M4 rails are joined by M5 straps at 1.35 um pitch, against 2.7 um in
+C0, and the rest of the grid is C0's.
+
+These figures do not show that a lookup reads half as many bits as in C0.
+The plan gives the count of macro enables instead.
+
+Port timing against C0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port arcs moved against C0's, because every path from a port to its
+register is laid out anew, and no rule holds the clock arrival at the port
+registers to C0's. ``make own-checks-m32`` runs ``make views-diff`` against
+C0's views at the index points a chip meets and lists each arc that moved by
+more than 3 ps. The largest moves, by port, are those of the run record r30,
+"Derivative with sixteen 32-bit macros":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Moved at SS
+     - Moved at FF
+   * - ``pix_*``
+     - setup / hold
+     - -48 to +33 / -24 to +47 ps
+     - -30 to +21 / -17 to +30 ps
+   * - ``ahb_*`` inputs and ``hrst_n``
+     - setup / hold
+     - -42 to +92 / -49 to +41 ps
+     - -18 to +45 / -29 to +14 ps
+   * - ``ahb_hrdata``
+     - clock to output
+     - -113 to +85 ps
+     - -70 to +37 ps
+   * - ``key_*``
+     - clock to output
+     - -6 to +117 ps
+     - -8 to +66 ps
+   * - ``scan_in``, ``scan_out``
+     - setup, hold, clock to output
+     - -98 to +89 ps
+     - -52 to +48 ps
+
+Of 953 tables, 706 moved by more than 3 ps at SS and 660 at FF.
+
+Sign-off checks the port budgets on the derivative as on C0, but a chip that timed a port against C0's views
+with less margin than these budgets must time it again with the derivative's
+views.
+
+``make own-checks-m32`` also runs the hand-off timing check and the other own
+checks on the derivative's views, the derate check, the scan shift check
+with C0's chain table, the macro enables on the final netlist, the lattice
+bench, the equivalence of the derivative's RTL with B1's, the layout check
+with its rule on channel supplies, the hold buffer table and the key port
+paths, with their failing inputs.

@@ -5,6 +5,12 @@ This document specifies what is seen at the ports and registers of
 ``bejar_cvk``. The arithmetic of the key is given in the Bejar-CVK
 specification, sections Datapath and Reference model.
 
+The derivative ``bejar_cvk_m32`` of release 1.7 holds the lattice in sixteen
+32-bit macros instead of eight 64-bit ones. Its behaviour at every port is
+that of the revision ``bejar_cvk_lp_c0``, with the same ports, pins, timing
+budgets and scan map (``c0``). Where this document names C0, the statement
+holds for ``bejar_cvk_m32`` as well.
+
 Ports
 -----
 
@@ -146,7 +152,8 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - vclk (bits 0 to 6), hclk (bit 7); C0: vclk (0 to 5), hclk (6, 7)
+     - vclk (bits 0 to 6), hclk (bit 7); C0 and ``bejar_cvk_m32``: vclk (0
+       to 5), hclk (6, 7)
      - south
      - one scan chain a bit (section "Scan chains")
 
@@ -163,8 +170,8 @@ While the keyer is running, each accepted pixel gives exactly one key 28 vclk
 cycles later: a pixel sampled at rising edge *n* is sampled by the mixer with
 ``key_valid`` at edge *n* + 28. ``key_alpha``, ``key_fg``, ``key_shadow``,
 ``key_sof`` and ``key_eol`` hold no defined value while ``key_valid`` is 0,
-except in the revisions ``bejar_cvk_lp_b1`` and ``bejar_cvk_lp_c0`` (section
-"Cleared key fields").
+except in the revisions ``bejar_cvk_lp_b1`` and ``bejar_cvk_lp_c0`` and the
+derivative ``bejar_cvk_m32`` (section "Cleared key fields").
 The key stream always begins with a pixel that has ``key_sof``, so the mixer
 receives whole frames unless the source itself stops inside a frame.
 
@@ -187,14 +194,15 @@ copies of the parameters to their reset values.
 Cleared key fields
 ~~~~~~~~~~~~~~~~~~
 
-The revision ``bejar_cvk_lp_b1`` of release 1.5, and the revision
-``bejar_cvk_lp_c0`` of release 1.6 that follows it, clear the key's control
-fields between keys, for a mixer that does not qualify them by
-``key_valid``. ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are
-0 in every vclk cycle in which ``key_valid`` is 0. This holds in gaps of the
-stream, while the keyer is stopped and its gates are closed, and in a vclk
-reset from the first vclk edge at which the synchronized reset is seen
-(section "Resets" gives that edge). ``key_fg`` still holds no defined value
+The revision ``bejar_cvk_lp_b1`` of release 1.5, the revision
+``bejar_cvk_lp_c0`` of release 1.6 that follows it, and the derivative
+``bejar_cvk_m32`` of release 1.7 clear the key's control fields between keys,
+for a mixer that does not qualify them by ``key_valid``. ``key_alpha``,
+``key_shadow``, ``key_sof`` and ``key_eol`` are 0 in every vclk cycle in
+which ``key_valid`` is 0. This holds in gaps of the stream, while the keyer
+is stopped and its gates are closed, and in a vclk reset from the first vclk
+edge at which the synchronized reset is seen (section "Resets" gives that
+edge). ``key_fg`` still holds no defined value
 while ``key_valid`` is 0. The latency of 28 cycles, the throughput and every
 key value while ``key_valid`` is 1 are those of the other levels.
 
@@ -205,7 +213,8 @@ key value while ``key_valid`` is 1 are those of the other levels.
      - ``key_alpha``, ``key_shadow``, ``key_sof``, ``key_eol`` while
        ``key_valid`` is 0
      - ``key_fg`` while ``key_valid`` is 0
-   * - ``bejar_cvk_lp_b1`` (revision B1), ``bejar_cvk_lp_c0`` (revision C0)
+   * - ``bejar_cvk_lp_b1`` (revision B1), ``bejar_cvk_lp_c0`` (revision C0),
+       ``bejar_cvk_m32``
      - 0
      - undefined
    * - ``bejar_cvk_lp_b0`` (base B0) and every earlier level
@@ -235,7 +244,7 @@ for every stage it passed. Each chain shifts on one clock.
      - 0 to 6, 564 or 565 flip-flops each
      - 7, 1,117 flip-flops
      - 1,117 flip-flops, 11.17 us a load
-   * - ``bejar_cvk_lp_c0`` (revision C0)
+   * - ``bejar_cvk_lp_c0`` (revision C0), ``bejar_cvk_m32``
      - 0 to 5, 658 or 659 flip-flops each
      - 6 and 7, 558 and 559 flip-flops
      - 659 flip-flops, 6.59 us a load
@@ -517,6 +526,14 @@ lookup stage until the next valid pixel enters it. Valid gaps inside a line
 are not blanking. Every pixel of a line is therefore keyed with the same
 lattice. An entry is applied no earlier than one full cycle after the lattice
 clock gate has opened for it.
+
+In ``bejar_cvk_m32`` each bank holds its nodes in two 32-bit macros, one
+node a word. The two nodes of a host word differ only in s[1] (Bejar-CVK
+specification, section "Lattice layout"). The node with s[1] = 0
+(``LAT_DATA_LO``, bits 31:0) is stored in the bank's lower macro and the node
+with s[1] = 1 (``LAT_DATA_HI``, bits 63:32) in its upper macro, at the same
+word address. A host word write still replaces both nodes. Nothing of this
+is visible at the ports.
 
 Where requests meet
 -------------------

@@ -2022,7 +2022,32 @@ drop of 1.10% becomes about 2.1%, and more locally at the macros. ``make
 ir-estimate`` estimates the drop before the grid is kept. Its table, from the
 run record r30, "Derivative with sixteen 32-bit macros", follows.
 
-[[FIGURE]]
+.. list-table:: Static drop at TT, estimate scaled by C0's sign-off
+   :header-rows: 1
+
+   * - Grid over the macros
+     - VDD
+     - VSS
+   * - C0, 2.7 um over 16.72 um macros
+     - 1.01%
+     - 1.10%
+   * - derivative, 2.7 um
+     - 2.23%
+     - 1.89%
+   * - derivative, 1.35 um (kept)
+     - 1.94%
+     - 1.78%
+   * - derivative, 0.9 um
+     - 1.90%
+     - 1.70%
+
+The estimate times the placed layout with each macro at its Liberty power
+plus 3 mW and the supplies fed at their M9 pins, and is scaled by C0's
+sign-off drop over C0's estimate (1.145 for VDD, 1.055 for VSS). Halving
+the pitch gains 0.29 points on VDD, and a third again only 0.04, so most of
+the rise comes from the doubled macro current. The supply of the block is
+about 154.5 mA in the estimate against C0's 84.6 mA. Sign-off then read
+1.94% on VDD and 1.85% on VSS.
 
 Scan, clock and hold
 ~~~~~~~~~~~~~~~~~~~~
