@@ -904,10 +904,10 @@ bus-cone-bad:
 # with the released response
 .PHONY: reset-cycle reset-cycle-bad
 RESET_CYCLE_FILES = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
-  tests/cases/reset_cycle_tb.sv
+  tb/models/fakeram7_256x32.sv tests/cases/reset_cycle_tb.sv
 RESET_CYCLE = $(SIM_CMD) --threads 4 --top reset_cycle_tb $(RESET_CYCLE_FILES)
 
-reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
+reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
 	@mkdir -p $(BUILD)
 	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +variant=released > $(BUILD)/reset_cycle_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_released.log; exit 1; }
@@ -921,7 +921,10 @@ reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
 	$(RESET_CYCLE) $(B1_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_b1.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_b1.log; exit 1; }
 	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_b1.log
-	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (fast grade, eco2 and compact_eco), the derivative's RTL (lp) and the revision's RTL (lp_b1)"
+	$(RESET_CYCLE) $(M32_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_m32.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_m32.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_m32.log
+	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (fast grade, eco2 and compact_eco), the derivative's RTL (lp), the revision's RTL (lp_b1) and the derivative with sixteen macros (m32)"
 
 reset-cycle-bad: $(PATCHED_RTL)
 	@mkdir -p $(BUILD)
@@ -942,7 +945,7 @@ CROSSING_CLEAR = $(SIM_CMD) --threads 4 --top crossing_clear_tb $(filter-out tes
   tb/crossing_clear_tb.sv
 MUTANT30_RTL_FILES = $(patsubst rtl/cvk_sync.sv,tests/cases/cvk_sync_mutant30.sv,$(RELEASED_RTL_FILES))
 
-crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
+crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
 	@mkdir -p $(BUILD)
 	$(CROSSING_CLEAR) $(RELEASED_RTL_FILES) > $(BUILD)/crossing_clear_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_released.log; exit 1; }
@@ -956,9 +959,12 @@ crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
 	$(CROSSING_CLEAR) $(B1_RTL_FILES) > $(BUILD)/crossing_clear_b1.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_b1.log; exit 1; }
 	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_b1.log
+	$(CROSSING_CLEAR) $(M32_RTL_FILES) > $(BUILD)/crossing_clear_m32.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_m32.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_m32.log
 	@grep -h '^CROSSING CLEAR:' $(BUILD)/crossing_clear_released.log $(BUILD)/crossing_clear_patched.log \
-	  $(BUILD)/crossing_clear_lp.log $(BUILD)/crossing_clear_b1.log
-	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched, the derivative's and the revision's RTL"
+	  $(BUILD)/crossing_clear_lp.log $(BUILD)/crossing_clear_b1.log $(BUILD)/crossing_clear_m32.log
+	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched, the derivative's, the revision's and the sixteen-macro derivative's RTL"
 
 crossing-clear-bad:
 	@mkdir -p $(BUILD)
@@ -977,18 +983,19 @@ crossing-clear-bad:
 .PHONY: queue-wrap-reset queue-wrap-reset-bad
 QUEUE_WRAP_RESET = $(SIM_CMD) --threads 4 --top queue_wrap_reset_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
   tests/cases/queue_wrap_reset_tb.sv
-QUEUE_WRAP_RESET_SETS := released patched lp b1
+QUEUE_WRAP_RESET_SETS := released patched lp b1 m32
 QUEUE_WRAP_RESET_RTL_released = $(RELEASED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_patched = $(PATCHED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_lp = $(LP_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_b1 = $(B1_RTL_FILES)
+QUEUE_WRAP_RESET_RTL_m32 = $(M32_RTL_FILES)
 queue_wrap_reset_run = $(QUEUE_WRAP_RESET) $(QUEUE_WRAP_RESET_RTL_$(1)) > $(BUILD)/queue_wrap_reset_$(1).log 2>&1 \
   || { tail -n 20 $(BUILD)/queue_wrap_reset_$(1).log; exit 1; }; \
   grep -q '^QUEUE WRAP RESET PASS$$' $(BUILD)/queue_wrap_reset_$(1).log || exit 1;
 KEEP_WRITE_CUT := $(BUILD)/cvk_ahb_regs_keep_write_cut.sv
 KEEP_WRITE_CUT_RTL_FILES = $(patsubst rtl/cvk_ahb_regs.sv,$(KEEP_WRITE_CUT),$(RELEASED_RTL_FILES))
 
-queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
+queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
 	@mkdir -p $(BUILD)
 	$(foreach set,$(QUEUE_WRAP_RESET_SETS),$(call queue_wrap_reset_run,$(set)))
 	@grep -h '^QUEUE WRAP RESET:' $(foreach set,$(QUEUE_WRAP_RESET_SETS),$(BUILD)/queue_wrap_reset_$(set).log)

@@ -103,24 +103,16 @@ module queue_wrap_reset_tb;
       arrival = request_edges;
   end
 
-  // lattice writes at the macro wrappers
+  // lattice writes at the lattice's pins, which every macro arrangement shares
   logic [7:0] bank_ce;
   logic [7:0] bank_we;
   logic [7:0][7:0] bank_addr;
   logic [7:0][63:0] bank_wdata;
 
-  assign bank_ce = {dut.u_lattice.u_bank7.ce, dut.u_lattice.u_bank6.ce, dut.u_lattice.u_bank5.ce,
-                    dut.u_lattice.u_bank4.ce, dut.u_lattice.u_bank3.ce, dut.u_lattice.u_bank2.ce,
-                    dut.u_lattice.u_bank1.ce, dut.u_lattice.u_bank0.ce};
-  assign bank_we = {dut.u_lattice.u_bank7.we, dut.u_lattice.u_bank6.we, dut.u_lattice.u_bank5.we,
-                    dut.u_lattice.u_bank4.we, dut.u_lattice.u_bank3.we, dut.u_lattice.u_bank2.we,
-                    dut.u_lattice.u_bank1.we, dut.u_lattice.u_bank0.we};
-  assign bank_addr = {dut.u_lattice.u_bank7.addr, dut.u_lattice.u_bank6.addr, dut.u_lattice.u_bank5.addr,
-                      dut.u_lattice.u_bank4.addr, dut.u_lattice.u_bank3.addr, dut.u_lattice.u_bank2.addr,
-                      dut.u_lattice.u_bank1.addr, dut.u_lattice.u_bank0.addr};
-  assign bank_wdata = {dut.u_lattice.u_bank7.wdata, dut.u_lattice.u_bank6.wdata, dut.u_lattice.u_bank5.wdata,
-                       dut.u_lattice.u_bank4.wdata, dut.u_lattice.u_bank3.wdata, dut.u_lattice.u_bank2.wdata,
-                       dut.u_lattice.u_bank1.wdata, dut.u_lattice.u_bank0.wdata};
+  assign bank_ce = dut.u_lattice.bank_ce;
+  assign bank_we = dut.u_lattice.bank_we;
+  assign bank_addr = dut.u_lattice.bank_addr;
+  assign bank_wdata = {8{dut.u_lattice.bank_wdata}};
 
   int writes;
   int applied_after_reset;
@@ -167,7 +159,7 @@ module queue_wrap_reset_tb;
     end
   endfunction
 
-  always @(posedge dut.u_lattice.u_bank0.clk) begin
+  always @(posedge dut.u_lattice.mem_clk) begin
     for (int bank = 0; bank < 8; bank++) begin
       if (bank_ce[bank] === 1'b1 && bank_we[bank] !== 1'b0)
         lattice_write(bank, bank_we[bank], bank_addr[bank], bank_wdata[bank]);
