@@ -2057,9 +2057,12 @@ chains of 658 or 659 flip-flops and two hclk chains of 558 and 559, scan map
 ``c0``), the stitch at placement and the order after the tree within
 W = 6 ps. The hold repair keeps the cells ``HB1xp67`` to ``HB4xp67`` and the
 margins of 12 ps on D and 12.5 ps on SI, and the hold ECO stage aims at
-10 ps at FF. The spare plan is C0's, with 684 spares in 57 groups by the
-density of the placed cells and each cell within about 15 um of a group,
-placed at global placement as for B0.
+10 ps at FF. The spare plan is C0's: groups of twelve spares by the density
+of the placed cells, placed at global placement as for B0, with groups
+added until each cell lies within 15 um of one. The derivative's placement
+started from 50 groups and added 13 to bring every cell within reach,
+against C0's 7, which gives 63 groups (756 spares and 63 tie cells, 2.7% of
+its placed cells) against C0's 57.
 
 Sign-off's frozen table keeps only C0's ports, pins, pin order and outline,
 and no rule holds the clock arrival at the port registers to C0's. The

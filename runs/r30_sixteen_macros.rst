@@ -248,6 +248,9 @@ Before and after
    * - hold repair cells
      - 370, 23.1 um2
      - 290, 17.9 um2
+   * - spares
+     - 684 in 57 groups, 57 tie cells
+     - 756 in 63 groups, 63 tie cells
    * - chains, one load
      - 6 x 658/659 vclk, 558/559 hclk, 6.59 us
      - the same
