@@ -1995,8 +1995,10 @@ repair cells that detailed placement puts into the channels. Left open, the
 channels took 1,361 flip-flops of other units, and the clock leaves along
 eight narrow strips cost 83 more tree buffers than C0's tree. Full load then
 rose to 14.084 mW, over the limit of 13.795 mW (run record r30). The wider banks leave an
-east strip of 13.80 um against C0's 24.04 um, and the placement judgement
-checks it against the density of its cells.
+east strip of 13.80 um against C0's 24.04 um. Its cells fill 64.1% of it at
+placement against 57.9% of C0's, and the placement judgement found 0.4% of
+its map cells at 80% or more of their tracks against C0's 0.2% (run record
+r30).
 
 A partial placement blockage at 50% density, 5 um wide, stands east of the
 three vclk root clock gates at the west edge. Until the tree is built, the

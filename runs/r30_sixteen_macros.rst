@@ -100,7 +100,10 @@ the map cells outside the macros)::
    congestion east strip: 4825 map cells, median 53%, 95th percentile 70%, max 89%, at or above 80/90/100%: 0.4/0.0/0.0% of cells
 
 C0's placement read overflow 1, band 22.9/4.8/0.1%, channels 0.3/0.0/0.0%,
-east strip 0.2/0.0/0.0% and setup +10.3 ps. The congestion map
+east strip 0.2/0.0/0.0% and setup +10.3 ps. The east strip, 13.80 um wide
+against C0's 24.04 um, holds 955.6 um2 of cells on its 1,490 um2 at
+placement, a density of 64.1% against C0's 57.9% (65.6% and 59.0% on the
+routed layouts), counted from the placed DEFs without taps and fill. The congestion map
 (``doc/images/m32_congestion.png``) shows the demand in the band between the
 rows, and the layout picture (``doc/images/m32_layout.png``) the sixteen
 macros with the cells kept out of the channels.
@@ -212,6 +215,9 @@ Before and after
    * - band / channels / east strip at 80% (placement)
      - 22.9% / 0.3% / 0.2%
      - 13.4% / 0.3% / 0.4%
+   * - east strip width, cell density at placement
+     - 24.04 um, 57.9%
+     - 13.80 um, 64.1%
    * - setup at SS (sign-off)
      - +30.9 ps
      - +24.2 ps
