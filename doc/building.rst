@@ -92,16 +92,17 @@ Commands
    * - ``make queue-wrap-reset``
      - a directed bench of ``hrst_n`` alone with a wrapped queue, in which no
        stale lattice entry may be applied, on the released, the patched, the
-       derivative's and the revision's RTL; ``queue-wrap-reset-bad`` cuts
-       ``keep_write`` and must see it fail
+       derivative's and the revision's RTL and on that of ``bejar_cvk_m32``,
+       where it watches the lattice writes at the lattice's pins;
+       ``queue-wrap-reset-bad`` cuts ``keep_write`` and must see it fail
    * - ``make bus-cone``, ``make reset-cycle``, ``make crossing-clear``
      - the proof that no AHB output of the patched RTL depends combinationally
        on ``hrst_n`` or an AHB input; a directed bench of the cycle in which
        ``hrst_n`` first falls and of a queue write in the first cycle of a
        vclk reset; a directed bench of the arm synchronizer held clear inside
        every link hold; both benches on the released, the patched, the
-       derivative's and the revision's RTL, and each check with its failing
-       input
+       derivative's and the revision's RTL and on that of ``bejar_cvk_m32``,
+       and each check with its failing input
    * - ``make lp-b0``
      - the base B0 in build/bejar_cvk_lp_b0: the derivative's synthesized
        netlist, its outline, floorplan and kit, the spare groups placed in
@@ -188,8 +189,74 @@ Commands
      - the unknowns-after-reset check with the revision's four fields, run
        on the derivative's netlist, whose key registers have no reset; it
        must fail on ``key_alpha``
+   * - ``make m32``
+     - the derivative with sixteen 32-bit macros in build/bejar_cvk_m32,
+       after C0, since sign-off's frozen check reads C0's final layout:
+       synthesis of the level's RTL (design_m32.json) on the updated kit with the
+       library of ``fakeram7_256x32``, C0's outline and pins with two macros
+       a bank across a pin channel of 7.56 um (``flow/m32_floorplan.tcl``),
+       M5 straps at 1.35 um over the macros, C0's chain table, hold cells and
+       margins, the hold ECO stage with the removal of hold cells that no end
+       needs, GDS, the views renamed ``bejar_cvk_m32``, and equivalence of
+       each netlist with the level's RTL
+   * - ``make m32-rtl``, ``make m32-patch-applies``
+     - the level's ``cvk_lattice`` in build/rtl_m32, from
+       ``eco/lattice_m32.patch`` applied to a copy of the released unit, and
+       the check that it applies exactly to a clean copy and leaves the
+       unit's ports unchanged (``m32-patch-applies-bad``: it must be refused
+       on a copy with one line of its hunk edited)
+   * - ``make lattice-bench``
+     - the level's ``cvk_lattice`` beside the released one on the same
+       stimulus, with every word of every bank written and every node read
+       through both halves, the read data compared after every lookup and
+       the macro enables checked at every edge; ``lattice-bench-bad``
+       exchanges the two macros of each bank for writes and must see a data
+       mismatch
+   * - ``make m32-function``
+     - the main testbench with ``+cleared_fields`` on the level's RTL in the
+       tests ``workload``, ``ahb`` and ``random`` (seed 1), each of which
+       must end in BENCH PASS
+   * - ``make macro-enables``, ``macro-enables-c0``
+     - the macro enables counted by models of the lattice macros over the
+       workload and the random run, in which a lookup must enable exactly
+       one macro of its bank, a host word write both and a stopped keyer
+       none but for writes; on the level's RTL, or on a netlist with its cell models named
+       by ``M32_ENABLE_FILES`` and ``M32_ENABLE_MODELS``, and
+       ``macro-enables-c0`` counts C0's eight macros on the same runs;
+       ``macro-enables-bad`` enables both macros on lookups and must see it
+       fail
+   * - ``make m32-rtl-equiv``
+     - the proof that the level's RTL equals B1's with ``cvk_lattice`` a
+       black box on both sides, by the clock gate proof's two jobs, with the
+       datapath units boxed as there; ``m32-rtl-equiv-bad`` inverts the half
+       bit at the lattice's pins and must see the proof fail, with every
+       differing point of both jobs at that pin
+   * - ``make own-derate BUILD=...``
+     - every derate on library cells in the level's SDC must match an
+       instance of its netlist (``OWN_NETLIST``, the final one unless set);
+       ``own-selftest-derate`` names the other lattice macro in the SDC,
+       whose derate matches a library cell but no instance, and must see it
+       fail
+   * - ``make layout-check-supplies-bad BUILD=...``
+     - for a level with two macros a bank, the layout check on a placed DEF
+       without the VDD straps over the pin channel of bank 2, which must fail
+       on the rule for channel supplies
+   * - ``make slvt-breakdown BUILD=... SLVT_REFERENCE=...``
+     - a routed level's SLVT cells by the stage that made them SLVT, by unit
+       and by function, read from the stage databases as they stand, in
+       build/LEVEL/slvt; with ``SLVT_REFERENCE`` the other level's breakdown
+       is made first and the difference written to compare.txt;
+       ``slvt-breakdown-bad`` must see it fail on a cut clock tree database
+       and on a missing routed one
+   * - ``make ir-estimate BUILD=...``
+     - the static IR drop of a placed layout at TT, with every lattice macro
+       at its Liberty power plus 3 mW as sign-off's IR check counts it and
+       the supplies fed at their M9 pins, in build/LEVEL/ir_estimate
+       (``IR_INPUT`` may name another placed DEF, such as one with a trial
+       grid); ``ir-estimate-bad`` cuts the vias of VDD between M8 and M9
+       and must see the estimate refuse the grid and give no figure
    * - ``make signoff``
-     - the ten levels from a clean checkout, then the whole sign-off of
+     - the eleven levels from a clean checkout, then the whole sign-off of
        each, the project's own checks, and the check that the released
        databases rebuilt unchanged (``make -n signoff`` prints the steps;
        ``make -j 2 signoff`` runs two levels side by side)
@@ -213,6 +280,16 @@ Commands
        layout check, the clock arrival and the drop-in comparison with B0
        with its failing input, the hold buffer table, the key paths and the
        port arcs against B1
+   * - ``make own-checks-m32``
+     - the own checks on ``bejar_cvk_m32`` with the derate check, the scan
+       shift check by C0's chain table, the macro enables on the final
+       netlist and on C0's RTL, the lattice bench, the equivalence of the
+       level's RTL with B1's, the layout check with the rule for channel
+       supplies, the SLVT breakdown against C0, the hold buffer table, the
+       key paths and the port arcs against C0's views, with the failing
+       inputs of the derate check, the chain table, the macro enables, the
+       lattice bench, the equivalence, the layout check (both) and the port
+       arcs
 
 RTL of the levels
 -----------------
@@ -244,6 +321,13 @@ units in the order below.
        (section "Metal-only revision (release 1.5)"). C0 takes B1's RTL as
        it is (section "Scan and hold recovery, revision C0 (release 1.6)").
      - ``make b1-rtl``
+   * - ``bejar_cvk_m32``
+     - B1's RTL with ``eco/lattice_m32.patch`` after C0's three patches,
+       applied to a copy of ``cvk_lattice`` in build/rtl_m32, and the macro
+       wrapper ``rtl/cvk_sram_256x32.sv``, which only this level reads
+       (design_m32.json; section "Lattice in 32-bit macros, derivative
+       bejar_cvk_m32 (release 1.7)")
+     - ``make m32-rtl``
 
 Continuous integration
 ----------------------
@@ -277,7 +361,13 @@ Continuous integration
   RTL, ``signoff run --early`` of B0 on the derivative's synthesized
   netlist, and the revision's synthesis and ``signoff run --early``
 - for release 1.6, ``signoff run --early`` of C0 on the revision's
-  synthesized netlist, which C0 lays out anew.
+  synthesized netlist, which C0 lays out anew
+- for release 1.7, the lattice patch applied to a clean copy of
+  ``cvk_lattice`` and refused on an edited one, the lattice bench with its
+  failing input, the synthesis of ``bejar_cvk_m32`` and ``signoff run
+  --early`` on its netlist, and the derate check with its failing input on
+  that netlist. The reset-cycle, crossing-clear and queue-wrap-reset benches
+  also run on the level's RTL.
 
 It ends with a line ``N passed, N failed``. Sign-off's runs in CI take 14
 jobs. On a clean clone of dc354c6 with an empty HOME it ran 47 checks in
@@ -300,3 +390,7 @@ about a minute. C0's placement needs B0's global placement first (about
 45 s) and its own (about 65 s), so C0's placement, its layout check with
 C0's chain table and that check's failing input run in ``make signoff``
 (``own-checks-lp-c0``) and not in CI.
+
+Release 1.7 adds eight steps for ``bejar_cvk_m32``. To keep CI near 20
+minutes, the level's placement, its layout check and its further own checks
+run in ``make signoff`` (``own-checks-m32``) and not in CI.

@@ -2,30 +2,36 @@ Bejar-CVK results
 =================
 
 Bejar-CVK is handed over at ten levels, each named as its sign-off
-configuration. ``bejar_cvk`` is the frozen database with the installed kit
-and ``bejar_cvk_eco`` the ECO database after the kit update, which raises
-wire capacitance and bans some cells. Both are of release 1.0 and carry the
-cell name ``bejar_cvk``. ``bejar_cvk_compact`` is the compact derivative
-(1.1), the same design in an 18% smaller outline, built with the updated
-kit from synthesis on. ``bejar_cvk_fast`` is the fast speed grade (1.2),
-with vclk at 841 ps (1.189 GHz) in the outline of release 1.0, also built
-with the updated kit. ``bejar_cvk_eco2`` and ``bejar_cvk_compact_eco`` are
-the reset path revisions of the ECO and compact databases (1.3), under the
-cell names ``bejar_cvk`` and ``bejar_cvk_compact``. Their functional ECO
-lets the fabric release ``hrst_n`` within the AHB budget of 1.25 ns.
-``bejar_cvk_lp`` is the low-power derivative of the compact revision (1.4),
-whose host-written hclk registers sit behind 36 clock gates, so that a
-disabled keyer draws 36% less. Release 1.5 adds two levels of the
-derivative. ``bejar_cvk_lp_b0`` is the base B0, laid out again with 684
-spare cells in 57 groups and 57 tie cells, so that it can be mended by its
-metal layers alone. ``bejar_cvk_lp_b1`` is its metal-only revision B1, in
-which ``key_alpha``, ``key_shadow``, ``key_sof`` and ``key_eol`` are 0 while
-``key_valid`` is 0, made with 32 of the base's spares on M2 to M4 and V1 to
-V3. Both are handed over under the cell name ``bejar_cvk_lp``. Release 1.6
-adds ``bejar_cvk_lp_c0``, the all-layer revision C0 of the same cell, with
-B1's function and abstract, eight single-clock scan chains of at most 659
+configuration, and release 1.7 adds an eleventh. ``bejar_cvk`` is the frozen
+database with the installed kit and ``bejar_cvk_eco`` the ECO database after
+the kit update, which raises wire capacitance and bans some cells. Both are
+of release 1.0 and carry the cell name ``bejar_cvk``. ``bejar_cvk_compact``
+is the compact derivative (1.1), the same design in an 18% smaller outline,
+built with the updated kit from synthesis on. ``bejar_cvk_fast`` is the fast
+speed grade (1.2), with vclk at 841 ps (1.189 GHz) in the outline of release
+1.0, also built with the updated kit. ``bejar_cvk_eco2`` and
+``bejar_cvk_compact_eco`` are the reset path revisions of the ECO and
+compact databases (1.3), under the cell names ``bejar_cvk`` and
+``bejar_cvk_compact``. Their functional ECO lets the fabric release
+``hrst_n`` within the AHB budget of 1.25 ns. ``bejar_cvk_lp`` is the
+low-power derivative of the compact revision (1.4), whose host-written hclk
+registers sit behind 36 clock gates, so that a disabled keyer draws 36%
+less. Release 1.5 adds two levels of the derivative. ``bejar_cvk_lp_b0`` is
+the base B0, laid out again with 684 spare cells in 57 groups and 57 tie
+cells, so that it can be mended by its metal layers alone.
+``bejar_cvk_lp_b1`` is its metal-only revision B1, in which ``key_alpha``,
+``key_shadow``, ``key_sof`` and ``key_eol`` are 0 while ``key_valid`` is 0,
+made with 32 of the base's spares on M2 to M4 and V1 to V3. Both are handed
+over under the cell name ``bejar_cvk_lp``. Release 1.6 adds
+``bejar_cvk_lp_c0``, the all-layer revision C0 of the same cell, with B1's
+function and abstract, eight single-clock scan chains of at most 659
 flip-flops ordered by clock arrival, and hold cells in the hold repair,
-which cut the repair from 203 to 23 um2.
+which cut the repair from 203 to 23 um2. Release 1.7 adds ``bejar_cvk_m32``,
+a derivative of C0 under its own cell name, which holds the lattice in
+sixteen 32-bit macros ``fakeram7_256x32`` instead of eight
+``fakeram_256x64``, so that a lookup enables only the macro that holds its
+node. It keeps C0's function, outline, ports, pins and pin order and can
+take C0's slot on the chip.
 
 Release 1.6 is built from commit 155d02d, and the commits after it change only
 records and documents. ``make -j 2 signoff`` built and judged all ten levels
@@ -48,6 +54,13 @@ B0 on 29 checks, with the frozen check not applicable, and B1 on 30.
 The figures of C0 are from r28, which built the level, judged it by
 sign-off with ``--record`` (29 checks passed, the frozen check among them)
 and by its own checks, and r29 repeated them on a byte-identical rebuild.
+
+Release 1.7 is in progress. The figures of ``bejar_cvk_m32`` are from r30,
+which built the level and judged it by sign-off with ``--record`` (SIGNOFF
+PASS, 29 checks, the frozen check against C0 among them) and by its own
+checks. The level is signed off on its own. The run of the eleven levels
+from a clean checkout and the release runs of release 1.7 (r31) are
+pending, so release 1.6 is the current release.
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.
@@ -115,6 +128,12 @@ Timing
        1 of them from the hold ECO stage, at repair margins of 12 ps (D)
        and 12.5 ps (SI) (r28)
      - met; shift setup +247.2 ps at SS
+   * - ``bejar_cvk_m32`` (1.7)
+     - +24.2 ps (est.)
+     - +11.6 ps in both modes, aimed at 10 ps and at 12.5 ps on paths from
+       input ports; 290 hold buffers (17.9 um2) after the hold ECO stage
+       removed 178 and put 2 back (r30)
+     - met in sign-off's slack check (r30)
 
 Scan chains and hold repair
 ---------------------------
@@ -126,9 +145,9 @@ Scan chains and hold repair
      - Scan chains
      - Hold repair cells
    * - Specification
-     - C0: longest chain at most 660 flip-flops, the chains of one clock
-       within a few
-     - C0: at most 100 um2
+     - C0 and ``bejar_cvk_m32``: longest chain at most 660 flip-flops, the
+       chains of one clock within a few
+     - C0 and ``bejar_cvk_m32``: at most 100 um2
    * - ``bejar_cvk`` (1.0)
      - chains 0 to 6 on vclk with 564 or 565 flip-flops, chain 7 on hclk with
        1,117; one load 11.17 us at 10 ns
@@ -146,6 +165,10 @@ Scan chains and hold repair
      - six vclk chains of 658 or 659 flip-flops, two hclk chains of 558 and
        559; one load 6.59 us at 10 ns (r28)
      - 370 cells, 23.1 um2 (r28)
+   * - ``bejar_cvk_m32`` (1.7)
+     - C0's chains, ordered after the level's own tree; one load 6.59 us
+     - 290 cells, 17.9 um2, of them 113 on D pins (7.20 um2) and 177 on SI
+       pins (10.72 um2) (r30)
 
 Port budgets
 ------------
@@ -160,7 +183,8 @@ Port budgets
        the 1.3 revisions and the low-power levels: 1.25 ns). C0's mean
        clock arrival at the port registers against B0's: at FF the input
        registers' no later and at most 10 ps earlier, every other group
-       within 10 ps at SS and FF (the drop-in rule)
+       within 10 ps at SS and FF (the drop-in rule), no such rule for
+       ``bejar_cvk_m32``
    * - ``bejar_cvk`` (1.0)
      - sign-off sdc check passes; port skew 6.6 ps; ``hrst_n`` at 1.25 ns
        would miss by 170.0 ps (r18)
@@ -193,6 +217,12 @@ Port budgets
        pixel input, key output, AHB input and AHB output registers -4.25,
        +0.39, -0.81 and -0.45 ps at FF and -4.88, -0.35, -7.46 and -6.83 ps
        at SS (``make clock-arrival-dropin``, r28)
+   * - ``bejar_cvk_m32`` (1.7)
+     - passes at 1.25 ns; key outputs' worst setup slack at SS +238.0 ps in
+       sign-off and +220.7 ps by ``make key-paths``, worst hold at FF
+       +32.0 ps; 706 of C0's 953 port arc tables moved by more than 3 ps at
+       SS, the key outputs' clock to output by up to 117 ps (``make
+       views-diff``, r30)
 
 Latency and throughput
 ----------------------
@@ -234,6 +264,9 @@ Latency and throughput
      - 28 cycles
      - the same
    * - ``bejar_cvk_lp_c0`` (1.6)
+     - 28 cycles
+     - the same
+   * - ``bejar_cvk_m32`` (1.7)
      - 28 cycles
      - the same
 
@@ -300,6 +333,12 @@ Verification
      - 99.8% lines, 98.6% branches on the revision's RTL
      - 29 of 30 and 20 of 20; survivor 31 in tb/pending, as in B1
      - the same as B1, on C0's netlists
+   * - ``bejar_cvk_m32`` (1.7)
+     - within the specification on the level's RTL (sign-off's coverage
+       check, r30)
+     - sign-off's mutant check passes; survivor 31 in tb/pending, as in C0
+     - the same as C0, on the level's netlists; ``make reset-cycle``,
+       ``crossing-clear`` and ``queue-wrap-reset`` also on its RTL
 
 Power
 -----
@@ -315,7 +354,7 @@ Power
      - at most 32% of cells
      - at most 15% of full load (``bejar_cvk_lp`` and its revisions B0, B1
        and C0: at most 1.39 mW and 10%, full load at most 14.535 mW, for C0
-       at most B0's 13.795 mW)
+       and ``bejar_cvk_m32`` at most B0's 13.795 mW)
      - at most 3% per rail
    * - ``bejar_cvk`` (1.0)
      - 19.3%
@@ -359,6 +398,12 @@ Power
      - 8.7% (1.176 of 13.484 mW), within 1.39 mW, 10% and B0's 13.795 mW
        (r28)
      - 1.10% (est.)
+   * - ``bejar_cvk_m32`` (1.7)
+     - 20.6%
+     - 8.7% (1.188 of 13.661 mW), within 1.39 mW, 10% and B0's 13.795 mW
+       (r30)
+     - 1.94% (est.) at 103.4 mW in sign-off's power, 97.0 mW of it in the
+       macros, against C0's 54.7 mW
 
 Layout
 ------
@@ -377,7 +422,8 @@ Layout
      - signals M1 to M7, power on M8 and M9
      - no error beyond a stock block's
      - about 30,000 placed cells (the first estimate of 50,000, corrected by
-       the first synthesis), at most 60,000; C0: cell area at most 4,520 um2
+       the first synthesis), at most 60,000; C0 and ``bejar_cvk_m32``: cell
+       area at most 4,520 um2
    * - ``bejar_cvk`` (1.0)
      - 151.686 x 121.770 um (18,470.8 um2), 1.2457:1, 53.0% at floorplan
      - sign-off routing check passes
@@ -434,6 +480,13 @@ Layout
      - 28,135 placed, of them 684 spares and 57 tie cells; cell area
        4,387.8 um2 against the goal of 4,520 um2; the revision's netlist of
        25,234 cells
+   * - ``bejar_cvk_m32`` (1.7)
+     - the compact outline with C0's ports, pins and pin order
+     - passes
+     - 0 violations, LVS pass
+     - 27,955 placed, of them 756 spares in 63 groups and 63 tie cells; cell
+       area 4,395.3 um2 against the goal of 4,520 um2; 25,269 cells and 16
+       macros synthesized from the level's RTL (r30)
 
 Kit update and hand-off views
 -----------------------------
@@ -501,15 +554,21 @@ Kit update and hand-off views
        frozen check)
      - equal to sign-off on the views renamed ``bejar_cvk_lp`` (setup 30.9,
        hold 10.9 ps); renamed GDS equal to the signed-off one (r28)
+   * - ``bejar_cvk_m32`` (1.7)
+     - 0
+     - n/a (new layout); C0's outline, ports, pins and pin order (sign-off's
+       frozen check against C0's final layout)
+     - within 5 ps of sign-off on the views renamed ``bejar_cvk_m32``;
+       renamed GDS equal to the signed-off one (r30)
 
 Layouts of the derived levels
 -----------------------------
 
 The signed-off block ``bejar_cvk`` is pictured in the README. The pictures
 below show the fast grade, the compact revision, the low-power derivative,
-its base B0 and the revision C0, the last two with their congestion at the
-placement judgement. Each is written by ``make layout-picture-final`` or
-``make judge-picture`` for its level.
+its base B0, the revision C0 and ``bejar_cvk_m32``, the last three with
+their congestion at the placement judgement. Each is written by ``make
+layout-picture-final`` or ``make judge-picture`` for its level.
 
 .. figure:: images/fast_layout.png
    :alt: layout of the fast speed grade: eight macros in two rows, logic
@@ -564,17 +623,154 @@ placement judgement. Each is written by ``make layout-picture-final`` or
    track of overflow on one M2 edge in the band between the macro rows
    (r28).
 
+.. figure:: images/m32_layout.png
+   :alt: the derivative with sixteen 32-bit macros in the compact outline,
+         two macros a bank facing each other across a pin channel, the
+         channels kept clear of the global placement
+
+   The kept layout of ``bejar_cvk_m32`` (r30, layout c), with its sixteen
+   macros two a bank across each pin channel and the channels kept clear of
+   the global placement, as in C0. The few cells in the channels are hold
+   and repair cells of the later stages.
+
+.. figure:: images/m32_congestion.png
+   :alt: global-route congestion map of the derivative with sixteen 32-bit
+         macros at its placement judgement
+
+   Global-route congestion map of ``bejar_cvk_m32`` at its placement
+   judgement (r30, layout c), with no overflow and the demand in the band
+   between the macro rows.
+
+Derivative with sixteen 32-bit macros
+-------------------------------------
+
+``bejar_cvk_m32`` was synthesized from its RTL on the updated kit, laid out
+anew in C0's outline and signed off with ``--record`` (r30). Each bank holds
+two macros facing each other across a pin channel of 7.56 um, one supply
+strap pitch plus a strap width and the tap halo on both sides, rounded up to
+whole sites. The grid over the macros has M5 straps at 1.35 um, chosen with
+``make ir-estimate``. Three floorplans were routed, and the kept one puts
+soft blockages over the channels, as in C0. Left open, the channels took
+1,361 flip-flops of other units, and full load rose to 14.084 mW, over the
+limit of 13.795 mW. The main figures against C0 follow, and run record r30
+gives the whole table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C0 (r28)
+     - ``bejar_cvk_m32`` (r30)
+   * - macros
+     - 8 ``fakeram_256x64``, 5,617.9 um2
+     - 16 ``fakeram7_256x32``, 5,617.9 um2
+   * - pin channels, width, macro pins a channel
+     - 4, 10 um, about 278
+     - 8, 7.56 um, 150
+   * - placed cells, cell area
+     - 28,135, 4,387.8 um2
+     - 27,955, 4,395.3 um2
+   * - overflow at the placement judgement
+     - 1
+     - 0
+   * - band / east strip at 80% (placement)
+     - 22.9% / 0.2%
+     - 13.4% / 0.4%
+   * - setup at SS, hold at FF (sign-off)
+     - +30.9 ps, +10.9 ps
+     - +24.2 ps, +11.6 ps
+   * - worst register to macro at SS
+     - +124.5 ps
+     - +91.3 ps (through the enable gates)
+   * - IR drop (sign-off), VDD / VSS
+     - 1.01% / 1.10%
+     - 1.94% / 1.85%
+   * - power in sign-off's IR and power checks, supply at 0.7 V
+     - 54.7 mW, about 78 mA
+     - 103.4 mW, about 148 mA
+   * - standard-cell idle / full load at TT
+     - 1.176 / 13.484 mW
+     - 1.188 / 13.661 mW
+   * - macro enables, workload run
+     - 38,912 (36,864 lookups, 2,048 writes)
+     - 40,960 (36,864 lookups, 4,096 writes)
+   * - SLVT share
+     - 25.2%
+     - 20.6%
+   * - hold repair cells
+     - 370, 23.1 um2
+     - 290, 17.9 um2
+
+The macro power is charged on every clock edge, enabled or not, so the
+halved reads show only in the count of macro enables. The writes double,
+because a host word write enables both macros of its bank.
+
+SLVT cells
+~~~~~~~~~~
+
+``make slvt-breakdown`` counts the SLVT cells of the final layout by the
+stage that made them SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - B0
+     - C0
+     - ``bejar_cvk_m32``
+   * - synthesis
+     - 2,511
+     - 3,040
+     - 2,608
+   * - global placement and spares
+     - 1,164
+     - 1,752
+     - 1,361
+   * - placement repair
+     - 1,932
+     - 365
+     - 1,220
+   * - clock tree and its repair
+     - 845
+     - 1,936
+     - 581
+   * - routing, hold ECO, final
+     - 0
+     - 0
+     - 0
+   * - total
+     - 6,452 of 30,221 (21.3%)
+     - 7,093 of 28,135 (25.2%)
+     - 5,770 of 27,955 (20.6%)
+
+C0's rise comes from the setup repair at its tree stage. After the chain
+order that repair started from 87 failing ends, against B0's 9, and sized
+the whole design together, turning 1,625 cells SLVT, 89% of them on paths
+that met when it began. About 1.6 of C0's 3.9 points come from its fewer
+cells. The derivative's tree stage made 581 of its SLVT cells, and the
+breakdown does not show why its repair sized less than C0's.
+
+Hold cells removed
+~~~~~~~~~~~~~~~~~~
+
+The hold ECO stage of ``bejar_cvk_m32`` first removes each hold cell of the
+repair whose end keeps the aim of 10 ps at FF in both modes without it, with
+a guard of 2 ps. On the kept layout it removed 178 cells (D 122, SI 56) and
+put 2 buffers back, and the worst hold at FF was 11.6 ps in both modes. On a
+copy of C0 the same removal took 145 cells and put one back. Without the
+setting the stage writes a database byte-identical to C0's.
+
 Closed work
 -----------
 
-Four closed items are given in full below. The rest of the closed work is
+Five closed items are given in full below. The rest of the closed work is
 the following:
 
 - the specification, reference model, RTL and testbench at full size, with
   the resets tested from random starts
 - constraints by mode, speed grade and ``hrst_n`` budget, the flow from
-  synthesis to GDS, and the hand-off views of the ten levels, with SDC files
-  that stand alone
+  synthesis to GDS, and the hand-off views of the eleven levels, with SDC
+  files that stand alone
 - the kit update, its check, and the ECO on the frozen routed database
 - the compact derivative (release 1.1)
 - the fast speed grade at 841 ps (r17, r19, r20)
@@ -589,9 +785,13 @@ the following:
   compact revision, explained under "hclk arrival in the low-power
   derivative" in the open items, and the own clock arrival figure over every
   port register
-- the whole sign-off of the ten levels in both modes at SS, TT and FF, and
-  the own checks
+- the whole sign-off of the ten levels of release 1.6 and of
+  ``bejar_cvk_m32`` in both modes at SS, TT and FF, and the own checks
 - coverage and mutants in CI, for the released RTL and the patched RTL
+- the README shortened to about 7,000 characters, with the targets, the
+  level descriptions, the closed work, the further open items and the RTL
+  of each level moved to this document and to Building Bejar-CVK, none
+  dropped
 
 Reset path ECO (release 1.3)
    One patch serves the fast grade and both revisions. It is proved by
@@ -627,6 +827,24 @@ Revision C0 ``bejar_cvk_lp_c0`` (release 1.6)
    FF. Idle power is 1.176 mW, 8.7% of 13.484 mW. The mean arrival at the four
    groups of port registers meets the drop-in rule against B0 (r28).
 
+Derivative ``bejar_cvk_m32`` (release 1.7)
+   The lattice stands in sixteen 32-bit macros, two a bank. The pin channel
+   of 7.56 um is derived from the M5 strap pitch and the tap halo, and the
+   floorplan log shows a VDD and a VSS strap in every channel row. The grid
+   over the macros was set from the IR estimate, which gave 1.94% on VDD at
+   M5 straps of 1.35 um against 2.23% at C0's 2.7 um, and sign-off then read
+   1.94% and 1.85%. The placement judgement shows no overflow, with 13.4% of
+   the band's map cells at 80% or more against C0's 22.9%. With soft
+   blockages over the channels, full load is 13.661 mW and idle 1.188 mW,
+   within B0's 13.795 mW and 1.39 mW. The macro enables hold on the final
+   netlist, one macro of a bank in a lookup and both in a host word write.
+   The lattice bench matches the wide lattice with every word written and
+   every node read, the derate check matches every derate to an instance,
+   and the level's RTL equals B1's with the lattice boxed, each with its
+   failing input. The hold ECO stage removed 178 hold cells that no end
+   needed, and the SLVT breakdown places C0's rise at its tree stage's
+   repair. Setup is +24.2 ps at SS and hold +11.6 ps at FF (r30).
+
 Open items
 ----------
 
@@ -649,9 +867,10 @@ Mutant 30
    RTL. It changes only the arm synchronizer inside a link hold, which no port
    shows within the specification, and sign-off's bench may not reach inside
    the design. It stands in tb/pending for the fast grade, both revisions, the
-   derivative and its base B0, and for B1 and C0, whose draw numbers the same
-   mutant 31. The directed bench ``make crossing-clear`` kills it on the
-   released, the patched and the derivative's RTL outside that run. Two
+   derivative and its base B0, and for B1, C0 and ``bejar_cvk_m32``, whose
+   draw numbers the same mutant 31. The directed bench ``make
+   crossing-clear`` kills it on the released, the patched and the
+   derivative's RTL outside that run. Two
    mutants of the default draw and four of the draw with seed 2 survive in the
    released RTL (r06).
 
@@ -665,11 +884,11 @@ Worst hold of the compact revision's views
 
 Directed reset benches on RTL only
    The directed reset benches run on RTL only, since they look inside the
-   design. The netlists of the revisions, the derivative, B0 and B1 are
-   covered by their equivalence with their RTL, not by these benches. The queue-wrap bench
-   also holds one flop of the request synchronizer for one edge to model a
-   late synchronizer, since a zero-delay run brings both crossings in on the
-   same edge.
+   design. The netlists of the revisions, the derivative, B0, B1, C0 and
+   ``bejar_cvk_m32`` are covered by their equivalence with their RTL, not by
+   these benches. The queue-wrap bench also holds one flop of the request
+   synchronizer for one edge to model a late synchronizer, since a
+   zero-delay run brings both crossings in on the same edge.
 
 Band congestion of the base B0
    At its placement judgement the base has 22.4% of the band's map cells at
@@ -736,7 +955,9 @@ Scan chain 7 in the levels through B1
 Benches and checks outside CI
    To keep CI near 20 minutes, it no longer runs the benches of the patched
    RTL at the standard grade and of the derivative's RTL, and C0's placement
-   and its layout check with the chain table run in ``make signoff`` only.
+   and its layout check with the chain table run in ``make signoff`` only,
+   as do the placement, layout check and further own checks of
+   ``bejar_cvk_m32``.
    ``make signoff`` runs all of them (Building Bejar-CVK, section
    "Continuous integration").
 
@@ -754,6 +975,55 @@ Clock arrival in the shift SDC files
    session with the clock gates' arcs conditioned, 3 to 5 ps off sign-off's
    (integration notes, section "Scan"). The revisions' take it
    unconditioned.
+
+Release 1.7
+   The run of the eleven levels from a clean checkout and the release runs
+   of release 1.7 (r31) are pending. Until they pass, ``bejar_cvk_m32`` is
+   signed off on its own (r30) and not released.
+
+Supply and port timing of ``bejar_cvk_m32`` against C0
+   The derivative takes C0's slot, but sign-off's power gives it 103.4 mW
+   at TT, about 148 mA at 0.7 V, against C0's 54.7 mW and about 78 mA,
+   since each narrow macro is charged about as much as a wide one. A chip
+   that places it must rerun its share of the static drop with this
+   current. Its port arcs moved against C0's views by up to about 117 ps at
+   SS on the key outputs' clock to output, within sign-off's port budgets,
+   so a chip that timed a port against C0's views with less margin must time
+   it again (integration notes, section "Derivative with 32-bit lattice
+   macros (release 1.7)").
+
+IR estimate of ``bejar_cvk_m32``
+   ``make ir-estimate`` reads the placement before the tree and leaves out
+   the leaf clock buffers beside the macros, and on layout a it came out a
+   quarter below sign-off. The choice of the grid rests on the gain of one
+   pitch over another, not on the absolute figure.
+
+Lattice writes in the locked testbench
+   The locked testbench does not catch a write that leaves out the lower
+   macro when the half bit is 1. Its workload writes with the half bit at 0,
+   and the random run reads back few of those words. ``tb/pending`` lists
+   the gap, and the lattice bench and the macro enable check catch such a
+   write.
+
+Equivalence of ``bejar_cvk_m32``'s RTL with B1's
+   The proof boxes the datapath units together with ``cvk_lattice``, as the
+   clock gate proof does. With the lattice alone boxed, the paired job left
+   40 points undecided, while the job from reset found the two equal.
+
+Read registers of ``bejar_cvk_m32``
+   The read registers stand at the channel mouths in the band, not in the
+   channels as the plan first put them (layouts a to c of r30).
+
+Hold cells of ``bejar_cvk_m32``
+   14 D hold cells (0.82 um2) are still asked for by no mode or corner of
+   the final timing. The removal of the hold ECO stage was seen to fail only
+   on edited copies of its script (no list for the removal, a raised shift
+   aim), not by a make target.
+
+SLVT cells of ``bejar_cvk_m32``
+   The derivative's tree stage made 581 of its SLVT cells against C0's
+   1,936 with its chains ordered the same way, and the breakdown does not
+   show why its repair sized less.
 
 Order of the plan reviews
    The plans of the compact derivative and of the fast grade were reviewed

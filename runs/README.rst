@@ -322,3 +322,16 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco,
        lp, lp_b0, lp_b1, lp_c0)
+   * - `r30 <r30_sixteen_macros.rst>`_
+     - 743f630 (c, kept)
+     - the derivative ``bejar_cvk_m32``: channel 7.56 um from the strap
+       pitch and tap halo, M5 at 1.35 um over the macros from the IR
+       estimate, three floorplans (channels open, read registers fenced,
+       channels blocked, kept); SIGNOFF PASS with ``--record`` and every own
+       check; full load 13.661 mW
+     - +24.2 (sign-off)
+     - 0
+     - +11.6 (sign-off, FF)
+     - 0 (placed, c)
+     - 0 (router)
+     - 14,580.0

@@ -3,12 +3,12 @@
 Bejar-CVK is a color-volume chroma keyer for the mix-effects ASIC of a live
 production switcher. It takes one 36-bit RGB pixel per clock at 1.1 GHz,
 converts it to luma, hue and saturation, keys it by its distance from the
-sampled backing color and by a 16x16x16 lattice held in eight SRAM macros, and
-returns a 12-bit alpha, a spill-suppressed foreground and a shadow level 28
-cycles later. A 32-bit AHB-Lite slave on a 400 MHz fabric clock holds the
-parameters, the lattice write queue and the backing sampler. The block is
-hardened flat on ASAP7 and handed over at the levels below, each named as its
-sign-off configuration.
+sampled backing color and by a 16x16x16 lattice held in eight SRAM macros
+(sixteen in `bejar_cvk_m32`), and returns a 12-bit alpha, a spill-suppressed
+foreground and a shadow level 28 cycles later. A 32-bit AHB-Lite slave on a
+400 MHz fabric clock holds the parameters, the lattice write queue and the
+backing sampler. The block is hardened flat on ASAP7 and handed over at the
+levels below, each named as its sign-off configuration.
 
 | Level | Cell | What it is | Release |
 |---|---|---|---|
@@ -22,6 +22,7 @@ sign-off configuration.
 | `bejar_cvk_lp_b0` | `bejar_cvk_lp` | base B0 with 684 spare cells | 1.5 |
 | `bejar_cvk_lp_b1` | `bejar_cvk_lp` | metal-only revision B1, key fields 0 while `key_valid` is 0 | 1.5 |
 | `bejar_cvk_lp_c0` | `bejar_cvk_lp` | all-layer revision C0, new scan chains and hold cells | 1.6 |
+| `bejar_cvk_m32` | `bejar_cvk_m32` | derivative with sixteen 32-bit lattice macros, C0's slot | 1.7 |
 
 <p align="center">
 <img src="doc/images/layout.png" width="320" alt="layout of the signed-off block: eight macros in two rows, logic around them">
@@ -30,7 +31,8 @@ sign-off configuration.
 ## Results
 
 The figures come from `make signoff` on a clean checkout of commit 155d02d
-(run r29), except the fast grade's (r19, r20) and C0's (r28). Figures marked
+(run r29), except the fast grade's (r19, r20) and C0's (r28). The
+derivative `bejar_cvk_m32`'s figures are from r30. Figures marked
 (est.) rest on the macros' abstract, typical-only timing view or on their
 assumed power of 3 mW each. [Bejar-CVK results](doc/results.rst) gives the
 targets and every figure of every level with its run.
@@ -47,6 +49,7 @@ targets and every figure of every level with its run.
 | `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 | `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,135 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_m32` | +24.2 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,955 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 
 ## Status
 
@@ -55,6 +58,10 @@ records and documents. `make -j 2 signoff` on a clean checkout of it gave
 SIGNOFF PASS at all ten levels, which are therefore signed off. All 81 own
 checks passed, the nine released DEFs rebuilt byte-identical, and
 `signoff run --release` passed on the ten configurations (r29).
+
+Release 1.7 is in progress. `bejar_cvk_m32` is signed off on its own (r30),
+and the run of the eleven levels from a clean checkout with the release
+runs (r31) is pending.
 
 | Release | Commit | Records |
 |---|---|---|
@@ -81,6 +88,10 @@ chip:
 - C0's hclk reaches the AHB input registers 0.81 ps earlier than B0's at FF,
   within the drop-in rule with little room. Its port arcs moved against
   B1's views by up to about 100 ps at SS, within the port budgets.
+- `bejar_cvk_m32` takes C0's slot but draws about 148 mA against C0's
+  78 mA in sign-off's power, so the chip reruns its share of the drop. Its
+  port arcs moved against C0's views by up to about 117 ps at SS on the key
+  outputs' clock to output, within the port budgets.
 - Through B1, scan chain 7 (hclk) holds 1,117 flip-flops and sets the shift
   time (11.17 us a load). C0 has new chains and is no drop-in for scan.
 - Timing, power and IR drop that involve the macros are estimates, and the
@@ -96,10 +107,11 @@ signed off only when `signoff` reports SIGNOFF PASS.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs |
-| `make signoff` | builds the ten levels from a clean checkout and signs each off |
+| `make signoff` | builds the eleven levels from a clean checkout and signs each off |
 | `make final handoff`, `make eco eco-handoff` | the frozen and the ECO database with their views |
 | `make compact`, `fast`, `eco2`, `compact-eco` | one derived level each |
 | `make lp`, `lp-b0`, `lp-b1`, `lp-c0` | the low-power derivative, its base, B1 and C0 |
+| `make m32` | the derivative with sixteen 32-bit lattice macros, after C0 |
 
 [Building Bejar-CVK](doc/building.rst) lists every command, how each level's
 RTL is made and what CI checks.
