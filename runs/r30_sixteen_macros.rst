@@ -280,6 +280,9 @@ Sign-off
    PASS  mutants      2 of 2 items passed
    SIGNOFF PASS bejar_cvk_m32: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Coverage on the derivative's RTL was 99.8% of lines (808 of 810) and 98.6%
+of branches, mutants 29 of 30 caught (96.7%) and 20 of 20 control mutants,
+and the bench passed on the RTL and on the netlists from four start states.
 Its first run stopped in the frozen check, which reads C0's final DEF and
 needed the 64-bit macro's LEF among the level's LEFs. Survivor 31, the
 sample arm mutant of every derivative, is listed in ``tb/pending``.
