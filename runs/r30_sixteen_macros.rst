@@ -298,6 +298,46 @@ with both failing inputs, the SLVT breakdown, the hold buffer table, the key
 paths (setup at SS 220.7 ps, hold at FF 32.0 ps at worst) and the port arcs
 against C0's views (706 of 953 tables moved by more than 3 ps at SS).
 
+Macro enables
+-------------
+
+``make macro-enables`` on the final netlist (workload run, every macro's
+clock edge judged; the random run is in the plan's table), against C0's
+wide macros on C0's RTL (``make macro-enables-c0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lookups
+     - Writes
+     - Enables
+   * - C0, each of the 8 wide macros
+     - 4,608
+     - 256
+     - 4,864
+   * - derivative, lower macro of banks 0, 2, 4, 6
+     - 2,946
+     - 256
+     - 3,202
+   * - derivative, upper macro of banks 0, 2, 4, 6
+     - 1,662
+     - 256
+     - 1,918
+   * - derivative, lower macro of banks 1, 3, 5, 7
+     - 2,788
+     - 256
+     - 3,044
+   * - derivative, upper macro of banks 1, 3, 5, 7
+     - 1,820
+     - 256
+     - 2,076
+
+Each lookup cycle enabled exactly one macro of each bank, each host word
+write both, and none of the 10,827 edges with the keyer stopped and no write
+enabled a macro. The failing input, with both macros enabled on lookups,
+gave 77,824 enables and failed.
+
 Failed or unchecked
 -------------------
 
