@@ -354,5 +354,10 @@ Failed or unchecked
 - The read registers stand at the channel mouths in the band, not in the
   channels as the plan first put them (layouts a to c).
 - 14 D hold cells (0.82 um2) are still asked for by no mode or corner.
+- The spare groups bring every cell within 14.7 um of a group centre at
+  global placement, but on the routed layout one cell (``_30499_``) lies
+  20.0 um from the nearest centre (mean 4.4 um), against C0's 11.9 um at
+  most. ``runs/bejar_cvk_m32_spares.tsv`` lists the 756 spares as
+  ``make spare-report`` writes them, all free.
 - The hold removal was seen to fail only by edited copies of its script
   (no list for the removal, a raised shift aim), not by a make target.
