@@ -1020,6 +1020,11 @@ Hold cells of ``bejar_cvk_m32``
    on edited copies of its script (no list for the removal, a raised shift
    aim), not by a make target.
 
+Spares of ``bejar_cvk_m32``
+   The 63 spare groups bring every cell within 14.7 um of a group centre at
+   global placement, but on the routed layout one cell lies 20.0 um from
+   the nearest centre (mean 4.4 um), against C0's 11.9 um at most (r30).
+
 SLVT cells of ``bejar_cvk_m32``
    The derivative's tree stage made 581 of its SLVT cells against C0's
    1,936 with its chains ordered the same way, and the breakdown does not
