@@ -1090,6 +1090,15 @@ chain 6 on hclk and every chain at most 659 flip-flops long. The order within
 each chain follows the derivative's placement, so test patterns are made
 from its netlist.
 
+Spares
+~~~~~~
+
+The derivative holds C0's spare plan in 63 groups of twelve spares with a
+tie cell each, placed by the density of its own cells.
+``runs/bejar_cvk_m32_spares.tsv`` lists the 756 spares as ``make
+spare-report`` writes them, all free. One routed cell lies 20.0 um from the
+nearest group centre, the others closer (mean 4.4 um).
+
 Power
 ~~~~~
 
