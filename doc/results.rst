@@ -1,8 +1,8 @@
 Bejar-CVK results
 =================
 
-Bejar-CVK is handed over at ten levels, each named as its sign-off
-configuration, and release 1.7 adds an eleventh. ``bejar_cvk`` is the frozen
+Bejar-CVK is handed over at eleven levels, each named as its sign-off
+configuration. ``bejar_cvk`` is the frozen
 database with the installed kit and ``bejar_cvk_eco`` the ECO database after
 the kit update, which raises wire capacitance and bans some cells. Both are
 of release 1.0 and carry the cell name ``bejar_cvk``. ``bejar_cvk_compact``
@@ -33,19 +33,21 @@ sixteen 32-bit macros ``fakeram7_256x32`` instead of eight
 node. It keeps C0's function, outline, ports, pins and pin order and can
 take C0's slot on the chip.
 
-Release 1.6 is built from commit 155d02d, and the commits after it change only
-records and documents. ``make -j 2 signoff`` built and judged all ten levels
-from a clean checkout of that commit (run r29). It gave SIGNOFF PASS at each,
-all 81 own checks passed, and the final DEFs of the nine released levels were
-byte-identical to those of releases 1.0 to 1.5: the frozen and ECO DEFs to
-release 1.0 (commit b8178c6), the compact one to release 1.1 (commit 9d4c489),
-the fast grade's to release 1.2 (commit acdbbf8), the revisions' to release
-1.3 (commit 3f3b4a2), the derivative's to release 1.4 (commit dc03484) and
-B0's and B1's to release 1.5 (commit 693cba8). The release runs of sign-off on
-the ten configurations are in r29 as well. The figures of the first seven
-levels are those of r25 and earlier, which r27 and r29 repeated. The
-revisions' ECO is recorded in r21, the derivative's work in r23 and r24, and
-the fast grade's figures are from r19 and r20.
+Release 1.7 is built from commit dccc567, and the commits after it change
+only records, documents and the directed benches' RTL sets. ``make -j 2
+signoff`` built and judged all eleven levels from a clean checkout of that
+commit (run r31). It gave SIGNOFF PASS at each, all 90 own checks passed,
+and the final DEFs of the ten released levels were byte-identical to those
+of releases 1.0 to 1.6: the frozen and ECO DEFs to release 1.0 (commit
+b8178c6), the compact one to release 1.1 (commit 9d4c489), the fast grade's
+to release 1.2 (commit acdbbf8), the revisions' to release 1.3 (commit
+3f3b4a2), the derivative's to release 1.4 (commit dc03484), B0's and B1's to
+release 1.5 (commit 693cba8) and C0's to release 1.6 (commit 155d02d). The
+release runs of sign-off on the eleven configurations are in r31 as well.
+The figures of the first seven levels are those of r25 and earlier, which
+r27, r29 and r31 repeated. The revisions' ECO is recorded in r21, the
+derivative's work in r23 and r24, and the fast grade's figures are from r19
+and r20.
 
 The figures of B0 and B1 are from r26, which built both levels and judged
 them by sign-off and the own checks, and r27 and r29 repeated them. Sign-off passed
@@ -53,14 +55,12 @@ B0 on 29 checks, with the frozen check not applicable, and B1 on 30.
 
 The figures of C0 are from r28, which built the level, judged it by
 sign-off with ``--record`` (29 checks passed, the frozen check among them)
-and by its own checks, and r29 repeated them on a byte-identical rebuild.
+and by its own checks, and r29 and r31 repeated them on byte-identical rebuilds.
 
-Release 1.7 is in progress. The figures of ``bejar_cvk_m32`` are from r30,
-which built the level and judged it by sign-off with ``--record`` (SIGNOFF
-PASS, 29 checks, the frozen check against C0 among them) and by its own
-checks. The level is signed off on its own. The run of the eleven levels
-from a clean checkout and the release runs of release 1.7 (r31) are
-pending, so release 1.6 is the current release.
+The figures of ``bejar_cvk_m32`` are from r30, which built the level and
+judged it by sign-off with ``--record`` (SIGNOFF PASS, 29 checks, the frozen
+check against C0 among them) and by its own checks, and r31 repeated them on
+a byte-identical rebuild, with the record check passing (30 checks).
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.
@@ -785,10 +785,11 @@ the following:
   compact revision, explained under "hclk arrival in the low-power
   derivative" in the open items, and the own clock arrival figure over every
   port register
-- the whole sign-off of the ten levels of release 1.6 and of
-  ``bejar_cvk_m32`` in both modes at SS, TT and FF, and the own checks
+- the whole sign-off of the eleven levels of release 1.7 from a clean
+  checkout (r31) in both modes at SS, TT and FF, the own checks and the
+  release runs
 - coverage and mutants in CI, for the released RTL and the patched RTL
-- the README shortened to about 7,000 characters, with the targets, the
+- the README shortened to under 8,000 characters, with the targets, the
   level descriptions, the closed work, the further open items and the RTL
   of each level moved to this document and to Building Bejar-CVK, none
   dropped
@@ -975,11 +976,6 @@ Clock arrival in the shift SDC files
    session with the clock gates' arcs conditioned, 3 to 5 ps off sign-off's
    (integration notes, section "Scan"). The revisions' take it
    unconditioned.
-
-Release 1.7
-   The run of the eleven levels from a clean checkout and the release runs
-   of release 1.7 (r31) are pending. Until they pass, ``bejar_cvk_m32`` is
-   signed off on its own (r30) and not released.
 
 Supply and port timing of ``bejar_cvk_m32`` against C0
    The derivative takes C0's slot, but sign-off's power gives it 103.4 mW

@@ -335,3 +335,20 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0 (placed, c)
      - 0 (router)
      - 14,580.0
+   * - `r31 <r31_eleven_levels.rst>`_
+     - dccc567
+     - the eleven levels from a clean checkout (``make -j 2 signoff``, 166
+       minutes): SIGNOFF PASS at each, all 90 own checks, the ten released
+       final DEFs unchanged, the derivative byte-identical to r30; release
+       runs of the eleven configurations; CI on clean clones (20 min 39 s,
+       and 33 min 21 s on a loaded machine)
+     - +28.2 frozen, +25.7 ECO, +25.9 compact, +19.8 fast (841 ps),
+       +25.7 eco2, +25.9 compact_eco, +29.7 lp, +32.0 lp_b0, +32.0 lp_b1,
+       +30.9 lp_c0, +24.2 m32 (sign-off)
+     - 0
+     - +7.3, +9.7, +11.3, +12.6, +11.7, +11.9, +12.3, +12.5, +12.5, +10.9,
+       +11.6 (sign-off, FF)
+     - 0
+     - 0
+     - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco,
+       lp, lp_b0, lp_b1, lp_c0, m32)

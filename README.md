@@ -30,9 +30,9 @@ levels below, each named as its sign-off configuration.
 
 ## Results
 
-The figures come from `make signoff` on a clean checkout of commit 155d02d
-(run r29), except the fast grade's (r19, r20) and C0's (r28). The
-derivative `bejar_cvk_m32`'s figures are from r30. Figures marked
+The figures come from `make signoff` on a clean checkout of commit dccc567
+(run r31), which repeated those of earlier runs: the fast grade's (r19,
+r20), C0's (r28) and the derivative's (r30). Figures marked
 (est.) rest on the macros' abstract, typical-only timing view or on their
 assumed power of 3 mW each. [Bejar-CVK results](doc/results.rst) gives the
 targets and every figure of every level with its run.
@@ -48,20 +48,17 @@ targets and every figure of every level with its run.
 | `bejar_cvk_lp` | +29.7 ps (est.) | +12.3 ps | 1.183 mW, 8.6% | 21.0% | 29,600 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 30 checks |
-| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,135 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_m32` | +24.2 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,955 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,135 | 0 violations, pass | SIGNOFF PASS, 30 checks |
+| `bejar_cvk_m32` | +24.2 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,955 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 
 ## Status
 
-Release 1.6 is built from commit 155d02d, and later commits change only
-records and documents. `make -j 2 signoff` on a clean checkout of it gave
-SIGNOFF PASS at all ten levels, which are therefore signed off. All 81 own
-checks passed, the nine released DEFs rebuilt byte-identical, and
-`signoff run --release` passed on the ten configurations (r29).
-
-Release 1.7 is in progress. `bejar_cvk_m32` is signed off on its own (r30),
-and the run of the eleven levels from a clean checkout with the release
-runs (r31) is pending.
+Release 1.7 is built from commit dccc567, and later commits change only
+records, documents and the directed benches. `make -j 2 signoff` on a clean
+checkout of it gave SIGNOFF PASS at all eleven levels, which are therefore
+signed off. All 90 own checks passed, the ten released DEFs rebuilt
+byte-identical, and `signoff run --release` passed on the eleven
+configurations (r31).
 
 | Release | Commit | Records |
 |---|---|---|
@@ -72,6 +69,7 @@ runs (r31) is pending.
 | 1.4 | dc03484 | r23 (baseline), r24, r25 |
 | 1.5 | 693cba8 | r26, r27 |
 | 1.6 | 155d02d | r28, r29 |
+| 1.7 | dccc567 | r30, r31 |
 
 [Bejar-CVK results](doc/results.rst) lists the closed work and every open
 item, sections "Closed work" and "Open items". These open items matter to a
