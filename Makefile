@@ -170,19 +170,18 @@ EQUIV_STAGES := 1_synth final
 OWN_PLUSARGS := +cleared_fields
 OWN_FLOORPLAN_DEF := $(LP_B0_BUILD)/2_floorplan.def
 else ifeq ($(abspath $(BUILD)),$(abspath $(LP_C0_BUILD)))
-# the all-layer revision C0: the revision's synthesized netlist laid out
-# anew in the base's floorplan with its spare plan, eight single-clock scan
-# chains ordered again after the tree, and hold cells in the hold repair
-# (plan, section "Scan and hold recovery, revision C0 (release 1.6)"); its
+# the all-layer revision C0: the revision's RTL with the handshake mends,
+# synthesized and laid out anew in the base's floorplan with its spare
+# plan, eight single-clock scan chains ordered again after the tree, and
+# hold cells in the hold repair (plan, sections "Scan and hold recovery,
+# revision C0 (release 1.6)" and "Handshake mends (release 1.8)"); its
 # views carry the derivative's cell name
 LEVEL := lp_c0
-EQUIV_STAGES := 7_place final
 export HRST_BUDGET := ahb
 export SCAN_MAP := c0
-DESIGN_JSON = design_lp_b1.json
+DESIGN_JSON = design_lp_c0.json
 SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_c0.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
-SYNTH_NETLIST := $(LP_B1_BUILD)/1_synth.v
 LAYOUT_KIT := $(KIT_DIR)
 FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
 SEED_BUILD := $(LP_B0_BUILD)
@@ -328,7 +327,7 @@ endif
 # at the AHB budget, the updated kit, sign-off's report of the level
 ifneq ($(filter $(LEVEL),eco2 compact_eco),)
 export HRST_BUDGET := ahb
-DESIGN_JSON = design_eco.json
+DESIGN_JSON = design_mended.json
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(LEVEL).toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
 LAYOUT_KIT := $(KIT_DIR)
@@ -502,25 +501,24 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff missed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every step passed"
 
-# the released databases rebuild unchanged: the frozen and ECO final DEFs
-# against the sums of release 1.0, the compact one against those of 1.1,
-# the fast grade's against those of 1.2, the two reset path ECO revisions'
-# against those of 1.3, the idle power derivative's against that of 1.4,
-# the base and its metal-only revision against those of 1.5 and the
-# revision C0 against that of 1.6, each built after its start database
+# the superseded levels' databases rebuild unchanged: the frozen and ECO
+# final DEFs against the sums of release 1.0, the compact one against those
+# of 1.1, the idle power derivative's against that of 1.4, the base and its
+# metal-only revision against those of 1.5, each built after its start
+# database; the levels of release 1.8 (fast, eco2, compact_eco, lp_c0, m32)
+# are new layouts, whose sums are in runs/release-1.8.sha256
 .PHONY: released-unchanged released-unchanged-bad
-RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
-  runs/release-1.4.sha256 runs/release-1.5.sha256 runs/release-1.6.sha256
+RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.4.sha256 runs/release-1.5.sha256
+RELEASED_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_compact $(DESIGN)_lp $(DESIGN)_lp_b0 $(DESIGN)_lp_b1
 
 released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	$(MAKE) BUILD=$(COMPACT_BUILD) final
-	$(MAKE) BUILD=$(FAST_BUILD) final
-	$(MAKE) BUILD=$(ECO2_BUILD) final
-	$(MAKE) BUILD=$(COMPACT_ECO_BUILD) final
 	$(MAKE) BUILD=$(LP_BUILD) final
 	$(MAKE) BUILD=$(LP_B0_BUILD) final
 	$(MAKE) BUILD=$(LP_B1_BUILD) final
-	$(MAKE) BUILD=$(LP_C0_BUILD) final
+	@[ "$$(cat $(RELEASED_SUMS) | grep -v '^#' | awk '{print $$2}' | sort | tr '\n' ' ')" = \
+	  "$$(for level in $(RELEASED_LEVELS); do echo build/$$level/final.def; done | sort | tr '\n' ' ')" ] \
+	  || { echo "the sums do not name exactly the superseded levels"; exit 1; }
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
@@ -528,17 +526,17 @@ released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 RELEASED_BAD_DIR := build/released_bad
 
 released-unchanged-bad:
-	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)/$(COMPACT_BUILD) $(RELEASED_BAD_DIR)/$(FAST_BUILD)
-	cp $(FAST_BUILD)/final.def $(RELEASED_BAD_DIR)/$(COMPACT_BUILD)/final.def
-	cp $(COMPACT_BUILD)/final.def $(RELEASED_BAD_DIR)/$(FAST_BUILD)/final.def
-	@for level in $(COMPACT_BUILD) $(FAST_BUILD); do \
+	@rm -rf $(RELEASED_BAD_DIR) && mkdir -p $(RELEASED_BAD_DIR)/$(COMPACT_BUILD) $(RELEASED_BAD_DIR)/$(LP_BUILD)
+	cp $(LP_BUILD)/final.def $(RELEASED_BAD_DIR)/$(COMPACT_BUILD)/final.def
+	cp $(COMPACT_BUILD)/final.def $(RELEASED_BAD_DIR)/$(LP_BUILD)/final.def
+	@for level in $(COMPACT_BUILD) $(LP_BUILD); do \
 	  if (cd $(RELEASED_BAD_DIR) && grep -h "$$level/final.def" $(addprefix $(CURDIR)/,$(RELEASED_SUMS)) \
 	    | sha256sum -c) > $(RELEASED_BAD_DIR)/check.log 2>&1; then \
 	    cat $(RELEASED_BAD_DIR)/check.log; echo "the check passed another level's DEF as $$level"; exit 1; fi; \
 	  cat $(RELEASED_BAD_DIR)/check.log; \
 	  grep -q "^$$level/final.def: FAILED$$" $(RELEASED_BAD_DIR)/check.log || exit 1; \
 	done
-	@echo "the released-unchanged check failed the fast grade's DEF as the compact one and the compact DEF as the fast one, as it should"
+	@echo "the released-unchanged check failed the idle power derivative's DEF as the compact one and the compact DEF as the derivative's, as it should"
 
 own-checks-eco:
 	$(MAKE) own-checks $(ECO_OWN_SETTINGS)
@@ -617,15 +615,14 @@ own-checks-lp-b1:
 	$(MAKE) x-after-reset-fields-bad || failed="$$failed x-after-reset-fields-bad"; \
 	if [ -n "$$failed" ]; then echo "own checks of the revision failed:$$failed"; exit 1; fi
 
-# the all-layer revision C0: the revision's RTL synthesized as for B1, laid
-# out anew to its views; its own checks add the chain table's failing
+# the all-layer revision C0: the revision's RTL with the handshake mends,
+# synthesized and laid out anew to its views; its own checks add the chain table's failing
 # inputs on the netlist and the placement, the layout check, the clock
 # arrival against the base's with its failing input, the hold buffer table,
 # the key paths and the port arcs against B1
 lp-c0:
-	$(MAKE) BUILD=$(LP_B1_BUILD) synth
 	$(MAKE) lp-b0
-	$(MAKE) BUILD=$(LP_C0_BUILD) final handoff equiv-each
+	$(MAKE) BUILD=$(LP_C0_BUILD) synth final handoff equiv-each
 
 own-checks-lp-c0:
 	@failed=; \
@@ -895,6 +892,8 @@ bus-cone-bad:
 	@grep -q '^FAIL port-cone: a combinational path runs from .* to ahb_hrdata, ahb_hreadyout, ahb_hresp$$' $(BUILD)/bus_cone_bad.log
 	@echo "the bus cone check failed the released RTL as it should"
 
+include eco/handshakes.mk
+
 # the AHB response in the hclk cycle in which hrst_n first falls, the one
 # cycle in which the patched RTL differs from the released RTL, and a queue
 # write in the first cycle of a vclk reset alone, by a directed bench run on
@@ -907,7 +906,7 @@ RESET_CYCLE_FILES = tb/models/AO22x1_ASAP7_75t_L.sv tb/models/ICGx2_ASAP7_75t_L.
   tb/models/fakeram7_256x32.sv tests/cases/reset_cycle_tb.sv
 RESET_CYCLE = $(SIM_CMD) --threads 4 --top reset_cycle_tb $(RESET_CYCLE_FILES)
 
-reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
+reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) $(MEND_RTL) $(MEND_LP_RTL) build/rtl_m32/cvk_lattice.sv
 	@mkdir -p $(BUILD)
 	$(RESET_CYCLE) $(RELEASED_RTL_FILES) +variant=released > $(BUILD)/reset_cycle_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_released.log; exit 1; }
@@ -921,10 +920,16 @@ reset-cycle: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
 	$(RESET_CYCLE) $(B1_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_b1.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_b1.log; exit 1; }
 	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_b1.log
+	$(RESET_CYCLE) $(MENDED_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_mended.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_mended.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_mended.log
+	$(RESET_CYCLE) $(MENDED_LP_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_c0.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reset_cycle_c0.log; exit 1; }
+	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_c0.log
 	$(RESET_CYCLE) $(M32_RTL_FILES) +variant=patched > $(BUILD)/reset_cycle_m32.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/reset_cycle_m32.log; exit 1; }
 	@grep -q '^RESET CYCLE PASS$$' $(BUILD)/reset_cycle_m32.log
-	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (fast grade, eco2 and compact_eco), the derivative's RTL (lp), the revision's RTL (lp_b1) and the derivative with sixteen macros (m32)"
+	@echo "the reset cycle bench passed the released RTL (frozen, ECO and compact levels), the patched RTL (eco2 and compact_eco of release 1.3), the derivative's RTL (lp, lp_b0), the revision's RTL (lp_b1), the mended RTL (fast grade, eco2 and compact_eco), the mended revision's RTL (lp_c0) and the derivative with sixteen macros (m32)"
 
 reset-cycle-bad: $(PATCHED_RTL)
 	@mkdir -p $(BUILD)
@@ -945,7 +950,7 @@ CROSSING_CLEAR = $(SIM_CMD) --threads 4 --top crossing_clear_tb $(filter-out tes
   tb/crossing_clear_tb.sv
 MUTANT30_RTL_FILES = $(patsubst rtl/cvk_sync.sv,tests/cases/cvk_sync_mutant30.sv,$(RELEASED_RTL_FILES))
 
-crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
+crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) $(MEND_RTL) $(MEND_LP_RTL) build/rtl_m32/cvk_lattice.sv
 	@mkdir -p $(BUILD)
 	$(CROSSING_CLEAR) $(RELEASED_RTL_FILES) > $(BUILD)/crossing_clear_released.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_released.log; exit 1; }
@@ -959,12 +964,19 @@ crossing-clear: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
 	$(CROSSING_CLEAR) $(B1_RTL_FILES) > $(BUILD)/crossing_clear_b1.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_b1.log; exit 1; }
 	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_b1.log
+	$(CROSSING_CLEAR) $(MENDED_RTL_FILES) > $(BUILD)/crossing_clear_mended.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_mended.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_mended.log
+	$(CROSSING_CLEAR) $(MENDED_LP_RTL_FILES) > $(BUILD)/crossing_clear_c0.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/crossing_clear_c0.log; exit 1; }
+	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_c0.log
 	$(CROSSING_CLEAR) $(M32_RTL_FILES) > $(BUILD)/crossing_clear_m32.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/crossing_clear_m32.log; exit 1; }
 	@grep -q '^CROSSING CLEAR PASS$$' $(BUILD)/crossing_clear_m32.log
 	@grep -h '^CROSSING CLEAR:' $(BUILD)/crossing_clear_released.log $(BUILD)/crossing_clear_patched.log \
-	  $(BUILD)/crossing_clear_lp.log $(BUILD)/crossing_clear_b1.log $(BUILD)/crossing_clear_m32.log
-	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched, the derivative's, the revision's and the sixteen-macro derivative's RTL"
+	  $(BUILD)/crossing_clear_lp.log $(BUILD)/crossing_clear_b1.log $(BUILD)/crossing_clear_mended.log \
+	  $(BUILD)/crossing_clear_c0.log $(BUILD)/crossing_clear_m32.log
+	@echo "the arm synchronizer stayed clear inside every link hold on the released, the patched, the derivative's, the revision's, the mended, the mended revision's and the sixteen-macro derivative's RTL"
 
 crossing-clear-bad:
 	@mkdir -p $(BUILD)
@@ -983,11 +995,13 @@ crossing-clear-bad:
 .PHONY: queue-wrap-reset queue-wrap-reset-bad
 QUEUE_WRAP_RESET = $(SIM_CMD) --threads 4 --top queue_wrap_reset_tb $(filter-out tests/cases/reset_cycle_tb.sv,$(RESET_CYCLE_FILES)) \
   tests/cases/queue_wrap_reset_tb.sv
-QUEUE_WRAP_RESET_SETS := released patched lp b1 m32
+QUEUE_WRAP_RESET_SETS := released patched lp b1 mended c0 m32
 QUEUE_WRAP_RESET_RTL_released = $(RELEASED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_patched = $(PATCHED_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_lp = $(LP_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_b1 = $(B1_RTL_FILES)
+QUEUE_WRAP_RESET_RTL_mended = $(MENDED_RTL_FILES)
+QUEUE_WRAP_RESET_RTL_c0 = $(MENDED_LP_RTL_FILES)
 QUEUE_WRAP_RESET_RTL_m32 = $(M32_RTL_FILES)
 queue_wrap_reset_run = $(QUEUE_WRAP_RESET) $(QUEUE_WRAP_RESET_RTL_$(1)) > $(BUILD)/queue_wrap_reset_$(1).log 2>&1 \
   || { tail -n 20 $(BUILD)/queue_wrap_reset_$(1).log; exit 1; }; \
@@ -995,7 +1009,7 @@ queue_wrap_reset_run = $(QUEUE_WRAP_RESET) $(QUEUE_WRAP_RESET_RTL_$(1)) > $(BUIL
 KEEP_WRITE_CUT := $(BUILD)/cvk_ahb_regs_keep_write_cut.sv
 KEEP_WRITE_CUT_RTL_FILES = $(patsubst rtl/cvk_ahb_regs.sv,$(KEEP_WRITE_CUT),$(RELEASED_RTL_FILES))
 
-queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) build/rtl_m32/cvk_lattice.sv
+queue-wrap-reset: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) $(MEND_RTL) $(MEND_LP_RTL) build/rtl_m32/cvk_lattice.sv
 	@mkdir -p $(BUILD)
 	$(foreach set,$(QUEUE_WRAP_RESET_SETS),$(call queue_wrap_reset_run,$(set)))
 	@grep -h '^QUEUE WRAP RESET:' $(foreach set,$(QUEUE_WRAP_RESET_SETS),$(BUILD)/queue_wrap_reset_$(set).log)

@@ -37,7 +37,7 @@ Commands
      - the derivative through placement, and the judgement of its floorplan:
        global-route overflow, congestion map and placed timing
    * - ``make fast``
-     - the fast speed grade in build/bejar_cvk_fast: the grade's RTL
+     - the fast speed grade in build/bejar_cvk_fast: the grade's mended RTL
        (design_fast.json) synthesized at 841 ps on the updated kit, the
        release 1.0 floorplan, layout, GDS, the views renamed
        ``bejar_cvk_fast``, and equivalence of each netlist with the grade's
@@ -49,17 +49,27 @@ Commands
      - a routed level's worst setup and hold by path class, the lattice halves
        apart
    * - ``make patched-rtl``, ``make patch-applies``
-     - the patched RTL of the fast grade and the 1.3 revisions in
-       build/rtl_patched, from ``eco/hrst_path.patch`` applied to a copy of
+     - the patched RTL, which the mended RTL of the standard grade starts
+       from, in build/rtl_patched, from ``eco/hrst_path.patch`` applied to a copy of
        the released units, and the check that it applies exactly to a clean
        copy
+   * - ``make mended-rtl``, ``make mended-patch-applies``
+     - the mended RTL of both grades in build/rtl_mended and
+       build/rtl_lp_mended, from ``eco/handshakes.patch`` and
+       ``eco/handshakes_lp.patch``, and the check that each applies exactly
+       to a clean copy of its units (``mended-patch-applies-bad``: each is
+       refused on the other's)
+   * - ``make commit-race``, ``make sample-rearm``
+     - the directed benches of the two handshake faults on the mended RTL
+       sets; ``commit-race-bad`` and ``sample-rearm-bad`` require them to
+       fail on the RTL without the mends
    * - ``make eco2``, ``make compact-eco``
-     - the reset path ECO revisions: synthesis of the patched RTL on the
-       updated kit, the ECO's stages on the routed ECO or compact database
+     - the ECO revisions: synthesis of the mended RTL (design_mended.json)
+       on the updated kit, the ECO's stages on the routed ECO or compact database
        (cone copy with proof, edit, proof of the edited database, repair and
        route, final files, GDS), the views under ``bejar_cvk`` or
        ``bejar_cvk_compact``, and equivalence of the synthesized and final
-       netlists with the patched RTL
+       netlists with the mended RTL
    * - ``make feco-cones BUILD=...``, ``make feco-hrst BUILD=...``
      - a revision's changed points and copied cone, and its ``hrst_n`` paths
        at 1.25 ns on the start and the final database
@@ -308,23 +318,34 @@ units in the order below.
    * - ``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact``
      - the released RTL
      -
-   * - ``bejar_cvk_fast``, ``bejar_cvk_eco2``, ``bejar_cvk_compact_eco``
+   * - ``bejar_cvk_eco2`` and ``bejar_cvk_compact_eco`` of release 1.3
+       (the ECO's start netlist only), the gating proof's reference
      - the released RTL with ``eco/hrst_path.patch`` (Bejar-CVK
-       specification, section "Reset path ECO (release 1.3)")
+       specification, section "Reset path ECO (release 1.3)"),
+       design_eco.json
      - ``make patched-rtl``
    * - ``bejar_cvk_lp``, ``bejar_cvk_lp_b0``
      - the patched RTL with ``eco/hclk_gating.patch`` after it (section
        "Idle power recovery (release 1.4)")
      - ``make lp-rtl``
-   * - ``bejar_cvk_lp_b1``, ``bejar_cvk_lp_c0``
+   * - ``bejar_cvk_lp_b1``
      - the derivative's RTL with ``eco/key_fields.patch`` after both
-       (section "Metal-only revision (release 1.5)"). C0 takes B1's RTL as
-       it is (section "Scan and hold recovery, revision C0 (release 1.6)").
+       (section "Metal-only revision (release 1.5)")
      - ``make b1-rtl``
+   * - ``bejar_cvk_fast``, ``bejar_cvk_eco2``, ``bejar_cvk_compact_eco``
+     - the patched RTL with ``eco/handshakes.patch`` after it, applied to
+       copies of the patched ``cvk_ahb_regs``, of ``cvk_clock_ctrl``,
+       ``cvk_sampler`` and the top in build/rtl_mended (design_fast.json,
+       design_mended.json; section "Handshake mends (release 1.8)")
+     - ``make mended-rtl``
+   * - ``bejar_cvk_lp_c0``
+     - B1's RTL with ``eco/handshakes_lp.patch`` after its three patches,
+       in build/rtl_lp_mended (design_lp_c0.json)
+     - ``make mended-rtl``
    * - ``bejar_cvk_m32``
-     - B1's RTL with ``eco/lattice_m32.patch`` after C0's three patches,
-       applied to a copy of ``cvk_lattice`` in build/rtl_m32, and the macro
-       wrapper ``rtl/cvk_sram_256x32.sv``, which only this level reads
+     - C0's RTL with ``eco/lattice_m32.patch`` applied to a copy of
+       ``cvk_lattice`` in build/rtl_m32, and the macro wrapper
+       ``rtl/cvk_sram_256x32.sv``, which only this level reads
        (design_m32.json; section "Lattice in 32-bit macros, derivative
        bejar_cvk_m32 (release 1.7)")
      - ``make m32-rtl``

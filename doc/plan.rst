@@ -864,8 +864,9 @@ under the AHB entry of 1.25 ns in ``func``. Every other limit stays: vclk at
 instance, the SLVT share, the idle power ratio, the IR drop, the layers, the
 outline and the latency of 28 vclk cycles. The frozen database of the
 installed kit is superseded by the kit update and is not revised. The frozen,
-ECO, compact and fast levels keep their RTL, constraints and scripts and
-rebuild with final DEFs byte-identical to their releases.
+ECO and compact levels keep their RTL, constraints and scripts and rebuild
+with final DEFs byte-identical to their releases; the fast grade and both
+revisions take the handshake mends of release 1.8.
 
 The change
 ~~~~~~~~~~
@@ -965,7 +966,9 @@ database, one database per stage, with the same scripts for both levels
    ABC's combinational equivalence check, and a point that the check finds
    different joins the changed ones; an undecided check fails the stage.
    The stage also fails unless the changed points are exactly those that
-   ``eco/hrst_path.points`` lists (the six AHB outputs). Each changed
+   ``eco/handshakes.points`` lists (the six AHB outputs, and since release
+   1.8 the four points of the handshake mends; ``eco/hrst_path.points``,
+   with the outputs alone, served release 1.3 and runs at commit dccc567). Each changed
    point's fan-in cone is copied from the patched netlist back to
    registers, macros and ports, and a net of the cone whose patterns equal
    those of a net of the start database is taken from the start database
@@ -1382,9 +1385,9 @@ after ``eco/hrst_path.patch`` to a copy of the patched ``cvk_ahb_regs`` and
 ``cvk_lattice_queue`` and of the top in ``build/rtl_lp/``.
 ``design_lp.json`` names these copies. ``make lp-patch-applies`` checks that
 the patch applies exactly to a clean copy, and ``make lp-patch-applies-bad``
-that it is refused on the released units. The released levels keep their
-RTL and scripts and must rebuild with final DEFs byte-identical to their
-releases.
+that it is refused on the released units. Which levels rebuild with final
+DEFs byte-identical to their releases is given in section "Handshake mends
+(release 1.8)".
 
 Equivalence compares each netlist of the derivative with the derivative's
 RTL. ``make gating-proof`` proves the derivative's RTL equal to the patched
@@ -1589,8 +1592,8 @@ derivative's netlist, whose key registers have no reset, and must see it
 fail.
 
 Equivalence compares B0's netlists with the derivative's RTL and B1's final
-netlist with the revision's RTL. The released levels, ``bejar_cvk_lp``
-among them, must rebuild with final DEFs byte-identical to their releases.
+netlist with the revision's RTL. ``bejar_cvk_lp`` rebuilds with a final DEF
+byte-identical to its release.
 
 Scan and hold recovery, revision C0 (release 1.6)
 -------------------------------------------------
@@ -1616,8 +1619,8 @@ the cell ``bejar_cvk_lp``, which follows B1 on the chip.
      - ``signoff/bejar_cvk_lp_c0.toml``, ``signoff/bejar_cvk_lp_c0.limits.toml``
      - ``bejar_cvk_lp``
 
-C0 takes B1's function: the revision's RTL with the key field patch, whose
-synthesized netlist (``build/bejar_cvk_lp_b1/1_synth.v``) it lays out anew.
+C0 takes B1's function: the revision's RTL with the key field patch, since
+release 1.8 with the handshake mends, synthesized and laid out anew.
 It keeps the updated kit, the compact outline, B0's floorplan and pins, vclk
 at 909 ps, the spare plan of B0 by the same scripts, the hold ECO stage and
 every limit of ``bejar_cvk_lp``. Its locked limits add a cell area goal of
@@ -1804,8 +1807,8 @@ with B1's RTL. The layout check reads ``flow/chains_c0.tcl`` and
 ``layout-check-chains-bad`` must see it fail on C0's placement with the
 released table; the scan shift check does the same on the final netlist
 (``own-selftest-scan-chains``). ``make views-diff`` lists the port arcs of
-C0's views that differ from B1's by more than 3 ps. The released levels, B0
-and B1 among them, rebuild with final DEFs byte-identical to their releases.
+C0's views that differ from B1's by more than 3 ps. B0 and B1 rebuild with
+final DEFs byte-identical to their releases.
 
 Lattice in 32-bit macros, derivative bejar_cvk_m32 (release 1.7)
 ----------------------------------------------------------------
@@ -2131,7 +2134,7 @@ specific to the derivative.
      - the macro enables of the targets
      - both macros enabled on lookups (``macro-enables-bad``)
    * - ``make m32-rtl-equiv``
-     - the derivative's RTL equals B1's with ``cvk_lattice`` a black box on
+     - the derivative's RTL equals C0's with ``cvk_lattice`` a black box on
        both sides; the datapath units whose files are the same on both sides
        are boxed too, as in the clock gate proof
      - the half bit inverted at the lattice's pins (``m32-rtl-equiv-bad``)
@@ -2147,5 +2150,138 @@ when the half bit is 1. Its workload writes with the half bit at 0, and the
 random run reads back few of those words. The lattice bench and the macro
 enable check catch such a write.
 
-The released levels, C0 among them, rebuild with final DEFs byte-identical
-to their releases.
+The derivative takes the handshake mends of release 1.8 with C0 (section
+"Handshake mends (release 1.8)").
+
+Handshake mends (release 1.8)
+-----------------------------
+
+Release 1.8 mends two handshakes in the RTL of every current level. With
+the first, a start of frame that arrives in the cycle in which the idle time
+runs out, while a commit waits, starts the idle load and the tagged load
+together: the commit is acknowledged at once, and a parameter write taken
+after that reaches keys of the tagged frame. With the second, an arm
+written while vclk still shows the previous sample's done is reported done
+only if hclk sees that done fall before the new sample completes, which it
+cannot while hclk is stopped. Both break rules of the interface
+specification (sections "Commit", "Backing sampler" and "Resets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hand-off cell name
+     - How it is made
+   * - ``bejar_cvk_fast``
+     - ``bejar_cvk_fast``
+     - new run from synthesis, release 1.2's outline and floorplan
+   * - ``bejar_cvk_eco2``
+     - ``bejar_cvk``
+     - functional ECO on the routed ECO database ``bejar_cvk_eco``, by the
+       stages of release 1.3 with the mends' points added
+   * - ``bejar_cvk_compact_eco``
+     - ``bejar_cvk_compact``
+     - functional ECO on the routed compact database ``bejar_cvk_compact``,
+       by the same stages
+   * - ``bejar_cvk_lp_c0``
+     - ``bejar_cvk_lp``
+     - new run from synthesis of its own, B0's floorplan, pins and global
+       places as in release 1.6
+   * - ``bejar_cvk_m32``
+     - ``bejar_cvk_m32``
+     - new run from synthesis after C0, as in release 1.7
+
+Each keeps its configuration and locked limits. The superseded levels
+(``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact``, ``bejar_cvk_lp``,
+B0 and B1) keep their RTL and rebuild with final DEFs byte-identical to
+their releases; they carry both faults.
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Released
+     - Mended
+   * - ``cvk_clock_ctrl``
+     - the idle load (``run_copy``) starts whenever a commit waits, the
+       keyer runs, the pipeline is empty and the idle time has run out
+     - and no start of frame is accepted in that cycle; that start of frame
+       takes the tagged load alone
+   * - ``cvk_sampler``
+     - done is set when the sample completes and cleared at the next arm
+     - done is also cleared while the arm is low, so it holds only while vclk
+       sees the arm
+   * - ``cvk_ahb_regs``
+     - the arm register drives the crossing; done is taken once the
+       synchronized done has been seen low after the arming write
+     - the crossing is driven by ``done_low_seen`` (port ``arm_request``),
+       set at the arming write when the synchronized done reads 0, or as
+       soon as it does; done is taken only while it is set
+   * - ``bejar_cvk``
+     - the arm register to the clock control
+     - ``arm_request`` to the clock control
+
+No register is added or removed and every register keeps its name, so the
+ECO's cone copy matches the start databases' registers and sign-off's
+frozen check keeps their clock trees. The changed points are the data
+inputs of ``u_clock_ctrl.load_all``, ``u_sampler.done``,
+``u_ahb_regs.done_low_seen`` and the first stage of the arm's synchronizer
+(``eco/handshakes.points``, with the reset path change's ports).
+
+Each side of the sample handshake now waits on a level that stays until the
+other side acts. vclk holds done low while it sees no arm, and high from the
+sample's end while it sees the arm. hclk raises the request only with the
+request down and the synchronized done low, so vclk has seen the request
+fall since the last sample, and takes done only with the request up, when a
+high done can only be this sample's. ``SAMPLE_ARMED`` reads 1 from the
+arming write, also while the request waits for done to fall, and
+``SAMPLE_DONE`` reads 0 until this sample's done is taken. The idle load
+and the tagged load are exclusive in every cycle, which the clock control's
+assertion ``tag_in |-> !loading && !load_all`` and its converse on
+``load_all`` check in every simulation.
+
+The patches are ``eco/handshakes.patch`` for the standard grade's units
+(after the reset path patch) and ``eco/handshakes_lp.patch`` for the
+revision's units (after the clock gate and key field patches); each is
+refused on the other's units. ``design_mended.json`` (eco2, compact_eco),
+``design_fast.json``, ``design_lp_c0.json`` and ``design_m32.json`` name the
+mended RTL. The crossing list of the current levels names
+``u_ahb_regs.done_low_seen`` as the arm's source
+(``signoff/bejar_cvk_handshakes_mended.toml``); that of the superseded
+levels keeps ``u_ahb_regs.sample_arm``.
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Failing input
+   * - ``make commit-race``
+     - on the mended RTL of both grades and of the derivative with 32-bit
+       macros, every key of the tagged frame matches the reference model
+       with the committed set, a start of frame after IDLE_CYCLES - 1,
+       IDLE_CYCLES and IDLE_CYCLES + 1 empty cycles, 32 cycles after the
+       last pixel with IDLE_CYCLES at 0, and on the synchronized request
+       after ENABLE and COMMIT written back to back
+     - the RTL without the mends (``commit-race-bad``)
+   * - ``make sample-rearm``
+     - on the same RTL, SAMPLE_DONE with this sample's results within a
+       bound after hclk runs again, for an arm written just before hclk
+       stops, an arm after an hclk reset with a completed sample on the
+       vclk side, and an arm written while vclk is stopped
+     - the RTL without the mends (``sample-rearm-bad``)
+   * - ``make mended-patch-applies``
+     - each patch applies exactly to its units and changes each
+     - each patch on the other grade's units (``mended-patch-applies-bad``)
+
+Sign-off runs the locked testbench, coverage and mutants on each level's
+mended RTL and its netlists, and equivalence of the netlists with that RTL.
+The directed benches of earlier releases (reset cycle, crossing clear,
+queue wrap reset) run on the mended RTL sets as well as on the superseded
+ones.

@@ -1,6 +1,7 @@
 # the derivative bejar_cvk_m32: the revision C0's design with each lattice
 # bank in two fakeram7_256x32 macros, made by one more patch applied to a
-# copy of cvk_lattice; the rest of its RTL is the revision's
+# copy of cvk_lattice; the rest of its RTL is the revision C0's, with the
+# handshake mends
 M32_PATCH_FILE := eco/lattice_m32.patch
 M32_DIR := build/rtl_m32
 M32_RTL := $(M32_DIR)/cvk_lattice.sv
@@ -8,10 +9,10 @@ M32_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 apply_m32_patch = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(2) $(1)/rtl/cvk_lattice.sv \
   && patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(1) < $(M32_PATCH_FILE)
 .PHONY: m32-rtl m32-patch-applies m32-patch-applies-bad
-m32-rtl: $(M32_RTL) $(B1_RTL) $(LP_RTL)
+m32-rtl: $(M32_RTL) $(MEND_LP_RTL)
 
 # the rest of the file list is the revision's, built with it
-$(M32_RTL): $(M32_PATCH_FILE) rtl/cvk_lattice.sv | $(B1_RTL) $(LP_RTL)
+$(M32_RTL): $(M32_PATCH_FILE) rtl/cvk_lattice.sv | $(MEND_LP_RTL)
 	@mkdir -p $(dir $(M32_DIR))
 	@$(call apply_m32_patch,$(M32_DIR).work,rtl/cvk_lattice.sv) > $(M32_DIR).log 2>&1 \
 	  || { cat $(M32_DIR).log; exit 1; }
@@ -96,7 +97,7 @@ M32_FUNCTION_RUNS := workload ahb random1
 # $(1): log, $(2): models and design files, $(3): run
 m32_bench_run = $(M32_BENCH) $(2) $(M32_BENCH_FILES) $(M32_RUN_$(3)) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 
-m32-function: $(M32_RTL) $(B1_RTL) $(LP_RTL)
+m32-function: $(M32_RTL) $(MEND_LP_RTL)
 	@mkdir -p $(M32_BENCH_DIR)
 	@$(foreach run,$(M32_FUNCTION_RUNS),$(call m32_bench_run,$(M32_BENCH_DIR)/function_$(run).log,$(M32_BENCH_MODELS) \
 	  tb/models/fakeram7_256x32.sv $(M32_RTL_FILES),$(run)); \
@@ -128,17 +129,17 @@ macro_enables_run = $(call m32_bench_run,$(macro_enables_log),$(2) $(MACRO_ENABL
   grep -h -E '^(macro bank|MACRO ENABLES)' $(macro_enables_log) | sed 's/^/$(3): /'; \
   [ "$$(tail -n 1 $(macro_enables_log))" = "MACRO ENABLES PASS" ] || { grep '^macro enables at' $(macro_enables_log); exit 1; };
 
-macro-enables: $(filter $(M32_RTL) $(B1_RTL) $(LP_RTL),$(M32_ENABLE_FILES))
+macro-enables: $(filter $(M32_RTL) $(MEND_LP_RTL),$(M32_ENABLE_FILES))
 	@mkdir -p $(MACRO_ENABLES_DIR)
 	@$(foreach run,$(MACRO_ENABLES_RUNS),$(call macro_enables_run,m32,$(M32_ENABLE_MODELS) $(M32_ENABLE_FILES),$(run)))
 	@echo "the macro enables held in every run: $(MACRO_ENABLES_RUNS)"
 
-macro-enables-c0: $(B1_RTL) $(LP_RTL)
+macro-enables-c0: $(MEND_LP_RTL)
 	@mkdir -p $(MACRO_ENABLES_DIR)
-	@$(foreach run,$(MACRO_ENABLES_RUNS),$(call macro_enables_run,c0,$(M32_BENCH_MODELS) $(B1_RTL_FILES),$(run)))
+	@$(foreach run,$(MACRO_ENABLES_RUNS),$(call macro_enables_run,c0,$(M32_BENCH_MODELS) $(MENDED_LP_RTL_FILES),$(run)))
 	@echo "the macro enables of the revision C0 held in every run: $(MACRO_ENABLES_RUNS)"
 
-macro-enables-bad: $(M32_RTL) $(B1_RTL) $(LP_RTL)
+macro-enables-bad: $(M32_RTL) $(MEND_LP_RTL)
 	@mkdir -p $(MACRO_ENABLES_DIR)
 	@sed -e 's/^  assign lower_ce = .*;$$/  assign lower_ce = bank_ce;/' -e 's/^  assign upper_ce = .*;$$/  assign upper_ce = bank_ce;/' \
 	  $(M32_RTL) > $(MACRO_ENABLES_BOTH)
@@ -152,7 +153,7 @@ macro-enables-bad: $(M32_RTL) $(B1_RTL) $(LP_RTL)
 	  || { echo "the macro enable check passed both macros enabled on lookups"; exit 1; }
 	@echo "the macro enable check failed the lattice with both macros enabled on lookups, as it should"
 
-# the derivative's RTL against the revision's with cvk_lattice a black box
+# the derivative's RTL against the revision C0's with cvk_lattice a black box
 # on both sides, by the clock gate proof's two jobs; as there, the datapath
 # units are boxed too, since their files are the same on both sides and
 # the paired job leaves their points undecided otherwise; the bad input
@@ -164,16 +165,16 @@ M32_EQUIV_BAD_DIR := build/m32_rtl_equiv_bad
 M32_EQUIV_BAD_TOP := $(M32_EQUIV_BAD_DIR)/rtl/bejar_cvk.sv
 
 
-m32-rtl-equiv: $(M32_RTL) $(B1_RTL) $(LP_RTL)
-	$(call gating_proof_recipe,$(B1_RTL_FILES),$(M32_RTL_FILES),$(M32_EQUIV_DIR))
+m32-rtl-equiv: $(M32_RTL) $(MEND_LP_RTL)
+	$(call gating_proof_recipe,$(MENDED_LP_RTL_FILES),$(M32_RTL_FILES),$(M32_EQUIV_DIR))
 	@$(call gating_proved,$(M32_EQUIV_DIR))
-	@echo "the derivative's RTL equals the revision's with cvk_lattice a black box on both sides"
+	@echo "the derivative's RTL equals the revision C0's with cvk_lattice a black box on both sides"
 
-m32-rtl-equiv-bad: $(M32_RTL) $(B1_RTL) $(LP_RTL)
+m32-rtl-equiv-bad: $(M32_RTL) $(MEND_LP_RTL)
 	@rm -rf $(M32_EQUIV_BAD_DIR).rtl && mkdir -p $(M32_EQUIV_BAD_DIR).rtl
-	@sed '/^  ) u_lattice ($$/,/^  );$$/ s/^    \.bank_half  (bank_half),$$/    .bank_half  (~bank_half),/' $(B1_RTL) > $(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv
-	@[ "$$(diff $(B1_RTL) $(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv | grep -c '^>')" = 1 ] || { echo "the planted fault was not written"; exit 1; }
-	$(call gating_proof_recipe,$(B1_RTL_FILES),$(patsubst $(B1_RTL),$(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv,$(M32_RTL_FILES)),$(M32_EQUIV_BAD_DIR))
+	@sed '/^  ) u_lattice ($$/,/^  );$$/ s/^    \.bank_half  (bank_half),$$/    .bank_half  (~bank_half),/' $(MEND_LP_DIR)/bejar_cvk.sv > $(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv
+	@[ "$$(diff $(MEND_LP_DIR)/bejar_cvk.sv $(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv | grep -c '^>')" = 1 ] || { echo "the planted fault was not written"; exit 1; }
+	$(call gating_proof_recipe,$(MENDED_LP_RTL_FILES),$(patsubst $(MEND_LP_DIR)/bejar_cvk.sv,$(M32_EQUIV_BAD_DIR).rtl/bejar_cvk.sv,$(M32_RTL_FILES)),$(M32_EQUIV_BAD_DIR))
 	@if $(call gating_proved,$(M32_EQUIV_BAD_DIR)) > $(M32_EQUIV_BAD_DIR)/verdict.txt 2>&1; then \
 	  cat $(M32_EQUIV_BAD_DIR)/verdict.txt; echo "the proof passed the inverted half bit"; exit 1; fi
 	@python3 tools/gating_verdict.py located $(M32_EQUIV_BAD_DIR) gating_proof u_lattice.bank_half

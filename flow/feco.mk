@@ -7,7 +7,7 @@ FECO_LOGS = $(BUILD)/logs
 FECO_ENV = RESULTS_DIR=$(BUILD) KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC_FILE) DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) \
   FECO_START_DB=$(FECO_START_DB) HRST_BUDGET=$(HRST_BUDGET)
 FECO_LIBERTY = $(sort $(wildcard $(KIT_DIR)/lib/*_SS_*.lib)) $(KIT_DIR)/lib/$(LATTICE_MACRO).lib
-FECO_POINTS := eco/hrst_path.points
+FECO_POINTS := eco/handshakes.points
 
 # a stage reruns when the content of its inputs changes
 define feco_stage

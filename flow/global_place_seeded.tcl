@@ -11,13 +11,25 @@ read_sdc $::env(SDC_FILE)
 source $setrc_file
 set block [ord::get_db_block]
 
-# seeds
+# seeds, by register name without the suffix that names the kind of
+# register that synthesis inferred, which a change of its logic alone can
+# alter (u_sampler.done$_SDFFE_PP0P_ and u_sampler.done$_SDFF_PP0_)
+proc seed_key {name} {
+  regsub {\$_[A-Z0-9_]+_$} $name {} key
+  return $key
+}
 set seeds {}
 set file [open $results/5_seed.tsv]
 gets $file
 while {[gets $file line] >= 0} {
   lassign [split $line \t] name master x y orient
-  dict set seeds $name [list $master $x $y $orient]
+  if {![regexp {^(SDF|DFF|ICG)} $master]} {
+    continue
+  }
+  if {[dict exists $seeds [seed_key $name]]} {
+    utl::error FLW 43 "two start level instances share the register name [seed_key $name]"
+  }
+  dict set seeds [seed_key $name] [list $master $x $y $orient]
 }
 close $file
 
@@ -29,11 +41,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {![dict exists $seeds $name] || ![string match $family* [lindex [dict get $seeds $name] 0]]} {
+  set key [seed_key $name]
+  if {![dict exists $seeds $key] || ![string match $family* [lindex [dict get $seeds $key] 0]]} {
     lappend missing $name
     continue
   }
-  lassign [dict get $seeds $name] master x y orient
+  lassign [dict get $seeds $key] master x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED

@@ -127,12 +127,26 @@ step lp-b0-early signoff_step "$out/ci-early-lp-b0.log" signoff/bejar_cvk_lp_b0.
 step lp-b1-synth make synth BUILD=$b1
 step lp-b1-early signoff_step "$out/ci-early-lp-b1.log" signoff/bejar_cvk_lp_b1.toml --early $b1/1_synth.v -j $jobs --out "$out/ci-early-lp-b1"
 
-# the all-layer revision C0 on the revision's synthesized netlist, which it
-# lays out anew
+# the handshake mends of release 1.8: both patches (each refused on the
+# other grade's units), the directed benches of the two faults on the
+# mended RTL sets with their failing inputs on the RTL without the mends,
+# and the bench on the revision C0's mended RTL
+step mended-patch-applies make mended-patch-applies
+step mended-patch-applies-bad make mended-patch-applies-bad
+step commit-race make commit-race
+step commit-race-bad make commit-race-bad
+step sample-rearm make sample-rearm
+step sample-rearm-bad make sample-rearm-bad
+step lp-c0-function signoff_step "$out/ci-function-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --only design,bench -j $jobs --out "$out/ci-function-lp-c0"
+
+# the all-layer revision C0 on its own synthesized netlist, which it lays
+# out anew
 # Its placement needs B0's global placement first, and with the layout
 # check and its failing input that took CI past 20 minutes, so they run in
 # make signoff's own checks of C0 instead.
-step lp-c0-early signoff_step "$out/ci-early-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --early $b1/1_synth.v -j $jobs --out "$out/ci-early-lp-c0"
+c0=build/bejar_cvk_lp_c0
+step lp-c0-synth make synth BUILD=$c0
+step lp-c0-early signoff_step "$out/ci-early-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --early $c0/1_synth.v -j $jobs --out "$out/ci-early-lp-c0"
 
 # the derivative with sixteen 32-bit macros: its lattice patch (refused on
 # an edited copy), the lattice bench against the wide lattice with its

@@ -178,6 +178,14 @@ def norm(name):
     return name.replace("\\", "").strip()
 
 
+def inst_key(name):
+    """An instance's name without the suffix that names the kind of register
+    synthesis inferred, which a change of the register's logic alone can
+    alter: u_sampler.done$_SDFFE_PP0P_ and u_sampler.done$_SDFF_PP0_ are one
+    register."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", norm(name))
+
+
 def read_dump(path):
     netlist = Netlist(path)
     with open(path) as handle:
@@ -341,7 +349,7 @@ class Model:
             if not cells[master]["combinational"]:
                 for pin, net in netlist.pins[inst].items():
                     if net is not None and (inst, pin) == self.driver.get(net):
-                        self.variables[net] = f"out:{norm(inst)}/{pin}"
+                        self.variables[net] = f"out:{inst_key(inst)}/{pin}"
         for port, (net, direction) in netlist.ports.items():
             if direction == "INPUT" and net is not None:
                 self.variables[net] = f"port:{norm(port)}"
@@ -355,7 +363,10 @@ class Model:
                     continue
                 if pin in SCAN_PINS or pin in CLOCK_PINS:
                     continue
-                self.points[f"in:{norm(inst)}/{pin}"] = net
+                point = f"in:{inst_key(inst)}/{pin}"
+                if point in self.points:
+                    fail(f"{netlist.label}: two registers share the point {point}")
+                self.points[point] = net
         for port, (net, direction) in netlist.ports.items():
             if direction == "OUTPUT" and not port.startswith(TEST_PORTS):
                 self.points[f"port:{norm(port)}"] = net
@@ -572,7 +583,7 @@ def copy_cones(changed, start, patched, cells, patched_signature, by_signature, 
         kind, rest = point.split(":", 1)
         if kind == "in":
             inst_name, pin = rest.rsplit("/", 1)
-            insts = [i for i in start.netlist.insts if norm(i) == inst_name]
+            insts = [i for i in start.netlist.insts if inst_key(i) == inst_name]
             edits.append(("disc", insts[0], pin))
             edits.append(("conn", insts[0], pin, target))
             rewired.append(f"{insts[0]}/{pin}")

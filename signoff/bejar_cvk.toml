@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_modes.toml"]
+include = ["signoff/bejar_cvk.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_modes.toml"]
 design = "design.json"
 
 [files]

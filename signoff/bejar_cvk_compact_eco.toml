@@ -1,8 +1,8 @@
-include = ["signoff/bejar_cvk_compact_eco.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
-design = "design_eco.json"
+include = ["signoff/bejar_cvk_compact_eco.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes_mended.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
+design = "design_mended.json"
 
-# the reset path ECO on the compact database of release 1.1: the patched RTL, resynthesized on the
-# updated kit, and the routed database after the ECO's stages; the design is
+# the reset path ECO on the compact database of release 1.1: the patched RTL with the handshake
+# mends, resynthesized on the updated kit, and the routed database after the ECO's stages; the design is
 # judged as bejar_cvk, the module that the testbench instantiates
 [files]
 synth = "build/bejar_cvk_compact_eco/1_synth.v"
@@ -86,9 +86,9 @@ lef = [
 
 # Against the compact database the ports, pin shapes and order, the outline
 # and the clock tree stay. logic is not kept, since the ECO changes the
-# function of the AHB response, STATUS.QUEUE_FREE and the registers that read
-# the queue's free count; equivalence with the patched RTL and with the
-# resynthesized patched netlist stands in its place. The share of unchanged
+# function of the AHB response, STATUS.QUEUE_FREE, the registers that read the
+# queue's free count and the handshake registers; equivalence with the mended
+# RTL and with the resynthesized mended netlist stands in its place. The share of unchanged
 # instances is counted against the compact database by the own check
 # unchanged-share.
 [frozen]

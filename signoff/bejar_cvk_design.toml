@@ -1,8 +1,9 @@
 # scan, crossings and the extra bench, the same at every level; the
-# lattice macro, the modes and the host-written words that cross to vclk
-# are the level's, since the derivative with sixteen macros has its own,
-# the speed grade sets the SDC's clocks and the derivative's clock gates
-# change the words' register names
+# lattice macro, the modes, the host-written words and the handshake
+# levels that cross to vclk are the level's, since the derivative with
+# sixteen macros has its own, the speed grade sets the SDC's clocks, the
+# derivative's clock gates change the words' register names and the
+# handshake mends the register of the sample arm
 
 # the resets run from random register values, each reset at its minimum length
 [[extra_bench]]
@@ -26,12 +27,6 @@ scheme = "reset"
 from = ["vrst_n"]
 modes = ["func"]
 reason = "asynchronous video reset, asserted at the synchronizer and released after three edges"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_regs.enable", "u_ahb_regs.commit_req", "u_ahb_regs.sample_arm", "u_ahb_regs.h_req", "u_ahb_regs.h_vack", "u_clock_ctrl.commit_ack", "u_clock_ctrl.active", "u_clock_ctrl.reload", "u_clock_ctrl.v_hack", "u_clock_ctrl.v_req", "u_sampler.done"]
-reason = "one-bit levels of the enable, commit, sample and link reset handshakes, each through a two-flop cvk_sync, cleared while the link is held"
-gated_by = ["u_clock_ctrl.u_sync_h_req.sync_q2", "u_clock_ctrl.u_sync_h_vack.sync_q2", "u_clock_ctrl.v_hack", "u_clock_ctrl.v_req", "u_ahb_regs.h_req", "u_ahb_regs.h_vack", "u_ahb_regs.u_sync_v_hack.sync_q2", "u_ahb_regs.u_sync_v_req.sync_q2"]
 
 [[crossing]]
 scheme = "synchroniser"

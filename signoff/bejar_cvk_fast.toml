@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_fast.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml"]
+include = ["signoff/bejar_cvk_fast.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes_mended.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_held_words.toml"]
 design = "design_fast.json"
 
 # the fast speed grade, synthesized and laid out with the updated kit in the

@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_lp.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
+include = ["signoff/bejar_cvk_lp.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
 design = "design_lp.json"
 
 # the idle power derivative: the patched RTL with clock gates on the

@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_lp_b1.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
+include = ["signoff/bejar_cvk_lp_b1.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml", "signoff/bejar_cvk_reset_eco_modes.toml"]
 design = "design_lp_b1.json"
 
 # the metal-only revision B1 of the base B0: the key field change on the

@@ -1,10 +1,10 @@
-include = ["signoff/bejar_cvk_lp_c0.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml"]
-design = "design_lp_b1.json"
+include = ["signoff/bejar_cvk_lp_c0.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes_mended.toml", "signoff/bejar_cvk_lattice64.toml", "signoff/bejar_cvk_lp_held_words.toml"]
+design = "design_lp_c0.json"
 
 # the all-layer revision C0: the revision's synthesized netlist laid out
 # anew in the base's floorplan, with its own scan chains and hold repair
 [files]
-synth = "build/bejar_cvk_lp_b1/1_synth.v"
+synth = "build/bejar_cvk_lp_c0/1_synth.v"
 def = "build/bejar_cvk_lp_c0/final.def"
 gds = "build/bejar_cvk_lp_c0/final.gds"
 

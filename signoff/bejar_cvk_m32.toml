@@ -1,4 +1,4 @@
-include = ["signoff/bejar_cvk_m32.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_lattice32.toml", "signoff/bejar_cvk_lp_held_words.toml"]
+include = ["signoff/bejar_cvk_m32.limits.toml", "signoff/bejar_cvk_design.toml", "signoff/bejar_cvk_handshakes_mended.toml", "signoff/bejar_cvk_lattice32.toml", "signoff/bejar_cvk_lp_held_words.toml"]
 design = "design_m32.json"
 
 # the derivative with the lattice in sixteen 32-bit macros: C0's RTL with

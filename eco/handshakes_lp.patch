@@ -1,0 +1,134 @@
+Handshake mends of release 1.8, for the derivative's current levels (the
+revision C0 bejar_cvk_lp_c0 and the derivative bejar_cvk_m32): the change of
+the standard grade's patch, on the units of the revision C0. cvk_clock_ctrl
+takes no idle load in a cycle that accepts a start of frame. cvk_sampler
+holds its done only while it sees the arm. cvk_ahb_regs passes the arm to
+vclk (new port arm_request, from done_low_seen) only once it has seen vclk's
+done low, and takes a done only while that request is out. No register is
+added. Applied by make after the clock gate and key field patches, to
+copies of the revision's units, of cvk_clock_ctrl, cvk_sampler and of the
+revision's top (plan, section "Handshake mends (release 1.8)").
+
+--- a/rtl/bejar_cvk.sv
++++ b/rtl/bejar_cvk.sv
+@@ -106,7 +106,7 @@
+     .hrdata       (ahb_hrdata),
+     .enable       (enable),
+     .commit_req   (commit_req),
+-    .sample_arm   (sample_arm),
++    .arm_request  (sample_arm),
+     .h_req        (h_req),
+     .h_vack       (h_vack),
+     .commit_ack   (commit_ack),
+--- a/rtl/cvk_ahb_regs.sv
++++ b/rtl/cvk_ahb_regs.sv
+@@ -17,7 +17,7 @@
+   output logic [31:0]      hrdata,
+   output logic             enable,
+   output logic             commit_req,
+-  output logic             sample_arm,
++  output logic             arm_request,
+   output logic             h_req,
+   output logic             h_vack,
+   input  logic             commit_ack,
+@@ -228,6 +228,7 @@
+   logic refuse_param;
+   logic refuse_queue;
+   logic refuse_sample;
++  logic sample_arm;
+   logic write_ok;
+ 
+   // Reset path change: the queue's count is masked here with the registered
+@@ -309,10 +310,15 @@
+   end
+ 
+   // sampler arm and done
+-  // Done is taken only once the vclk side has shown it low after the arm.
++  // vclk holds its done only while it sees the arm, so the arm is passed on
++  // once hclk has seen that done low, and a done seen while the arm is out
++  // is this arm's. Each wait is on a level that stays until the other side
++  // acts, so either clock may stop at any point.
+   logic sample_done_flag;
+   logic done_low_seen;
+ 
++  assign arm_request = done_low_seen;
++
+   always_ff @(posedge hclk) begin
+     if (!hrst_n) begin
+       sample_arm       <= 1'b0;
+@@ -321,9 +327,10 @@
+     end else if (write_arm) begin
+       sample_arm       <= 1'b1;
+       sample_done_flag <= 1'b0;
+-      done_low_seen    <= 1'b0;
++      done_low_seen    <= !sample_done_sync;
+     end else if (link_reset) begin
+-      sample_arm <= 1'b0;
++      sample_arm    <= 1'b0;
++      done_low_seen <= 1'b0;
+     end else if (sample_arm) begin
+       if (!sample_done_sync) begin
+         done_low_seen <= 1'b1;
+@@ -331,6 +338,7 @@
+       if (done_low_seen && sample_done_sync) begin
+         sample_done_flag <= 1'b1;
+         sample_arm       <= 1'b0;
++        done_low_seen    <= 1'b0;
+       end
+     end
+   end
+--- a/rtl/cvk_clock_ctrl.sv
++++ b/rtl/cvk_clock_ctrl.sv
+@@ -187,7 +187,9 @@
+ 
+   assign waiting   = commit_req_sync & !commit_ack & !loading & !copy_open & !load_all & !link_hold;
+   assign stop_copy = waiting & (state == STOPPED) & quiet;
+-  assign run_copy  = waiting & (state != STOPPED) & quiet & idle;
++  // A start of frame accepted in the cycle in which the idle time runs out
++  // takes the tagged load, never both.
++  assign run_copy  = waiting & (state != STOPPED) & quiet & idle & !(accept & pix_sof);
+   assign load_done = (loading & (load_count == LOAD_LAST)) | load_all;
+ 
+   // A copy while stopped opens the gates first and loads a full cycle later.
+--- a/rtl/cvk_sampler.sv
++++ b/rtl/cvk_sampler.sv
+@@ -67,7 +67,8 @@
+   assign last_line = raw_eol && (line == y1);
+ 
+   // frame select
+-  // Done follows the last pixel by two cycles, once its carry is in.
++  // Done follows the last pixel by two cycles, once its carry is in, and
++  // holds only while the arm does, so the host sees it fall between arms.
+   logic add;
+   logic finish;
+   logic finish_carry;
+@@ -85,9 +86,9 @@
+       add          <= 1'b0;
+       finish       <= 1'b0;
+       finish_carry <= finish;
++      done         <= arm & !start & (done | finish_carry);
+       if (start) begin
+         state <= WAIT_SOF;
+-        done  <= 1'b0;
+       end else if (!arm) begin
+         state <= IDLE;
+       end else if (raw_valid) begin
+@@ -112,9 +113,6 @@
+           default: ;
+         endcase
+       end
+-      if (finish_carry) begin
+-        done <= 1'b1;
+-      end
+     end
+   end
+ 
+@@ -193,7 +191,7 @@
+   end
+ 
+   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) start |-> !add && !finish && !finish_carry);
+-  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) finish_carry |=> done);
++  assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) finish_carry && arm |=> done);
+   assert property (@(posedge clk) disable iff (!reset_seen || rst !== 1'b0) done |-> !carry_y && !carry_s && !carry_cb && !carry_cr);
+ `endif
+ 
