@@ -52,6 +52,7 @@ LP_BUILD ?= build/$(DESIGN)_lp
 LP_B0_BUILD ?= build/$(DESIGN)_lp_b0
 LP_B1_BUILD ?= build/$(DESIGN)_lp_b1
 LP_C0_BUILD ?= build/$(DESIGN)_lp_c0
+LP_C0_BASE_BUILD ?= build/$(DESIGN)_lp_c0_base
 M32_BUILD ?= build/$(DESIGN)_m32
 KIT_DIR ?= build/kit
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
@@ -169,18 +170,18 @@ PICTURE_HIGHLIGHT := spare_*
 EQUIV_STAGES := 1_synth final
 OWN_PLUSARGS := +cleared_fields
 OWN_FLOORPLAN_DEF := $(LP_B0_BUILD)/2_floorplan.def
-else ifeq ($(abspath $(BUILD)),$(abspath $(LP_C0_BUILD)))
-# the all-layer revision C0: the revision's RTL with the handshake mends,
-# synthesized and laid out anew in the base's floorplan with its spare
-# plan, eight single-clock scan chains ordered again after the tree, and
-# hold cells in the hold repair (plan, sections "Scan and hold recovery,
-# revision C0 (release 1.6)" and "Handshake mends (release 1.8)"); its
-# views carry the derivative's cell name
-LEVEL := lp_c0
+else ifeq ($(abspath $(BUILD)),$(abspath $(LP_C0_BASE_BUILD)))
+# the revision C0's layout of release 1.6, the start database of C0's ECO:
+# the revision B1's synthesized netlist laid out anew in the base's
+# floorplan with its spare plan, eight single-clock scan chains ordered
+# again after the tree, and hold cells in the hold repair (plan, section
+# "Scan and hold recovery, revision C0 (release 1.6)")
+LEVEL := lp_c0_base
+EQUIV_STAGES := 7_place final
+DESIGN_JSON = design_lp_b1.json
+SYNTH_NETLIST := $(LP_B1_BUILD)/1_synth.v
 export HRST_BUDGET := ahb
 export SCAN_MAP := c0
-DESIGN_JSON = design_lp_c0.json
-SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_c0.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
 LAYOUT_KIT := $(KIT_DIR)
 FLOORPLAN_SCRIPT := flow/compact_floorplan.tcl
@@ -205,8 +206,42 @@ HANDOFF_LEF_DIR := $(KIT_DIR)/lef
 HANDOFF_UNCONDITIONED_SHIFT := 1
 TIMED_VIEWS := $(BUILD)/views
 TIMED_NAME := $(HANDOFF_NAME)
-SIGNOFF_REPORT := build/signoff/$(DESIGN)_lp_c0/report.json
 OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 13.795
+OWN_PLUSARGS := +cleared_fields
+JUDGE_PICTURE := doc/images/lp_c0_congestion.png
+else ifeq ($(abspath $(BUILD)),$(abspath $(LP_C0_BUILD)))
+# the all-layer revision C0 with the handshake mends: the revision's
+# mended RTL synthesized, and copied into C0's layout of release 1.6 by the
+# ECO's stages (flow/feco.mk), so that its scan chains, clock trees, hold
+# cells and spares stay (plan, sections "Scan and hold recovery, revision
+# C0 (release 1.6)" and "Handshake mends (release 1.8)"); its views carry
+# the derivative's cell name
+LEVEL := lp_c0
+REVISION_START := $(LP_C0_BASE_BUILD)
+FECO_POINTS := eco/handshakes_lp.points
+FECO_HOLD_AIM := 10
+DESIGN_JSON = design_lp_c0.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_c0.toml
+SIGNOFF_REPORT := build/signoff/$(DESIGN)_lp_c0/report.json
+export HRST_BUDGET := ahb
+export SCAN_MAP := c0
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+SCAN_CHAINS := flow/chains_c0.tcl
+LEVEL_TARGETS := flow/targets_compact.tcl
+OTHER_BUILD := build/$(DESIGN)
+HANDOFF_NAME := $(DESIGN)_lp
+HANDOFF_LIB_DIR := $(KIT_DIR)/lib
+HANDOFF_LEF_DIR := $(KIT_DIR)/lef
+HANDOFF_UNCONDITIONED_SHIFT := 1
+TIMED_VIEWS := $(BUILD)/views
+TIMED_NAME := $(HANDOFF_NAME)
+OWN_LIB_DIR := $(KIT_DIR)/lib
+OWN_FLOORPLAN_DEF := $(LP_C0_BASE_BUILD)/2_floorplan.def
 OWN_CHECKS := scan-shift x-after-reset slvt-share idle-power outline kit-ban handoff-timing renamed-gds
 IDLE_MAX_MW := 1.39
 IDLE_MAX_PCT := 10
@@ -214,7 +249,6 @@ WORKLOAD_MAX_MW := 13.795
 OWN_PLUSARGS := +cleared_fields
 FINAL_PICTURE := doc/images/lp_c0_layout.png
 PICTURE_HIGHLIGHT := spare_*
-JUDGE_PICTURE := doc/images/lp_c0_congestion.png
 else ifeq ($(abspath $(BUILD)),$(abspath $(M32_BUILD)))
 # the derivative with the lattice in sixteen 32-bit macros: C0's RTL with
 # the lattice patch, synthesized anew and laid out in C0's outline with
@@ -505,8 +539,9 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 # final DEFs against the sums of release 1.0, the compact one against those
 # of 1.1, the idle power derivative's against that of 1.4, the base and its
 # metal-only revision against those of 1.5, each built after its start
-# database; the levels of release 1.8 (fast, eco2, compact_eco, lp_c0, m32)
-# are new layouts, whose sums are in runs/release-1.8.sha256
+# database, and C0's layout of release 1.6, which is the start database of
+# C0's ECO, against the sum of 1.6; the levels of release 1.8 (fast, eco2,
+# compact_eco, lp_c0, m32) are new, their sums in runs/release-1.8.sha256
 .PHONY: released-unchanged released-unchanged-bad
 RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.4.sha256 runs/release-1.5.sha256
 RELEASED_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_compact $(DESIGN)_lp $(DESIGN)_lp_b0 $(DESIGN)_lp_b1
@@ -520,6 +555,8 @@ released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	  "$$(for level in $(RELEASED_LEVELS); do echo build/$$level/final.def; done | sort | tr '\n' ' ')" ] \
 	  || { echo "the sums do not name exactly the superseded levels"; exit 1; }
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
+	$(MAKE) BUILD=$(LP_C0_BASE_BUILD) final
+	grep -v '^#' runs/release-1.6.sha256 | sed 's|build/$(DESIGN)_lp_c0/|$(LP_C0_BASE_BUILD)/|' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
 # released one
@@ -615,21 +652,26 @@ own-checks-lp-b1:
 	$(MAKE) x-after-reset-fields-bad || failed="$$failed x-after-reset-fields-bad"; \
 	if [ -n "$$failed" ]; then echo "own checks of the revision failed:$$failed"; exit 1; fi
 
-# the all-layer revision C0: the revision's RTL with the handshake mends,
-# synthesized and laid out anew to its views; its own checks add the chain table's failing
+# the all-layer revision C0: its layout of release 1.6 from B1's netlist,
+# then the revision's RTL with the handshake mends, synthesized and copied
+# into that layout by the ECO's stages, to its views; the layout check and
+# its failing input read the placement of release 1.6's layout, which the
+# ECO keeps; its own checks add the chain table's failing
 # inputs on the netlist and the placement, the layout check, the clock
 # arrival against the base's with its failing input, the hold buffer table,
 # the key paths and the port arcs against B1
 lp-c0:
 	$(MAKE) lp-b0
+	$(MAKE) BUILD=$(LP_B1_BUILD) synth
+	$(MAKE) BUILD=$(LP_C0_BASE_BUILD) final
 	$(MAKE) BUILD=$(LP_C0_BUILD) synth final handoff equiv-each
 
 own-checks-lp-c0:
 	@failed=; \
 	$(MAKE) own-checks BUILD=$(LP_C0_BUILD) || failed="$$failed own-checks"; \
 	$(MAKE) own-selftest-scan-chains BUILD=$(LP_C0_BUILD) || failed="$$failed own-selftest-scan-chains"; \
-	$(MAKE) layout-check BUILD=$(LP_C0_BUILD) || failed="$$failed layout-check"; \
-	$(MAKE) layout-check-chains-bad BUILD=$(LP_C0_BUILD) || failed="$$failed layout-check-chains-bad"; \
+	$(MAKE) layout-check BUILD=$(LP_C0_BASE_BUILD) || failed="$$failed layout-check"; \
+	$(MAKE) layout-check-chains-bad BUILD=$(LP_C0_BASE_BUILD) || failed="$$failed layout-check-chains-bad"; \
 	$(MAKE) clock-arrival BUILD=$(LP_C0_BUILD) || failed="$$failed clock-arrival"; \
 	$(MAKE) clock-arrival-dropin BUILD=$(LP_C0_BUILD) ARRIVAL_REFERENCE=$(LP_B0_BUILD) || failed="$$failed clock-arrival-dropin"; \
 	$(MAKE) clock-arrival-dropin-bad BUILD=$(LP_C0_BUILD) ARRIVAL_REFERENCE=$(LP_B0_BUILD) || failed="$$failed clock-arrival-dropin-bad"; \

@@ -2185,8 +2185,10 @@ specification (sections "Commit", "Backing sampler" and "Resets").
        by the same stages
    * - ``bejar_cvk_lp_c0``
      - ``bejar_cvk_lp``
-     - new run from synthesis of its own, B0's floorplan, pins and global
-       places as in release 1.6
+     - functional ECO on C0's routed layout of release 1.6, which make
+       rebuilds from B1's netlist in build/bejar_cvk_lp_c0_base, by the same
+       stages, so that its scan chains, clock trees, hold cells and spares
+       stay and with them the arrivals of the drop-in rule
    * - ``bejar_cvk_m32``
      - ``bejar_cvk_m32``
      - new run from synthesis after C0, as in release 1.7
@@ -2224,12 +2226,20 @@ The change
      - the arm register to the clock control
      - ``arm_request`` to the clock control
 
-No register is added or removed and every register keeps its name, so the
-ECO's cone copy matches the start databases' registers and sign-off's
-frozen check keeps their clock trees. The changed points are the data
-inputs of ``u_clock_ctrl.load_all``, ``u_sampler.done``,
+No register is added or removed and every register keeps its name in the
+RTL. Synthesis names a register by its kind as well, and the sampler's done
+becomes a plain register with a synchronous reset where it had an enable
+(``u_sampler.done$_SDFFE_PP0P_`` becomes ``u_sampler.done$_SDFF_PP0_``). The
+ECO's cone copy and C0's seeded placement therefore match registers by name
+without that suffix, and the ECO gives the done register its new name in the
+database, so that each final netlist names every register as synthesis
+does; sign-off's frozen check of eco2 and compact_eco, which keeps the clock
+tree, excepts that one renamed sink. The changed points are the data inputs
+of ``u_clock_ctrl.load_all``, ``u_sampler.done``,
 ``u_ahb_regs.done_low_seen`` and the first stage of the arm's synchronizer
-(``eco/handshakes.points``, with the reset path change's ports).
+(``eco/handshakes.points`` with the reset path change's ports for eco2 and
+compact_eco, ``eco/handshakes_lp.points`` for C0). C0's ECO repairs hold to
+the 10 ps aim of its own layout's hold ECO.
 
 Each side of the sample handshake now waits on a level that stays until the
 other side acts. vclk holds done low while it sees no arm, and high from the
@@ -2276,6 +2286,15 @@ Verification
        stops, an arm after an hclk reset with a completed sample on the
        vclk side, and an arm written while vclk is stopped
      - the RTL without the mends (``sample-rearm-bad``)
+   * - ``make status-sync-reset``
+     - on every RTL set, the hclk synchronizers of the sampler's done, of
+       RELOAD and of ACTIVE read 0 after each hclk edge with ``hrst_n`` low,
+       checked while their vclk sources are 1 (section "Resets": ``hrst_n``
+       resets every hclk register); no port shows the done synchronizer's
+       clear once the mends are in, so sign-off's mutant of that clear
+       survives, and this bench reaches inside
+     - the done synchronizer's clear cut on the mended RTL
+       (``status-sync-reset-bad``)
    * - ``make mended-patch-applies``
      - each patch applies exactly to its units and changes each
      - each patch on the other grade's units (``mended-patch-applies-bad``)

@@ -112,3 +112,38 @@ sample-rearm-bad: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL)
 	@mkdir -p $(HANDSHAKE_LOGS)
 	@$(foreach set,$(HANDSHAKE_BAD_SETS),$(call handshake_fail,sample_rearm_tb,$(set),SAMPLE REARM,$(SAMPLE_REARM_FAULTS)))
 	@echo "the sample re-arm bench failed the unmended RTL sets as it should: $(HANDSHAKE_BAD_SETS)"
+
+# Both flops of the hclk synchronizers of the sample done, the reload and the
+# keyer's activity read 0 after every hclk edge with hrst_n low, with each
+# vclk source at 1 (plan, section "Resets"), by a directed bench that reaches
+# inside the design. It must pass on every RTL set. No port shows a missed
+# clear of the done synchronizer on the mended RTL, so the bad target cuts
+# that clear in a copy of the mended register file and the bench must fail
+# on it and name the synchronizer.
+.PHONY: status-sync-reset status-sync-reset-bad
+STATUS_SYNC_SETS := released patched lp b1 mended lp_c0 m32
+STATUS_SYNC_CUT = $(HANDSHAKE_LOGS)/cvk_ahb_regs_done_clear_cut.sv
+STATUS_SYNC_CUT_LOG = $(call handshake_log,status_sync_reset_tb,done_clear_cut)
+HANDSHAKE_RTL_released = $(RELEASED_RTL_FILES)
+HANDSHAKE_RTL_lp = $(LP_RTL_FILES)
+HANDSHAKE_RTL_done_clear_cut = $(patsubst $(MEND_DIR)/cvk_ahb_regs.sv,$(STATUS_SYNC_CUT),$(MENDED_RTL_FILES))
+
+status-sync-reset: $(PATCHED_RTL) $(LP_RTL) $(B1_RTL) $(MEND_RTL) $(MEND_LP_RTL) build/rtl_m32/cvk_lattice.sv
+	@mkdir -p $(HANDSHAKE_LOGS)
+	$(foreach set,$(STATUS_SYNC_SETS),$(call handshake_pass,status_sync_reset_tb,$(set),STATUS SYNC RESET))
+	@for set in $(STATUS_SYNC_SETS); do \
+	  echo "$$set: $$(grep -h '^STATUS SYNC RESET:' $(HANDSHAKE_LOGS)/status_sync_reset_tb_$$set.log)"; done
+	@echo "every status synchronizer read 0 after each hclk edge with hrst_n low on the RTL sets: $(STATUS_SYNC_SETS)"
+
+status-sync-reset-bad: $(PATCHED_RTL) $(MEND_RTL)
+	@mkdir -p $(HANDSHAKE_LOGS)
+	@sed "/cvk_sync u_sync_sample_done (/,/);/s/\.clear (!hrst_n)/.clear (1'b0)/" $(MEND_DIR)/cvk_ahb_regs.sv > $(STATUS_SYNC_CUT)
+	@changed=$$(diff $(MEND_DIR)/cvk_ahb_regs.sv $(STATUS_SYNC_CUT) | grep -c '^>'); \
+	  [ "$$changed" = 1 ] || { echo "the cut of u_sync_sample_done's clear changed $$changed lines, not 1"; exit 1; }
+	@if $(call handshake_bench,status_sync_reset_tb) $(HANDSHAKE_RTL_done_clear_cut) > $(STATUS_SYNC_CUT_LOG) 2>&1; then \
+	  tail -n 20 $(STATUS_SYNC_CUT_LOG); echo "status_sync_reset_tb passed with the clear of u_sync_sample_done cut"; exit 1; fi
+	@grep -m 1 'not cleared by hrst_n: .*u_sync_sample_done .*source at 1' $(STATUS_SYNC_CUT_LOG) \
+	  || { tail -n 20 $(STATUS_SYNC_CUT_LOG); echo "status_sync_reset_tb failed without naming u_sync_sample_done"; exit 1; }
+	@[ "$(call handshake_verdict,status_sync_reset_tb,done_clear_cut,STATUS SYNC RESET)" = "STATUS SYNC RESET FAIL" ] \
+	  || { tail -n 20 $(STATUS_SYNC_CUT_LOG); exit 1; }
+	@echo "the status sync reset bench failed the mended RTL with the clear of u_sync_sample_done cut, as it should"

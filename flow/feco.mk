@@ -1,13 +1,14 @@
-# the reset path ECO on a routed start database (plan, section "Reset path
-# ECO (release 1.3)"), one database a stage, shared by both revisions
+# the functional ECO on a routed start database (plan, sections "Reset path
+# ECO (release 1.3)" and "Handshake mends (release 1.8)"), one database a
+# stage, shared by the revisions eco2, compact_eco and lp_c0
 # REVISION_START names the start level's folder, whose final database the
 # stages begin from; the patched netlist is this level's synthesis.
 FECO_START_DB := $(REVISION_START)/final.odb
 FECO_LOGS = $(BUILD)/logs
 FECO_ENV = RESULTS_DIR=$(BUILD) KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC_FILE) DESIGN_NAME=$(DESIGN) NUM_CORES=$(NUM_CORES) \
-  FECO_START_DB=$(FECO_START_DB) HRST_BUDGET=$(HRST_BUDGET)
+  FECO_START_DB=$(FECO_START_DB) HRST_BUDGET=$(HRST_BUDGET)$(if $(FECO_HOLD_AIM), FECO_HOLD_AIM=$(FECO_HOLD_AIM))
 FECO_LIBERTY = $(sort $(wildcard $(KIT_DIR)/lib/*_SS_*.lib)) $(KIT_DIR)/lib/$(LATTICE_MACRO).lib
-FECO_POINTS := eco/handshakes.points
+FECO_POINTS ?= eco/handshakes.points
 
 # a stage reruns when the content of its inputs changes
 define feco_stage

@@ -68,6 +68,12 @@ while {[gets $file line] >= 0} {
       [find_iterm [find_inst $inst] $pin] connect [find_net $net]
       dict set touched $net 1
     }
+    rename {
+      lassign $fields - inst name
+      [find_inst $inst] rename $name
+      dict set start $name [dict get $start $inst]
+      dict unset start $inst
+    }
     default {
       error "edit: can't read '$line'"
     }

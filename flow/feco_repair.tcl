@@ -79,7 +79,12 @@ hrst_paths feco_routed_globally
 # clock-to-output 1.2 ps slower in sign-off's extraction), so the unchanged
 # ends are repaired to 12.5 ps on the extracted wires; the ends whose fan-in
 # the ECO changed to 15 ps, as the derived levels' flows.
+# A level that names FECO_HOLD_AIM repairs its unchanged ends to that aim
+# instead, the aim of its own layout's hold ECO (the revision C0: 10 ps).
 set eco_hold_margin 12.5
+if {[info exists ::env(FECO_HOLD_AIM)]} {
+  set eco_hold_margin $::env(FECO_HOLD_AIM)
+}
 set changed_margin 15
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/3_start_electrical.rpt
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]

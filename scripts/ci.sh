@@ -130,13 +130,17 @@ step lp-b1-early signoff_step "$out/ci-early-lp-b1.log" signoff/bejar_cvk_lp_b1.
 # the handshake mends of release 1.8: both patches (each refused on the
 # other grade's units), the directed benches of the two faults on the
 # mended RTL sets with their failing inputs on the RTL without the mends,
-# and the bench on the revision C0's mended RTL
+# the bench of the status synchronizers' clear on every RTL set with its
+# failing input (the mutant that survives sign-off's draw), and the bench on
+# the revision C0's mended RTL
 step mended-patch-applies make mended-patch-applies
 step mended-patch-applies-bad make mended-patch-applies-bad
 step commit-race make commit-race
 step commit-race-bad make commit-race-bad
 step sample-rearm make sample-rearm
 step sample-rearm-bad make sample-rearm-bad
+step status-sync-reset make status-sync-reset
+step status-sync-reset-bad make status-sync-reset-bad
 step lp-c0-function signoff_step "$out/ci-function-lp-c0.log" signoff/bejar_cvk_lp_c0.toml --only design,bench -j $jobs --out "$out/ci-function-lp-c0"
 
 # the all-layer revision C0 on its own synthesized netlist, which it lays

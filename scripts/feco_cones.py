@@ -725,6 +725,18 @@ def main():
                   f"({len(cut)} proved equal, the rest registers and ports), {len(rewired)} pins rewired")
     report.extend(f"rewired: {r}" for r in rewired)
     report.extend(f"copied: {name} {master}" for name, master in copied)
+    # a register whose inferred kind changed takes the patched netlist's
+    # name, last, so that the final netlist names every register as
+    # synthesis does
+    patched_names = {inst_key(i): norm(i) for i, m in patched.netlist.insts.items()
+                     if not cells[m]["combinational"]}
+    for inst, master in sorted(start.netlist.insts.items()):
+        if cells[master]["combinational"]:
+            continue
+        name = patched_names.get(inst_key(inst))
+        if name is not None and name != norm(inst):
+            edits.append(("rename", inst, name))
+            report.append(f"renamed: {inst} to {name}")
     with open(args.edits, "w") as handle:
         for edit in edits:
             handle.write("\t".join(edit) + "\n")

@@ -90,8 +90,10 @@ lef = [
 # queue's free count and the handshake registers; equivalence with the mended
 # RTL and with the resynthesized mended netlist stands in its place. The share of unchanged
 # instances is counted against the compact database by the own check
-# unchanged-share.
+# unchanged-share. The one register that the handshake mends rename is
+# excepted from the clock tree's sinks.
 [frozen]
 start = "build/bejar_cvk_compact/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO on the routed bejar_cvk_compact database: new gates in free sites, no register added or removed"
+except = ["u_sampler.done$_SDFFE_PP0P_", "u_sampler.done$_SDFF_PP0_"]
+reason = "a functional ECO on the routed bejar_cvk_compact database: new gates in free sites, no register added or removed; the sampler's done register keeps its cell, place and clock net and takes the name that synthesis gives it in the mended RTL, whose logic changed its inferred kind (SDFFE to SDFF), so the clock tree shows one sink renamed"
