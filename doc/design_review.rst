@@ -46,8 +46,9 @@ First review
      - 4095 x 4095 shifted by 12 bits gave 4094, so no key was opaque, and
        full spill removed only 4091 of 4095.
      - serious
-     - Both products divide by 4095 or 1023 with rounding, as the
-       specification's Combine and spill section gives.
+     - The alpha product divides by 4095 with rounding, and the spill
+       product scales by SP/1023 to at most one step under the rounded
+       quotient, as the specification's Combine and spill section gives.
      - bench:fullscale, model self-test
      - pass, r05
    * - 4
