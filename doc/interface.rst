@@ -180,12 +180,20 @@ Keyer start and stop
 
 Setting ``CTRL.ENABLE`` starts the keyer. The clock gates open as soon as the
 synchronized enable is seen, and the first accepted pixel is the next pixel
-with ``pix_sof``. Clearing ``CTRL.ENABLE`` stops the keyer at the next pixel
-with ``pix_sof``, which is not keyed, or at once when no valid pixel has
+with ``pix_sof``. A keyer that is enabled and waits for its first start of
+frame counts as running. Clearing ``CTRL.ENABLE`` stops the keyer at the next
+pixel with ``pix_sof``, which is not keyed, or at once when no valid pixel has
 arrived for ``IDLE_CYCLES`` cycles. The pipeline then drains for its latency
-and the gates close. The enable takes 2 to 3 vclk cycles to cross, so a start
-of frame less than 4 vclk cycles after the end of the write's data phase may
-or may not be the first one that the change acts on.
+and the gates close. The idle time has run out once ``IDLE_CYCLES``
+consecutive cycles have had no valid pixel, so a pixel after exactly
+``IDLE_CYCLES`` empty cycles finds it run out.
+
+The keyer acts on the synchronized level of ``ENABLE`` at the start of frame
+or the idle time, so a clear undone before then has no effect. A keyer that
+still waits for its first start of frame stops as soon as it sees the clear.
+The enable takes 2 to 3 vclk cycles to cross, so a start of frame less than 4
+vclk cycles after the end of the write's data phase may or may not be the
+first one that the change acts on.
 
 After a vclk reset the keyer does not start until a commit has completed
 (``STATUS.RELOAD`` reads 1 until then), because the reset returns the vclk
@@ -284,8 +292,9 @@ The response is decided in the address phase, before the write data is
 known, so a refused ``SAMPLE_CTRL`` write ends with ERROR whatever its data.
 
 Refused writes to ``LAT_DATA_HI`` set ``STATUS.QUEUE_ERROR``. Refused writes
-to parameter registers, ``COMMIT`` and the sampler registers set
-``STATUS.PARAM_ERROR``. Reads never end with ERROR inside the map.
+to the parameter registers, ``COMMIT``, ``SAMPLE_CTRL``, ``SAMPLE_X`` and
+``SAMPLE_Y`` set ``STATUS.PARAM_ERROR``. Other refused writes set neither bit.
+Reads never end with ERROR inside the map.
 
 Register map
 ------------
@@ -316,7 +325,8 @@ Addresses are byte offsets. Fields not listed read 0 and ignore writes.
      - [0] ACTIVE, [1] COMMIT_PENDING, [2] SAMPLE_DONE, [3] QUEUE_ERROR,
        [4] PARAM_ERROR, [5] LINK_RESET, [6] RELOAD, [7] SAMPLE_ARMED,
        [11:8] QUEUE_FREE
-     - 0x00000840 once the link reset handshake is over
+     - 0x00000840 after both resets, once the link reset handshake is over.
+       After ``hrst_n`` alone, ACTIVE and RELOAD show the vclk side.
    * - 0x00C
      - ``COMMIT``
      - RW
@@ -426,8 +436,8 @@ loads.
      - [19:0] vclk cycles without a valid pixel that count as no video
      - 0xFFFFF
 
-Negative coefficients read back sign-extended to 32 bits. A write stores the
-field's bits and ignores the rest.
+Negative coefficients and offsets read back sign-extended to 32 bits. A write
+stores the field's bits and ignores the rest.
 
 Status bits
 ~~~~~~~~~~~
@@ -444,10 +454,13 @@ Status bits
        as synchronized into hclk
    * - 1
      - COMMIT_PENDING
-     - set by a commit request, cleared when the load's acknowledge arrives
+     - set by a commit request, cleared within 5 hclk cycles and 3 vclk
+       cycles after the load completes
    * - 2
      - SAMPLE_DONE
-     - 0 from the arming write until the sampled frame is complete
+     - 0 from the arming write until the sampled frame is complete, set
+       within 16 vclk cycles and 3 hclk cycles after the pixel that completes
+       the sample
    * - 3
      - QUEUE_ERROR
      - sticky, set by a refused ``LAT_DATA_HI`` write
@@ -456,7 +469,8 @@ Status bits
      - sticky, set by a refused parameter, commit or sampler write
    * - 5
      - LINK_RESET
-     - a link reset handshake is in progress; crossings are held clear
+     - a link reset handshake is in progress and the crossings are held
+       clear. ACTIVE and RELOAD still follow the vclk side.
    * - 6
      - RELOAD
      - the vclk side has been reset and waits for a commit
@@ -481,7 +495,9 @@ last unit has loaded. Every key is computed with one parameter set:
   4 vclk cycles of the write may or may not be the first.
 - While the keyer is stopped, or when it runs but no valid pixel has arrived
   for ``IDLE_CYCLES`` cycles and no pixel is in the pipeline, every unit loads
-  at once.
+  at once. The pipeline is empty 32 cycles after the last accepted pixel. A
+  start of frame accepted in a cycle in which both hold takes the tagged load
+  instead.
 - The load completes within 40 vclk cycles of the tagged start of frame, or
   of the synchronized request when it loads at once.
 
@@ -505,6 +521,12 @@ of its Y, S, Cb and Cr. The sample is complete at the pixel with ``pix_eol``
 on line Y1, or at the next pixel with ``pix_sof``, whichever comes first. The
 results are then held until the sampler is armed again.
 
+The arm takes 2 to 3 vclk cycles to cross, so a start of frame less than 4
+vclk cycles after the end of the write's data phase may or may not be the
+first. The arm is passed on only once hclk has seen the previous sample's
+done signal fall in vclk, at most 3 hclk cycles and 4 vclk cycles after
+``SAMPLE_DONE`` was set. An arm written earlier crosses from then.
+
 The host forms the centroid from the results. The mean hue comes from the
 mean Cb and Cr, since hue cannot be averaged directly.
 
@@ -525,7 +547,9 @@ or in blanking: from the cycle after a pixel with ``pix_eol`` has entered the
 lookup stage until the next valid pixel enters it. Valid gaps inside a line
 are not blanking. Every pixel of a line is therefore keyed with the same
 lattice. An entry is applied no earlier than one full cycle after the lattice
-clock gate has opened for it.
+clock gate has opened for it. It is applied within 6 vclk cycles once it has
+been written and the keyer is stopped or in blanking, the next ones one a
+cycle, and ``QUEUE_FREE`` counts it within 2 hclk cycles.
 
 In ``bejar_cvk_m32`` each bank holds its nodes in two 32-bit macros, one
 node a word. The two nodes of a host word differ only in s[1] (Bejar-CVK
@@ -604,7 +628,8 @@ handshake clears the crossings between them.
        copies of the parameters take their reset values, the keyer stops and
        RELOAD is set. In hclk, ``CTRL.ENABLE`` is cleared, a pending commit is
        cancelled, queue entries not yet applied are lost and a sample in
-       progress is abandoned. The lattice contents are kept.
+       progress is abandoned. A completed sample keeps ``SAMPLE_DONE`` and its
+       results. The lattice contents are kept.
    * - both
      - as each
      - both effects
@@ -614,9 +639,12 @@ reset's length: each domain's synchronous resets act within the stated edges,
 every vclk gate is forced open while the vclk reset is active, and the link
 reset handshake completes on its own after both resets have ended. With both
 clocks running it completes within 4 hclk cycles and 8 vclk cycles of the
-later release. ``LINK_RESET`` reads 1 until then. The handshake waits for a
-stopped clock, so a domain whose peer's clock is stopped keeps answering queue
-and parameter writes with ERROR.
+later release, or within 5 hclk cycles and 4 vclk cycles of the end of a
+parameter load that an hclk reset found under way, whichever is later.
+``LINK_RESET`` reads 1 until then. Either clock may stop and start again at
+any time, and every handshake waits for it. After a reset, a domain whose
+peer's clock is stopped therefore keeps answering queue and parameter writes
+with ERROR.
 
 The fast speed grade (``bejar_cvk_fast``) and the reset path ECO revisions
 (``bejar_cvk_eco2``, ``bejar_cvk_compact_eco``) give ``hrst_n`` 1.25 ns of the
