@@ -54,6 +54,7 @@ LP_B1_BUILD ?= build/$(DESIGN)_lp_b1
 LP_C0_BUILD ?= build/$(DESIGN)_lp_c0
 LP_C0_BASE_BUILD ?= build/$(DESIGN)_lp_c0_base
 M32_BUILD ?= build/$(DESIGN)_m32
+M32_BASE_BUILD ?= build/$(DESIGN)_m32_base
 KIT_DIR ?= build/kit
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
 # the reset path ECO on the ECO database: the patched RTL, resynthesized on
@@ -249,17 +250,17 @@ WORKLOAD_MAX_MW := 13.795
 OWN_PLUSARGS := +cleared_fields
 FINAL_PICTURE := doc/images/lp_c0_layout.png
 PICTURE_HIGHLIGHT := spare_*
-else ifeq ($(abspath $(BUILD)),$(abspath $(M32_BUILD)))
-# the derivative with the lattice in sixteen 32-bit macros: C0's RTL with
-# the lattice patch, synthesized anew and laid out in C0's outline with
-# C0's pins, two macros a bank across one pin channel (plan, section
-# "Lattice in 32-bit macros, derivative bejar_cvk_m32 (release 1.7)")
+else ifeq ($(abspath $(BUILD)),$(abspath $(M32_BASE_BUILD)))
+# the derivative's layout of release 1.7, the start database of its ECO:
+# C0's RTL of release 1.6 with the lattice patch, synthesized and laid out
+# in C0's outline with C0's pins, two macros a bank across one pin channel
+# (plan, section "Lattice in 32-bit macros, derivative bejar_cvk_m32
+# (release 1.7)")
 LEVEL := m32
+DESIGN_JSON = design_m32_base.json
 export HRST_BUDGET := ahb
 export SCAN_MAP := c0
 export LATTICE_MACRO := fakeram7_256x32
-DESIGN_JSON = design_m32.json
-SIGNOFF_CONFIG := signoff/$(DESIGN)_m32.toml
 SYNTH_LIB_DIR := $(KIT_DIR)/lib
 LAYOUT_KIT := $(KIT_DIR)
 FLOORPLAN_SCRIPT := flow/m32_floorplan.tcl
@@ -279,6 +280,29 @@ HOLD_ECO_REMOVE := 1
 HOLD_ECO_PORT_AIM := 12.5
 LEVEL_TARGETS := flow/targets_m32.tcl
 OTHER_BUILD := $(LP_C0_BUILD)
+IDLE_MAX_MW := 1.39
+IDLE_MAX_PCT := 10
+WORKLOAD_MAX_MW := 13.795
+JUDGE_PICTURE := doc/images/m32_congestion.png
+else ifeq ($(abspath $(BUILD)),$(abspath $(M32_BUILD)))
+# the derivative with the handshake mends: its mended RTL synthesized, and
+# copied into its layout of release 1.7 by the ECO's stages (flow/feco.mk),
+# so that its floorplan, placement, clock trees, hold cells and spares stay
+# (plan, section "Handshake mends (release 1.8)")
+LEVEL := m32
+REVISION_START := $(M32_BASE_BUILD)
+FECO_POINTS := eco/handshakes_lp.points
+FECO_HOLD_AIM := 10
+export HRST_BUDGET := ahb
+export SCAN_MAP := c0
+export LATTICE_MACRO := fakeram7_256x32
+DESIGN_JSON = design_m32.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_m32.toml
+SYNTH_LIB_DIR := $(KIT_DIR)/lib
+LAYOUT_KIT := $(KIT_DIR)
+SCAN_CHAINS := flow/chains_c0.tcl
+LEVEL_TARGETS := flow/targets_m32.tcl
+OTHER_BUILD := $(LP_C0_BUILD)
 HANDOFF_NAME := $(DESIGN)_m32
 HANDOFF_LIB_DIR := $(KIT_DIR)/lib
 HANDOFF_LEF_DIR := $(KIT_DIR)/lef
@@ -294,7 +318,7 @@ WORKLOAD_MAX_MW := 13.795
 OWN_PLUSARGS := +cleared_fields
 FINAL_PICTURE := doc/images/m32_layout.png
 PICTURE_HIGHLIGHT := *.u_macro
-JUDGE_PICTURE := doc/images/m32_congestion.png
+OWN_FLOORPLAN_DEF := $(M32_BASE_BUILD)/2_floorplan.def
 else ifeq ($(abspath $(BUILD)),$(abspath $(FAST_BUILD)))
 # the fast speed grade: vclk at 841 ps, the release 1.0 outline, the
 # updated kit from synthesis on, and the grade's own RTL. SPEED_GRADE sets
@@ -539,8 +563,9 @@ signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-released
 # final DEFs against the sums of release 1.0, the compact one against those
 # of 1.1, the idle power derivative's against that of 1.4, the base and its
 # metal-only revision against those of 1.5, each built after its start
-# database, and C0's layout of release 1.6, which is the start database of
-# C0's ECO, against the sum of 1.6; the levels of release 1.8 (fast, eco2,
+# database, and the layouts of C0 and of the derivative with 32-bit macros
+# that are the start databases of their ECOs, against the sums of 1.6 and
+# 1.7; the levels of release 1.8 (fast, eco2,
 # compact_eco, lp_c0, m32) are new, their sums in runs/release-1.8.sha256
 .PHONY: released-unchanged released-unchanged-bad
 RELEASED_SUMS := runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.4.sha256 runs/release-1.5.sha256
@@ -557,6 +582,8 @@ released-unchanged: $(FINAL_DEF) $(ECO_BUILD)/final.def
 	cat $(RELEASED_SUMS) | grep -v '^#' | sha256sum -c
 	$(MAKE) BUILD=$(LP_C0_BASE_BUILD) final
 	grep -v '^#' runs/release-1.6.sha256 | sed 's|build/$(DESIGN)_lp_c0/|$(LP_C0_BASE_BUILD)/|' | sha256sum -c
+	$(MAKE) BUILD=$(M32_BASE_BUILD) final
+	grep -v '^#' runs/release-1.7.sha256 | sed 's|build/$(DESIGN)_m32/|$(M32_BASE_BUILD)/|' | sha256sum -c
 
 # the check must fail when another level's DEF stands in place of a
 # released one
@@ -681,14 +708,17 @@ own-checks-lp-c0:
 	$(MAKE) views-diff-bad BUILD=$(LP_C0_BUILD) || failed="$$failed views-diff-bad"; \
 	if [ -n "$$failed" ]; then echo "own checks of the revision C0 failed:$$failed"; exit 1; fi
 
-# the derivative with sixteen 32-bit macros: its RTL synthesized and laid
-# out anew after C0, whose final layout holds the pins and outline that
-# sign-off compares; its own checks add the chain table's failing input,
+# the derivative with sixteen 32-bit macros: its layout of release 1.7,
+# then its RTL with the handshake mends synthesized and copied into that
+# layout by the ECO's stages, after C0, whose final layout holds the pins
+# and outline that sign-off compares; its layout check and SLVT breakdown
+# read the layout of release 1.7; its own checks add the chain table's failing input,
 # the hold buffer table, the key paths, the port arcs against C0's views,
 # the macro enables and the derate check with their failing inputs
 m32:
 	$(MAKE) lp-c0
-	$(MAKE) BUILD=$(M32_BUILD) final handoff equiv-each
+	$(MAKE) BUILD=$(M32_BASE_BUILD) final
+	$(MAKE) BUILD=$(M32_BUILD) synth final handoff equiv-each
 
 M32_OWN_ENABLES = M32_ENABLE_FILES="rtl/cvk_pkg.sv $(M32_BUILD)/final.v" \
   M32_ENABLE_MODELS="$(M32_BUILD)/own/cells.v tb/models/ICGx2_ASAP7_75t_L.sv" MACRO_ENABLES_DIR=$(M32_BUILD)/own/enables
@@ -705,10 +735,10 @@ own-checks-m32:
 	$(MAKE) lattice-bench-bad || failed="$$failed lattice-bench-bad"; \
 	$(MAKE) m32-rtl-equiv || failed="$$failed m32-rtl-equiv"; \
 	$(MAKE) m32-rtl-equiv-bad || failed="$$failed m32-rtl-equiv-bad"; \
-	$(MAKE) layout-check BUILD=$(M32_BUILD) || failed="$$failed layout-check"; \
-	$(MAKE) layout-check-bad BUILD=$(M32_BUILD) || failed="$$failed layout-check-bad"; \
-	$(MAKE) layout-check-supplies-bad BUILD=$(M32_BUILD) || failed="$$failed layout-check-supplies-bad"; \
-	$(MAKE) slvt-breakdown BUILD=$(M32_BUILD) SLVT_REFERENCE=$(LP_C0_BUILD) || failed="$$failed slvt-breakdown"; \
+	$(MAKE) layout-check BUILD=$(M32_BASE_BUILD) || failed="$$failed layout-check"; \
+	$(MAKE) layout-check-bad BUILD=$(M32_BASE_BUILD) || failed="$$failed layout-check-bad"; \
+	$(MAKE) layout-check-supplies-bad BUILD=$(M32_BASE_BUILD) || failed="$$failed layout-check-supplies-bad"; \
+	$(MAKE) slvt-breakdown BUILD=$(M32_BASE_BUILD) SLVT_REFERENCE=$(LP_C0_BASE_BUILD) || failed="$$failed slvt-breakdown"; \
 	$(MAKE) hold-buffer-table BUILD=$(M32_BUILD) || failed="$$failed hold-buffer-table"; \
 	$(MAKE) key-paths BUILD=$(M32_BUILD) || failed="$$failed key-paths"; \
 	$(MAKE) views-diff BUILD=$(M32_BUILD) VIEWS_REFERENCE=$(LP_C0_BUILD) VIEWS_REFERENCE_NAME=$(DESIGN)_lp || failed="$$failed views-diff"; \

@@ -18,7 +18,10 @@ levels, a base B0 with spare cells (``bejar_cvk_lp_b0``) and a metal-only
 revision B1 of it (``bejar_cvk_lp_b1``), and release 1.6 its all-layer
 revision C0 (``bejar_cvk_lp_c0``). Release 1.7 adds the derivative
 ``bejar_cvk_m32``, which holds the lattice in sixteen ``fakeram7_256x32``
-macros. Their sections at the end give what differs. The figures below come
+macros. Release 1.8 mends two handshakes in the current levels (the fast
+grade, both reset path revisions, C0 and the derivative with 32-bit macros),
+whose views replace those of the same names. Their sections at the end give
+what differs. The figures below come
 from the sign-off runs that the README names.
 Where the two databases of release 1.0 differ, both are given.
 
@@ -1168,3 +1171,69 @@ with C0's chain table, the macro enables on the final netlist, the lattice
 bench, the equivalence of the derivative's RTL with B1's, the layout check
 with its rule on channel supplies, the hold buffer table and the key port
 paths, with their failing inputs.
+
+Handshake mends (release 1.8)
+-----------------------------
+
+Release 1.8 mends the commit and sample handshakes in the RTL of the current
+levels (plan, section "Handshake mends (release 1.8)"). Each keeps its cell
+name and replaces the views of its earlier release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell name
+     - Level
+     - How
+     - Replaces
+   * - ``bejar_cvk``
+     - ``bejar_cvk_eco2``
+     - functional ECO on the ECO database, as release 1.3
+     - the views of release 1.3
+   * - ``bejar_cvk_compact``
+     - ``bejar_cvk_compact_eco``
+     - functional ECO on the compact database, as release 1.3
+     - the views of release 1.3
+   * - ``bejar_cvk_fast``
+     - ``bejar_cvk_fast``
+     - new layout from synthesis, same outline, pins and grid
+     - the views of release 1.2
+   * - ``bejar_cvk_lp``
+     - ``bejar_cvk_lp_c0``
+     - functional ECO on C0's layout of release 1.6
+     - the views of release 1.6
+   * - ``bejar_cvk_m32``
+     - ``bejar_cvk_m32``
+     - functional ECO on its layout of release 1.7
+     - the views of release 1.7
+
+The views are written and named as before, in the same folders. The levels
+that are not revised (``bejar_cvk``, ``bejar_cvk_eco``,
+``bejar_cvk_compact``, ``bejar_cvk_lp``, B0 and B1) keep both faults: a start
+of frame that arrives in the cycle in which the idle time runs out while a
+commit waits can key its frame with a parameter written after the commit,
+and an arm written while vclk still shows the previous sample's done and
+followed by a stop of hclk is never reported done, which only a reset
+clears. A chip that keeps one of them must avoid both cases in its
+software: commit only while the keyer is stopped and set ``CTRL.ENABLE`` only
+once ``COMMIT_PENDING`` has cleared, and keep hclk running from an arming
+write until ``SAMPLE_DONE`` is set.
+
+What differs from the views that each replaces:
+
+- Function: the two cases above behave as the interface specification gives
+  (sections "Commit" and "Backing sampler"). An arm written within about
+  three hclk cycles of the previous sample's ``SAMPLE_DONE`` is passed to
+  vclk only once hclk has seen vclk's done fall, so with hclk stopped right
+  after such an arm the sample is taken after hclk runs again.
+- Ports, pin shapes and order, outline and grid: unchanged at every level.
+- ECO levels (eco2, compact_eco, C0, m32): the cells, places, wires and
+  clock trees of the start database, with the mends' gates in free sites
+  and the hold buffers that the ECO's repair added; the register
+  ``u_sampler.done$_SDFFE_PP0P_`` is named ``u_sampler.done$_SDFF_PP0_``.
+  Their Liberty, SPEF and insertion delays are those of the revised
+  database.
+- The fast grade: a new layout, whose cells, places, wires and clock trees
+  are new, so every arc and the insertion delays are its own; a chip that
+  timed a port of these views against release 1.2's with less margin than
+  the port budgets must time it again.

@@ -2195,7 +2195,9 @@ specification (sections "Commit", "Backing sampler" and "Resets").
        stay and with them the arrivals of the drop-in rule
    * - ``bejar_cvk_m32``
      - ``bejar_cvk_m32``
-     - new run from synthesis after C0, as in release 1.7
+     - functional ECO on its routed layout of release 1.7, which make
+       rebuilds from C0's RTL of release 1.6 with the lattice patch
+       (design_m32_base.json) in build/bejar_cvk_m32_base, by the same stages
 
 Each keeps its configuration and locked limits. The superseded levels
 (``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact``, ``bejar_cvk_lp``,
@@ -2242,8 +2244,11 @@ tree, excepts that one renamed sink. The changed points are the data inputs
 of ``u_clock_ctrl.load_all``, ``u_sampler.done``,
 ``u_ahb_regs.done_low_seen`` and the first stage of the arm's synchronizer
 (``eco/handshakes.points`` with the reset path change's ports for eco2 and
-compact_eco, ``eco/handshakes_lp.points`` for C0). C0's ECO repairs hold to
-the 10 ps aim of its own layout's hold ECO.
+compact_eco, ``eco/handshakes_lp.points`` for C0 and the derivative). The
+ECOs of C0 and the derivative repair hold to the 10 ps aim of their own
+layouts' hold ECO. A new layout of C0 or of the derivative would have to
+meet again the placement and drop-in targets of releases 1.6 and 1.7, which
+the ECO keeps as they were met.
 
 Each side of the sample handshake now waits on a level that stays until the
 other side acts. vclk holds done low while it sees no arm, and high from the
