@@ -43,19 +43,19 @@ bejar_cvk_compact_eco,bench_keys_per_kcycle,1000
 bejar_cvk_compact_eco,bench_latency_cycles,28
 bejar_cvk_compact_eco,bench_workload_end_ns,16554
 bejar_cvk_compact_eco,bench_workload_start_ns,11857
-bejar_cvk_compact_eco,cell_area_um2,4603.87
+bejar_cvk_compact_eco,cell_area_um2,4604.38
 bejar_cvk_compact_eco,core_area_um2,14580
 bejar_cvk_compact_eco,die_area_um2,15109.5
 bejar_cvk_compact_eco,excepted_endpoints,3338
 bejar_cvk_compact_eco,exceptions,20
-bejar_cvk_compact_eco,hold_slack_ns,0.011889
+bejar_cvk_compact_eco,hold_slack_ns,0.011826
 bejar_cvk_compact_eco,max_delays_ns,13.409
 bejar_cvk_compact_eco,period_ns,0.909
-bejar_cvk_compact_eco,power_mw,55.4422
+bejar_cvk_compact_eco,power_mw,55.4423
 bejar_cvk_compact_eco,setup_slack_ns,0.025944
-bejar_cvk_compact_eco,synth_cells,26898
+bejar_cvk_compact_eco,synth_cells,27004
 bejar_cvk_compact_eco,timed_endpoints,21653
-bejar_cvk_compact_eco,wire_length_um,173033
+bejar_cvk_compact_eco,wire_length_um,173154
 bejar_cvk_eco,bench_idle_end_ns,14805
 bejar_cvk_eco,bench_idle_start_ns,11848
 bejar_cvk_eco,bench_keys_per_kcycle,1000
@@ -81,38 +81,38 @@ bejar_cvk_eco2,bench_keys_per_kcycle,1000
 bejar_cvk_eco2,bench_latency_cycles,28
 bejar_cvk_eco2,bench_workload_end_ns,16554
 bejar_cvk_eco2,bench_workload_start_ns,11857
-bejar_cvk_eco2,cell_area_um2,4519.89
+bejar_cvk_eco2,cell_area_um2,4520.25
 bejar_cvk_eco2,core_area_um2,17884.8
 bejar_cvk_eco2,die_area_um2,18470.8
 bejar_cvk_eco2,excepted_endpoints,3338
 bejar_cvk_eco2,exceptions,20
-bejar_cvk_eco2,hold_slack_ns,0.011654
+bejar_cvk_eco2,hold_slack_ns,0.011595
 bejar_cvk_eco2,max_delays_ns,13.409
 bejar_cvk_eco2,period_ns,0.909
-bejar_cvk_eco2,power_mw,55.424
+bejar_cvk_eco2,power_mw,55.4244
 bejar_cvk_eco2,setup_slack_ns,0.02568
-bejar_cvk_eco2,synth_cells,26898
+bejar_cvk_eco2,synth_cells,27004
 bejar_cvk_eco2,timed_endpoints,21653
-bejar_cvk_eco2,wire_length_um,182662
+bejar_cvk_eco2,wire_length_um,182846
 bejar_cvk_fast,bench_idle_end_ns,14585
 bejar_cvk_fast,bench_idle_start_ns,11848
 bejar_cvk_fast,bench_keys_per_kcycle,1000
 bejar_cvk_fast,bench_latency_cycles,28
 bejar_cvk_fast,bench_workload_end_ns,16203
 bejar_cvk_fast,bench_workload_start_ns,11858
-bejar_cvk_fast,cell_area_um2,4693
+bejar_cvk_fast,cell_area_um2,4686.57
 bejar_cvk_fast,core_area_um2,17884.8
 bejar_cvk_fast,die_area_um2,18470.8
 bejar_cvk_fast,excepted_endpoints,3338
 bejar_cvk_fast,exceptions,20
-bejar_cvk_fast,hold_slack_ns,0.012612
+bejar_cvk_fast,hold_slack_ns,0.012835
 bejar_cvk_fast,max_delays_ns,13.341
 bejar_cvk_fast,period_ns,0.841
-bejar_cvk_fast,power_mw,57.6951
-bejar_cvk_fast,setup_slack_ns,0.019805
-bejar_cvk_fast,synth_cells,27580
+bejar_cvk_fast,power_mw,57.7491
+bejar_cvk_fast,setup_slack_ns,0.025212
+bejar_cvk_fast,synth_cells,27874
 bejar_cvk_fast,timed_endpoints,21653
-bejar_cvk_fast,wire_length_um,187034
+bejar_cvk_fast,wire_length_um,187184
 bejar_cvk_lp,bench_idle_end_ns,14805
 bejar_cvk_lp,bench_idle_start_ns,11848
 bejar_cvk_lp,bench_keys_per_kcycle,1000
@@ -176,19 +176,19 @@ bejar_cvk_lp_c0,bench_keys_per_kcycle,1000
 bejar_cvk_lp_c0,bench_latency_cycles,28
 bejar_cvk_lp_c0,bench_workload_end_ns,16554
 bejar_cvk_lp_c0,bench_workload_start_ns,11857
-bejar_cvk_lp_c0,cell_area_um2,4387.78
+bejar_cvk_lp_c0,cell_area_um2,4388.16
 bejar_cvk_lp_c0,core_area_um2,14580
 bejar_cvk_lp_c0,die_area_um2,15109.5
 bejar_cvk_lp_c0,excepted_endpoints,3338
 bejar_cvk_lp_c0,exceptions,20
-bejar_cvk_lp_c0,hold_slack_ns,0.010861
+bejar_cvk_lp_c0,hold_slack_ns,0.010889
 bejar_cvk_lp_c0,max_delays_ns,13.409
 bejar_cvk_lp_c0,period_ns,0.909
-bejar_cvk_lp_c0,power_mw,54.734
-bejar_cvk_lp_c0,setup_slack_ns,0.030916
-bejar_cvk_lp_c0,synth_cells,25234
+bejar_cvk_lp_c0,power_mw,54.7344
+bejar_cvk_lp_c0,setup_slack_ns,0.030915
+bejar_cvk_lp_c0,synth_cells,25253
 bejar_cvk_lp_c0,timed_endpoints,21725
-bejar_cvk_lp_c0,wire_length_um,183514
+bejar_cvk_lp_c0,wire_length_um,183600
 bejar_cvk_m32,bench_idle_end_ns,14805
 bejar_cvk_m32,bench_idle_start_ns,11848
 bejar_cvk_m32,bench_keys_per_kcycle,1000
