@@ -466,7 +466,8 @@ Status bits
      - sticky, set by a refused ``LAT_DATA_HI`` write
    * - 4
      - PARAM_ERROR
-     - sticky, set by a refused parameter, commit or sampler write
+     - sticky, set by a refused write to a parameter register, ``COMMIT``,
+       ``SAMPLE_CTRL``, ``SAMPLE_X`` or ``SAMPLE_Y``
    * - 5
      - LINK_RESET
      - a link reset handshake is in progress and the crossings are held

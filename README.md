@@ -15,14 +15,14 @@ levels below, each named as its sign-off configuration.
 | `bejar_cvk` | `bejar_cvk` | frozen database, installed kit | 1.0 |
 | `bejar_cvk_eco` | `bejar_cvk` | ECO database after the kit update | 1.0 |
 | `bejar_cvk_compact` | `bejar_cvk_compact` | compact derivative, 18% smaller outline | 1.1 |
-| `bejar_cvk_fast` | `bejar_cvk_fast` | fast grade, vclk at 841 ps | 1.2 |
-| `bejar_cvk_eco2` | `bejar_cvk` | ECO database with the `hrst_n` path ECO | 1.3 |
-| `bejar_cvk_compact_eco` | `bejar_cvk_compact` | compact database with the same ECO | 1.3 |
+| `bejar_cvk_fast` | `bejar_cvk_fast` | fast grade, vclk at 841 ps | 1.2, 1.8 |
+| `bejar_cvk_eco2` | `bejar_cvk` | ECO database with the `hrst_n` path ECO | 1.3, 1.8 |
+| `bejar_cvk_compact_eco` | `bejar_cvk_compact` | compact database with the same ECO | 1.3, 1.8 |
 | `bejar_cvk_lp` | `bejar_cvk_lp` | low-power derivative, 36 hclk clock gates | 1.4 |
 | `bejar_cvk_lp_b0` | `bejar_cvk_lp` | base B0 with 684 spare cells | 1.5 |
 | `bejar_cvk_lp_b1` | `bejar_cvk_lp` | metal-only revision B1, key fields 0 while `key_valid` is 0 | 1.5 |
-| `bejar_cvk_lp_c0` | `bejar_cvk_lp` | all-layer revision C0, new scan chains and hold cells | 1.6 |
-| `bejar_cvk_m32` | `bejar_cvk_m32` | derivative with sixteen 32-bit lattice macros, C0's slot | 1.7 |
+| `bejar_cvk_lp_c0` | `bejar_cvk_lp` | all-layer revision C0, new scan chains and hold cells | 1.6, 1.8 |
+| `bejar_cvk_m32` | `bejar_cvk_m32` | derivative with sixteen 32-bit lattice macros, C0's slot | 1.7, 1.8 |
 
 <p align="center">
 <img src="doc/images/layout.png" width="320" alt="layout of the signed-off block: eight macros in two rows, logic around them">
