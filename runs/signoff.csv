@@ -195,7 +195,7 @@ bejar_cvk_m32,bench_keys_per_kcycle,1000
 bejar_cvk_m32,bench_latency_cycles,28
 bejar_cvk_m32,bench_workload_end_ns,16554
 bejar_cvk_m32,bench_workload_start_ns,11857
-bejar_cvk_m32,cell_area_um2,4395.29
+bejar_cvk_m32,cell_area_um2,4396.64
 bejar_cvk_m32,core_area_um2,14580
 bejar_cvk_m32,die_area_um2,15109.5
 bejar_cvk_m32,excepted_endpoints,3338
@@ -203,8 +203,8 @@ bejar_cvk_m32,exceptions,20
 bejar_cvk_m32,hold_slack_ns,0.011562
 bejar_cvk_m32,max_delays_ns,13.409
 bejar_cvk_m32,period_ns,0.909
-bejar_cvk_m32,power_mw,103.402
-bejar_cvk_m32,setup_slack_ns,0.024164
-bejar_cvk_m32,synth_cells,25269
+bejar_cvk_m32,power_mw,103.403
+bejar_cvk_m32,setup_slack_ns,0.02413
+bejar_cvk_m32,synth_cells,25196
 bejar_cvk_m32,timed_endpoints,21885
-bejar_cvk_m32,wire_length_um,173994
+bejar_cvk_m32,wire_length_um,174079
