@@ -167,13 +167,17 @@ Commands
        ``clock-arrival-bad`` moves the clock pin of one such register to an
        undriven net and must see it fail
    * - ``make lp-c0``
-     - the all-layer revision C0 in build/bejar_cvk_lp_c0, after B0 and the
-       revision's synthesis: the revision's synthesized netlist in B0's
-       floorplan, its flip-flops and clock gates at B0's global places, the
-       spare groups, eight chains by ``flow/chains_c0.tcl`` ordered again
-       after the tree, the hclk trunk in SLVT, hold cells in the repair and
-       the hold ECO stage, GDS, the views renamed ``bejar_cvk_lp``, and
-       equivalence of the placed and final netlists with the revision's RTL
+     - the all-layer revision C0, after B0 and B1's synthesis: first C0's
+       layout of release 1.6 in build/bejar_cvk_lp_c0_base (B1's
+       synthesized netlist in B0's floorplan, its flip-flops and clock gates
+       at B0's global places, the spare groups, eight chains by
+       ``flow/chains_c0.tcl`` ordered again after the tree, the hclk trunk in
+       SLVT, hold cells in the repair and the hold ECO stage); then in
+       build/bejar_cvk_lp_c0 synthesis of the mended revision RTL
+       (design_lp_c0.json) and the ECO's stages on that layout (cone copy
+       with proof, edit, proof, repair to a hold aim of 10 ps and route, final
+       files), GDS, the views renamed ``bejar_cvk_lp``, and equivalence of
+       the synthesized and final netlists with the mended RTL
    * - ``make clock-arrival-dropin BUILD=... ARRIVAL_REFERENCE=...``
      - the mean clock arrival at four groups of port registers (pixel
        inputs and key outputs on vclk, AHB inputs and outputs on hclk) at
@@ -200,15 +204,18 @@ Commands
        on the derivative's netlist, whose key registers have no reset; it
        must fail on ``key_alpha``
    * - ``make m32``
-     - the derivative with sixteen 32-bit macros in build/bejar_cvk_m32,
-       after C0, since sign-off's frozen check reads C0's final layout:
-       synthesis of the level's RTL (design_m32.json) on the updated kit with the
-       library of ``fakeram7_256x32``, C0's outline and pins with two macros
-       a bank across a pin channel of 7.56 um (``flow/m32_floorplan.tcl``),
-       M5 straps at 1.35 um over the macros, C0's chain table, hold cells and
-       margins, the hold ECO stage with the removal of hold cells that no end
-       needs, GDS, the views renamed ``bejar_cvk_m32``, and equivalence of
-       each netlist with the level's RTL
+     - the derivative with sixteen 32-bit macros, after C0, since sign-off's
+       frozen check reads C0's final layout: first its layout of release 1.7
+       in build/bejar_cvk_m32_base (synthesis of C0's RTL of release 1.6
+       with the lattice patch, design_m32_base.json, on the updated kit with
+       the library of ``fakeram7_256x32``, C0's outline and pins with two
+       macros a bank across a pin channel of 7.56 um
+       (``flow/m32_floorplan.tcl``), M5 straps at 1.35 um over the macros,
+       C0's chain table, hold cells and margins, the hold ECO stage with the
+       removal of hold cells that no end needs); then in build/bejar_cvk_m32
+       synthesis of the mended RTL (design_m32.json) and the ECO's stages on
+       that layout, GDS, the views renamed ``bejar_cvk_m32``, and equivalence
+       of the synthesized and final netlists with the mended RTL
    * - ``make m32-rtl``, ``make m32-patch-applies``
      - the level's ``cvk_lattice`` in build/rtl_m32, from
        ``eco/lattice_m32.patch`` applied to a copy of the released unit, and
@@ -236,7 +243,7 @@ Commands
        ``macro-enables-bad`` enables both macros on lookups and must see it
        fail
    * - ``make m32-rtl-equiv``
-     - the proof that the level's RTL equals B1's with ``cvk_lattice`` a
+     - the proof that the level's RTL equals C0's with ``cvk_lattice`` a
        black box on both sides, by the clock gate proof's two jobs, with the
        datapath units boxed as there; ``m32-rtl-equiv-bad`` inverts the half
        bit at the lattice's pins and must see the proof fail, with every
@@ -267,8 +274,9 @@ Commands
        and must see the estimate refuse the grid and give no figure
    * - ``make signoff``
      - the eleven levels from a clean checkout, then the whole sign-off of
-       each, the project's own checks, and the check that the released
-       databases rebuilt unchanged (``make -n signoff`` prints the steps;
+       each, the project's own checks, and the check that the superseded
+       levels and the ECOs' start databases of C0 and the derivative rebuilt
+       unchanged (``make -n signoff`` prints the steps;
        ``make -j 2 signoff`` runs two levels side by side)
    * - ``make own-checks``, ``own-checks-eco``, ``own-checks-compact``,
        ``own-checks-fast``, ``own-checks-eco2``, ``own-checks-compact-eco``,
@@ -289,13 +297,15 @@ Commands
        chain tables' failing inputs on the netlist and the placement, the
        layout check, the clock arrival and the drop-in comparison with B0
        with its failing input, the hold buffer table, the key paths and the
-       port arcs against B1
+       port arcs against B1; the layout check and its failing input read the
+       placement of build/bejar_cvk_lp_c0_base, which the ECO keeps
    * - ``make own-checks-m32``
      - the own checks on ``bejar_cvk_m32`` with the derate check, the scan
        shift check by C0's chain table, the macro enables on the final
        netlist and on C0's RTL, the lattice bench, the equivalence of the
-       level's RTL with B1's, the layout check with the rule for channel
-       supplies, the SLVT breakdown against C0, the hold buffer table, the
+       level's RTL with C0's, the layout check with the rule for channel
+       supplies and the SLVT breakdown against C0 (both on the layouts of
+       releases 1.7 and 1.6, which the ECOs keep), the hold buffer table, the
        key paths and the port arcs against C0's views, with the failing
        inputs of the derate check, the chain table, the macro enables, the
        lattice bench, the equivalence, the layout check (both) and the port
