@@ -506,9 +506,9 @@ with the updated kit only.
 
 The die, core, pin edges, layers and positions are those of release 1.0
 (151.686 x 121.770 um). The grid is the frozen one. The static IR drop of
-1.40% (9.8 mV) again assumes that every M9 pin shape is an ideal source.
+1.37% (9.6 mV) again assumes that every M9 pin shape is an ideal source.
 Power is 57.7 mW at TT in the workload, 50.4 mW of it given to the macros;
-power and IR drop that involve the macros are estimates. Idle power is 12.6%
+power and IR drop that involve the macros are estimates. Idle power is 12.8%
 of full load at 841 ps.
 
 Insertion delay, as the mean clock arrival at the registers:
@@ -521,16 +521,17 @@ Insertion delay, as the mean clock arrival at the registers:
      - TT
      - FF
    * - ``vclk``
-     - 202.4 ps
-     - 150.3 ps
-     - 121.9 ps
+     - 203.0 ps
+     - 151.1 ps
+     - 122.6 ps
    * - ``hclk``
-     - 138.4 ps
-     - 105.1 ps
-     - 86.9 ps
+     - 134.0 ps
+     - 101.9 ps
+     - 84.2 ps
 
-Hold slack at FF on the port paths in ``func``, with the budgets of 0 ps
-minimum delay, as ``make routed-paths`` times them:
+Hold slack at FF on the port paths in ``func`` of the layout of release 1.2,
+with the budgets of 0 ps minimum delay, as ``make routed-paths`` timed them
+(r19). The layout of release 1.8 has not been timed this way:
 
 .. list-table::
    :header-rows: 1
@@ -552,12 +553,14 @@ minimum delay, as ``make routed-paths`` times them:
    * - ``ahb_hresp``, ``ahb_hreadyout``, ``ahb_hrdata`` outputs
      - 50.3 ps
 
-Inside the block the worst hold slack at FF is 12.6 ps in both modes, and
-the worst setup slack at SS 19.8 ps in ``func`` (186.9 ps in shift).
+Sign-off gives the layout of release 1.8 a worst hold slack at FF of
+12.8 ps in both modes, on the path from ``ahb_haddr[9]``, which the views
+alone read as 13.2 ps, and a worst setup slack at SS of 25.2 ps in
+``func`` (170.2 ps in shift).
 
 The scan chains hold the same flip-flops per chain (564 in chains 0 to 5,
 565 in chain 6, 1,117 in chain 7). Chains 0 to 5 deliver the shifted data as
-loaded and chains 6 and 7 (585 and 1,133 inversions) deliver it inverted, as
+loaded and chains 6 and 7 (571 and 1,131 inversions) deliver it inverted, as
 in release 1.0.
 
 .. list-table:: Differences from the views of release 1.0
@@ -577,16 +580,16 @@ in release 1.0.
      - 1,250 ps
    * - placed standard cells
      - 29,571
-     - 31,728
+     - 31,680
    * - worst setup at SS, hold at FF
      - +25.7 ps, +9.7 ps
-     - +19.8 ps, +12.6 ps
+     - +25.2 ps, +12.8 ps
    * - ``vclk`` insertion delay at SS
      - 204.0 ps
-     - 202.4 ps
+     - 203.0 ps
    * - IR drop (est.)
      - 1.32%
-     - 1.40%
+     - 1.37%
 
 Reset path ECO revisions (release 1.3)
 --------------------------------------
@@ -646,11 +649,11 @@ What differs from the views that each revision replaces:
 The hand-off timing check times each revision's views alone and compares
 them with sign-off. ``bejar_cvk_eco2`` agrees to 0.1 ps. On
 ``bejar_cvk_compact_eco`` the worst hold at FF is an AHB input path
-(``ahb_hwdata[0]`` to a queue entry, +11.9 ps in sign-off), and the views
-read it 2.0 ps better (13.0 ps in all): sign-off times the input's minimum
-delay from the clock arrival at a reference register (59.6 ps at FF on that
+(``ahb_hwdata[0]`` to a queue entry, +11.8 ps in sign-off), and the views
+read it 1.2 ps better (13.0 ps in all): sign-off times the input's minimum
+delay from the clock arrival at a reference register (59.7 ps at FF on that
 path), the stand-alone SDC from the mean arrival at the registers at FF
-(61.6 ps). A chip that times these views should keep that 2 ps in mind on
+(61.7 ps). A chip that times these views should keep that 2 ps in mind on
 the AHB inputs' hold.
 
 ``make eco2`` and ``make compact-eco`` build each revision from the routed
@@ -680,7 +683,7 @@ gate takes ``scan_en`` as its test enable, so every register shifts in
 ``shift``, and the scan chains keep their count, lengths and ports. The note
 on the clock gates' arcs in section "Scan" applies to these gates as well.
 
-.. list-table:: The compact cells side by side (``bejar_cvk_compact`` as in section "Compact derivative" and run r15, the others from r21, r23 and r24)
+.. list-table:: The compact cells side by side (``bejar_cvk_compact`` as in section "Compact derivative" and run r15, ``bejar_cvk_compact_eco`` from r32, ``bejar_cvk_lp`` from r23 and r24)
    :header-rows: 1
 
    * - Item
@@ -701,15 +704,15 @@ on the clock gates' arcs in section "Scan" applies to these gates as well.
      - 1.183, 13.729 mW
    * - ``hclk`` insertion delay, SS, TT, FF
      - 109.3, 80.3, 64.8 ps
-     - 109.4, 80.4, 64.9 ps
+     - 109.5, 80.4, 64.9 ps
      - 170.2, 123.8, 98.0 ps
    * - ``vclk`` insertion delay, SS, FF
      - 209.6, 127.1 ps
-     - 209.6, 127.1 ps
+     - 209.7, 127.2 ps
      - 205.4, 122.9 ps
    * - placed standard cells
      - 30,773
-     - 30,772
+     - 30,779
      - 29,600
    * - SLVT share
      - 19.0%
@@ -717,7 +720,7 @@ on the clock gates' arcs in section "Scan" applies to these gates as well.
      - 21.0%
    * - worst setup at SS, hold at FF
      - +25.9 ps, +11.3 ps
-     - +25.9 ps, +11.9 ps
+     - +25.9 ps, +11.8 ps
      - +29.7 ps, +12.3 ps
 
 The insertion delay is the mean clock arrival over every register of the
@@ -897,7 +900,7 @@ FF, netlist, SPEF and one SDC for each mode. The abstract is B1's, so the
 chip's floorplan and routing stay. The Liberty, SPEF and insertion delays are
 C0's own, and a chip takes them from C0's views. Sign-off gives C0 a worst
 setup slack of +30.9 ps at SS and a worst hold slack of +10.9 ps at FF
-(r28).
+(r32).
 
 Scan
 ~~~~
@@ -934,7 +937,7 @@ Port timing against B1
 
 The mean clock arrival at the port registers stays close to B0's and B1's,
 as the project's clock arrival figure measures it on extracted wires (``make
-clock-arrival-dropin``, r28). At FF the input port registers' clocks arrive
+clock-arrival-dropin``, r32). At FF the input port registers' clocks arrive
 no later than in B1:
 
 .. list-table::
@@ -949,25 +952,25 @@ no later than in B1:
    * - pixel inputs (120)
      - vclk
      - 212.14 ps
-     - 207.26 ps
+     - 207.45 ps
      - 123.22 ps
-     - 118.97 ps
+     - 119.05 ps
    * - key outputs (61)
      - vclk
      - 204.28 ps
-     - 203.86 ps
+     - 203.88 ps
      - 125.21 ps
-     - 125.58 ps
+     - 125.59 ps
    * - AHB inputs and ``hrst_n`` (767)
      - hclk
      - 169.46 ps
-     - 162.00 ps
+     - 162.01 ps
      - 97.43 ps
      - 96.62 ps
    * - AHB outputs (500)
      - hclk
      - 169.54 ps
-     - 162.71 ps
+     - 162.72 ps
      - 97.41 ps
      - 96.96 ps
 
@@ -1002,8 +1005,8 @@ up to 80 ps, loads up to 23 fF) and lists each arc that moved by more than
      - -27 to +22 / -20 to +23 ps
    * - ``pix_valid``, ``pix_sof``, ``pix_eol``
      - setup / hold
-     - -21 to -4 / +11 to +19 ps
-     - -9 to +8 / -4 to +8 ps
+     - -19 to +5 / +11 to +18 ps
+     - -8 to +8 / -4 to +8 ps
    * - ``ahb_hwdata``, ``ahb_haddr``, ``ahb_hsize``, ``ahb_hwrite``
      - setup / hold
      - -110 to +89 / -67 to +43 ps
@@ -1011,7 +1014,7 @@ up to 80 ps, loads up to 23 fF) and lists each arc that moved by more than
    * - ``ahb_hrdata``
      - clock to output
      - -84 to +97 ps
-     - -31 to +55 ps
+     - -30 to +55 ps
    * - ``scan_in``, ``scan_out``
      - setup, hold, clock to output
      - -132 to +51 ps
@@ -1070,9 +1073,8 @@ SPEF and one SDC for each mode, each carrying ``bejar_cvk_m32`` as its cell,
 module or design name. The abstract has C0's outline and pins, so the chip's
 floorplan and routing stay when it places the derivative. The Liberty, SPEF
 and insertion delays are the derivative's own, and a chip takes them from its
-views. Sign-off gives the derivative a worst setup slack of +24.2 ps at SS
-and a worst hold slack of +11.6 ps at FF (run record r30, "Derivative with
-sixteen 32-bit macros").
+views. Sign-off gives the derivative a worst setup slack of +24.1 ps at SS
+and a worst hold slack of +11.6 ps at FF (run record r32, "Sign-off").
 
 Macros in the GDS
 ~~~~~~~~~~~~~~~~~
@@ -1110,13 +1112,12 @@ or not, and sign-off adds 3 mW to each macro. A 32-bit macro therefore
 counts about as much as a 64-bit one in sign-off's power figures, and the
 block's power, and with it the supply current, nearly doubles against C0's.
 The plan estimates about 103 mW against C0's 54.7 mW. Sign-off gives
-103.4 mW at TT in the workload, 97.0 mW of it to the macros (run record
-r30, "Derivative with sixteen 32-bit macros"), against C0's 54.7 mW and
-48.5 mW. At 0.7 V that is about 148 mA against C0's 78 mA. A chip that places the
-derivative must rerun its share of the static drop with this current,
-because the drop of its own grid adds to the block's. Inside the block, each
-macro's M4 rails are joined by M5 straps at 1.35 um pitch, against 2.7 um in
-C0, and the rest of the grid is C0's.
+103.4 mW at TT in the workload, 97.0 mW of it to the macros (r32), against
+C0's 54.7 mW and 48.5 mW. At 0.7 V that is about 148 mA against C0's 78 mA.
+A chip that places the derivative must rerun its share of the static drop
+with this current, because the drop of its own grid adds to the block's.
+Inside the block, each macro's M4 rails are joined by M5 straps at 1.35 um
+pitch, against 2.7 um in C0, and the rest of the grid is C0's.
 
 These figures do not show that a lookup reads half as many bits as in C0.
 The plan gives the count of macro enables instead.
@@ -1128,8 +1129,8 @@ The port arcs moved against C0's, because every path from a port to its
 register is laid out anew, and no rule holds the clock arrival at the port
 registers to C0's. ``make own-checks-m32`` runs ``make views-diff`` against
 C0's views at the index points a chip meets and lists each arc that moved by
-more than 3 ps. The largest moves, by port, are those of the run record r30,
-"Derivative with sixteen 32-bit macros":
+more than 3 ps. The largest moves, by port, against C0's views of release
+1.8 (r32):
 
 .. list-table::
    :header-rows: 1
@@ -1141,11 +1142,11 @@ more than 3 ps. The largest moves, by port, are those of the run record r30,
    * - ``pix_*``
      - setup / hold
      - -48 to +33 / -24 to +47 ps
-     - -30 to +21 / -17 to +30 ps
+     - -31 to +21 / -17 to +30 ps
    * - ``ahb_*`` inputs and ``hrst_n``
      - setup / hold
      - -42 to +92 / -49 to +41 ps
-     - -18 to +45 / -29 to +14 ps
+     - -18 to +48 / -29 to +14 ps
    * - ``ahb_hrdata``
      - clock to output
      - -113 to +85 ps
@@ -1156,10 +1157,10 @@ more than 3 ps. The largest moves, by port, are those of the run record r30,
      - -8 to +66 ps
    * - ``scan_in``, ``scan_out``
      - setup, hold, clock to output
-     - -98 to +89 ps
+     - -99 to +89 ps
      - -52 to +48 ps
 
-Of 953 tables, 706 moved by more than 3 ps at SS and 660 at FF.
+Of 953 tables, 706 moved by more than 3 ps at SS and 659 at FF.
 
 Sign-off checks the port budgets on the derivative as on C0, but a chip that timed a port against C0's views
 with less margin than these budgets must time it again with the derivative's
@@ -1168,7 +1169,7 @@ views.
 ``make own-checks-m32`` also runs the hand-off timing check and the other own
 checks on the derivative's views, the derate check, the scan shift check
 with C0's chain table, the macro enables on the final netlist, the lattice
-bench, the equivalence of the derivative's RTL with B1's, the layout check
+bench, the equivalence of the derivative's RTL with C0's, the layout check
 with its rule on channel supplies, the hold buffer table and the key port
 paths, with their failing inputs.
 

@@ -31,7 +31,12 @@ a derivative of C0 under its own cell name, which holds the lattice in
 sixteen 32-bit macros ``fakeram7_256x32`` instead of eight
 ``fakeram_256x64``, so that a lookup enables only the macro that holds its
 node. It keeps C0's function, outline, ports, pins and pin order and can
-take C0's slot on the chip.
+take C0's slot on the chip. Release 1.8 mends the commit and sample
+handshakes in the RTL of the five current levels and makes each again under
+its name. The fast grade is laid out anew from synthesis. The two revisions
+are made by a functional ECO on the ECO and compact databases, as in release
+1.3, and C0 and ``bejar_cvk_m32`` by one on their layouts of releases 1.6
+and 1.7.
 
 Release 1.7 is built from commit dccc567, and the commits after it change
 only records, documents and the directed benches' RTL sets. ``make -j 2
@@ -44,29 +49,30 @@ to release 1.2 (commit acdbbf8), the revisions' to release 1.3 (commit
 3f3b4a2), the derivative's to release 1.4 (commit dc03484), B0's and B1's to
 release 1.5 (commit 693cba8) and C0's to release 1.6 (commit 155d02d). The
 release runs of sign-off on the eleven configurations are in r31 as well.
-The figures of the first seven levels are those of r25 and earlier, which
-r27, r29 and r31 repeated. The revisions' ECO is recorded in r21, the
-derivative's work in r23 and r24, and the fast grade's figures are from r19
-and r20.
+The figures of ``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact`` and
+``bejar_cvk_lp`` are those of r25 and earlier, which r27, r29 and r31
+repeated, and the derivative's work is recorded in r23 and r24.
 
 The figures of B0 and B1 are from r26, which built both levels and judged
 them by sign-off and the own checks, and r27 and r29 repeated them. Sign-off passed
 B0 on 29 checks, with the frozen check not applicable, and B1 on 30.
 
-The figures of C0 are from r28, which built the level, judged it by
-sign-off with ``--record`` (29 checks passed, the frozen check among them)
-and by its own checks, and r29 and r31 repeated them on byte-identical rebuilds.
-
-The figures of ``bejar_cvk_m32`` are from r30, which built the level and
-judged it by sign-off with ``--record`` (SIGNOFF PASS, 29 checks, the frozen
-check against C0 among them) and by its own checks, and r31 repeated them on
-a byte-identical rebuild, with the record check passing (30 checks).
+The figures of the five levels of release 1.8 are from r32, which built
+them and judged them by sign-off with ``--record`` (SIGNOFF PASS, 29 checks
+at each ECO level with the frozen check among them, 28 at the fast grade,
+whose configuration freezes nothing) and by their own checks. The other six
+levels rebuilt byte-identical in r32. The ECO keeps the placement, clock
+tree, scan chains and spares of C0's layout of release 1.6, built in r28,
+and of ``bejar_cvk_m32``'s layout of release 1.7, built in r30, so those
+figures and the layout studies behind them are from r28 and r30. A figure
+that r32 did not measure again names the release and run it comes from.
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.
 
 Each table gives the specification first and then one row per level, in
-release order. A cell that reads "the same" repeats the level above it.
+release order. A level that release 1.8 made again gives both releases, such
+as (1.2, 1.8). A cell that reads "the same" repeats the level above it.
 
 Timing
 ------
@@ -94,20 +100,20 @@ Timing
      - +25.9 ps (est.)
      - +11.3 ps
      - met; shift setup +221.5 ps at SS
-   * - ``bejar_cvk_fast`` (1.2)
-     - +19.8 ps at 841 ps (est.); lattice read half +39.6 ps, address half
-       +105.5 ps (r19)
-     - +12.6 ps, 1,630 hold buffers at a repair margin of 15 ps (r19)
-     - met; shift setup +186.9 ps at SS
-   * - ``bejar_cvk_eco2`` (1.3)
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
+     - +25.2 ps at 841 ps (est., r32); lattice read half +39.6 ps, address
+       half +105.5 ps (release 1.2, r19)
+     - +12.8 ps, 1,809 hold buffers at a repair margin of 15 ps (r32)
+     - met; shift setup +170.2 ps at SS
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
      - +25.7 ps (est.)
-     - +11.7 ps; the ECO added 222 hold buffers, aiming at 12.5 ps in the flow
-       (r21)
+     - +11.6 ps; the ECO added 221 hold buffers, aiming at 12.5 ps in the flow
+       and at 15 ps on the ends whose fan-in it changed (r32)
      - met; shift setup +220.9 ps at SS
-   * - ``bejar_cvk_compact_eco`` (1.3)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
      - +25.9 ps (est.)
-     - +11.9 ps; 4 hold buffers (r21)
-     - met; shift setup +193.5 ps at SS
+     - +11.8 ps; the ECO added 5 hold buffers (r32)
+     - met; shift setup +194.0 ps at SS
    * - ``bejar_cvk_lp`` (1.4)
      - +29.7 ps (est.)
      - +12.3 ps; 2,597 hold buffers, 5 of them from the hold ECO stage at an
@@ -122,18 +128,20 @@ Timing
      - +32.0 ps (est.)
      - +12.5 ps; no buffer added
      - met; shift setup +258.6 ps at SS
-   * - ``bejar_cvk_lp_c0`` (1.6)
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
      - +30.9 ps (est.)
-     - +10.9 ps in both modes, aimed at 10 ps; 370 hold buffers (23.1 um2),
-       1 of them from the hold ECO stage, at repair margins of 12 ps (D)
-       and 12.5 ps (SI) (r28)
-     - met; shift setup +247.2 ps at SS
-   * - ``bejar_cvk_m32`` (1.7)
-     - +24.2 ps (est.)
-     - +11.6 ps in both modes, aimed at 10 ps and at 12.5 ps on paths from
-       input ports; 290 hold buffers (17.9 um2) after the hold ECO stage
-       removed 178 and put 2 back (r30)
-     - met in sign-off's slack check (r30)
+     - +10.9 ps in both modes (r32), aimed at 10 ps; 370 hold buffers
+       (23.1 um2) in the layout of release 1.6, 1 of them from the hold ECO
+       stage, at repair margins of 12 ps (D) and 12.5 ps (SI) (r28); none
+       added by the ECO of release 1.8
+     - met; shift setup +246.9 ps at SS
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
+     - +24.1 ps (est.)
+     - +11.6 ps in both modes (r32), aimed at 10 ps and at 12.5 ps on paths
+       from input ports; 290 hold buffers (17.9 um2) in the layout of release
+       1.7 after the hold ECO stage removed 178 and put 2 back (r30), and 12
+       added by the ECO of release 1.8 at its aim of 10 ps (r32)
+     - met; shift setup +218.0 ps at SS (r32)
 
 Scan chains and hold repair
 ---------------------------
@@ -161,14 +169,15 @@ Scan chains and hold repair
    * - ``bejar_cvk_lp_b1`` (1.5)
      - the same
      - those of B0
-   * - ``bejar_cvk_lp_c0`` (1.6)
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
      - six vclk chains of 658 or 659 flip-flops, two hclk chains of 558 and
-       559; one load 6.59 us at 10 ns (r28)
-     - 370 cells, 23.1 um2 (r28)
-   * - ``bejar_cvk_m32`` (1.7)
+       559; one load 6.59 us at 10 ns (r28, kept by the ECO)
+     - 370 cells, 23.1 um2 (r28), none added by the ECO (r32)
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
      - C0's chains, ordered after the level's own tree; one load 6.59 us
-     - 290 cells, 17.9 um2, of them 113 on D pins (7.20 um2) and 177 on SI
-       pins (10.72 um2) (r30)
+     - 302 cells, 18.8 um2: the 290 of release 1.7 (17.9 um2), of them 113
+       on D pins (7.20 um2) and 177 on SI pins (10.72 um2) (r30), and 12
+       ``BUFx2`` (0.87 um2) from the ECO's repair (r32)
 
 Port budgets
 ------------
@@ -192,13 +201,13 @@ Port budgets
      - passes; port skew 6.9 ps; 1.25 ns: -170.3 ps
    * - ``bejar_cvk_compact`` (1.1)
      - passes; port skew 5.3 ps; 1.25 ns: -165.7 ps
-   * - ``bejar_cvk_fast`` (1.2)
-     - passes at 1.25 ns; port skew 9.2 ps
-   * - ``bejar_cvk_eco2`` (1.3)
-     - passes with ``hrst_n`` at 1.25 ns: +416.4 ps, no path from ``hrst_n``
-       to an AHB output (r21)
-   * - ``bejar_cvk_compact_eco`` (1.3)
-     - passes at 1.25 ns: ``hrst_n`` +488.0 ps (r21)
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
+     - passes at 1.25 ns; port skew 10.1 ps (r32)
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
+     - passes with ``hrst_n`` at 1.25 ns, no path from ``hrst_n`` to an AHB
+       output (r32); ``hrst_n`` +416.4 ps (release 1.3, r21)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
+     - passes at 1.25 ns (r32); ``hrst_n`` +488.0 ps (release 1.3, r21)
    * - ``bejar_cvk_lp`` (1.4)
      - passes at 1.25 ns; port skew 8.2 ps; mean hclk arrival at the port
        registers 170.2 ps at SS against 109.4 ps in the compact revision (r24)
@@ -211,18 +220,19 @@ Port budgets
      - passes at 1.25 ns; hclk port registers, arrival and skew as in B0; key
        fields' worst output setup slack at SS +99.8 ps against +313.9 ps in
        B0, ``key_valid`` +309.0 ps against +325.3 ps (``make key-paths``)
-   * - ``bejar_cvk_lp_c0`` (1.6)
-     - passes at 1.25 ns; port skew 9.0 ps; key fields' worst output setup
-       slack at SS +196.3 ps, ``key_valid`` +317.9 ps (``make key-paths``); mean arrival against B0's at the
-       pixel input, key output, AHB input and AHB output registers -4.25,
-       +0.39, -0.81 and -0.45 ps at FF and -4.88, -0.35, -7.46 and -6.83 ps
-       at SS (``make clock-arrival-dropin``, r28)
-   * - ``bejar_cvk_m32`` (1.7)
-     - passes at 1.25 ns; key outputs' worst setup slack at SS +238.0 ps in
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
+     - passes at 1.25 ns; port skew 9.3 ps; key fields' worst output setup
+       slack at SS +196.3 ps, ``key_valid`` +318.0 ps (``make key-paths``);
+       mean arrival against B0's at the pixel input, key output, AHB input
+       and AHB output registers -4.17, +0.41, -0.81 and -0.45 ps at FF and
+       -4.68, -0.34, -7.45 and -6.82 ps at SS (``make clock-arrival-dropin``,
+       r32)
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
+     - passes at 1.25 ns; key outputs' worst setup slack at SS +237.7 ps in
        sign-off and +220.7 ps by ``make key-paths``, worst hold at FF
        +32.0 ps; 706 of C0's 953 port arc tables moved by more than 3 ps at
        SS, the key outputs' clock to output by up to 117 ps (``make
-       views-diff``, r30)
+       views-diff``, r32)
 
 Latency and throughput
 ----------------------
@@ -245,13 +255,13 @@ Latency and throughput
    * - ``bejar_cvk_compact`` (1.1)
      - 28 cycles
      - the same
-   * - ``bejar_cvk_fast`` (1.2)
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
      - 28 cycles
      - the same, bench at 0.841 ns
-   * - ``bejar_cvk_eco2`` (1.3)
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
      - 28 cycles
      - the same
-   * - ``bejar_cvk_compact_eco`` (1.3)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
      - 28 cycles
      - the same
    * - ``bejar_cvk_lp`` (1.4)
@@ -263,10 +273,10 @@ Latency and throughput
    * - ``bejar_cvk_lp_b1`` (1.5)
      - 28 cycles
      - the same
-   * - ``bejar_cvk_lp_c0`` (1.6)
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
      - 28 cycles
      - the same
-   * - ``bejar_cvk_m32`` (1.7)
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
      - 28 cycles
      - the same
 
@@ -297,19 +307,20 @@ Verification
      - the same
      - the same
      - the same
-   * - ``bejar_cvk_fast`` (1.2)
-     - 99.8% lines, 98.6% branches on the grade's RTL at 0.841 ns (r19)
-     - 29 of 30 and 20 of 20 (default draw); survivor 30 as in r06, listed in
-       tb/pending
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
+     - 99.8% lines, 98.6% branches on the mended RTL at 0.841 ns (r32)
+     - 28 of 30 and 20 of 20 (default draw); survivors 0 and 30 listed in
+       tb/pending (r32)
      - the same at 0.841 ns; the first cycle of ``hrst_n`` by a directed bench
        (``make reset-cycle``)
-   * - ``bejar_cvk_eco2`` (1.3)
-     - 99.8% lines, 98.6% branches on the patched RTL
-     - 29 of 30 and 20 of 20; survivor 30 in tb/pending, killed by ``make
-       crossing-clear`` outside sign-off's draw
-     - the same on the patched RTL; ``make reset-cycle`` with the patched
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
+     - 99.8% lines, 98.6% branches on the mended RTL (r32)
+     - 28 of 30 and 20 of 20; survivors 0 and 30 in tb/pending, killed by
+       ``make status-sync-reset`` and ``make crossing-clear`` outside
+       sign-off's draw (r32)
+     - the same on the mended RTL; ``make reset-cycle`` with the patched
        response, ``make crossing-clear``
-   * - ``bejar_cvk_compact_eco`` (1.3)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
      - the same
      - the same
      - the same
@@ -329,14 +340,13 @@ Verification
      - the same as the derivative, the directed benches on the revision's
        RTL; the bench's ``+cleared_fields`` check at the third vclk edge
        after each fall of ``vrst_n``
-   * - ``bejar_cvk_lp_c0`` (1.6)
-     - 99.8% lines, 98.6% branches on the revision's RTL
-     - 29 of 30 and 20 of 20; survivor 31 in tb/pending, as in B1
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
+     - 99.8% lines, 98.6% branches on the revision's mended RTL (r32)
+     - 28 of 30 and 20 of 20; survivors 0 and 31 in tb/pending (r32)
      - the same as B1, on C0's netlists
-   * - ``bejar_cvk_m32`` (1.7)
-     - within the specification on the level's RTL (sign-off's coverage
-       check, r30)
-     - sign-off's mutant check passes; survivor 31 in tb/pending, as in C0
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
+     - 99.8% lines, 98.6% branches on the level's mended RTL (r32)
+     - 29 of 30 and 20 of 20; survivor 0 in tb/pending (r32)
      - the same as C0, on the level's netlists; ``make reset-cycle``,
        ``crossing-clear`` and ``queue-wrap-reset`` also on its RTL
 
@@ -368,15 +378,15 @@ Power
      - 19.0%
      - 12.8% (1.854 of 14.534 mW)
      - 1.23% (est.)
-   * - ``bejar_cvk_fast`` (1.2)
-     - 27.5%
-     - 12.6% (1.986 of 15.791 mW, at 841 ps)
-     - 1.40% (est.)
-   * - ``bejar_cvk_eco2`` (1.3)
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
+     - 29.8%
+     - 12.8% (2.037 of 15.883 mW, at 841 ps)
+     - 1.37% (est.)
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
      - 19.1%
      - 13.1% (1.882 of 14.355 mW)
      - 1.32% (est.)
-   * - ``bejar_cvk_compact_eco`` (1.3)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
      - 19.0%
      - 12.8% (1.854 of 14.535 mW)
      - 1.23% (est.)
@@ -393,15 +403,15 @@ Power
      - 21.3%
      - 8.8% (1.221 of 13.807 mW), within the same limits
      - 1.11% (est.)
-   * - ``bejar_cvk_lp_c0`` (1.6)
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
      - 25.2%
      - 8.7% (1.176 of 13.484 mW), within 1.39 mW, 10% and B0's 13.795 mW
-       (r28)
+       (r32)
      - 1.10% (est.)
-   * - ``bejar_cvk_m32`` (1.7)
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
      - 20.6%
-     - 8.7% (1.188 of 13.661 mW), within 1.39 mW, 10% and B0's 13.795 mW
-       (r30)
+     - 8.7% (1.188 of 13.663 mW), within 1.39 mW, 10% and B0's 13.795 mW
+       (r32)
      - 1.94% (est.) at 103.4 mW in sign-off's power, 97.0 mW of it in the
        macros, against C0's 54.7 mW
 
@@ -439,22 +449,22 @@ Layout
      - passes
      - 0 violations, LVS pass
      - 30,773 placed, 26,870 synthesized on the updated kit (r15)
-   * - ``bejar_cvk_fast`` (1.2)
-     - the outline of 1.0, 53.3% at floorplan (reported)
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
+     - the outline of 1.0, 53.5% at floorplan
      - passes
      - 0 violations, LVS pass
-     - 31,728 placed, 27,580 synthesized at 841 ps (r19)
-   * - ``bejar_cvk_eco2`` (1.3)
+     - 31,680 placed, 27,874 synthesized at 841 ps (r32)
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
      - the outline of 1.0, 53.0% at floorplan
      - passes
      - 0 violations, LVS pass
-     - 29,788 placed: 247 cells added and 30 removed by the ECO; 26,898
-       synthesized from the patched RTL
-   * - ``bejar_cvk_compact_eco`` (1.3)
+     - 29,793 placed: 259 cells added and 37 removed by the ECO; 27,004
+       synthesized from the mended RTL (r32)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
      - the compact outline, 65.0% at floorplan
      - passes
      - 0 violations, LVS pass
-     - 30,772 placed: 26 added, 27 removed; 26,898 synthesized
+     - 30,779 placed: 40 added, 34 removed; 27,004 synthesized
    * - ``bejar_cvk_lp`` (1.4)
      - the compact outline, 64.1% at floorplan
      - passes
@@ -473,20 +483,20 @@ Layout
      - 0 violations, LVS pass
      - 30,221 placed, those of B0; the revision's RTL synthesized to 25,234
        cells for equivalence only
-   * - ``bejar_cvk_lp_c0`` (1.6)
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
      - the compact outline, 64.0% at floorplan
      - passes
      - 0 violations, LVS pass
-     - 28,135 placed, of them 684 spares and 57 tie cells; cell area
-       4,387.8 um2 against the goal of 4,520 um2; the revision's netlist of
-       25,234 cells
-   * - ``bejar_cvk_m32`` (1.7)
+     - 28,140 placed, of them 684 spares and 57 tie cells; cell area
+       4,388.2 um2 against the goal of 4,520 um2; 25,253 cells synthesized
+       from the revision's mended RTL (r32)
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
      - the compact outline with C0's ports, pins and pin order
      - passes
      - 0 violations, LVS pass
-     - 27,955 placed, of them 756 spares in 63 groups and 63 tie cells; cell
-       area 4,395.3 um2 against the goal of 4,520 um2; 25,269 cells and 16
-       macros synthesized from the level's RTL (r30)
+     - 27,973 placed, of them 756 spares in 63 groups and 63 tie cells; cell
+       area 4,396.6 um2 against the goal of 4,520 um2; 25,196 cells and 16
+       macros synthesized from the level's mended RTL (r32)
 
 Kit update and hand-off views
 -----------------------------
@@ -517,21 +527,23 @@ Kit update and hand-off views
      - equal to sign-off on the views renamed ``bejar_cvk_compact`` (shift
        hold read 13.5 ps until the check took unconditioned clock-gate arcs,
        r19); renamed GDS equal to the signed-off one
-   * - ``bejar_cvk_fast`` (1.2)
+   * - ``bejar_cvk_fast`` (1.2, 1.8)
      - 0
      - n/a (new layout)
-     - equal to sign-off on the views renamed ``bejar_cvk_fast``; renamed GDS
-       equal to the signed-off one
-   * - ``bejar_cvk_eco2`` (1.3)
+     - within 0.4 ps of sign-off on the views renamed ``bejar_cvk_fast``
+       (hold 13.2 against 12.8 ps, an AHB input path); renamed GDS equal to
+       the signed-off one (r32)
+   * - ``bejar_cvk_eco2`` (1.3, 1.8)
      - 0
-     - 99.90% of the ECO database's 29,579 and of the frozen database's 29,566
-     - equal to sign-off (setup 25.7, hold 11.7 ps), under the name
+     - 99.87% of the ECO database's 29,579 and of the frozen database's
+       29,566 (r32)
+     - equal to sign-off (setup 25.7, hold 11.6 ps), under the name
        ``bejar_cvk``
-   * - ``bejar_cvk_compact_eco`` (1.3)
+   * - ``bejar_cvk_compact_eco`` (1.3, 1.8)
      - 0
-     - 99.91% of the compact database's 30,781
-     - within 1.1 ps of sign-off on the views renamed ``bejar_cvk_compact``
-       (hold 13.0 against 11.9 ps); renamed GDS equal to the signed-off one
+     - 99.89% of the compact database's 30,781 (r32)
+     - within 1.2 ps of sign-off on the views renamed ``bejar_cvk_compact``
+       (hold 13.0 against 11.8 ps); renamed GDS equal to the signed-off one
    * - ``bejar_cvk_lp`` (1.4)
      - 0
      - n/a (new layout)
@@ -548,18 +560,18 @@ Kit update and hand-off views
        rerouted (sign-off's frozen check, V4 to M9 unchanged); M2, V1, V2,
        M3, V3 and M4 changed (``make gds-layer-diff``)
      - the same
-   * - ``bejar_cvk_lp_c0`` (1.6)
+   * - ``bejar_cvk_lp_c0`` (1.6, 1.8)
      - 0
-     - n/a (new layout); B0's outline, ports, pins and pin order (sign-off's
-       frozen check)
+     - n/a (the layout of release 1.6, new against B0); B0's outline, ports,
+       pins and pin order (sign-off's frozen check)
      - equal to sign-off on the views renamed ``bejar_cvk_lp`` (setup 30.9,
-       hold 10.9 ps); renamed GDS equal to the signed-off one (r28)
-   * - ``bejar_cvk_m32`` (1.7)
+       hold 10.9 ps); renamed GDS equal to the signed-off one (r32)
+   * - ``bejar_cvk_m32`` (1.7, 1.8)
      - 0
-     - n/a (new layout); C0's outline, ports, pins and pin order (sign-off's
-       frozen check against C0's final layout)
-     - within 5 ps of sign-off on the views renamed ``bejar_cvk_m32``;
-       renamed GDS equal to the signed-off one (r30)
+     - n/a (the layout of release 1.7, new against C0); C0's outline, ports,
+       pins and pin order (sign-off's frozen check against C0's final layout)
+     - equal to sign-off on the views renamed ``bejar_cvk_m32`` (setup 24.1,
+       hold 11.6 ps); renamed GDS equal to the signed-off one (r32)
 
 Layouts of the derived levels
 -----------------------------
@@ -578,12 +590,12 @@ layout-picture-final`` or ``make judge-picture`` for its level.
    rows and the logic around them.
 
 .. figure:: images/compact_eco_layout.png
-   :alt: the compact revision, with the 26 cells that its ECO added
-         highlighted beside the AHB pins on the south edge, near its west end
+   :alt: the compact revision, with the 39 cells that its ECO added
+         highlighted near the west edge, north of the AHB pins
 
-   The compact revision ``bejar_cvk_compact_eco``, with the 26 cells that
-   its ECO added highlighted beside the AHB pins on the south edge, near its
-   west end.
+   The compact revision ``bejar_cvk_compact_eco``, with the 39 cells that
+   its ECO added highlighted near the west edge, 20 to 60 um north of the
+   AHB pins at the west end of the south edge (r32).
 
 .. figure:: images/lp_layout.png
    :alt: the low-power derivative in the compact outline, with its 36 hclk
@@ -613,7 +625,7 @@ layout-picture-final`` or ``make judge-picture`` for its level.
          cells highlighted in 57 groups
 
    The revision C0 ``bejar_cvk_lp_c0`` in the compact outline, with its 741
-   spare and tie cells highlighted (r28).
+   spare and tie cells highlighted (r32).
 
 .. figure:: images/lp_c0_congestion.png
    :alt: global-route congestion map of the revision C0 at its placement
@@ -628,10 +640,10 @@ layout-picture-final`` or ``make judge-picture`` for its level.
          two macros a bank facing each other across a pin channel, the
          channels kept clear of the global placement
 
-   The kept layout of ``bejar_cvk_m32`` (r30, layout c), with its sixteen
-   macros two a bank across each pin channel and the channels kept clear of
-   the global placement, as in C0. The few cells in the channels are hold
-   and repair cells of the later stages.
+   The kept layout of ``bejar_cvk_m32`` (r30, layout c, with the ECO of
+   r32), with its sixteen macros two a bank across each pin channel and the
+   channels kept clear of the global placement, as in C0. The few cells in
+   the channels are hold and repair cells of the later stages.
 
 .. figure:: images/m32_congestion.png
    :alt: global-route congestion map of the derivative with sixteen 32-bit
@@ -652,15 +664,18 @@ whole sites. The grid over the macros has M5 straps at 1.35 um, chosen with
 ``make ir-estimate``. Three floorplans were routed, and the kept one puts
 soft blockages over the channels, as in C0. Left open, the channels took
 1,361 flip-flops of other units, and full load rose to 14.084 mW, over the
-limit of 13.795 mW. The main figures against C0 follow, and run record r30
-gives the whole table.
+limit of 13.795 mW. Release 1.8 keeps that layout and adds the handshake
+mends to it by a functional ECO, as it does to C0's layout of release 1.6
+(r32). The main figures against C0 follow, those of both layouts from r28
+and r30 and the rest from r32. Run record r30 gives the whole table of
+release 1.7.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - C0 (r28)
-     - ``bejar_cvk_m32`` (r30)
+     - C0
+     - ``bejar_cvk_m32``
    * - macros
      - 8 ``fakeram_256x64``, 5,617.9 um2
      - 16 ``fakeram7_256x32``, 5,617.9 um2
@@ -668,18 +683,18 @@ gives the whole table.
      - 4, 10 um, about 278
      - 8, 7.56 um, 150
    * - placed cells, cell area
-     - 28,135, 4,387.8 um2
-     - 27,955, 4,395.3 um2
-   * - overflow at the placement judgement
+     - 28,140, 4,388.2 um2
+     - 27,973, 4,396.6 um2
+   * - overflow at the placement judgement (r28, r30)
      - 1
      - 0
-   * - band / east strip at 80% (placement)
+   * - band / east strip at 80% (placement, r28, r30)
      - 22.9% / 0.2%
      - 13.4% / 0.4%
    * - setup at SS, hold at FF (sign-off)
      - +30.9 ps, +10.9 ps
-     - +24.2 ps, +11.6 ps
-   * - worst register to macro at SS
+     - +24.1 ps, +11.6 ps
+   * - worst register to macro at SS (releases 1.6 and 1.7, r30)
      - +124.5 ps
      - +91.3 ps (through the enable gates)
    * - IR drop (sign-off), VDD / VSS
@@ -690,7 +705,7 @@ gives the whole table.
      - 103.4 mW, about 148 mA
    * - standard-cell idle / full load at TT
      - 1.176 / 13.484 mW
-     - 1.188 / 13.661 mW
+     - 1.188 / 13.663 mW
    * - macro enables, workload run
      - 38,912 (36,864 lookups, 2,048 writes)
      - 40,960 (36,864 lookups, 4,096 writes)
@@ -699,7 +714,7 @@ gives the whole table.
      - 20.6%
    * - hold repair cells
      - 370, 23.1 um2
-     - 290, 17.9 um2
+     - 302, 18.8 um2 (290 of release 1.7, 12 from the ECO)
 
 The macro power is charged on every clock edge, enabled or not, so the
 halved reads show only in the count of macro enables. The writes double,
@@ -743,6 +758,10 @@ stage that made them SLVT.
      - 7,093 of 28,135 (25.2%)
      - 5,770 of 27,955 (20.6%)
 
+The table reads the layouts of releases 1.5, 1.6 and 1.7 (r30). The ECO of
+release 1.8 adds one SLVT inverter to each of C0 and ``bejar_cvk_m32``, which
+end at 7,094 of 28,140 (25.2%) and 5,771 of 27,973 (20.6%) SLVT cells (r32).
+
 C0's rise comes from the setup repair at its tree stage. After the chain
 order that repair started from 87 failing ends, against B0's 9, and sized
 the whole design together, turning 1,625 cells SLVT, 89% of them on paths
@@ -763,7 +782,7 @@ setting the stage writes a database byte-identical to C0's.
 Closed work
 -----------
 
-Five closed items are given in full below. The rest of the closed work is
+Six closed items are given in full below. The rest of the closed work is
 the following:
 
 - the specification, reference model, RTL and testbench at full size, with
@@ -841,10 +860,24 @@ Derivative ``bejar_cvk_m32`` (release 1.7)
    netlist, one macro of a bank in a lookup and both in a host word write.
    The lattice bench matches the wide lattice with every word written and
    every node read, the derate check matches every derate to an instance,
-   and the level's RTL equals B1's with the lattice boxed, each with its
+   and the level's RTL equals C0's with the lattice boxed, each with its
    failing input. The hold ECO stage removed 178 hold cells that no end
    needed, and the SLVT breakdown places C0's rise at its tree stage's
    repair. Setup is +24.2 ps at SS and hold +11.6 ps at FF (r30).
+
+Handshake mends (release 1.8)
+   A start of frame in the cycle in which the idle time runs out no longer
+   takes the idle load and the tagged load together, and a sample armed just
+   before hclk stops is reported done when hclk runs again. Both mends are
+   in the RTL of the five current levels. ``make commit-race`` and ``make
+   sample-rearm`` drive the faults' inputs at the ports: on the RTL without
+   the mends they show key_fg red 0x000 where the committed set gives 0x567
+   and ``STATUS`` stuck at 0x00000880, on the mended RTL 2,090 keys and 12
+   trials pass. The fast grade was laid out again; eco2, compact_eco, C0 and
+   ``bejar_cvk_m32`` take the mends by the functional ECO on their routed
+   databases (34, 34, 11 and 11 gates), so that C0's drop-in arrivals and
+   the derivative's placement stay as released. Each signed off with
+   ``--record`` and passed its own checks (r32).
 
 Open items
 ----------
@@ -852,10 +885,49 @@ Open items
 Every open item is given here. The README repeats those that matter to a
 chip.
 
+Handshake faults in the superseded levels
+   ``bejar_cvk``, ``bejar_cvk_eco``, ``bejar_cvk_compact``,
+   ``bejar_cvk_lp``, B0 and B1 keep their RTL and both faults that release
+   1.8 mends: a frame keyed with a parameter written after its commit when
+   its start of frame meets the idle time, and a sample never reported done
+   when hclk stops in its window. The integration notes give how a chip that
+   keeps them avoids both.
+
+Arm right after a done, with hclk then stopped
+   With the mends, an arm written within about three hclk cycles of the
+   previous sample's ``SAMPLE_DONE`` waits until hclk has seen vclk's done
+   fall. If hclk stops at once after such an arm, the sample is taken after
+   hclk runs again, 82 hclk cycles after the restart in the bench's case,
+   with that sample's results. The interface specification allows it
+   (every handshake waits for a stopped clock).
+
+Mutant 0 of the mended RTL
+   At the five current levels sign-off's mutant run leaves mutant 0 alive:
+   the clear of the hclk synchronizer of the sampler's done cut. With the
+   mends no port shows it, since an arm write is refused through the link
+   reset that follows ``hrst_n``. ``make status-sync-reset`` kills it
+   outside that run (tb/pending).
+
+One renamed sink in the ECO revisions' clock trees
+   Synthesis of the mended RTL names the sampler's done
+   ``u_sampler.done$_SDFF_PP0_`` where the start databases have
+   ``u_sampler.done$_SDFFE_PP0P_``. The ECO renames it, so that the final
+   netlists prove equivalent, and the frozen checks of eco2 and compact_eco
+   except that one sink of the clock tree, with the reason. The cell, place
+   and clock net are the start's.
+
+The ECO's hold buffers of the derivative
+   The ECO's repair added 12 ordinary buffers (``feco_hold_*``, BUFx2) for
+   hold on the global route's estimate, where the derivative's own hold ECO
+   had aimed at 10 ps on the extracted wires; after routing no end was
+   short. The hold buffer table counts only the layout's hold cells and
+   leaves them out.
+
 Hold margin of the frozen and ECO databases
    Hold at FF has 9.7 ps of margin in the ECO database and 7.3 ps in the
    frozen one, under the 10 ps aimed at for flat timing at the top. The
-   revision ``bejar_cvk_eco2``, which replaces the ECO views, has 11.7 ps.
+   revision ``bejar_cvk_eco2``, which replaces the ECO views, has 11.6 ps
+   (r32).
 
 ``hrst_n`` on the views of releases 1.0 and 1.1
    Views of release 1.0 (frozen, ECO) and 1.1 (compact) still in use need
@@ -868,17 +940,17 @@ Mutant 30
    RTL. It changes only the arm synchronizer inside a link hold, which no port
    shows within the specification, and sign-off's bench may not reach inside
    the design. It stands in tb/pending for the fast grade, both revisions, the
-   derivative and its base B0, and for B1, C0 and ``bejar_cvk_m32``, whose
-   draw numbers the same mutant 31. The directed bench ``make
-   crossing-clear`` kills it on the released, the patched and the
-   derivative's RTL outside that run. Two
+   derivative and its base B0, and for B1 and C0, whose draw numbers the same
+   mutant 31; the draw of ``bejar_cvk_m32``'s mended RTL ends before it. The
+   directed bench ``make crossing-clear`` kills it on every RTL set outside
+   that run. Two
    mutants of the default draw and four of the draw with seed 2 survive in the
    released RTL (r06).
 
 Worst hold of the compact revision's views
    The compact revision's views read its worst hold, an AHB input path,
-   2.0 ps better than sign-off (13.0 against 11.9 ps, within the check's
-   5 ps). The stand-alone SDC takes the input delay from the mean clock
+   1.2 ps better than sign-off (13.0 against 11.8 ps, within the check's
+   5 ps, r32), and the fast grade's 0.4 ps better (13.2 against 12.8 ps). The stand-alone SDC takes the input delay from the mean clock
    arrival at FF, sign-off from a reference register's arrival (integration
    notes, section "Reset path ECO revisions (release 1.3)"). The other
    levels' worst holds are register paths and agree to 0.1 ps.
@@ -945,7 +1017,7 @@ Port timing of C0 against B1
    views by up to about 100 ps at SS and 60 ps at FF, within sign-off's port
    budgets; the key fields leave it sooner with a weaker final stage
    (integration notes, section "All-layer revision C0 (release 1.6)").
-   Its scan links measure 11,008 um against B0's 9,570 um.
+   Its scan links measure 11,008 um against B0's 9,570 um (r28).
 
 Scan chain 7 in the levels through B1
    In every level through B1, scan chain 7 (hclk) holds 1,117 flip-flops
@@ -1012,7 +1084,7 @@ Read registers of ``bejar_cvk_m32``
 
 Hold cells of ``bejar_cvk_m32``
    14 D hold cells (0.82 um2) are still asked for by no mode or corner of
-   the final timing. The removal of the hold ECO stage was seen to fail only
+   the final timing (r30). The removal of the hold ECO stage was seen to fail only
    on edited copies of its script (no list for the removal, a raised shift
    aim), not by a make target.
 

@@ -352,3 +352,17 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0
      - 17,884.8 (frozen, ECO, fast, eco2), 14,580.0 (compact, compact_eco,
        lp, lp_b0, lp_b1, lp_c0, m32)
+   * - `r32 <r32_handshake_mends.rst>`_
+     - 168d6be to 798627d
+     - handshake mends (release 1.8) in the five current levels: directed
+       benches fail the unmended and pass the mended RTL; new layouts of C0
+       (drop-in missed by 21.8 ps at SS) and m32 (16 gcell edges over at
+       placement) not kept; fast by a new layout, eco2, compact_eco, C0 and
+       m32 by ECO; SIGNOFF PASS with ``--record`` at each, own checks passed
+     - +25.2 fast (841 ps), +25.7 eco2, +25.9 compact_eco, +30.9 lp_c0,
+       +24.1 m32 (sign-off)
+     - 0
+     - +12.8, +11.6, +11.8, +10.9, +11.6 (sign-off, FF)
+     - 0 (fast at placement; the ECO levels keep their start's)
+     - 0
+     - 17,884.8 (fast, eco2), 14,580.0 (compact_eco, lp_c0, m32)
