@@ -60,6 +60,8 @@ step compact-layout-check-bad make layout-check-bad BUILD=$compact
 fast=build/bejar_cvk_fast
 step patch-applies make patch-applies
 step patch-applies-bad make patch-applies-bad
+# the mended RTL of both grades, which the sign-off runs below read as files
+step mended-rtl make mended-rtl
 step fast-function signoff_step "$out/ci-function-fast.log" signoff/bejar_cvk_fast.toml --only design,bench,coverage,mutants -j $jobs --out "$out/ci-function-fast"
 step bus-cone make bus-cone
 step bus-cone-bad make bus-cone-bad

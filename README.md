@@ -42,14 +42,14 @@ targets and every figure of every level with its run.
 | `bejar_cvk` | +28.2 ps (est.) | +7.3 ps | 1.863 mW, 13.1% | 19.3% | 29,558 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_eco` | +25.7 ps (est.) | +9.7 ps | 1.876 mW, 13.1% | 19.3% | 29,571 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 | `bejar_cvk_compact` | +25.9 ps (est.) | +11.3 ps | 1.854 mW, 12.8% | 19.0% | 30,773 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_fast` | +19.8 ps at 841 ps (est.) | +12.6 ps | 1.986 mW, 12.6% | 27.5% | 31,728 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_eco2` | +25.7 ps (est.) | +11.7 ps | 1.882 mW, 13.1% | 19.1% | 29,788 | 0 violations, pass | SIGNOFF PASS, 30 checks |
-| `bejar_cvk_compact_eco` | +25.9 ps (est.) | +11.9 ps | 1.854 mW, 12.8% | 19.0% | 30,772 | 0 violations, pass | SIGNOFF PASS, 30 checks |
+| `bejar_cvk_fast` | +25.2 ps at 841 ps (est.) | +12.8 ps | 2.037 mW, 12.8% | 29.8% | 31,680 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_eco2` | +25.7 ps (est.) | +11.6 ps | 1.882 mW, 13.1% | 19.1% | 29,793 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_compact_eco` | +25.9 ps (est.) | +11.8 ps | 1.854 mW, 12.8% | 19.0% | 30,779 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp` | +29.7 ps (est.) | +12.3 ps | 1.183 mW, 8.6% | 21.0% | 29,600 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 30 checks |
-| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,135 | 0 violations, pass | SIGNOFF PASS, 30 checks |
-| `bejar_cvk_m32` | +24.2 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,955 | 0 violations, pass | SIGNOFF PASS, 30 checks |
+| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,140 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_m32` | +24.1 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,973 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 
 ## Status
 
