@@ -391,14 +391,19 @@ Continuous integration
   ``make cleared-fields`` and its failing input, the bench on the revision's
   RTL, ``signoff run --early`` of B0 on the derivative's synthesized
   netlist, and the revision's synthesis and ``signoff run --early``
-- for release 1.6, ``signoff run --early`` of C0 on the revision's
-  synthesized netlist, which C0 lays out anew
+- for release 1.6, ``signoff run --early`` of C0, since release 1.8 on its
+  own synthesized netlist of the mended RTL
 - for release 1.7, the lattice patch applied to a clean copy of
   ``cvk_lattice`` and refused on an edited one, the lattice bench with its
   failing input, the synthesis of ``bejar_cvk_m32`` and ``signoff run
   --early`` on its netlist, and the derate check with its failing input on
   that netlist. The reset-cycle, crossing-clear and queue-wrap-reset benches
   also run on the level's RTL.
+- for release 1.8, the mended RTL of both grades, both handshake patches
+  applied exactly and each refused on the other grade's units, ``make
+  commit-race``, ``make sample-rearm`` and ``make status-sync-reset`` with
+  their failing inputs, the bench on C0's mended RTL, and C0's synthesis.
+  The directed benches of earlier releases also run on the mended RTL sets.
 
 It ends with a line ``N passed, N failed``. Sign-off's runs in CI take 14
 jobs. On a clean clone of dc354c6 with an empty HOME it ran 47 checks in
@@ -425,3 +430,8 @@ C0's chain table and that check's failing input run in ``make signoff``
 Release 1.7 adds eight steps for ``bejar_cvk_m32``. To keep CI near 20
 minutes, the level's placement, its layout check and its further own checks
 run in ``make signoff`` (``own-checks-m32``) and not in CI.
+
+Release 1.8 adds eleven steps (the mended RTL, both patch checks, the
+three directed benches with their failing inputs, C0's bench and C0's
+synthesis), about two and a half minutes. The ECOs of release 1.8 run in
+``make signoff``, not in CI, since they need their start databases.
