@@ -434,4 +434,7 @@ run in ``make signoff`` (``own-checks-m32``) and not in CI.
 Release 1.8 adds eleven steps (the mended RTL, both patch checks, the
 three directed benches with their failing inputs, C0's bench and C0's
 synthesis), about two and a half minutes. The ECOs of release 1.8 run in
-``make signoff``, not in CI, since they need their start databases.
+``make signoff``, not in CI, since they need their start databases. On a
+clean clone of 4de05cb with an empty HOME, while a clean ``make -j 2
+signoff`` built the levels beside it, CI ran 73 checks, all passed, in
+31 min 25 s (r32).

@@ -242,3 +242,13 @@ The frozen, ECO, compact, lp, B0 and B1 final DEFs rebuilt byte-identical
 to their releases' sums, and so did C0's and m32's start databases in
 build/bejar_cvk_lp_c0_base and build/bejar_cvk_m32_base to those of releases
 1.6 and 1.7.
+
+CI
+--
+
+On a clean clone of ed03d78 with an empty HOME, CI failed one step of 72:
+the fast grade's sign-off run read the mended RTL's files before any make
+target had written them (``there is no file build/rtl_mended/cvk_clock_ctrl.sv``).
+CI now makes the mended RTL first (commit 4de05cb). On a clean clone of
+4de05cb, with the clean ``make -j 2 signoff`` building beside it: 73 passed,
+0 failed, in 1,885 s.
