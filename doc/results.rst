@@ -66,6 +66,13 @@ tree, scan chains and spares of C0's layout of release 1.6, built in r28,
 and of ``bejar_cvk_m32``'s layout of release 1.7, built in r30, so those
 figures and the layout studies behind them are from r28 and r30. A figure
 that r32 did not measure again names the release and run it comes from.
+On a clean checkout of commit ed03d78 (r33) the five levels rebuilt with
+byte-identical DEFs and gave SIGNOFF PASS again without ``--record`` (30
+checks at each ECO level, 29 at the fast grade) and passed their own
+checks; the six others and the ECOs' two start layouts rebuilt
+byte-identical to their releases. The six were not signed off again at that
+commit, ``make signoff`` was not run to its end in one command, and no
+release runs of 1.8 were made.
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.

@@ -366,3 +366,17 @@ record of each run gives the reports' lines, the cause and the fix.
      - 0 (fast at placement; the ECO levels keep their start's)
      - 0
      - 17,884.8 (fast, eco2), 14,580.0 (compact_eco, lp_c0, m32)
+   * - `r33 <r33_release_1_8.rst>`_
+     - ed03d78
+     - release 1.8 from a clean checkout: all eleven levels built; the five
+       of release 1.8 signed off again (SIGNOFF PASS, DEFs byte-identical to
+       r32) with their own checks; the superseded six and the ECOs' start
+       layouts byte-identical to their releases; ``make signoff`` stopped
+       after the builds for time, no release runs
+     - +25.2 fast (841 ps), +25.7 eco2, +25.9 compact_eco, +30.9 lp_c0,
+       +24.1 m32 (sign-off)
+     - 0
+     - +12.8, +11.6, +11.8, +10.9, +11.6 (sign-off, FF)
+     - n/a
+     - 0
+     - as r32

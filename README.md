@@ -30,9 +30,9 @@ levels below, each named as its sign-off configuration.
 
 ## Results
 
-The figures come from `make signoff` on a clean checkout of commit dccc567
-(run r31), which repeated those of earlier runs: the fast grade's (r19,
-r20), C0's (r28) and the derivative's (r30). Figures marked
+The figures of the five levels of release 1.8 come from their sign-off on
+a clean checkout of commit ed03d78 (r33, repeating r32), those of the six
+others from r31 and earlier runs. Figures marked
 (est.) rest on the macros' abstract, typical-only timing view or on their
 assumed power of 3 mW each. [Bejar-CVK results](doc/results.rst) gives the
 targets and every figure of every level with its run.
@@ -43,22 +43,25 @@ targets and every figure of every level with its run.
 | `bejar_cvk_eco` | +25.7 ps (est.) | +9.7 ps | 1.876 mW, 13.1% | 19.3% | 29,571 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 | `bejar_cvk_compact` | +25.9 ps (est.) | +11.3 ps | 1.854 mW, 12.8% | 19.0% | 30,773 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_fast` | +25.2 ps at 841 ps (est.) | +12.8 ps | 2.037 mW, 12.8% | 29.8% | 31,680 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_eco2` | +25.7 ps (est.) | +11.6 ps | 1.882 mW, 13.1% | 19.1% | 29,793 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_compact_eco` | +25.9 ps (est.) | +11.8 ps | 1.854 mW, 12.8% | 19.0% | 30,779 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_eco2` | +25.7 ps (est.) | +11.6 ps | 1.882 mW, 13.1% | 19.1% | 29,793 | 0 violations, pass | SIGNOFF PASS, 30 checks |
+| `bejar_cvk_compact_eco` | +25.9 ps (est.) | +11.8 ps | 1.854 mW, 12.8% | 19.0% | 30,779 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 | `bejar_cvk_lp` | +29.7 ps (est.) | +12.3 ps | 1.183 mW, 8.6% | 21.0% | 29,600 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b0` | +32.0 ps (est.) | +12.5 ps | 1.220 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 29 checks |
 | `bejar_cvk_lp_b1` | +32.0 ps (est.) | +12.5 ps | 1.221 mW, 8.8% | 21.3% | 30,221 | 0 violations, pass | SIGNOFF PASS, 30 checks |
-| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,140 | 0 violations, pass | SIGNOFF PASS, 29 checks |
-| `bejar_cvk_m32` | +24.1 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,973 | 0 violations, pass | SIGNOFF PASS, 29 checks |
+| `bejar_cvk_lp_c0` | +30.9 ps (est.) | +10.9 ps | 1.176 mW, 8.7% | 25.2% | 28,140 | 0 violations, pass | SIGNOFF PASS, 30 checks |
+| `bejar_cvk_m32` | +24.1 ps (est.) | +11.6 ps | 1.188 mW, 8.7% | 20.6% | 27,973 | 0 violations, pass | SIGNOFF PASS, 30 checks |
 
 ## Status
 
-Release 1.7 is built from commit dccc567, and later commits change only
-records, documents and the directed benches. `make -j 2 signoff` on a clean
-checkout of it gave SIGNOFF PASS at all eleven levels, which are therefore
-signed off. All 90 own checks passed, the ten released DEFs rebuilt
-byte-identical, and `signoff run --release` passed on the eleven
-configurations (r31).
+Release 1.8 (commit ed03d78; later commits change only records, documents
+and CI's order of steps) mends the commit and sample handshakes in the five
+levels marked 1.8, the fast grade by a new layout, the others by ECO on
+their released layouts (r32). On a clean checkout of ed03d78 the five gave
+SIGNOFF PASS with byte-identical DEFs and passed their own checks, and the
+six others rebuilt byte-identical and stand on their r31 sign-off (r33).
+`make signoff` was not run to its end in one command, and no release runs
+of 1.8 were made. `eco/hrst_path.points` is no longer read by
+the build; it runs at commit dccc567.
 
 | Release | Commit | Records |
 |---|---|---|
@@ -70,14 +73,17 @@ configurations (r31).
 | 1.5 | 693cba8 | r26, r27 |
 | 1.6 | 155d02d | r28, r29 |
 | 1.7 | dccc567 | r30, r31 |
+| 1.8 | ed03d78 | r32, r33 |
 
 [Bejar-CVK results](doc/results.rst) lists the closed work and every open
 item, sections "Closed work" and "Open items". These open items matter to a
 chip:
 
+- The six levels not marked 1.8 keep both handshake faults; the integration
+  notes say how a chip avoids them.
 - Hold at FF has 7.3 ps in the frozen database and 9.7 ps in the ECO
   database, under the 10 ps aimed at for flat timing at the top.
-  `bejar_cvk_eco2`, which replaces the ECO views, has 11.7 ps.
+  `bejar_cvk_eco2`, which replaces the ECO views, has 11.6 ps.
 - The views of releases 1.0 and 1.1 need `hrst_n` within 1.0 ns (r18). The
   fast grade, the 1.3 revisions and the low-power levels take 1.25 ns, and
   the frozen database is not revised.
@@ -87,11 +93,10 @@ chip:
   within the drop-in rule with little room. Its port arcs moved against
   B1's views by up to about 100 ps at SS, within the port budgets.
 - `bejar_cvk_m32` takes C0's slot but draws about 148 mA against C0's
-  78 mA in sign-off's power, so the chip reruns its share of the drop. Its
-  port arcs moved against C0's views by up to about 117 ps at SS on the key
-  outputs' clock to output, within the port budgets.
-- Through B1, scan chain 7 (hclk) holds 1,117 flip-flops and sets the shift
-  time (11.17 us a load). C0 has new chains and is no drop-in for scan.
+  78 mA, so the chip reruns its share of the drop; its port arcs moved
+  against C0's by up to about 117 ps at SS, within the port budgets.
+- Through B1, scan chain 7 holds 1,117 flip-flops (11.17 us a load). C0 has
+  new chains and is no drop-in for scan.
 - Timing, power and IR drop that involve the macros are estimates, and the
   IR figure assumes every M9 supply pin is fed along its length.
 
