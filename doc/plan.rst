@@ -324,7 +324,8 @@ the clock gates opened for the copy.
    * - sample results
      - vclk
      - hclk
-     - held while done; read only behind the synchronized done
+     - held from the end of the sample until the next arm reaches vclk; read
+       only while ``SAMPLE_DONE`` is 1
    * - queue pointers
      - both
      - both
