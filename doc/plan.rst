@@ -2270,8 +2270,9 @@ refused on the other's units. ``design_mended.json`` (eco2, compact_eco),
 ``design_fast.json``, ``design_lp_c0.json`` and ``design_m32.json`` name the
 mended RTL. The crossing list of the current levels names
 ``u_ahb_regs.done_low_seen`` as the arm's source
+and gives the sample results the scheme of the crossing table
 (``signoff/bejar_cvk_handshakes_mended.toml``); that of the superseded
-levels keeps ``u_ahb_regs.sample_arm``.
+levels keeps ``u_ahb_regs.sample_arm`` and their results held while done.
 
 Verification
 ~~~~~~~~~~~~

@@ -39,11 +39,6 @@ scheme = "qualified"
 from = ["u_ahb_regs.sample_x0", "u_ahb_regs.sample_x1", "u_ahb_regs.sample_y0", "u_ahb_regs.sample_y1"]
 reason = "sample rectangle, held while a sample is armed and read only behind the synchronized arm"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_sampler.count", "u_sampler.sum_y", "u_sampler.sum_s", "u_sampler.sum_cb", "u_sampler.sum_cr"]
-reason = "sample results, held while done and read only behind the synchronized done"
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
