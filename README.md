@@ -53,8 +53,8 @@ targets and every figure of every level with its run.
 
 ## Status
 
-Release 1.8 (commit ed03d78; later commits change only records, documents
-and CI's order of steps) mends the commit and sample handshakes in the five
+Release 1.8 (commit ed03d78; later commits change only records, documents,
+CI's order of steps and the reason text of one sign-off crossing entry) mends the commit and sample handshakes in the five
 levels marked 1.8, the fast grade by a new layout, the others by ECO on
 their released layouts (r32). On a clean checkout of ed03d78 the five gave
 SIGNOFF PASS with byte-identical DEFs and passed their own checks, and the
