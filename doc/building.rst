@@ -438,3 +438,5 @@ synthesis), about two and a half minutes. The ECOs of release 1.8 run in
 clean clone of 4de05cb with an empty HOME, while a clean ``make -j 2
 signoff`` built the levels beside it, CI ran 73 checks, all passed, in
 31 min 25 s (r32).
+On a clean clone of 62e4264, beside the clean run of r34, CI ran 73
+checks, all passed, in 35 min 21 s (r34).

@@ -70,9 +70,12 @@ On a clean checkout of commit ed03d78 (r33) the five levels rebuilt with
 byte-identical DEFs and gave SIGNOFF PASS again without ``--record`` (30
 checks at each ECO level, 29 at the fast grade) and passed their own
 checks; the six others and the ECOs' two start layouts rebuilt
-byte-identical to their releases. The six were not signed off again at that
-commit, ``make signoff`` was not run to its end in one command, and no
-release runs of 1.8 were made.
+byte-identical to their releases. ``make -j 2 signoff`` from a clean
+checkout of commit 62e4264, whose build inputs are those of ed03d78, then
+built and judged all eleven levels to its end (r34): SIGNOFF PASS at each,
+every own check passed, and ``make released-unchanged`` found the final
+DEFs of every release byte-identical. The release runs of sign-off on the
+five configurations of release 1.8 passed with nothing left out (r34).
 
 Figures marked (est.) rest on the macros' abstract, typical-only timing view
 or on their assumed power of 3 mW each, and are estimates.
@@ -814,6 +817,9 @@ the following:
 - the whole sign-off of the eleven levels of release 1.7 from a clean
   checkout (r31) in both modes at SS, TT and FF, the own checks and the
   release runs
+- the whole sign-off of the eleven levels of release 1.8 from a clean
+  checkout (r34), with the own checks, and the release runs of the five
+  levels that release 1.8 made
 - coverage and mutants in CI, for the released RTL and the patched RTL
 - the README shortened to under 8,000 characters, with the targets, the
   level descriptions, the closed work, the further open items and the RTL

@@ -380,3 +380,15 @@ record of each run gives the reports' lines, the cause and the fix.
      - n/a
      - 0
      - as r32
+   * - `r34 <r34_release_1_8_signoff.rst>`_
+     - 62e4264 (build inputs of ed03d78)
+     - ``make -j 2 signoff`` from a clean checkout to its end: SIGNOFF PASS
+       at all eleven levels, 90 own checks passed, every release's DEFs
+       byte-identical; release runs of the five levels of release 1.8
+       passed; CI 73 of 73
+     - +28.2 frozen to +32.0 lp_b1; release 1.8 as r33 (sign-off)
+     - 0
+     - +7.3 frozen to +12.8 fast (sign-off, FF)
+     - n/a
+     - 0
+     - as r32 and r33

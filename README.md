@@ -31,8 +31,8 @@ levels below, each named as its sign-off configuration.
 ## Results
 
 The figures of the five levels of release 1.8 come from their sign-off on
-a clean checkout of commit ed03d78 (r33, repeating r32), those of the six
-others from r31 and earlier runs. Figures marked
+a clean checkout (r34, repeating r32 and r33), those of the six others from
+r31 and earlier runs, which r34 repeated. Figures marked
 (est.) rest on the macros' abstract, typical-only timing view or on their
 assumed power of 3 mW each. [Bejar-CVK results](doc/results.rst) gives the
 targets and every figure of every level with its run.
@@ -54,14 +54,14 @@ targets and every figure of every level with its run.
 ## Status
 
 Release 1.8 (commit ed03d78; later commits change only records, documents,
-CI's order of steps and the reason text of one sign-off crossing entry) mends the commit and sample handshakes in the five
-levels marked 1.8, the fast grade by a new layout, the others by ECO on
-their released layouts (r32). On a clean checkout of ed03d78 the five gave
-SIGNOFF PASS with byte-identical DEFs and passed their own checks, and the
-six others rebuilt byte-identical and stand on their r31 sign-off (r33).
-`make signoff` was not run to its end in one command, and no release runs
-of 1.8 were made. `eco/hrst_path.points` is no longer read by
-the build; it runs at commit dccc567.
+CI's order of steps and one crossing reason of sign-off) mends the commit
+and sample handshakes in the five levels marked 1.8, the fast grade by a new
+layout, the others by ECO on their released layouts (r32). `make -j 2
+signoff` from a clean checkout of 62e4264, whose build inputs are those of
+ed03d78, gave SIGNOFF PASS at all eleven levels, passed every own check and
+rebuilt the DEFs of every release byte-identical (r34); the release runs of
+the five levels of 1.8 passed (r34). `eco/hrst_path.points` is no longer
+read by the build; it runs at commit dccc567.
 
 | Release | Commit | Records |
 |---|---|---|
@@ -73,7 +73,7 @@ the build; it runs at commit dccc567.
 | 1.5 | 693cba8 | r26, r27 |
 | 1.6 | 155d02d | r28, r29 |
 | 1.7 | dccc567 | r30, r31 |
-| 1.8 | ed03d78 | r32, r33 |
+| 1.8 | ed03d78 | r32, r33, r34 |
 
 [Bejar-CVK results](doc/results.rst) lists the closed work and every open
 item, sections "Closed work" and "Open items". These open items matter to a
